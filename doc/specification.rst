@@ -244,8 +244,10 @@ The threshold is ``SYNC_THRESH`` when the channel is idle and
 the channel is armed and ``q[f] >= threshold``. A candidate at frame
 ``f`` is confirmed in frame ``f + 1`` when ``q[f + 1] < q[f]``; if
 ``q[f + 1] >= q[f]`` and ``f + 1`` is a candidate itself, it replaces
-the candidate. The confirming slot is the earliest cycle at which the
-peak can be known, and the rewind bound is counted from it.
+the candidate. The confirming frame is never a candidate itself. The
+confirming slot is the earliest cycle at which the peak can be known,
+and the rewind bound is counted from it. A disabled channel has no
+candidate, no burst and no words, and its state stays cleared.
 
 On a confirmed peak at frame ``f`` (the peak is sample ``f``, the last
 sync symbol), the burst starts at sample ``f - 76``, the reference
@@ -264,7 +266,7 @@ sample in each following frame, so the lag behind the writer stays at
     fi    = 0               16-bit signed loop frequency
     tau   = 65536 - 13763   16-bit symbol phase, unsigned
     tstep = 0               timing correction for the next sample
-    k     = 0               symbol count
+    k     = 0               symbol count, 16-bit
 
 Each sample ``r`` read is worked in these steps:
 
@@ -292,8 +294,9 @@ Symbol steps, for symbol ``k`` with value ``s``:
 4. Loop: ``nco = wrap16(nco + (e >>> 2))``, ``fi = sat16(fi + (e >>> 6))``.
 5. Timing error, for ``k >= 1``:
    ``g = (s.re - sprev.re) * smid.re + (s.im - sprev.im) * smid.im``.
-   ``tstep = -256`` if ``g > 0``, ``+256`` if ``g < 0`` and 0 if
-   ``g = 0`` while ``k < 48``; ``-16``, ``+16`` or 0 from ``k = 48`` on.
+   ``tstep = +256`` if ``g > 0`` (the strobe is late), ``-256`` if
+   ``g < 0`` and 0 if ``g = 0`` while ``k < 48``; ``+16``, ``-16`` or 0
+   from ``k = 48`` on.
 6. ``level = min(1023, mag >>> 6)``.
 7. For ``k >= 17`` the symbol is a data symbol. Its tribit is the Gray
    code of ``(dk - d(k-1)) mod 8``, and it is handed to the symbol
@@ -363,7 +366,7 @@ Offset   Name              Access  Contents (reset value)
 0x010    SYNC_THRESH       RW      [15:0] idle threshold (0xB000)
 0x014    RESYNC_THRESH     RW      [15:0] re-sync threshold (0xE000)
 0x018    CARRIER_THRESH    RW      [9:0] level threshold (16)
-0x01C    MAX_SYMBOLS       RW      [15:0] data symbols per burst (8191)
+0x01C    MAX_SYMBOLS       RW      [14:0] data symbols per burst (8191)
 0x020    BIN_SHIFT         RW      [3:0] channel sample shift (4)
 0x024    FRAME_CYCLES      RO/W    largest frame schedule length in
                                    core cycles; a write clears it (0)
