@@ -330,7 +330,12 @@ Symbol words
 The engine holds each channel's newest data symbol back by one. A held
 word is sent when the next data symbol of the burst is decided (with
 ``last = 0``) or when the burst ends (with ``last = 1``). The first data
-symbol of a burst carries ``first = 1``.
+symbol of a burst carries ``first = 1``. When a data symbol itself ends
+the burst (the fourth weak symbol, or the one that reaches
+``MAX_SYMBOLS``), its slot sends two words of the channel: the held word
+with ``last = 0`` and then the new one with ``last = 1``. Any other end
+sends the held word alone, with ``last = 1``, and a burst that ends
+before its first data symbol sends nothing.
 
 =========  ==========  ==============================================
 Bits       Field       Meaning
@@ -444,7 +449,7 @@ cfg_chan_en[31:0]        in     CHAN_EN
 cfg_sync_thresh[15:0]    in     SYNC_THRESH
 cfg_resync_thresh[15:0]  in     RESYNC_THRESH
 cfg_carrier_thresh[9:0]  in     CARRIER_THRESH
-cfg_max_symbols[15:0]    in     MAX_SYMBOLS
+cfg_max_symbols[15:0]    in     MAX_SYMBOLS (bit 15 reads 0)
 cfg_bin_shift[3:0]       in     BIN_SHIFT
 chan_clear_all           in     one-cycle pulse: the sample side was
                                 reset; every channel gets its
