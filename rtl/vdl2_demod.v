@@ -37,15 +37,21 @@ module vdl2_demod (
   // TEST
   input  wire         scan_en,
   input  wire         scan_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  wire [7:0]   scan_in,   // stitched in the back end
+  /* verilator lint_on UNUSEDSIGNAL */
   output wire [7:0]   scan_out
 );
 
   // RESETS
+  // The core and APB resets also feed the reset-status synchronizers of the
+  // other side as data.
+  /* verilator lint_off SYNCASYNCNET */
   wire core_rst_early_n;  // first synchronized stage
   wire core_rst_sync_n;
   wire smp_rst_sync_n;
   wire apb_rst_sync_n;
+  /* verilator lint_on SYNCASYNCNET */
   wire coef_block;
 
   // SAMPLE FIFO
@@ -209,6 +215,7 @@ module vdl2_demod (
     .clk           (apb_clk),
     .rst_n         (apb_rst_sync_n),
     .core_rst_n    (core_rst_sync_n),
+    .scan_en       (scan_en),
     .apb_psel      (apb_psel),
     .apb_penable   (apb_penable),
     .apb_pwrite    (apb_pwrite),
