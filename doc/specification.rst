@@ -209,7 +209,7 @@ Both CORDICs use 20-bit signed ``x`` and ``y``, a 16-bit angle ``z``
 and 14 iterations ``i = 0..13`` with ``atan[i] = round(atan(2^-i) x
 65536 / (2 pi))``::
 
-    10430 6158 3254 1652 829 415 207 104 52 26 13 6 3 2
+    8192 4836 2555 1297 651 326 163 81 41 20 10 5 3 1
 
 Vectoring (angle and magnitude of ``(x, y)``): if ``x < 0`` then
 ``x, y = -x, -y`` and ``z = 32768``, else ``z = 0``. Then in each
@@ -294,8 +294,8 @@ Symbol steps, for symbol ``k`` with value ``s``:
 4. Loop: ``nco = wrap16(nco + (e >>> 2))``, ``fi = sat16(fi + (e >>> 6))``.
 5. Timing error, for ``k >= 1``:
    ``g = (s.re - sprev.re) * smid.re + (s.im - sprev.im) * smid.im``.
-   ``tstep = +256`` if ``g > 0`` (the strobe is late), ``-256`` if
-   ``g < 0`` and 0 if ``g = 0`` while ``k < 48``; ``+16``, ``-16`` or 0
+   ``tstep = +1024`` if ``g > 0`` (the strobe is late), ``-1024`` if
+   ``g < 0`` and 0 if ``g = 0`` while ``k < 48``; ``+256``, ``-256`` or 0
    from ``k = 48`` on.
 6. ``level = min(1023, mag >>> 6)``.
 7. For ``k >= 17`` the symbol is a data symbol. Its tribit is the Gray
