@@ -345,6 +345,7 @@ class Engine:
 
         word = make_word(state.number, tribit, state.data_count == 1, False,
                          state.dwh >> 2, level)
+        self.log(state, "data", start=state.start, count=state.data_count, tribit=tribit)
         if state.held is not None:
             words.append(state.held)
             state.held = None
