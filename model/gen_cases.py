@@ -1,0 +1,252 @@
+#!/usr/bin/env python3
+# Generates every folder under tests/cases. The files there are written by this
+# script and must not be edited by hand.
+#
+# Each case folder holds samples.hex, coef.hex, regs.hex, words.hex and meta.hex.
+# meta.hex lines: [0] input samples, [1] expected words, [2] engine frames run,
+# [3] number of events E, then three lines per event (engine frame N, kind, value).
+# The model applies an event just before engine frame N. The testbench applies it
+# right after it writes input sample 16N + 31, so it can land a few slots early or
+# late, and the cases with events are checked by rules only.
+#   kind 1: write CHAN_EN = value
+#   kind 2: sample-side reset (smp_rst_n pulse with no sample lost), value 0
+# Lines past the events are 0, and meta.hex has at least eight lines.
+
+import argparse
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import burst
+from burst import Burst, random_tribits, gaussian_symbols, noise_sigma
+from coef import prototype
+from engine import REGISTER_DEFAULTS, REGISTER_ORDER
+from vdl2_model import run, EVENT_CHAN_EN, EVENT_CLEAR_ALL
+
+SYMBOL_SAMPLES = burst.SAMPLE_RATE / burst.SYMBOL_RATE
+ALL_CHANNELS = 0xFFFFFFFF
+
+
+class Case:
+    def __init__(self, name, frames, sigma, seed, regs=None, events=()):
+        self.name = name
+        self.count = 16 * frames
+        self.sigma = sigma
+        self.seed = seed
+        self.regs = dict(REGISTER_DEFAULTS)
+        self.regs.update(regs or {})
+        self.events = list(events)
+        self.bursts = []            # bursts that must decode
+        self.others = []            # noise-like signals that must give no words
+        self.quiet = []             # channels that must give no words
+
+    def add(self, item):
+        self.bursts.append(item)
+        return item
+
+    def samples(self):
+        return burst.transmit(self.bursts + self.others, self.count, self.sigma, self.seed)
+
+
+def symbols_to_end(case, start, ppm=0.0):
+    """Data symbols needed so that a burst outlasts the case."""
+    return int((case.count - start) / SYMBOL_SAMPLES * (1 + ppm * 1e-6)) + 4
+
+
+# CASES
+def workload():
+    generator = random.Random(101)
+    amplitude = 450
+    case = Case("workload", 400, noise_sigma(amplitude, 20), 102,
+                regs={"CHAN_EN": ALL_CHANNELS})
+    for channel in range(32):
+        start = generator.uniform(300, 1500)
+        ppm = generator.uniform(-50, 50)
+        case.add(Burst(channel, random_tribits(symbols_to_end(case, start, ppm), generator),
+                       start, amplitude, doppler=generator.uniform(-500, 500), ppm=ppm,
+                       phase=generator.uniform(0, 2 * math.pi)))
+    return case
+
+
+def levels():
+    generator = random.Random(201)
+    strong = 5000
+    weak = strong / 100
+    case = Case("levels", 400, noise_sigma(weak, 25), 202,
+                regs={"CHAN_EN": ALL_CHANNELS, "CARRIER_THRESH": 2})
+    length = 96
+
+    # Bursts at three levels
+    for channel, amplitude, start in [(4, strong, 420.0), (20, weak, 610.0), (12, 100, 530.0)]:
+        case.add(Burst(channel, random_tribits(symbols_to_end(case, start), generator), start,
+                       amplitude, doppler=generator.uniform(-400, 400),
+                       phase=generator.uniform(0, 2 * math.pi)))
+
+    # The strong burst gets in-channel noise 25 dB down, because a clean strong
+    # burst lets the metric fire on its own ramp and tail.
+    case.others.append(Burst(4, [], -300.0, strong * 10 ** (-25 / 20), ramp=0,
+                             symbols=gaussian_symbols(length + 20, generator)))
+
+    # Noise-only channels at the strong level, the rest at the white floor
+    for channel in (28, 9):
+        case.others.append(Burst(channel, [], -300.0, strong, ramp=0,
+                                 symbols=gaussian_symbols(length + 20, generator)))
+    case.quiet = [c for c in range(32) if c not in (4, 20, 12)]
+    return case
+
+
+def resync():
+    generator = random.Random(301)
+    amplitude = 500
+    case = Case("resync", 420, noise_sigma(amplitude, 22), 302,
+                regs={"CHAN_EN": ALL_CHANNELS})
+
+    # Back-to-back bursts, the second ramp starts two symbols after the first ends
+    first = case.add(Burst(6, random_tribits(8, generator), 380.0, amplitude, doppler=250,
+                           phase=0.4))
+    start = first.end() + (2 + 3) * SYMBOL_SAMPLES
+    case.add(Burst(6, random_tribits(symbols_to_end(case, start), generator), start,
+                   amplitude, doppler=-350, phase=2.0))
+
+    # Weak burst overrun by one 20 dB stronger with a different Doppler
+    case.add(Burst(10, random_tribits(symbols_to_end(case, 450.0), generator), 450.0,
+                   amplitude, doppler=-1000, phase=1.1))
+    case.add(Burst(10, random_tribits(symbols_to_end(case, 2300.0), generator), 2300.0,
+                   10 * amplitude, doppler=1200, phase=5.0))
+
+    # Doppler at the range edges
+    for channel, doppler, start in [(22, 1500.0, 520.0), (26, -1500.0, 610.0)]:
+        case.add(Burst(channel, random_tribits(symbols_to_end(case, start), generator), start,
+                       amplitude, doppler=doppler, phase=generator.uniform(0, 2 * math.pi)))
+    return case
+
+
+def timing():
+    generator = random.Random(401)
+    amplitude = 500
+    case = Case("timing", 1640, noise_sigma(amplitude, 20), 402,
+                regs={"CHAN_EN": ALL_CHANNELS})
+    for channel, ppm, start in [(9, 1000.0, 400.0), (23, -1000.0, 470.0)]:
+        case.add(Burst(channel, random_tribits(300, generator), start, amplitude,
+                       doppler=generator.uniform(-300, 300), ppm=ppm,
+                       phase=generator.uniform(0, 2 * math.pi)))
+    return case
+
+
+def trailing():
+    generator = random.Random(501)
+    amplitude = 500
+    case = Case("trailing", 420, noise_sigma(amplitude, 20), 502,
+                regs={"CHAN_EN": ALL_CHANNELS, "MAX_SYMBOLS": 12})
+    case.add(Burst(3, random_tribits(8, generator), 400.0, amplitude, doppler=120, phase=0.2))
+    case.add(Burst(14, random_tribits(5, generator), 520.0, amplitude, doppler=-640, phase=3.3))
+    case.add(Burst(25, random_tribits(40, generator), 450.0, amplitude, doppler=330, phase=1.7))
+    case.add(Burst(3, random_tribits(6, generator), 3300.0, amplitude, doppler=-80, phase=4.4))
+    return case
+
+
+def traffic(name, frames, channels, seed, regs=None, events=()):
+    generator = random.Random(seed)
+    amplitude = 500
+    settings = {"CHAN_EN": ALL_CHANNELS}
+    settings.update(regs or {})
+    case = Case(name, frames, noise_sigma(amplitude, 20), seed + 1, regs=settings,
+                events=events)
+    for channel in channels:
+        start = generator.uniform(300, 900)
+        case.add(Burst(channel, random_tribits(symbols_to_end(case, start), generator), start,
+                       amplitude, doppler=generator.uniform(-400, 400),
+                       phase=generator.uniform(0, 2 * math.pi)))
+    return case
+
+
+def backpressure():
+    return traffic("backpressure", 300, range(0, 32, 4), 601)
+
+
+def enable():
+    channels = [8, 10, 12, 14, 16]
+    base = sum(1 << c for c in channels if c != 16)
+    events = [
+        (40, EVENT_CHAN_EN, base | 1 << 16),                  # late enable of 16
+        (230, EVENT_CHAN_EN, (base | 1 << 16) & ~(1 << 10)),  # disable 10 in its data
+        (250, EVENT_CHAN_EN, (base | 1 << 16) & ~(1 << 10 | 1 << 12)),
+        (250, EVENT_CHAN_EN, (base | 1 << 16) & ~(1 << 10)),  # 12 off and on at once
+    ]
+    case = traffic("enable", 320, channels, 701, regs={"CHAN_EN": base}, events=events)
+    for item in case.bursts:
+        if item.channel == 16:
+            item.start = max(item.start, 16 * 60.0)
+    return case
+
+
+def resets():
+    case = traffic("resets", 420, [2, 7, 13, 19, 31], 801, events=[(220, EVENT_CLEAR_ALL, 0)])
+    generator = random.Random(802)
+    start = 16 * 240.0
+    case.add(Burst(24, random_tribits(symbols_to_end(case, start), generator), start, 500,
+                   doppler=210, phase=0.9))
+    return case
+
+
+CASES = [workload, levels, resync, timing, trailing, backpressure, enable, resets]
+
+
+# WRITERS
+def write_lines(path, values, digits):
+    with open(path, "w") as handle:
+        for value in values:
+            handle.write("%0*x\n" % (digits, value & ((1 << (4 * digits)) - 1)))
+
+
+def write_case(case, folder):
+    os.makedirs(folder, exist_ok=True)
+    samples = case.samples()
+    coef = prototype()
+    words, frames, _ = run(samples, coef, case.regs, case.events)
+
+    write_lines(os.path.join(folder, "samples.hex"),
+                [((i & 0x3FFF) << 14) | (q & 0x3FFF) for i, q in samples], 7)
+    write_lines(os.path.join(folder, "coef.hex"), coef, 4)
+    write_lines(os.path.join(folder, "regs.hex"), [case.regs[name] for name in REGISTER_ORDER], 8)
+    write_lines(os.path.join(folder, "words.hex"), words, 8)
+
+    meta = [len(samples), len(words), frames, len(case.events)]
+    for frame, kind, value in case.events:
+        meta += [frame, kind, value]
+    meta += [0] * max(0, 8 - len(meta))
+    write_lines(os.path.join(folder, "meta.hex"), meta, 8)
+
+    peak = max(max(abs(i), abs(q)) for i, q in samples)
+    print("%-13s %6d samples %5d frames %5d words, peak input %d" %
+          (case.name, len(samples), frames, len(words), peak))
+
+
+def main():
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    names = [maker.__name__ for maker in CASES]
+    parser = argparse.ArgumentParser(
+        description="Regenerate the vdl2_demod test cases. Run from anywhere as "
+                    "'python3 model/gen_cases.py' to rewrite every folder under tests/cases, "
+                    "or name the cases to rewrite.")
+    parser.add_argument("names", nargs="*", metavar="NAME",
+                        help="cases to write (default all): " + ", ".join(names))
+    parser.add_argument("--out", default=os.path.join(root, "tests", "cases"),
+                        help="folder that receives one subfolder per case")
+    arguments = parser.parse_args()
+    for name in arguments.names:
+        if name not in names:
+            parser.error("unknown case %s" % name)
+
+    for maker in CASES:
+        if arguments.names and maker.__name__ not in arguments.names:
+            continue
+        case = maker()
+        write_case(case, os.path.join(arguments.out, case.name))
+
+
+if __name__ == "__main__":
+    main()
