@@ -1,0 +1,79 @@
+// Per-channel state ring of the channel engine, one entry per slot.
+module chan_state #(
+  parameter PEAK_BITS  = 38,
+  parameter DEMOD_BITS = 210
+) (
+  input  wire                  clk,
+  input  wire                  rst_n,
+  input  wire                  scan_en,
+  input  wire                  ring_shift,
+  input  wire [4:0]            slot_chan,
+  input  wire                  pend_take,   // pending bit of slot_chan consumed
+  input  wire [31:0]           cfg_chan_en,
+  input  wire                  chan_clear_all,
+  input  wire [PEAK_BITS-1:0]  peak_head,
+  output wire [PEAK_BITS-1:0]  peak_tail,
+  input  wire [DEMOD_BITS-1:0] demod_head,
+  output wire [DEMOD_BITS-1:0] demod_tail,
+  output wire                  chan_pend,
+  output wire                  chan_en
+);
+
+  localparam DEPTH = 31;
+
+  // RING
+  // The working entry of each group sits in its own unit, so the ring holds
+  // 31 of the 32 channels and the head is written from that working entry.
+  wire ring_clk;
+
+  clk_gate u_ring_gate (
+    .clk         (clk),
+    .enable      (ring_shift),
+    .test_enable (scan_en),
+    .gated_clk   (ring_clk)
+  );
+
+  reg [PEAK_BITS-1:0]  peak_ring  [0:DEPTH-1];
+  reg [DEMOD_BITS-1:0] demod_ring [0:DEPTH-1];
+
+  integer i;
+
+  always @(posedge ring_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (i = 0; i < DEPTH; i = i + 1) begin
+        peak_ring[i]  <= {PEAK_BITS{1'b0}};
+        demod_ring[i] <= {DEMOD_BITS{1'b0}};
+      end
+    end else begin
+      for (i = 0; i < DEPTH - 1; i = i + 1) begin
+        peak_ring[i]  <= peak_ring[i + 1];
+        demod_ring[i] <= demod_ring[i + 1];
+      end
+      peak_ring[DEPTH - 1]  <= peak_head;
+      demod_ring[DEPTH - 1] <= demod_head;
+    end
+  end
+
+  assign peak_tail  = peak_ring[0];
+  assign demod_tail = demod_ring[0];
+
+  // PENDING CLEAR
+  reg  [31:0] enable_last;
+  reg  [31:0] pend;
+  wire [31:0] pend_set  = (enable_last & ~cfg_chan_en) | {32{chan_clear_all}};
+  wire [31:0] pend_done = pend_take ? (32'd1 << slot_chan) : 32'd0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_last <= 32'd0;
+      pend        <= 32'd0;
+    end else begin
+      enable_last <= cfg_chan_en;
+      pend        <= (pend & ~pend_done) | pend_set;
+    end
+  end
+
+  assign chan_pend = pend[slot_chan];
+  assign chan_en   = cfg_chan_en[slot_chan];
+
+endmodule

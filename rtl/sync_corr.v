@@ -1,0 +1,466 @@
+// Differential correlator, energies, metric and peak test of one slot.
+module sync_corr (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire        slot_run,
+  input  wire [6:0]  slot_phase,
+  input  wire [31:0] new_sample,
+  input  wire [31:0] rd_sample,
+  input  wire [15:0] cfg_sync_thresh,
+  input  wire [15:0] cfg_resync_thresh,
+  input  wire        chan_pend,
+  input  wire        chan_en,
+  input  wire        tail_in_burst,
+  input  wire        ring_shift,
+  input  wire [37:0] peak_tail,
+  output wire [37:0] peak_head,
+  output reg  [18:0] corr_re,       // C' for the Doppler estimate
+  output reg  [18:0] corr_im,
+  output wire        dopp_start,
+  input  wire [13:0] dopp_word,
+  output wire        pend_take,
+  output wire        peak_event,    // confirming cycle
+  output reg         confirm,
+  output reg         clear,
+  output reg  [13:0] confirm_dw
+);
+
+  localparam PHASE_NORM  = 7'd43;
+  localparam PHASE_SHIFT = 7'd44;
+  localparam PHASE_SQUARE = 7'd45;
+  localparam PHASE_PRODUCT = 7'd46;
+  localparam PHASE_SUM   = 7'd47;
+  localparam PHASE_DIV   = 7'd48;
+  localparam PHASE_PEAK  = 7'd62;
+  localparam ARM_COUNT   = 7'd77;
+
+  wire [6:0] ph = slot_run ? slot_phase : 7'd127;
+
+  // SAMPLE PAIR
+  reg signed [15:0] cur_re;
+  reg signed [15:0] cur_im;
+  reg signed [15:0] prev_re;
+  reg signed [15:0] prev_im;
+
+  wire sample_load = !ph[0] && (ph >= 7'd4) && (ph <= 7'd34);
+
+  always @(posedge clk) begin
+    if (sample_load) begin
+      prev_re <= (ph == 7'd4) ? new_sample[31:16] : cur_re;
+      prev_im <= (ph == 7'd4) ? new_sample[15:0] : cur_im;
+      cur_re  <= rd_sample[31:16];
+      cur_im  <= rd_sample[15:0];
+    end
+  end
+
+  // OPERANDS
+  // Even phases square the current sample, odd phases take a[k] * conj(a[k+1]).
+  reg signed [15:0] x_re;
+  reg signed [15:0] x_im;
+  reg signed [15:0] y_re;
+  reg signed [15:0] y_im;
+  reg               op_valid;
+  reg               op_energy;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_valid  <= 1'b0;
+      op_energy <= 1'b0;
+    end else begin
+      op_valid  <= (ph >= 7'd4) && (ph <= 7'd36);
+      op_energy <= !ph[0];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (ph == 7'd4) begin
+      x_re <= new_sample[31:16];
+      x_im <= new_sample[15:0];
+      y_re <= new_sample[31:16];
+      y_im <= new_sample[15:0];
+    end else if (ph[0]) begin
+      x_re <= prev_re;
+      x_im <= prev_im;
+      y_re <= cur_re;
+      y_im <= cur_im;
+    end else begin
+      x_re <= cur_re;
+      x_im <= cur_im;
+      y_re <= cur_re;
+      y_im <= cur_im;
+    end
+  end
+
+  // COMPLEX MULTIPLIER
+  reg signed [31:0] prod_rr;
+  reg signed [31:0] prod_ii;
+  reg signed [31:0] prod_ir;
+  reg signed [31:0] prod_ri;
+  reg               prod_valid;
+  reg               prod_energy;
+
+  always @(posedge clk) begin
+    prod_rr <= x_re * y_re;
+    prod_ii <= x_im * y_im;
+    prod_ir <= x_im * y_re;
+    prod_ri <= x_re * y_im;
+  end
+
+  reg signed [32:0] d_re;
+  reg signed [32:0] d_im;
+  reg               d_valid;
+  reg               d_energy;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prod_valid  <= 1'b0;
+      prod_energy <= 1'b0;
+      d_valid     <= 1'b0;
+      d_energy    <= 1'b0;
+    end else begin
+      prod_valid  <= op_valid;
+      prod_energy <= op_energy;
+      d_valid     <= prod_valid;
+      d_energy    <= prod_energy;
+    end
+  end
+
+  always @(posedge clk) begin
+    d_re <= prod_rr + prod_ii;
+    d_im <= prod_ir - prod_ri;
+  end
+
+  // ENERGIES
+  reg [35:0] energy_a;
+  reg [35:0] energy_b;
+
+  always @(posedge clk) begin
+    if (ph == 7'd0) begin
+      energy_a <= 36'd0;
+      energy_b <= 36'd0;
+    end else if (d_valid && d_energy) begin
+      if (ph <= 7'd37) begin
+        energy_a <= energy_a + {3'b000, d_re};
+      end
+      if (ph >= 7'd9) begin
+        energy_b <= energy_b + {3'b000, d_re};
+      end
+    end
+  end
+
+  // SYNC STEP UNROTATION
+  // D_k is valid at phase 2k + 8 and is turned back by D[15 - k].
+  reg [2:0] step;
+
+  always @(*) begin
+    case (ph[4:1])
+      4'd4:    step = 3'd3;
+      4'd5:    step = 3'd7;
+      4'd6:    step = 3'd5;
+      4'd7:    step = 3'd6;
+      4'd8:    step = 3'd5;
+      4'd9:    step = 3'd2;
+      4'd10:   step = 3'd7;
+      4'd11:   step = 3'd1;
+      4'd12:   step = 3'd4;
+      4'd13:   step = 3'd6;
+      4'd14:   step = 3'd1;
+      4'd15:   step = 3'd0;
+      4'd0:    step = 3'd4;
+      4'd1:    step = 3'd2;
+      4'd2:    step = 3'd3;
+      default: step = 3'd0;
+    endcase
+  end
+
+  reg signed [32:0] even_re;
+  reg signed [32:0] even_im;
+
+  always @(*) begin
+    case (step[2:1])
+      2'd0: begin
+        even_re = d_re;
+        even_im = d_im;
+      end
+      2'd1: begin
+        even_re = d_im;
+        even_im = -d_re;
+      end
+      2'd2: begin
+        even_re = -d_re;
+        even_im = -d_im;
+      end
+      default: begin
+        even_re = -d_im;
+        even_im = d_re;
+      end
+    endcase
+  end
+
+  reg signed [32:0] turn_re;
+  reg signed [32:0] turn_im;
+  reg signed [33:0] turn_sum;
+  reg signed [33:0] turn_diff;
+  reg               turn_odd;
+
+  always @(posedge clk) begin
+    if (d_valid && !d_energy) begin
+      turn_re   <= even_re;
+      turn_im   <= even_im;
+      turn_sum  <= even_re + even_im;
+      turn_diff <= even_im - even_re;
+      turn_odd  <= step[0];
+    end
+  end
+
+  // 45 DEGREE SCALING
+  // One shift-add multiplier by 46341 serves both parts, the sum in odd
+  // phases and the difference in even phases.
+  wire signed [33:0] scale_in = ph[0] ? turn_sum : turn_diff;
+  wire signed [49:0] scale_x  = {{16{scale_in[33]}}, scale_in};
+
+  reg signed [49:0] scale_a;
+  reg signed [49:0] scale_b;
+  reg signed [49:0] scale_c;
+  reg signed [49:0] scale_d;
+
+  always @(posedge clk) begin
+    scale_a <= (scale_x <<< 15) + (scale_x <<< 13);
+    scale_b <= (scale_x <<< 12) + (scale_x <<< 10);
+    scale_c <= (scale_x <<< 8) + (scale_x <<< 2);
+    scale_d <= scale_x;
+  end
+
+  // verilator lint_off UNUSEDSIGNAL
+  wire signed [49:0] scale_full = (scale_a + scale_b) + (scale_c + scale_d);
+  // verilator lint_on UNUSEDSIGNAL
+
+  reg signed [33:0] scale_out;
+
+  always @(posedge clk) begin
+    scale_out <= scale_full[49:16];
+  end
+
+  // CORRELATION SUM
+  reg signed [32:0] hold_re;
+  reg signed [32:0] hold_im;
+  reg               hold_odd;
+  reg signed [32:0] late_im;
+  reg               late_odd;
+  reg signed [37:0] corr_sum_re;
+  reg signed [37:0] corr_sum_im;
+
+  always @(posedge clk) begin
+    if (ph[0] && (ph >= 7'd9) && (ph <= 7'd39)) begin
+      hold_re  <= turn_re;
+      hold_im  <= turn_im;
+      hold_odd <= turn_odd;
+    end
+    if (ph[0]) begin
+      late_im  <= hold_im;
+      late_odd <= hold_odd;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (ph == 7'd0) begin
+      corr_sum_re <= 38'sd0;
+      corr_sum_im <= 38'sd0;
+    end else begin
+      if (ph[0] && (ph >= 7'd11) && (ph <= 7'd41)) begin
+        corr_sum_re <= corr_sum_re + (hold_odd ? {{4{scale_out[33]}}, scale_out} : {{5{hold_re[32]}}, hold_re});
+      end
+      if (!ph[0] && (ph >= 7'd12) && (ph <= 7'd42)) begin
+        corr_sum_im <= corr_sum_im + (late_odd ? {{4{scale_out[33]}}, scale_out} : {{5{late_im[32]}}, late_im});
+      end
+    end
+  end
+
+  // NORMALIZATION
+  wire [35:0] energy_max = (energy_a > energy_b) ? energy_a : energy_b;
+
+  reg [5:0] length;
+  integer   bit_index;
+
+  always @(*) begin
+    length = 6'd0;
+    for (bit_index = 0; bit_index < 36; bit_index = bit_index + 1) begin
+      if (energy_max[bit_index]) begin
+        length = bit_index[5:0] + 6'd1;
+      end
+    end
+  end
+
+  reg [5:0] norm_shift;   // 18 + sh, from 1 to 36
+  reg       energy_zero;
+
+  always @(posedge clk) begin
+    if (ph == PHASE_NORM) begin
+      norm_shift  <= length;
+      energy_zero <= (energy_max == 36'd0);
+    end
+  end
+
+  // Shifting x * 2^18 right by 18 + sh covers left and right shifts alike.
+  wire signed [55:0] wide_re = {corr_sum_re, 18'd0};
+  wire signed [55:0] wide_im = {corr_sum_im, 18'd0};
+  wire signed [55:0] norm_re = wide_re >>> norm_shift;
+  wire signed [55:0] norm_im = wide_im >>> norm_shift;
+  // verilator lint_off UNUSEDSIGNAL
+  wire [53:0]        norm_a  = {energy_a, 18'd0} >> norm_shift;
+  wire [53:0]        norm_b  = {energy_b, 18'd0} >> norm_shift;
+  // verilator lint_on UNUSEDSIGNAL
+
+  function [18:0] sat19;
+    input signed [55:0] value;
+    begin
+      if (value > 56'sd262143) begin
+        sat19 = 19'h3ffff;
+      end else if (value < -56'sd262144) begin
+        sat19 = 19'h40000;
+      end else begin
+        sat19 = value[18:0];
+      end
+    end
+  endfunction
+
+  reg [17:0] energy_a_n;
+  reg [17:0] energy_b_n;
+
+  always @(posedge clk) begin
+    if (ph == PHASE_SHIFT) begin
+      corr_re    <= sat19(norm_re);
+      corr_im    <= sat19(norm_im);
+      energy_a_n <= norm_a[17:0];
+      energy_b_n <= norm_b[17:0];
+    end
+  end
+
+  assign dopp_start = (ph == PHASE_SQUARE);
+
+  // METRIC PRODUCTS
+  // Two lanes of 20 x 20 bits, each split into a low and a high 10-bit half
+  // of the second operand so that every stage holds one narrow multiply.
+  wire signed [19:0] lane0_a = (ph == PHASE_SQUARE) ? {corr_re[18], corr_re} : {2'b00, energy_a_n};
+  wire signed [19:0] lane0_b = (ph == PHASE_SQUARE) ? {corr_re[18], corr_re} : {2'b00, energy_b_n};
+  wire signed [19:0] lane1_a = {corr_im[18], corr_im};
+
+  reg signed [30:0] lane0_lo;
+  reg signed [29:0] lane0_hi;
+  reg signed [30:0] lane1_lo;
+  reg signed [29:0] lane1_hi;
+
+  always @(posedge clk) begin
+    lane0_lo <= lane0_a * $signed({1'b0, lane0_b[9:0]});
+    lane0_hi <= lane0_a * $signed(lane0_b[19:10]);
+    lane1_lo <= lane1_a * $signed({1'b0, lane1_a[9:0]});
+    lane1_hi <= lane1_a * $signed(lane1_a[19:10]);
+  end
+
+  // verilator lint_off UNUSEDSIGNAL
+  wire signed [39:0] lane0_prod = {{9{lane0_lo[30]}}, lane0_lo} + {lane0_hi, 10'd0};
+  wire signed [39:0] lane1_prod = {{9{lane1_lo[30]}}, lane1_lo} + {lane1_hi, 10'd0};
+  // verilator lint_on UNUSEDSIGNAL
+
+  reg [37:0] square_re;
+  reg [37:0] square_im;
+  reg [37:0] numer;
+  reg [35:0] denom;
+
+  always @(posedge clk) begin
+    if (ph == PHASE_PRODUCT) begin
+      square_re <= lane0_prod[37:0];
+      square_im <= lane1_prod[37:0];
+    end
+    if (ph == PHASE_SUM) begin
+      numer <= square_re + square_im;
+      denom <= lane0_prod[35:0];
+    end
+  end
+
+  // DIVIDER
+  // Two quotient bits a cycle over phases 49 to 56.
+  reg [35:0] rem;
+  reg [15:0] quot;
+  reg        quot_zero;
+  reg        quot_sat;
+
+  // The remainder stays below the denominator, so 36 bits hold it.
+  // verilator lint_off UNUSEDSIGNAL
+  wire [36:0] rem_x2   = {rem, 1'b0};
+  wire        bit_hi   = rem_x2 >= {1'b0, denom};
+  wire [36:0] rem_mid  = bit_hi ? rem_x2 - {1'b0, denom} : rem_x2;
+  wire [36:0] rem_x4   = {rem_mid[35:0], 1'b0};
+  wire        bit_lo   = rem_x4 >= {1'b0, denom};
+  wire [36:0] rem_next = bit_lo ? rem_x4 - {1'b0, denom} : rem_x4;
+  // verilator lint_on UNUSEDSIGNAL
+
+  always @(posedge clk) begin
+    if (ph == PHASE_DIV) begin
+      rem       <= numer[35:0];
+      quot      <= 16'd0;
+      quot_zero <= energy_zero || (denom == 36'd0);
+      quot_sat  <= numer >= {2'b00, denom};
+    end else if ((ph >= 7'd49) && (ph <= 7'd56)) begin
+      rem  <= rem_next[35:0];
+      quot <= {quot[13:0], bit_hi, bit_lo};
+    end
+  end
+
+  wire [15:0] metric = quot_zero ? 16'd0 : (quot_sat ? 16'hffff : quot);
+
+  // PEAK TEST
+  reg  [6:0]  fresh;
+  reg         cand_valid;
+  reg  [15:0] cand_q;
+  reg  [13:0] cand_dw;
+
+  wire        peak_now   = (ph == PHASE_PEAK);
+  wire [6:0]  fresh_inc  = (fresh >= ARM_COUNT) ? ARM_COUNT : fresh + 7'd1;
+  wire [6:0]  fresh_next = chan_en ? fresh_inc : fresh;
+  wire        armed      = chan_en && (fresh_next >= ARM_COUNT);
+  wire [15:0] metric_eff = armed ? metric : 16'd0;
+  wire [15:0] threshold  = tail_in_burst ? cfg_resync_thresh : cfg_sync_thresh;
+  wire        is_cand    = armed && !energy_zero && (metric >= threshold);
+  wire        peak_found = cand_valid && (metric_eff < cand_q);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fresh      <= 7'd0;
+      cand_valid <= 1'b0;
+      cand_q     <= 16'd0;
+      cand_dw    <= 14'd0;
+      confirm    <= 1'b0;
+      clear      <= 1'b0;
+      confirm_dw <= 14'd0;
+    end else if (ring_shift) begin
+      {cand_dw, cand_q, cand_valid, fresh} <= peak_tail;
+    end else if (peak_now) begin
+      confirm_dw <= cand_dw;
+      if (chan_pend) begin
+        fresh      <= {6'd0, chan_en};
+        cand_valid <= 1'b0;
+        confirm    <= 1'b0;
+        clear      <= 1'b1;
+      end else begin
+        fresh   <= fresh_next;
+        confirm <= peak_found;
+        clear   <= 1'b0;
+        if (peak_found) begin
+          cand_valid <= 1'b0;
+        end else if (is_cand) begin
+          cand_valid <= 1'b1;
+          cand_q     <= metric;
+          cand_dw    <= dopp_word;
+        end else begin
+          cand_valid <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign peak_head = {cand_dw, cand_q, cand_valid, fresh};
+  assign pend_take  = peak_now && chan_pend;
+  assign peak_event = peak_now && !chan_pend && peak_found;
+
+endmodule
