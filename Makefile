@@ -1,0 +1,88 @@
+NUM_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT  ?= /opt/pdk
+
+WORK   ?= build/flow
+STAMPS := $(WORK)/stamps
+RESULT := $(WORK)/results/ihp-sg13g2/vdl2_demod/base
+LOGS   := $(WORK)/logs/ihp-sg13g2/vdl2_demod/base
+
+DESIGN_JSON ?= design.json
+RTL_FILES   ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+
+OPENROAD := $(shell command -v openroad)
+YOSYS    := $(shell command -v yosys)
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(abspath $(WORK)) \
+	PROJECT_ROOT=$(CURDIR) \
+	RTL_FILES="$(RTL_FILES)" \
+	NUM_CORES=$(NUM_CORES) \
+	OPENROAD_EXE=$(OPENROAD) YOSYS_EXE=$(YOSYS) \
+	FLOW_HOME=$(FLOW_HOME)
+
+# STAGE HASHES
+# A stage is redone when the content of its inputs changes. Dates are no
+# guide, because the checkout is laid anew while build/ survives.
+hash = $(shell cat $(1) | sha256sum | cut -c1-16)
+
+TOOLS_ID       := $(shell (openroad -version; yosys -V) 2>/dev/null | sha256sum | cut -c1-16)
+SYNTH_INPUTS   := $(RTL_FILES) constraints/func.sdc flow/config.mk
+SYNTH_HASH     := $(call hash,$(SYNTH_INPUTS))$(TOOLS_ID)
+FLOOR_INPUTS   := flow/config.mk flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
+FLOOR_HASH     := $(shell echo $(SYNTH_HASH) $(CORE_TARGET_UTILIZATION) $(CELL_GROWTH) $(call hash,$(FLOOR_INPUTS)) | sha256sum | cut -c1-16)
+PLACE_INPUTS   := flow/scan_stitch.tcl
+PLACE_HASH     := $(shell echo $(FLOOR_HASH) $(call hash,$(PLACE_INPUTS)) | sha256sum | cut -c1-16)
+
+SYNTH_STAMP := $(STAMPS)/synth-$(SYNTH_HASH)
+FLOOR_STAMP := $(STAMPS)/floorplan-$(FLOOR_HASH)
+PLACE_STAMP := $(STAMPS)/place-$(PLACE_HASH)
+
+PLACED_ODB := $(RESULT)/3_place.odb
+
+.PHONY: synth floorplan place ci-flow check-flow check-floorplan banned signoff-early clean-flow
+
+synth: $(SYNTH_STAMP)
+floorplan: $(FLOOR_STAMP)
+place: $(PLACE_STAMP)
+
+# STAGES
+$(SYNTH_STAMP):
+	@mkdir -p $(STAMPS)
+	rm -f $(STAMPS)/synth-* $(STAMPS)/floorplan-* $(STAMPS)/place-*
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	$(ORFS) synth-report
+	python3 scripts/banned_cells.py $(RESULT)/1_2_yosys.v --budget 600 | tee $(WORK)/banned.txt
+	touch $@
+
+$(FLOOR_STAMP): | $(SYNTH_STAMP)
+	rm -f $(STAMPS)/floorplan-* $(STAMPS)/place-*
+	$(ORFS) do-floorplan
+	touch $@
+
+$(PLACE_STAMP): | $(FLOOR_STAMP)
+	rm -f $(STAMPS)/place-*
+	$(ORFS) do-place
+	touch $@
+
+# CHECKS
+banned: synth
+	python3 scripts/banned_cells.py $(RESULT)/1_2_yosys.v --budget 600
+
+check-flow: place
+	$(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_flow.tcl \
+	  -log $(WORK)/check_flow.log -- $(PLACED_ODB) $(LOGS)
+
+check-floorplan: place
+	$(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl \
+	  -log $(WORK)/check_floorplan.log -- $(PLACED_ODB)
+
+ci-flow: place banned check-flow check-floorplan
+
+signoff-early: place
+	signoff run signoff/vdl2_demod.toml --early $(PLACED_ODB) --out $(WORK)/signoff_early
+
+clean-flow:
+	rm -rf $(WORK)

@@ -1,0 +1,82 @@
+# DESIGN
+export DESIGN_NAME     = vdl2_demod
+export DESIGN_NICKNAME = vdl2_demod
+export PLATFORM        = ihp-sg13g2
+
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(RTL_FILES))
+export SDC_FILE      = $(PROJECT_ROOT)/constraints/func.sdc
+
+# ORFS forgets SDC_FILE after synthesis; the clock and scan hooks read this one.
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+export PLATFORM_TCL = $(PROJECT_ROOT)/flow/setup.tcl
+
+# MACROS
+# Every SRAM view comes from the PDK. The platform's Liberty for the 512x64
+# and 64x64 macros gives max_capacitance as 6.4e-14 in a pF library, which
+# stops repair (RSZ-0169), and the 512x32 and 512x16 exist only in the PDK.
+SRAM_PDK   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_VIEWS = $(foreach size,512x64 512x32 512x16 64x64,$(SRAM_PDK)/%/RM_IHPSG13_1P_$(size)_c2_bm_bist)
+
+export ADDITIONAL_LEFS      = $(addsuffix .lef,$(subst %,lef,$(SRAM_VIEWS)))
+export ADDITIONAL_GDS       = $(addsuffix .gds,$(subst %,gds,$(SRAM_VIEWS)))
+export ADDITIONAL_TYP_LIBS  = $(addsuffix _typ_1p20V_25C.lib,$(subst %,lib,$(SRAM_VIEWS)))
+export ADDITIONAL_SLOW_LIBS = $(addsuffix _slow_1p08V_125C.lib,$(subst %,lib,$(SRAM_VIEWS)))
+export ADDITIONAL_FAST_LIBS = $(addsuffix _fast_1p32V_m55C.lib,$(subst %,lib,$(SRAM_VIEWS)))
+export ADDITIONAL_LIBS      = $(ADDITIONAL_TYP_LIBS)
+
+# CORNERS
+# Repair sees the slow and the fast corner at once, as sign-off does.
+export CORNERS = slow fast
+
+# SYNTHESIS
+# The area script maps for delay on this kit and met timing where the speed
+# script missed it. ABC's buffers are stripped at the floorplan and repair
+# buffers afresh.
+export ABC_AREA           = 1
+export REMOVE_ABC_BUFFERS = 1
+export SYNTH_HIERARCHICAL = 0
+
+# Drive-16 cells are not used anywhere, the clock tree included.
+export DONT_USE_CELLS = sg13g2_buf_16 sg13g2_inv_16
+
+# FLOORPLAN
+# The core is sized by flow/floorplan.tcl from the synthesized area. ORFS
+# needs a first outline to start from, which that script replaces.
+export CORE_UTILIZATION   = 40
+export CORE_ASPECT_RATIO  = 0.625
+export CORE_MARGIN        = 10
+
+export CORE_TARGET_UTILIZATION = 50
+export CELL_GROWTH             = 1.20
+
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
+export IO_CONSTRAINTS     = $(PROJECT_ROOT)/flow/pins.tcl
+export PDN_TCL            = $(PROJECT_ROOT)/flow/pdn.tcl
+
+# The macros are placed by query in flow/floorplan.tcl. Their halos become
+# placement blockages there, so the placer's own halo is zero.
+export MACRO_PLACE_HALO = 0 0
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+
+# Chains are stitched by location once the cells have first positions.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+
+# CLOCK TREE
+# The kit's fanout limit of 8 binds the tree as well.
+export CTS_CLUSTER_SIZE  = 8
+export CTS_BUF_DISTANCE  = 100
+export PRE_CTS_TCL       = $(PROJECT_ROOT)/flow/clock.tcl
+
+# Port budgets follow the tree, so timing repair waits for the SDC to be read
+# again with the tree built.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/post_cts.tcl
+
+export HOLD_SLACK_MARGIN = 0.03
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
