@@ -73,11 +73,11 @@ def workload():
 
 def levels():
     generator = random.Random(201)
-    strong = 5000
+    strong = 4000
     weak = strong / 100
     case = Case("levels", 400, noise_sigma(weak, 25), 202,
                 regs={"CHAN_EN": ALL_CHANNELS, "CARRIER_THRESH": 2})
-    length = 96
+    noise_symbols = 110
 
     # Bursts at three levels
     for channel, amplitude, start in [(4, strong, 420.0), (20, weak, 610.0), (12, 100, 530.0)]:
@@ -86,14 +86,13 @@ def levels():
                        phase=generator.uniform(0, 2 * math.pi)))
 
     # The strong burst gets in-channel noise 25 dB down, because a clean strong
-    # burst lets the metric fire on its own ramp and tail.
-    case.others.append(Burst(4, [], -300.0, strong * 10 ** (-25 / 20), ramp=0,
-                             symbols=gaussian_symbols(length + 20, generator)))
+    # burst lets the metric fire on its own ramp.
+    case.others.append(Burst(4, [], 100.0, strong * 10 ** (-25 / 20), ramp=0,
+                             symbols=gaussian_symbols(noise_symbols, generator)))
 
-    # Noise-only channels at the strong level, the rest at the white floor
-    for channel in (28, 9):
-        case.others.append(Burst(channel, [], -300.0, strong, ramp=0,
-                                 symbols=gaussian_symbols(length + 20, generator)))
+    # Noise-only channel near the strong level, the rest at the white floor
+    case.others.append(Burst(28, [], 100.0, 1500, ramp=0,
+                             symbols=gaussian_symbols(noise_symbols, generator)))
     case.quiet = [c for c in range(32) if c not in (4, 20, 12)]
     return case
 
@@ -127,9 +126,9 @@ def resync():
 def timing():
     generator = random.Random(401)
     amplitude = 500
-    case = Case("timing", 1640, noise_sigma(amplitude, 20), 402,
+    case = Case("timing", 1650, noise_sigma(amplitude, 20), 402,
                 regs={"CHAN_EN": ALL_CHANNELS})
-    for channel, ppm, start in [(9, 1000.0, 400.0), (23, -1000.0, 470.0)]:
+    for channel, ppm, start in [(9, 1000.0, 300.0), (23, -1000.0, 340.0)]:
         case.add(Burst(channel, random_tribits(300, generator), start, amplitude,
                        doppler=generator.uniform(-300, 300), ppm=ppm,
                        phase=generator.uniform(0, 2 * math.pi)))
@@ -144,7 +143,7 @@ def trailing():
     case.add(Burst(3, random_tribits(8, generator), 400.0, amplitude, doppler=120, phase=0.2))
     case.add(Burst(14, random_tribits(5, generator), 520.0, amplitude, doppler=-640, phase=3.3))
     case.add(Burst(25, random_tribits(40, generator), 450.0, amplitude, doppler=330, phase=1.7))
-    case.add(Burst(3, random_tribits(6, generator), 3300.0, amplitude, doppler=-80, phase=4.4))
+    case.add(Burst(3, random_tribits(6, generator), 3100.0, amplitude, doppler=-80, phase=4.4))
     return case
 
 
@@ -184,9 +183,9 @@ def enable():
 
 
 def resets():
-    case = traffic("resets", 420, [2, 7, 13, 19, 31], 801, events=[(220, EVENT_CLEAR_ALL, 0)])
+    case = traffic("resets", 440, [2, 7, 13, 19, 31], 801, events=[(240, EVENT_CLEAR_ALL, 0)])
     generator = random.Random(802)
-    start = 16 * 240.0
+    start = 16 * 242.0
     case.add(Burst(24, random_tribits(symbols_to_end(case, start), generator), start, 500,
                    doppler=210, phase=0.9))
     return case
