@@ -70,9 +70,9 @@ module demod_dp (
                        dprev, low_count, held_valid, held_tribit, held_first, held_level};
 
   // STROBES
-  wire        [8:0]  tstep_mag = tstep_big ? 9'd256 : 9'd16;
+  wire        [10:0] tstep_mag = tstep_big ? 11'd1024 : 11'd256;
   wire signed [16:0] tstep_val = !tstep_nz ? 17'sd0 :
-                                 (tstep_neg ? -$signed({8'd0, tstep_mag}) : $signed({8'd0, tstep_mag}));
+                                 (tstep_neg ? -$signed({6'd0, tstep_mag}) : $signed({6'd0, tstep_mag}));
   wire        [16:0] t1        = {1'b0, tau} + SYMBOL_STEP + tstep_val;
 
   reg        strobe_on;
@@ -294,7 +294,9 @@ module demod_dp (
   wire [15:0] theta_bias  = cz + 16'd4096;
   // verilator lint_on UNUSEDSIGNAL
   wire [2:0]  decision    = sync_symbol ? dprev + sync_step : theta_bias[15:13];
+  // verilator lint_off UNUSEDSIGNAL
   wire [15:0] error_word  = cz - {decision, 13'd0};
+  // verilator lint_on UNUSEDSIGNAL
   wire [13:0] mag_scaled  = cx[19:6];
 
   reg               sym_data;
