@@ -153,7 +153,6 @@ class ChannelState:
         self.smid = (0, 0)
         self.sprev = (0, 0)
         self.decision = 0
-        self.data_count = 0
         self.low_count = 0
         self.held = None
 
@@ -330,29 +329,27 @@ class Engine:
                      timing=g)
 
         if tribit is not None:
-            self.data_symbol(state, tribit, level, words)
+            self.data_symbol(state, k - SYNC_SYMBOLS, tribit, level, words)
 
         state.sprev = s
         state.decision = decision
-        state.k = k + 1
+        state.k = (k + 1) & 0xFFFF
 
-    def data_symbol(self, state, tribit, level, words):
-        state.data_count += 1
+    def data_symbol(self, state, count, tribit, level, words):
         if level < self.regs["CARRIER_THRESH"]:
             state.low_count += 1
         else:
             state.low_count = 0
 
-        word = make_word(state.number, tribit, state.data_count == 1, False,
-                         state.dwh >> 2, level)
-        self.log(state, "data", start=state.start, count=state.data_count, tribit=tribit)
+        word = make_word(state.number, tribit, count == 1, False, state.dwh >> 2, level)
+        self.log(state, "data", start=state.start, count=count, tribit=tribit)
         if state.held is not None:
             words.append(state.held)
             state.held = None
 
         if state.low_count >= CARRIER_RUN:
             cause = "carrier"
-        elif state.data_count == self.regs["MAX_SYMBOLS"]:
+        elif count == self.regs["MAX_SYMBOLS"]:
             cause = "max"
         else:
             state.held = word
