@@ -347,16 +347,126 @@ module vdl2_demod (
   );
 
   // CHANNEL ENGINE
-  assign eng_done   = 1'b0;
-  assign bin_rd     = 1'b0;
-  assign bin_addr   = 5'd0;
-  assign bb_men     = 4'd0;
-  assign bb_wen     = 4'd0;
-  assign bb_addr    = 36'd0;
-  assign bb_din     = 256'd0;
-  assign bb_bm      = 256'd0;
-  assign word_valid = 1'b0;
-  assign word_data  = 32'd0;
+  wire         eng_slot_run;
+  wire [4:0]   eng_slot_chan;
+  wire [6:0]   eng_slot_phase;
+  wire [31:0]  eng_new_sample;
+  wire [31:0]  eng_rd_sample;
+  wire         eng_ring_shift;
+  wire         eng_demod_go;
+  wire [18:0]  eng_corr_re;
+  wire [18:0]  eng_corr_im;
+  wire         eng_dopp_start;
+  wire [13:0]  eng_dopp_word;
+  wire         eng_pend_take;
+  wire         eng_peak_event;
+  wire         eng_confirm;
+  wire         eng_clear;
+  wire [13:0]  eng_confirm_dw;
+  wire         eng_chan_pend;
+  wire         eng_chan_en;
+  wire [37:0]  eng_peak_head;
+  wire [37:0]  eng_peak_tail;
+  wire [209:0] eng_demod_head;
+  wire [209:0] eng_demod_tail;
+
+  bb_ctrl u_bb_ctrl (
+    .clk           (core_clk),
+    .rst_n         (core_rst_sync_n),
+    .frame_start   (frame_start),
+    .sweep_active  (sweep_active),
+    .sweep_addr    (sweep_addr),
+    .eng_done      (eng_done),
+    .bin_rd        (bin_rd),
+    .bin_addr      (bin_addr),
+    .bin_re        (bin_re),
+    .bin_im        (bin_im),
+    .bb_men        (bb_men),
+    .bb_wen        (bb_wen),
+    .bb_addr       (bb_addr),
+    .bb_din        (bb_din),
+    .bb_bm         (bb_bm),
+    .bb_dout       (bb_dout),
+    .cfg_bin_shift (cfg_bin_shift),
+    .slot_run      (eng_slot_run),
+    .slot_chan     (eng_slot_chan),
+    .slot_phase    (eng_slot_phase),
+    .new_sample    (eng_new_sample),
+    .rd_sample     (eng_rd_sample),
+    .ring_shift    (eng_ring_shift),
+    .demod_go      (eng_demod_go)
+  );
+
+  sync_corr u_sync_corr (
+    .clk               (core_clk),
+    .rst_n             (core_rst_sync_n),
+    .slot_run          (eng_slot_run),
+    .slot_phase        (eng_slot_phase),
+    .new_sample        (eng_new_sample),
+    .rd_sample         (eng_rd_sample),
+    .cfg_sync_thresh   (cfg_sync_thresh),
+    .cfg_resync_thresh (cfg_resync_thresh),
+    .chan_pend         (eng_chan_pend),
+    .chan_en           (eng_chan_en),
+    .tail_in_burst     (eng_demod_tail[209]),
+    .ring_shift        (eng_ring_shift),
+    .peak_tail         (eng_peak_tail),
+    .peak_head         (eng_peak_head),
+    .corr_re           (eng_corr_re),
+    .corr_im           (eng_corr_im),
+    .dopp_start        (eng_dopp_start),
+    .dopp_word         (eng_dopp_word),
+    .pend_take         (eng_pend_take),
+    .peak_event        (eng_peak_event),
+    .confirm           (eng_confirm),
+    .clear             (eng_clear),
+    .confirm_dw        (eng_confirm_dw)
+  );
+
+  dopp_est u_dopp_est (
+    .clk       (core_clk),
+    .rst_n     (core_rst_sync_n),
+    .start     (eng_dopp_start),
+    .corr_re   (eng_corr_re),
+    .corr_im   (eng_corr_im),
+    .dopp_word (eng_dopp_word)
+  );
+
+  demod_dp u_demod_dp (
+    .clk                (core_clk),
+    .rst_n              (core_rst_sync_n),
+    .demod_go           (eng_demod_go),
+    .slot_chan          (eng_slot_chan),
+    .ring_shift         (eng_ring_shift),
+    .rd_sample          (eng_rd_sample),
+    .peak_event         (eng_peak_event),
+    .confirm            (eng_confirm),
+    .clear              (eng_clear),
+    .confirm_dw         (eng_confirm_dw),
+    .cfg_carrier_thresh (cfg_carrier_thresh),
+    .cfg_max_symbols    (cfg_max_symbols),
+    .state_tail         (eng_demod_tail),
+    .state_head         (eng_demod_head),
+    .word_valid         (word_valid),
+    .word_data          (word_data)
+  );
+
+  chan_state u_chan_state (
+    .clk            (core_clk),
+    .rst_n          (core_rst_sync_n),
+    .scan_en        (scan_en),
+    .ring_shift     (eng_ring_shift),
+    .slot_chan      (eng_slot_chan),
+    .pend_take      (eng_pend_take),
+    .cfg_chan_en    (cfg_chan_en),
+    .chan_clear_all (chan_clear_all),
+    .peak_head      (eng_peak_head),
+    .peak_tail      (eng_peak_tail),
+    .demod_head     (eng_demod_head),
+    .demod_tail     (eng_demod_tail),
+    .chan_pend      (eng_chan_pend),
+    .chan_en        (eng_chan_en)
+  );
 
   // SYMBOL OUTPUT
   sym_out u_sym_out (
