@@ -130,6 +130,13 @@ def check_case(case):
         error = signed(group[0] >> 10, 12) * HZ_PER_LSB - item.doppler
         doppler_errors.append((abs(error), label))
 
+    # Decoded bursts that no transmitted burst explains
+    for channel in sorted({item.channel for item in case.bursts}):
+        references = [item.reference_frame() for item in case.bursts if item.channel == channel]
+        for start, group in segments(words, engine.trace[channel], channel):
+            if all(abs(start - reference) > 3 for reference in references):
+                problems.append("ch %d: %d extra words from sample %d" % (channel, len(group), start))
+
     # Channels that must stay silent
     loud = sorted({word >> 27 for word in words} & set(case.quiet))
     if loud:
@@ -204,12 +211,27 @@ def check_weak():
            "%d tribits, Doppler error %.1f Hz" % (decoded, doppler_errors[0][0]))
 
 
+# STRONG BURST
+def check_strong(snr):
+    generator = random.Random(970)
+    amplitude = 2000
+    case = gen_cases.Case("strong", 420, noise_sigma(amplitude, snr), 971,
+                          regs={"CHAN_EN": 0xFFFFFFFF})
+    case.add(Burst(5, random_tribits(25, generator), 430.0, amplitude, doppler=180, phase=0.7))
+    case.quiet = [c for c in range(32) if c != 5]
+    problems, _, decoded, _ = check_case(case)
+    report("strong burst at %.0f dB" % snr, not problems,
+           "; ".join(problems) if problems else "%d tribits, clean end" % decoded)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Self-checks of the vdl2_demod model.")
     parser.add_argument("--bad-gray", action="store_true",
                         help="transmit with a wrong Gray table; the decode checks must fail")
     parser.add_argument("--skip-long", action="store_true",
                         help="leave out the two 6,000-symbol runs (reported as FAIL)")
+    parser.add_argument("--high-snr", action="store_true",
+                        help="add a single burst at 30 and 40 dB, whose tail can fire the metric")
     arguments = parser.parse_args()
 
     if arguments.bad_gray:
@@ -218,6 +240,9 @@ def main():
     check_cases()
     check_noise()
     check_weak()
+    if arguments.high_snr:
+        check_strong(30)
+        check_strong(40)
     if arguments.skip_long:
         report("long burst", False, "not run")
     else:

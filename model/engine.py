@@ -99,7 +99,7 @@ def metric(samples):
     # NORMALIZATION
     energy = max(energy_a, energy_b)
     if energy == 0:
-        return 0, (0, 0)
+        return 0, None
     amount = energy.bit_length() - METRIC_BITS
     energy_a = shift(energy_a, amount)
     energy_b = shift(energy_b, amount)
@@ -232,7 +232,7 @@ class Engine:
 
         # PEAK TEST
         threshold = self.regs["RESYNC_THRESH"] if state.active else self.regs["SYNC_THRESH"]
-        is_candidate = armed and q >= threshold
+        is_candidate = armed and correlation is not None and q >= threshold
         confirmed = None
         if state.candidate is not None and q < state.candidate.metric:
             confirmed = state.candidate
