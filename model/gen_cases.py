@@ -79,18 +79,16 @@ def levels():
                 regs={"CHAN_EN": ALL_CHANNELS, "CARRIER_THRESH": 2})
     noise_symbols = 110
 
-    # Bursts at three levels
+    # Bursts at three levels. They run to the end of the case, because the tail
+    # of a burst this far above the noise can fire the metric.
     for channel, amplitude, start in [(4, strong, 420.0), (20, weak, 610.0), (12, 100, 530.0)]:
         case.add(Burst(channel, random_tribits(symbols_to_end(case, start), generator), start,
                        amplitude, doppler=generator.uniform(-400, 400),
                        phase=generator.uniform(0, 2 * math.pi)))
 
-    # The strong burst gets in-channel noise 25 dB down, because a clean strong
-    # burst lets the metric fire on its own ramp.
-    case.others.append(Burst(4, [], 100.0, strong * 10 ** (-25 / 20), ramp=0,
-                             symbols=gaussian_symbols(noise_symbols, generator)))
-
-    # Noise-only channel near the strong level, the rest at the white floor
+    # Noise-only channel near the strong level, the rest at the white floor. It
+    # starts after sample 0, because a strong step at the first input sample
+    # fires the metric on the neighbouring channels.
     case.others.append(Burst(28, [], 100.0, 1500, ramp=0,
                              symbols=gaussian_symbols(noise_symbols, generator)))
     case.quiet = [c for c in range(32) if c not in (4, 20, 12)]
