@@ -262,7 +262,8 @@ module pfb_fft (
   // TWIDDLE PRODUCT
   // Each 28x16 product is split at bit 14 into two multipliers and joined in
   // the next stage. Phase 0 to 3 feed d.re*W.re, d.im*W.im, d.re*W.im and
-  // d.im*W.re of butterfly j - 2.
+  // d.im*W.re of butterfly j - 2. One adder forms the real part as a
+  // difference in phase 0 and the imaginary part as a sum in phase 2.
   reg  signed [27:0] operand_d;
   reg  signed [15:0] operand_w;
   reg  signed [29:0] partial_high;
@@ -274,8 +275,8 @@ module pfb_fft (
   wire signed [43:0] product_sum;
   wire signed [13:0] operand_high = operand_d[27:14];
   wire signed [14:0] operand_low  = {1'b0, operand_d[13:0]};
-  wire signed [43:0] twiddled_re_sum = {product_first[42], product_first} - {product[42], product};
-  wire signed [43:0] twiddled_im_sum = {product_first[42], product_first} + {product[42], product};
+  wire [43:0] twiddle_addend = phase[1] ? {product[42], product} : ~{product[42], product};
+  wire [43:0] twiddled_sum    = {product_first[42], product_first} + twiddle_addend + {43'd0, ~phase[1]};
   wire        first_clk;
   wire        re_clk;
 
@@ -310,7 +311,7 @@ module pfb_fft (
   end
 
   always @(posedge re_clk) begin
-    twiddled_re <= twiddled_re_sum[41:14];
+    twiddled_re <= twiddled_sum[41:14];
   end
 
   // PORT
@@ -353,7 +354,7 @@ module pfb_fft (
           next_men  = diff_valid;
           next_wen  = 1'b1;
           next_addr = {half, diff_addr_3};
-          next_data = {twiddled_re, twiddled_im_sum[41:14]};
+          next_data = {twiddled_re, twiddled_sum[41:14]};
         end
         default: begin
           next_men  = read_valid;

@@ -58,7 +58,7 @@ module pfb_filter (
   // COEFFICIENT REQUESTS
   reg         coef_busy;
   reg  [2:0]  coef_stage;
-  wire        coef_issue = coef_req & ~coef_busy & ~window_active & ~coef_block;
+  wire        coef_issue = coef_req & ~coef_busy & ~window_active;
 
   // MAC PIPELINE
   reg  [3:0]  tap_valid;

@@ -2,6 +2,7 @@
 set -e
 cd "$(dirname "$0")/../.."
 BUILD=build/chan
+RTL=${RTL:-rtl}
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 python3 tests/channelizer/gen_vectors.py $BUILD/vectors "$@"
@@ -9,7 +10,7 @@ python3 tests/channelizer/gen_vectors.py $BUILD/vectors "$@"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
   --top-module tb_channelizer --Mdir $BUILD/obj \
   tests/channelizer/tb_channelizer.sv \
-  rtl/frame_seq.v rtl/pfb_filter.v rtl/pfb_fft.v \
+  $RTL/frame_seq.v $RTL/pfb_filter.v $RTL/pfb_fft.v \
   rtl/sram_512x32.v rtl/sram_512x16.v rtl/sram_64x64.v rtl/clk_gate.v \
   tests/channelizer/sg13g2_slgcp_1.v \
   $SRAM/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
@@ -18,4 +19,4 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
   $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v > $BUILD/build.log 2>&1 || { tail -30 $BUILD/build.log; exit 1; }
 
 $BUILD/obj/Vtb_channelizer | tee $BUILD/run.log
-tail -1 $BUILD/run.log | grep -q "^BENCH PASS$"
+grep -q "^BENCH PASS$" $BUILD/run.log && ! grep -q "BENCH FAIL" $BUILD/run.log

@@ -12,6 +12,7 @@ module tb_channelizer;
   localparam int LATE_SCHEDULE = 20;    // its eng_done comes after the next frame is due
   localparam int LATE_CYCLES   = 2700;
   localparam int CLEAR_FRAME   = 25;    // FRAME_CYCLES is cleared here
+  localparam int EXACT_SCHEDULE = 30;   // ends in the cycle that completes the next frame
   localparam int WATCHDOG      = 200000;
 
   // CLOCK AND RESET
@@ -214,6 +215,8 @@ module tb_channelizer;
   int        source_timer = 0;
   int        overflow_seen = 0;
   reg        source_rewind = 1'b0;
+  reg        source_hold = 1'b0;
+  int        written_total = 0;
 
   assign fifo_valid = (fifo_head != fifo_tail);
   assign fifo_data  = fifo_word[fifo_tail[2:0]];
@@ -234,7 +237,7 @@ module tb_channelizer;
     if (source_rewind) begin
       source_next = DISCARDED;
       source_timer = 0;
-    end else if (source_next < source_end) begin
+    end else if (source_next < source_end && !source_hold) begin
       if (source_timer == 0) begin
         if ((fifo_head - fifo_tail) == 4'd8) begin
           $display("ERROR FIFO overflow at cycle %0d", cycle);
@@ -250,6 +253,9 @@ module tb_channelizer;
     end
     if (overflow_event) begin
       overflow_seen = overflow_seen + 1;
+    end
+    if (sample_written) begin
+      written_total = written_total + 1;
     end
   end
 
@@ -273,6 +279,44 @@ module tb_channelizer;
     end
     if (overrun_event) begin
       overruns = overruns + 1;
+    end
+    if (frame_start && !cfg_run) begin
+      $display("ERROR frame start with RUN low at cycle %0d", cycle);
+      errors = errors + 1;
+    end
+  end
+
+  // SCHEDULE MEASURES
+  // The FFT of a frame must be finished before the next frame starts.
+  int since_start = 0;
+  int fft_done_latest = 0;
+  int window_end_latest = 0;
+  int reads_in_fft = 0;
+  int reads_on_branch = 0;
+  int reads_in_window = 0;
+  reg fft_was_running = 1'b0;
+
+  always @(posedge clk) begin
+    since_start <= frame_start ? 1 : since_start + 1;
+    fft_was_running <= u_pfb_fft.running;
+    if (fft_was_running && !u_pfb_fft.running && since_start > fft_done_latest) begin
+      fft_done_latest = since_start;
+    end
+    if (u_pfb_filter.window_active && u_pfb_filter.window_last && since_start > window_end_latest) begin
+      window_end_latest = since_start;
+    end
+    if (frame_start && (u_pfb_fft.running || u_pfb_fft.branch_pending || u_pfb_filter.window_active)) begin
+      $display("ERROR frame start at cycle %0d before the previous FFT ended", cycle);
+      errors = errors + 1;
+    end
+    if (bin_rd && u_pfb_fft.running) begin
+      reads_in_fft = reads_in_fft + 1;
+    end
+    if (bin_rd && u_pfb_fft.branch_pending) begin
+      reads_on_branch = reads_on_branch + 1;
+    end
+    if (bin_rd && u_pfb_filter.window_active) begin
+      reads_in_window = reads_in_window + 1;
     end
   end
 
@@ -345,8 +389,12 @@ module tb_channelizer;
       gap = (b % 7 == 3) ? 0 : ((b % 5 == 1) ? 1 : 6 + (b * 13) % 40);
       repeat (gap) @(negedge clk);
     end
-    while (cycle < begin_cycle + length) @(negedge clk);
-    eng_done <= 1'b1;
+    if (phase == 0 && schedule == EXACT_SCHEDULE) begin
+      while (!(sample_written && written_total == 16 * (schedule + 2) - 1)) @(negedge clk);
+    end else begin
+      while (cycle < begin_cycle + length) @(negedge clk);
+    end
+    eng_done <= (schedule > 0 || phase == 0);
     if (schedule > 0 && cycle - begin_cycle > longest) begin
       longest = cycle - begin_cycle;
     end
@@ -370,8 +418,22 @@ module tb_channelizer;
   // COEFFICIENT ACCESS
   // The request falls one cycle after the acknowledge, as a registered
   // requester would drop it.
+  // Every acknowledge must answer a request that is still open.
+  reg ack_open = 1'b0;
+
+  always @(posedge clk) begin
+    if (coef_ack) begin
+      if (!ack_open) begin
+        $display("ERROR coef_ack with no open request at cycle %0d", cycle);
+        errors = errors + 1;
+      end
+      ack_open = 1'b0;
+    end
+  end
+
   task automatic coef_access(input bit write, input [8:0] addr, input [15:0] data,
                              output [15:0] rdata);
+    ack_open = 1'b1;
     coef_req <= 1'b1;
     coef_write <= write;
     coef_addr <= addr;
@@ -404,6 +466,7 @@ module tb_channelizer;
     @(negedge clk);
     rst_n <= 1'b0;
     coef_req <= 1'b0;
+    ack_open = 1'b0;
     repeat (6) @(negedge clk);
     coef_block <= 1'b0;
     @(negedge clk);
@@ -453,6 +516,22 @@ module tb_channelizer;
       errors = errors + 1;
     end
 
+    // RUN low while a frame waits for the late schedule: the start waits
+    // for RUN too. The source pauses, so no sample is dropped.
+    wait (starts == LATE_SCHEDULE + 1);
+    wait (written_total == 16 * (LATE_SCHEDULE + 2));
+    @(negedge clk);
+    source_hold <= 1'b1;
+    cfg_run <= 1'b0;
+    wait (eng_done);
+    repeat (40) @(negedge clk);
+    if (starts != LATE_SCHEDULE + 1) begin
+      $display("ERROR frame started while RUN was low");
+      errors = errors + 1;
+    end
+    cfg_run <= 1'b1;
+    source_hold <= 1'b0;
+
     wait (starts == CLEAR_FRAME);
     @(negedge clk);
     frame_cycles_clear <= 1'b1;
@@ -492,6 +571,7 @@ module tb_channelizer;
     cfg_run <= 1'b0;
     for (int offset = 0; offset < 6; offset++) begin
       target = 17 + 61 * offset;
+      ack_open = 1'b1;
       coef_req <= 1'b1;
       coef_write <= 1'b1;
       coef_addr <= target[8:0];
@@ -539,6 +619,14 @@ module tb_channelizer;
       errors = errors + 1;
     end
     $display("reset run: %0d branches, %0d bins, errors %0d", branch_checked, bin_checked, errors);
+    $display("window ends %0d cycles and FFT ends %0d cycles after frame_start at the latest",
+             window_end_latest, fft_done_latest);
+    $display("bin reads: %0d during FFT steps, %0d against a branch write, %0d in windows",
+             reads_in_fft, reads_on_branch, reads_in_window);
+    if (reads_in_fft == 0 || reads_on_branch == 0) begin
+      $display("ERROR bin reads never met the FFT steps or a branch write");
+      errors = errors + 1;
+    end
 
     if (errors == 0) begin
       $display("BENCH PASS");
