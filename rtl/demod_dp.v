@@ -12,6 +12,13 @@ module demod_dp (
   input  wire [13:0]  confirm_dw,
   input  wire [9:0]   cfg_carrier_thresh,
   input  wire [15:0]  cfg_max_symbols,
+  input  wire         lane_req,     // sync_corr takes the product lanes
+  input  wire [19:0]  req_lane0_a,
+  input  wire [19:0]  req_lane0_b,
+  input  wire [19:0]  req_lane1_a,
+  input  wire [19:0]  req_lane1_b,
+  output wire [39:0]  lane0_prod,
+  output wire [39:0]  lane1_prod,
   input  wire [209:0] state_tail,
   output wire [209:0] state_head,
   output reg          word_valid,
@@ -201,10 +208,14 @@ module demod_dp (
   reg signed [18:0] ds_im;
 
   wire               lane_interp = (step == 6'd18);
-  wire signed [19:0] lane0_a = lane_interp ? {diff_re[18], diff_re} : {ds_re[18], ds_re};
-  wire signed [19:0] lane0_b = lane_interp ? {4'd0, frac} : {{2{smid_re[17]}}, smid_re};
-  wire signed [19:0] lane1_a = lane_interp ? {diff_im[18], diff_im} : {ds_im[18], ds_im};
-  wire signed [19:0] lane1_b = lane_interp ? {4'd0, frac} : {{2{smid_im[17]}}, smid_im};
+  wire signed [19:0] own0_a = lane_interp ? {diff_re[18], diff_re} : {ds_re[18], ds_re};
+  wire signed [19:0] own0_b = lane_interp ? {4'd0, frac} : {{2{smid_re[17]}}, smid_re};
+  wire signed [19:0] own1_a = lane_interp ? {diff_im[18], diff_im} : {ds_im[18], ds_im};
+  wire signed [19:0] own1_b = lane_interp ? {4'd0, frac} : {{2{smid_im[17]}}, smid_im};
+  wire signed [19:0] lane0_a = lane_req ? req_lane0_a : own0_a;
+  wire signed [19:0] lane0_b = lane_req ? req_lane0_b : own0_b;
+  wire signed [19:0] lane1_a = lane_req ? req_lane1_a : own1_a;
+  wire signed [19:0] lane1_b = lane_req ? req_lane1_b : own1_b;
 
   reg signed [30:0] lane0_lo;
   reg signed [29:0] lane0_hi;
@@ -218,9 +229,10 @@ module demod_dp (
     lane1_hi <= lane1_a * $signed(lane1_b[19:10]);
   end
 
+  assign lane0_prod = {{9{lane0_lo[30]}}, lane0_lo} + {lane0_hi, 10'd0};
+  assign lane1_prod = {{9{lane1_lo[30]}}, lane1_lo} + {lane1_hi, 10'd0};
+
   // verilator lint_off UNUSEDSIGNAL
-  wire signed [39:0] lane0_prod = {{9{lane0_lo[30]}}, lane0_lo} + {lane0_hi, 10'd0};
-  wire signed [39:0] lane1_prod = {{9{lane1_lo[30]}}, lane1_lo} + {lane1_hi, 10'd0};
 
   // INTERPOLATION
   wire signed [18:0] z_ext_re = {cx[17], cx[17:0]};

@@ -18,6 +18,15 @@ module sync_corr (
   output reg  [18:0] corr_im,
   output wire        dopp_start,
   input  wire [13:0] dopp_word,
+  output wire        lane_req,      // product lanes taken this cycle
+  output wire [19:0] lane0_a,
+  output wire [19:0] lane0_b,
+  output wire [19:0] lane1_a,
+  output wire [19:0] lane1_b,
+  // verilator lint_off UNUSEDSIGNAL
+  input  wire [39:0] lane0_prod,
+  input  wire [39:0] lane1_prod,
+  // verilator lint_on UNUSEDSIGNAL
   output wire        pend_take,
   output wire        peak_event,    // confirming cycle
   output reg         confirm,
@@ -339,28 +348,13 @@ module sync_corr (
   assign dopp_start = (ph == PHASE_SQUARE);
 
   // METRIC PRODUCTS
-  // Two lanes of 20 x 20 bits, each split into a low and a high 10-bit half
-  // of the second operand so that every stage holds one narrow multiply.
-  wire signed [19:0] lane0_a = (ph == PHASE_SQUARE) ? {corr_re[18], corr_re} : {2'b00, energy_a_n};
-  wire signed [19:0] lane0_b = (ph == PHASE_SQUARE) ? {corr_re[18], corr_re} : {2'b00, energy_b_n};
-  wire signed [19:0] lane1_a = {corr_im[18], corr_im};
-
-  reg signed [30:0] lane0_lo;
-  reg signed [29:0] lane0_hi;
-  reg signed [30:0] lane1_lo;
-  reg signed [29:0] lane1_hi;
-
-  always @(posedge clk) begin
-    lane0_lo <= lane0_a * $signed({1'b0, lane0_b[9:0]});
-    lane0_hi <= lane0_a * $signed(lane0_b[19:10]);
-    lane1_lo <= lane1_a * $signed({1'b0, lane1_a[9:0]});
-    lane1_hi <= lane1_a * $signed(lane1_a[19:10]);
-  end
-
-  // verilator lint_off UNUSEDSIGNAL
-  wire signed [39:0] lane0_prod = {{9{lane0_lo[30]}}, lane0_lo} + {lane0_hi, 10'd0};
-  wire signed [39:0] lane1_prod = {{9{lane1_lo[30]}}, lane1_lo} + {lane1_hi, 10'd0};
-  // verilator lint_on UNUSEDSIGNAL
+  // The two product lanes sit in demod_dp, which leaves them free in
+  // phases 45 and 46. Each lane returns its product one cycle later.
+  assign lane_req  = (ph == PHASE_SQUARE) || (ph == PHASE_PRODUCT);
+  assign lane0_a   = (ph == PHASE_SQUARE) ? {corr_re[18], corr_re} : {2'b00, energy_a_n};
+  assign lane0_b   = (ph == PHASE_SQUARE) ? {corr_re[18], corr_re} : {2'b00, energy_b_n};
+  assign lane1_a   = {corr_im[18], corr_im};
+  assign lane1_b   = {corr_im[18], corr_im};
 
   reg [37:0] square_re;
   reg [37:0] square_im;

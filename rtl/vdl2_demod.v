@@ -369,6 +369,13 @@ module vdl2_demod (
   wire [37:0]  eng_peak_tail;
   wire [209:0] eng_demod_head;
   wire [209:0] eng_demod_tail;
+  wire         eng_lane_req;
+  wire [19:0]  eng_lane0_a;
+  wire [19:0]  eng_lane0_b;
+  wire [19:0]  eng_lane1_a;
+  wire [19:0]  eng_lane1_b;
+  wire [39:0]  eng_lane0_prod;
+  wire [39:0]  eng_lane1_prod;
 
   bb_ctrl u_bb_ctrl (
     .clk           (core_clk),
@@ -416,6 +423,13 @@ module vdl2_demod (
     .corr_im           (eng_corr_im),
     .dopp_start        (eng_dopp_start),
     .dopp_word         (eng_dopp_word),
+    .lane_req          (eng_lane_req),
+    .lane0_a           (eng_lane0_a),
+    .lane0_b           (eng_lane0_b),
+    .lane1_a           (eng_lane1_a),
+    .lane1_b           (eng_lane1_b),
+    .lane0_prod        (eng_lane0_prod),
+    .lane1_prod        (eng_lane1_prod),
     .pend_take         (eng_pend_take),
     .peak_event        (eng_peak_event),
     .confirm           (eng_confirm),
@@ -445,6 +459,13 @@ module vdl2_demod (
     .confirm_dw         (eng_confirm_dw),
     .cfg_carrier_thresh (cfg_carrier_thresh),
     .cfg_max_symbols    (cfg_max_symbols),
+    .lane_req           (eng_lane_req),
+    .req_lane0_a        (eng_lane0_a),
+    .req_lane0_b        (eng_lane0_b),
+    .req_lane1_a        (eng_lane1_a),
+    .req_lane1_b        (eng_lane1_b),
+    .lane0_prod         (eng_lane0_prod),
+    .lane1_prod         (eng_lane1_prod),
     .state_tail         (eng_demod_tail),
     .state_head         (eng_demod_head),
     .word_valid         (word_valid),

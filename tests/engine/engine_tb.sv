@@ -60,6 +60,13 @@ module engine_tb;
   wire [37:0] peak_tail;
   wire [209:0] demod_head;
   wire [209:0] demod_tail;
+  wire         lane_req;
+  wire [19:0]  lane0_a;
+  wire [19:0]  lane0_b;
+  wire [19:0]  lane1_a;
+  wire [19:0]  lane1_b;
+  wire [39:0]  lane0_prod;
+  wire [39:0]  lane1_prod;
 
   bb_ctrl u_bb_ctrl (
     .clk           (clk),
@@ -107,6 +114,13 @@ module engine_tb;
     .corr_im           (corr_im),
     .dopp_start        (dopp_start),
     .dopp_word         (dopp_word),
+    .lane_req          (lane_req),
+    .lane0_a           (lane0_a),
+    .lane0_b           (lane0_b),
+    .lane1_a           (lane1_a),
+    .lane1_b           (lane1_b),
+    .lane0_prod        (lane0_prod),
+    .lane1_prod        (lane1_prod),
     .pend_take         (pend_take),
     .peak_event        (peak_event),
     .confirm           (confirm),
@@ -136,6 +150,13 @@ module engine_tb;
     .confirm_dw         (confirm_dw),
     .cfg_carrier_thresh (cfg_carrier_thresh),
     .cfg_max_symbols    (cfg_max_symbols),
+    .lane_req           (lane_req),
+    .req_lane0_a        (lane0_a),
+    .req_lane0_b        (lane0_b),
+    .req_lane1_a        (lane1_a),
+    .req_lane1_b        (lane1_b),
+    .lane0_prod         (lane0_prod),
+    .lane1_prod         (lane1_prod),
     .state_tail         (demod_tail),
     .state_head         (demod_head),
     .word_valid         (word_valid),
@@ -220,11 +241,15 @@ module engine_tb;
   // SCHEDULE CHECKS
   integer since_start;
   integer done_seen;
+  integer done_latency;
 
   always @(posedge clk) begin
     since_start = since_start + 1;
     if (eng_done) begin
       done_seen = done_seen + 1;
+      if (since_start > done_latency) begin
+        done_latency = since_start;
+      end
       if (since_start > DONE_LIMIT) begin
         $display("ERROR: eng_done %0d cycles after frame_start", since_start);
         errors = errors + 1;
@@ -307,6 +332,7 @@ module engine_tb;
     frame       = 0;
     since_start = 0;
     done_seen   = 0;
+    done_latency = 0;
 
     // RESET AND CLEAR SWEEP
     wait_cycles(5);
@@ -367,7 +393,8 @@ module engine_tb;
     wait_cycles(400);
 
     $fclose(word_file);
-    $display("frames %0d words %0d eng_done %0d errors %0d", frames, words, done_seen, errors);
+    $display("frames %0d words %0d eng_done %0d longest schedule %0d errors %0d",
+             frames, words, done_seen, done_latency, errors);
     if (errors == 0) begin
       $display("BENCH DONE");
     end else begin
