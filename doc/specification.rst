@@ -182,6 +182,11 @@ is the 16-bit ratio::
     Q = Ea' * Eb'
     q = min(65535, floor(65536 * P / Q))            (0 if Q = 0)
 
+If ``2 * min(Ea', Eb') < max(Ea', Eb')`` the metric is 0. Without this
+balance test the tail of a strong burst, whose energy sits in the oldest
+samples of the window alone, reads as a near-perfect match and fires a
+false re-sync.
+
 The metric is level-free because numerator and denominator share the
 shift. By Cauchy-Schwarz ``P <= Q`` up to the truncation, so ``q`` is a
 fraction of one.

@@ -106,6 +106,12 @@ def metric(samples):
     c_re = saturate(shift(c_re, amount), 19)
     c_im = saturate(shift(c_im, amount), 19)
 
+    # BALANCE
+    # A window whose energy sits in the oldest or newest samples alone (the
+    # tail of a strong burst) reads as a near-perfect match, so it scores 0.
+    if 2 * min(energy_a, energy_b) < max(energy_a, energy_b):
+        return 0, (c_re, c_im)
+
     numerator = c_re * c_re + c_im * c_im
     denominator = energy_a * energy_b
     if denominator == 0:
