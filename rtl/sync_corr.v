@@ -373,31 +373,45 @@ module sync_corr (
   end
 
   // DIVIDER
-  // Two quotient bits a cycle over phases 49 to 56.
+  // Two quotient bits a cycle over phases 49 to 56. Four times the remainder
+  // is compared with Q, 2Q and 3Q side by side to keep one subtractor on the
+  // path.
   reg [35:0] rem;
+  reg [37:0] denom_x3;
   reg [15:0] quot;
   reg        quot_zero;
   reg        quot_sat;
 
-  // The remainder stays below the denominator, so 36 bits hold it.
+  wire [37:0] rem_x4   = {rem, 2'b00};
+  wire [37:0] denom_x1 = {2'b00, denom};
+  wire [37:0] denom_x2 = {1'b0, denom, 1'b0};
+  wire [37:0] diff_x1  = rem_x4 - denom_x1;
+  wire [37:0] diff_x2  = rem_x4 - denom_x2;
+  wire [37:0] diff_x3  = rem_x4 - denom_x3;
+  wire        fits_x1  = rem_x4 >= denom_x1;
+  wire        fits_x2  = rem_x4 >= denom_x2;
+  wire        fits_x3  = rem_x4 >= denom_x3;
   // verilator lint_off UNUSEDSIGNAL
-  wire [36:0] rem_x2   = {rem, 1'b0};
-  wire        bit_hi   = rem_x2 >= {1'b0, denom};
-  wire [36:0] rem_mid  = bit_hi ? rem_x2 - {1'b0, denom} : rem_x2;
-  wire [36:0] rem_x4   = {rem_mid[35:0], 1'b0};
-  wire        bit_lo   = rem_x4 >= {1'b0, denom};
-  wire [36:0] rem_next = bit_lo ? rem_x4 - {1'b0, denom} : rem_x4;
+  wire [37:0] rem_next = fits_x3 ? diff_x3 : (fits_x2 ? diff_x2 : (fits_x1 ? diff_x1 : rem_x4));
   // verilator lint_on UNUSEDSIGNAL
+  wire [1:0]  digit    = fits_x3 ? 2'd3 : (fits_x2 ? 2'd2 : (fits_x1 ? 2'd1 : 2'd0));
+
+  // BALANCE TEST
+  // A window with its energy at one end scores 0.
+  wire [17:0] energy_low  = (energy_a_n < energy_b_n) ? energy_a_n : energy_b_n;
+  wire [17:0] energy_high = (energy_a_n < energy_b_n) ? energy_b_n : energy_a_n;
+  wire        unbalanced  = {energy_low, 1'b0} < {1'b0, energy_high};
 
   always @(posedge clk) begin
     if (ph == PHASE_DIV) begin
       rem       <= numer[35:0];
+      denom_x3  <= {2'b00, denom} + {1'b0, denom, 1'b0};
       quot      <= 16'd0;
-      quot_zero <= energy_zero || (denom == 36'd0);
+      quot_zero <= energy_zero || (denom == 36'd0) || unbalanced;
       quot_sat  <= numer >= {2'b00, denom};
     end else if ((ph >= 7'd49) && (ph <= 7'd56)) begin
       rem  <= rem_next[35:0];
-      quot <= {quot[13:0], bit_hi, bit_lo};
+      quot <= {quot[13:0], digit};
     end
   end
 
