@@ -74,8 +74,8 @@ Phase      Burst buffer port      Other activity
 44                                ``C'``, ``Ea'`` and ``Eb'``
 45                                metric lanes square ``C'``, CORDIC start
 46, 47                            metric lanes form ``Ea' Eb'``, ``P`` and ``Q``
-48                                divider start, ``P >= Q`` and ``Q = 0`` tests
-49 to 56                          divider, two quotient bits a cycle
+48                                divider start, ``P >= Q``, ``Q = 0`` and balance tests
+49 to 56                          radix-4 divider against ``Q``, ``2Q``, ``3Q``
 46 to 59                          Doppler CORDIC, one iteration a cycle
 60                                ``dw`` from the angle (shift-add)
 62                                peak test, pending-clear bit taken
@@ -114,7 +114,8 @@ Frame length
 ------------
 
 The slot grid gives ``eng_done`` at phase 63 of slot 31, which is 2,172
-cycles after ``frame_start`` (1 + 31 x 68 + 63). This leaves 28 cycles on
+cycles after ``frame_start`` (1 + 31 x 68 + 63). The testbench counts 2,173
+because it starts from the ``frame_start`` cycle itself. This leaves 27 cycles on
 the 2,200-cycle plan. Stage B of channel 31 runs for another 38 cycles after
 ``eng_done``. Its words therefore leave up to 38 cycles after the end of the
 schedule. This is allowed because the next schedule can start one cycle
@@ -190,8 +191,8 @@ fake FFT port that returns garbage outside the third cycle after
 =====================  ================  ====================================
 Run                    Frame spacing     Result
 =====================  ================  ====================================
-normal                 2,300 cycles      389 of 389 words match
-back to back           eng_done + 1      389 of 389 words match
+normal                 2,300 cycles      417 of 417 words match
+back to back           eng_done + 1      417 of 417 words match
 =====================  ================  ====================================
 
 The case covers bursts ended by carrier loss, by ``MAX_SYMBOLS`` (40), by
@@ -199,3 +200,30 @@ re-sync, by a disable, by a disable followed at once by an enable and by
 ``chan_clear_all``. It also covers a disabled channel, a noise-only channel,
 a saturating channel and ``BIN_SHIFT`` = 3. The testbench also checks that
 every schedule makes 32 bin reads and ends within 2,200 cycles.
+
+Synthesis
+---------
+
+Each unit was synthesized alone with yosys (``synth -flatten``, then
+``dfflibmap`` and ``abc -D 8695`` on the typical SG13G2 library). The
+``-booth`` column uses Booth multipliers, as the flow does. Depth is the
+longest path in generic gates before mapping, with flops cut.
+
+==========  ===========  ===========  =====  =====
+Unit        Cells        Cells booth  Flops  Depth
+==========  ===========  ===========  =====  =====
+bb_ctrl     985          985          60     40
+sync_corr   15,207       12,394       1,224  90
+dopp_est    1,206        1,206        76     48
+demod_dp    10,286       9,217        777    65
+chan_state  7,934        7,934        7,752  9
+total       35,618       31,736       9,889
+==========  ===========  ===========  =====  =====
+
+The engine alone is therefore close to the planned 32,000 cells of the
+whole block. Most of it is in the ring flops, the four 16 x 16
+multipliers, the two split 20 x 20 lanes, the 46341 shift-add scaler and
+the four normalization shifters. The deepest path in ``sync_corr`` is the
+second stage of the 46341 scaler (two levels of 50-bit adders). This must
+be confirmed by static timing at the slow corner, and the stage can be
+split because the scaler has a free cycle before the correlation sum.
