@@ -226,4 +226,4 @@ multipliers, the two split 20 x 20 lanes, the 46341 shift-add scaler and
 the four normalization shifters. The deepest path in ``sync_corr`` is the
 second stage of the 46341 scaler (two levels of 50-bit adders). This must
 be confirmed by static timing at the slow corner, and the stage can be
-split because the scaler has a free cycle before the correlation sum.
+split because the Doppler word is ready one cycle before the peak test needs it.
