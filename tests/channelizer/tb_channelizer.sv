@@ -17,21 +17,12 @@ module tb_channelizer;
 
   // CLOCK AND RESET
   reg clk = 1'b0;
-  reg rst_n = 1'b0;
+  reg rst_n = 1'b1;
   reg coef_block = 1'b1;
   int cycle = 0;
   int errors = 0;
 
   always #4.3475 clk = ~clk;
-
-  always @(negedge clk) begin
-    cycle <= cycle + 1;
-    if (cycle > WATCHDOG) begin
-      $display("BENCH FAIL watchdog at cycle %0d: %0d starts, %0d branches, %0d bins",
-               cycle, starts, branch_checked, bin_checked);
-      $finish;
-    end
-  end
 
   // DUT NETS
   reg         cfg_run = 1'b0;
@@ -473,10 +464,22 @@ module tb_channelizer;
     rst_n <= 1'b1;
   endtask
 
+  // WATCHDOG
+  always @(negedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle > WATCHDOG) begin
+      $display("BENCH FAIL watchdog at cycle %0d: %0d starts, %0d branches, %0d bins",
+               cycle, starts, branch_checked, bin_checked);
+      $finish;
+    end
+  end
+
   // SEQUENCE
   initial begin : sequence_main
     reg [15:0] value;
     int target;
+    // a falling edge, so that four-state simulators apply the reset
+    #1 rst_n <= 1'b0;
     repeat (5) @(negedge clk);
     coef_block <= 1'b0;
     @(negedge clk);
