@@ -22,15 +22,6 @@ module pfb_fft (
   input  wire [63:0] fft_ram_dout
 );
 
-  // Every FFT step takes one port cycle. Slot j holds four steps:
-  //   0  read a of butterfly j
-  //   1  write a + b of butterfly j - 2
-  //   2  write the twiddled a - b of butterfly j - 3
-  //   3  read b of butterfly j
-  // The lags follow from the twiddle pipeline and put the last product of a
-  // butterfly exactly on its write step. A bin read takes the port and holds
-  // every step register for that cycle.
-
   // TWIDDLE TABLE
   function [31:0] twiddle;
     input [3:0] index;
@@ -99,6 +90,11 @@ module pfb_fft (
   end
 
   // STEP COUNTER
+  // Slot j has four steps of one port cycle each. Step 0 reads a of
+  // butterfly j, step 1 writes a + b of butterfly j - 2, step 2 writes the
+  // twiddled a - b of butterfly j - 3 and step 3 reads b of butterfly j.
+  // The lags put the last twiddle product on its write step. A bin read
+  // takes the port and holds every step register for its cycle.
   reg         running;
   reg  [2:0]  stage;
   reg  [3:0]  group;          // butterfly within the stage
