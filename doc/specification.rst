@@ -81,8 +81,10 @@ unless a width is given.
 Samples
 ~~~~~~~
 
-``x[n]`` is the ``n``-th complex input sample, ``smp_i`` and ``smp_q``
-as signed 14-bit integers, counted from the core reset. The delay line
+``x[n]`` is the ``n``-th complex input sample written into the delay
+line since the core reset, ``smp_i`` and ``smp_q`` as signed 14-bit
+integers. Samples that arrive while ``CTRL.RUN`` is 0 are dropped and
+not counted. The delay line
 ``u_dl`` holds ``x[n]`` at address ``n mod 512`` as ``{i[13:0], q[13:0]}``
 in bits 27 to 0.
 
@@ -94,10 +96,11 @@ The prototype ``h[t]``, ``t = 0..383``, is signed 16-bit and sits in
 ``N = 16f + 15``, branch ``m = 0..31`` gives::
 
     acc[m] = sum over k = 0..11 of h[32k + m] * x[N - 32k - m]     (I and Q alike)
-    v[m]   = acc[m] >>> 10                                           (22-bit signed, exact)
+    v[m]   = wrap22(acc[m] >>> 10)                                   (22-bit signed)
 
 Samples with a negative index read as zero (the delay line is cleared
-after reset).
+after reset). The wrap to 22 bits never acts on the default prototype,
+whose branch sums stay far inside that range.
 
 FFT
 ~~~
