@@ -60,7 +60,7 @@ fi
 
 # BAD INPUTS
 for bad in reset cap; do
-  vvp -n "$BUILD_DIR/xcheck.vvp" +bad=$bad > "$BUILD_DIR/bad_$bad.log" 2>&1
+  vvp -n "$BUILD_DIR/xcheck.vvp" +bad=$bad +cycles=3000 > "$BUILD_DIR/bad_$bad.log" 2>&1
   if grep -q "^XCHECK FAIL" "$BUILD_DIR/bad_$bad.log"; then
     echo "bad input $bad: failed as it must"
   else

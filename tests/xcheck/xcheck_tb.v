@@ -76,6 +76,7 @@ module xcheck_tb;
   integer        seed;
   integer        errors;
   reg            checking;
+  integer        run_cycles;
 
   initial begin
     if (!$value$plusargs("bad=%s", bad))
@@ -126,6 +127,14 @@ module xcheck_tb;
     sym_ready    <= $random(seed);
   end
 
+  integer words_seen = 0;
+  integer tap;
+
+  always @(posedge core_clk) begin
+    if (sym_valid === 1'b1 && sym_ready === 1'b1)
+      words_seen = words_seen + 1;
+  end
+
   // APB TRANSFER
   reg [31:0] read_value;
   reg        read_error;
@@ -136,6 +145,9 @@ module xcheck_tb;
     input [31:0] wdata;
     integer      wait_cycles;
     begin
+      // Once a check has failed, a dead bus would only cost time.
+      if (errors != 0)
+        disable apb_transfer;
       @(posedge apb_clk);
       apb_psel    <= 1'b1;
       apb_penable <= 1'b0;
@@ -176,13 +188,46 @@ module xcheck_tb;
 
     apb_transfer(1'b0, 12'h000, 32'd0);
     $display("ID read 0x%08h, error %b", read_value, read_error);
-    apb_transfer(1'b1, 12'h004, 32'd1);
-    apb_transfer(1'b1, 12'h00C, 32'hFFFF_FFFF);
     apb_transfer(1'b1, 12'h804, 32'h0000_1234);
     apb_transfer(1'b0, 12'h804, 32'd0);
     $display("COEF[1] read 0x%08h, error %b", read_value, read_error);
     apb_transfer(1'b0, 12'h030, 32'd0);
-    repeat (3000) @(posedge core_clk);
+
+    // The coefficient store is not reset, so it is loaded with a triangle.
+    for (tap = 0; tap < 384; tap = tap + 1)
+      apb_transfer(1'b1, 12'h800 + 4 * tap, (tap < 192) ? 16 * tap : 16 * (383 - tap));
+
+    // A low threshold lets noise start bursts, so symbol words flow.
+    apb_transfer(1'b1, 12'h010, 32'h0000_0100);
+    apb_transfer(1'b1, 12'h014, 32'h0000_0200);
+    apb_transfer(1'b1, 12'h00C, 32'hFFFF_FFFF);
+    apb_transfer(1'b1, 12'h004, 32'd1);
+
+    if (!$value$plusargs("cycles=%d", run_cycles))
+      run_cycles = 120000;
+    repeat (run_cycles) @(posedge core_clk);
+
+    apb_transfer(1'b0, 12'h02C, 32'd0);
+    $display("FRAME_COUNT read %0d, error %b", read_value, read_error);
+
+    // ONE-SIDED RESETS
+    smp_rst_n = 1'b0;
+    repeat (10) @(posedge smp_clk);
+    smp_rst_n = 1'b1;
+    repeat (2000) @(posedge core_clk);
+    apb_rst_n = 1'b0;
+    repeat (10) @(posedge apb_clk);
+    apb_rst_n = 1'b1;
+    repeat (20) @(posedge apb_clk);
+    apb_transfer(1'b0, 12'h028, 32'd0);
+    $display("DROP_COUNT read %0d, error %b", read_value, read_error);
+    core_rst_n = 1'b0;
+    repeat (10) @(posedge apb_clk);
+    core_rst_n = 1'b1;
+    repeat (20) @(posedge apb_clk);
+    apb_transfer(1'b0, 12'h004, 32'd0);
+    repeat (2000) @(posedge core_clk);
+    $display("symbol words seen %0d", words_seen);
 
     if (errors == 0)
       $display("XCHECK PASS: no unknown control output after reset");
