@@ -14,9 +14,9 @@ module smp_if (
   output wire        chan_clear_all
 );
 
-  // Each side runs STOP -> IDLE -> RUN. STOP is entered at its own reset or
-  // when the other side drops its ready flag. A side clears its pointer when
-  // it leaves STOP, which it does only once the other side reports stopped.
+  // A one-sided reset must not clear a pointer that the other side still
+  // reads. Each side therefore stops, clears its own pointer once the other
+  // reports stopped, and runs again once the other reports ready.
 
   // WRITE SIDE INPUT REGISTER
   reg         in_valid;

@@ -1,6 +1,4 @@
 #!/bin/bash
-# Four-state reset check of the top in Icarus. Runs the bench once on clean
-# inputs, where it must pass, and once per bad input, where it must fail.
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -59,6 +57,7 @@ if ! grep -q "^XCHECK PASS" "$BUILD_DIR/clean.log"; then
 fi
 
 # BAD INPUTS
+# Each of these must make the check fail, or the check proves nothing.
 for bad in reset cap; do
   vvp -n "$BUILD_DIR/xcheck.vvp" +bad=$bad +cycles=3000 > "$BUILD_DIR/bad_$bad.log" 2>&1
   if grep -q "^XCHECK FAIL" "$BUILD_DIR/bad_$bad.log"; then
