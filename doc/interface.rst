@@ -364,9 +364,9 @@ words.
   (its held word leaves with ``last = 1``), and the read of the new
   burst from sample ``f - 76`` takes the slot of the continuing read in
   the confirming frame. The old burst sends no further words.
-* Burst buffer read against write. The reader lags the writer by 77
-  samples and a channel holds 128, so a read never meets the write of
-  the same word and their order within a frame is free.
+* Burst buffer read against write. The demodulation read lags the
+  writer by 77 samples and a channel holds 128, so it never meets the
+  write of the same word, and their order within a frame is free.
 
 Crossings
 ---------
