@@ -305,29 +305,29 @@ ignore writes. An offset that is not listed reads 0, ignores writes and
 answers with ``PSLVERR`` low. This holds for 0x030 to 0x7FC and for
 0xE00 to 0xFFC above the last coefficient.
 
-=======  ==============  ======  =======  =================================
-Offset   Name            Access  Reset    Contents
-=======  ==============  ======  =======  =================================
+=======  ==============  ======  ==========  =================================
+Offset   Name            Access  Reset       Contents
+=======  ==============  ======  ==========  =================================
 0x000    ID              RO      0x56440200  block identifier
-0x004    CTRL            RW      0        bit 0 RUN, frames are processed
-0x008    STATUS          W1C     0        bit 0 frame overrun, bit 1 sample
-                                          FIFO overflow
-0x00C    CHAN_EN         RW      0        bit ``c`` enables channel ``c``
-0x010    SYNC_THRESH     RW      0xB000   [15:0] idle threshold
-0x014    RESYNC_THRESH   RW      0xE000   [15:0] re-sync threshold
-0x018    CARRIER_THRESH  RW      16       [9:0] level threshold
-0x01C    MAX_SYMBOLS     RW      8191     [14:0] data symbols per burst
-0x020    BIN_SHIFT       RW      4        [3:0] channel sample shift
-0x024    FRAME_CYCLES    RO/W    0        [15:0] largest frame schedule
-                                          length in core cycles, a write
-                                          of any value clears it
-0x028    DROP_COUNT      RO/W    0        [15:0] dropped symbol words,
-                                          saturating, a write of any value
-                                          clears it
-0x02C    FRAME_COUNT     RO      0        frames since the core reset
-0x800    COEF[t]         RW      kept     [15:0] prototype tap ``t`` at
-                                          0x800 + 4t, ``t`` = 0 to 383
-=======  ==============  ======  =======  =================================
+0x004    CTRL            RW      0           bit 0 RUN, frames are processed
+0x008    STATUS          W1C     0           bit 0 frame overrun, bit 1 sample
+                                             FIFO overflow
+0x00C    CHAN_EN         RW      0           bit ``c`` enables channel ``c``
+0x010    SYNC_THRESH     RW      0xB000      [15:0] idle threshold
+0x014    RESYNC_THRESH   RW      0xE000      [15:0] re-sync threshold
+0x018    CARRIER_THRESH  RW      16          [9:0] level threshold
+0x01C    MAX_SYMBOLS     RW      8191        [14:0] data symbols per burst
+0x020    BIN_SHIFT       RW      4           [3:0] channel sample shift
+0x024    FRAME_CYCLES    RO/W    0           [15:0] largest frame schedule
+                                             length in core cycles, a write
+                                             of any value clears it
+0x028    DROP_COUNT      RO/W    0           [15:0] dropped symbol words,
+                                             saturating, a write of any value
+                                             clears it
+0x02C    FRAME_COUNT     RO      0           frames since the core reset
+0x800    COEF[t]         RW      kept        [15:0] prototype tap ``t`` at
+                                             0x800 + 4t, ``t`` = 0 to 383
+=======  ==============  ======  ==========  =================================
 
 Note these rules for the status and counter registers.
 
