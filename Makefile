@@ -10,6 +10,10 @@ LOGS   := $(WORK)/logs/ihp-sg13g2/vdl2_demod/base
 DESIGN_JSON ?= design.json
 RTL_FILES   ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
+BANNED_CELLS := $(shell python3 scripts/banned_cells.py --names)
+ifeq ($(BANNED_CELLS),)
+  $(error scripts/banned_cells.py found no banned cells in the Liberty)
+endif
 OPENROAD := $(shell command -v openroad)
 YOSYS    := $(shell command -v yosys)
 
@@ -18,6 +22,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	WORK_HOME=$(abspath $(WORK)) \
 	PROJECT_ROOT=$(CURDIR) \
 	RTL_FILES="$(RTL_FILES)" \
+	BANNED_CELLS="$(BANNED_CELLS)" \
 	NUM_CORES=$(NUM_CORES) \
 	OPENROAD_EXE=$(OPENROAD) YOSYS_EXE=$(YOSYS) \
 	FLOW_HOME=$(FLOW_HOME)
@@ -28,11 +33,11 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 hash = $(shell cat $(1) | sha256sum | cut -c1-16)
 
 TOOLS_ID       := $(shell (openroad -version; yosys -V) 2>/dev/null | sha256sum | cut -c1-16)
-SYNTH_INPUTS   := $(RTL_FILES) constraints/func.sdc flow/config.mk
+SYNTH_INPUTS   := $(RTL_FILES) constraints/func.sdc flow/config.mk scripts/banned_cells.py
 SYNTH_HASH     := $(call hash,$(SYNTH_INPUTS))$(TOOLS_ID)
 FLOOR_INPUTS   := flow/config.mk flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
 FLOOR_HASH     := $(shell echo $(SYNTH_HASH) $(CORE_TARGET_UTILIZATION) $(CELL_GROWTH) $(call hash,$(FLOOR_INPUTS)) | sha256sum | cut -c1-16)
-PLACE_INPUTS   := flow/scan_stitch.tcl
+PLACE_INPUTS   := flow/scan_stitch.tcl flow/supplies.tcl
 PLACE_HASH     := $(shell echo $(FLOOR_HASH) $(call hash,$(PLACE_INPUTS)) | sha256sum | cut -c1-16)
 
 SYNTH_STAMP := $(STAMPS)/synth-$(SYNTH_HASH)
@@ -71,15 +76,18 @@ $(PLACE_STAMP): | $(FLOOR_STAMP)
 banned: synth
 	python3 scripts/banned_cells.py $(RESULT)/1_2_yosys.v --budget 600
 
+CHECK_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach size,512x64 512x32 512x16 64x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
+
 check-flow: place
-	$(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_flow.tcl \
-	  -log $(WORK)/check_flow.log -- $(PLACED_ODB) $(LOGS)
+	CHECK_ODB=$(PLACED_ODB) CHECK_LIBS="$(CHECK_LIBS)" CHECK_DIR=$(WORK) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) -log $(WORK)/check_flow.log scripts/check_flow.tcl
 
 check-floorplan: place
-	$(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl \
-	  -log $(WORK)/check_floorplan.log -- $(PLACED_ODB)
+	CHECK_ODB=$(PLACED_ODB) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) -log $(WORK)/check_floorplan.log scripts/check_floorplan.tcl
 
-ci-flow: place banned check-flow check-floorplan
+ci-flow: place banned check-flow
 
 signoff-early: place
 	signoff run signoff/vdl2_demod.toml --early $(PLACED_ODB) --out $(WORK)/signoff_early

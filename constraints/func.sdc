@@ -1,6 +1,5 @@
 # CLOCKS
-set core_period 8.695
-create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name core_clk -period 8.695 [get_ports core_clk]
 create_clock -name smp_clk -period 19.531 [get_ports smp_clk]
 create_clock -name apb_clk -period 20.0 [get_ports apb_clk]
 
@@ -24,6 +23,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # PORT BUDGETS
+set core_period [get_property [get_clocks core_clk] period]
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival core_clk]
 set smp_clock [at_mean_arrival smp_clk]
@@ -89,7 +89,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks smp_clk]
 
 # The bits of a Gray pointer must arrive within half a core period of each
 # other, or a read could see a pointer that never existed.
-set gray_first_stages [get_pins -of_objects [get_cells -filter "is_sequential == true" *gray_sync.stage1*] -filter "lib_pin_name == D"]
+set gray_first_stages [get_pins {*gray_sync.stage1*/D}]
 set_max_delay 4.3 -ignore_clock_latency -to $gray_first_stages
 
 # APB HANDSHAKE CROSSINGS

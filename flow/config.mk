@@ -37,8 +37,10 @@ export ABC_AREA           = 1
 export REMOVE_ABC_BUFFERS = 1
 export SYNTH_HIERARCHICAL = 0
 
-# Drive-16 cells are not used anywhere, the clock tree included.
-export DONT_USE_CELLS = sg13g2_buf_16 sg13g2_inv_16
+# The banned cells come from scripts/banned_cells.py, by function: the
+# drive-16 buffer and inverter, the 4:1 mux and the NAND, NOR, AOI and OAI
+# cells of four or more inputs. None is used, the clock tree included.
+export DONT_USE_CELLS = $(BANNED_CELLS)
 
 # FLOORPLAN
 # The core is sized by flow/floorplan.tcl from the synthesized area. ORFS
@@ -47,8 +49,10 @@ export CORE_UTILIZATION   = 40
 export CORE_ASPECT_RATIO  = 0.625
 export CORE_MARGIN        = 10
 
+# Scan adds 17% to the synthesized cells, repair at placement 7% and the
+# tree with hold repair about 8% (1.17 x 1.07 x 1.08).
 export CORE_TARGET_UTILIZATION = 50
-export CELL_GROWTH             = 1.20
+export CELL_GROWTH             = 1.35
 
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
 export IO_CONSTRAINTS     = $(PROJECT_ROOT)/flow/pins.tcl
@@ -63,6 +67,8 @@ export PLACE_DENSITY = 0.60
 
 # Chains are stitched by location once the cells have first positions.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/supplies.tcl
 
 # CLOCK TREE
 # The kit's fanout limit of 8 binds the tree as well.

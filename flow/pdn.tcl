@@ -30,11 +30,19 @@ add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 1
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
 
-# SRAM GRID
-# The SRAMs' supply pins run upright on Metal4. Metal5 stripes cross them at
-# 30.24 um, so the 38.8 um VDD! segment is met by at least one stripe.
-define_pdn_grid -name sram_grid -macro -cells {RM_IHPSG13_1P_*} -voltage_domains CORE \
-  -grid_over_boundary
+# SRAM GRIDS
+# The SRAMs' supply pins run upright on Metal4 and are crossed by Metal5
+# stripes. At 30.24 um each net meets the 38.8 um VDD! segment of the 512-word
+# macros. The 64x64 macro has an 18.9 um VDDARRAY! segment and needs stripes
+# every 15.12 um.
+define_pdn_grid -name sram_grid -macro -cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist} \
+  -voltage_domains CORE -grid_over_boundary
 add_pdn_stripe -grid sram_grid -layer Metal5 -width 2.0 -pitch 30.24 -offset 9.45
 add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
+
+define_pdn_grid -name fft_grid -macro -cells {RM_IHPSG13_1P_64x64_c2_bm_bist} \
+  -voltage_domains CORE -grid_over_boundary
+add_pdn_stripe -grid fft_grid -layer Metal5 -width 2.0 -pitch 15.12 -offset 5.67
+add_pdn_connect -grid fft_grid -layers {Metal4 Metal5}
+add_pdn_connect -grid fft_grid -layers {Metal5 TopMetal1}

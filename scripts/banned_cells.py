@@ -150,11 +150,15 @@ def main():
     parser.add_argument("--liberty", default=DEFAULT_LIBERTY)
     parser.add_argument("--budget", type=int, default=600)
     parser.add_argument("--list", action="store_true", help="print the banned cells and stop")
+    parser.add_argument("--names", action="store_true", help="print only their names, on one line")
     args = parser.parse_args()
 
     banned = banned_cells(args.liberty)
     if not banned:
         sys.exit("no banned cell found in %s" % args.liberty)
+    if args.names:
+        print(" ".join(sorted(banned)))
+        return 0
     if args.list or not args.netlist:
         for name in sorted(banned):
             print("%-20s %s" % (name, banned[name]))
