@@ -158,9 +158,21 @@ module reg_bank (
   wire       max_symbols_clk;
   wire       bin_shift_clk;
 
+  // The gates are held open during reset. A two-state simulator sees no
+  // reset edge when rst_n is low from time zero, so the reset values would
+  // otherwise never load into these registers.
+  wire reset_load        = ~rst_n;
+  wire write_ctrl        = exec_write & (field_addr == ADDR_CTRL);
+  wire write_chan_en     = exec_write & (field_addr == ADDR_CHAN_EN);
+  wire write_sync        = exec_write & (field_addr == ADDR_SYNC_THRESH);
+  wire write_resync      = exec_write & (field_addr == ADDR_RESYNC_THRESH);
+  wire write_carrier     = exec_write & (field_addr == ADDR_CARRIER_THRESH);
+  wire write_max_symbols = exec_write & (field_addr == ADDR_MAX_SYMBOLS);
+  wire write_bin_shift   = exec_write & (field_addr == ADDR_BIN_SHIFT);
+
   clk_gate u_ctrl_gate (
     .clk         (clk),
-    .enable      (exec_write & (field_addr == ADDR_CTRL)),
+    .enable      (write_ctrl | reset_load),
     .test_enable (scan_en),
     .gated_clk   (ctrl_clk)
   );
@@ -174,7 +186,7 @@ module reg_bank (
 
   clk_gate u_chan_en_gate (
     .clk         (clk),
-    .enable      (exec_write & (field_addr == ADDR_CHAN_EN)),
+    .enable      (write_chan_en | reset_load),
     .test_enable (scan_en),
     .gated_clk   (chan_en_clk)
   );
@@ -188,7 +200,7 @@ module reg_bank (
 
   clk_gate u_sync_gate (
     .clk         (clk),
-    .enable      (exec_write & (field_addr == ADDR_SYNC_THRESH)),
+    .enable      (write_sync | reset_load),
     .test_enable (scan_en),
     .gated_clk   (sync_clk)
   );
@@ -202,7 +214,7 @@ module reg_bank (
 
   clk_gate u_resync_gate (
     .clk         (clk),
-    .enable      (exec_write & (field_addr == ADDR_RESYNC_THRESH)),
+    .enable      (write_resync | reset_load),
     .test_enable (scan_en),
     .gated_clk   (resync_clk)
   );
@@ -216,7 +228,7 @@ module reg_bank (
 
   clk_gate u_carrier_gate (
     .clk         (clk),
-    .enable      (exec_write & (field_addr == ADDR_CARRIER_THRESH)),
+    .enable      (write_carrier | reset_load),
     .test_enable (scan_en),
     .gated_clk   (carrier_clk)
   );
@@ -230,7 +242,7 @@ module reg_bank (
 
   clk_gate u_max_symbols_gate (
     .clk         (clk),
-    .enable      (exec_write & (field_addr == ADDR_MAX_SYMBOLS)),
+    .enable      (write_max_symbols | reset_load),
     .test_enable (scan_en),
     .gated_clk   (max_symbols_clk)
   );
@@ -244,7 +256,7 @@ module reg_bank (
 
   clk_gate u_bin_shift_gate (
     .clk         (clk),
-    .enable      (exec_write & (field_addr == ADDR_BIN_SHIFT)),
+    .enable      (write_bin_shift | reset_load),
     .test_enable (scan_en),
     .gated_clk   (bin_shift_clk)
   );
