@@ -131,8 +131,9 @@ Core reset alone
   stages and in the symbol FIFO are lost, and no symbol word is sent for
   a burst that was in progress.
 * The sample FIFO stops and empties. The sample side drops samples until
-  the FIFO has restarted. The sample count ``n`` of the specification
-  starts again from the first sample written after the restart.
+  the FIFO has restarted. Because ``CTRL.RUN`` is 0 after the reset,
+  ``x[0]`` is the first sample that the filter reads once ``RUN`` has
+  been set again.
   ``chan_clear_all`` does not pulse, because the core reset has already
   cleared the channels.
 * The APB side answers every transfer with ``PSLVERR`` while it sees the
@@ -194,12 +195,12 @@ Capture stream
 --------------
 
 The capture stream passes two register stages (``cap_stage1_*`` at the
-west edge, ``cap_stage2_*`` at the east edge). A word sampled with
-``cap_in_valid`` high at edge ``k`` appears with ``cap_out_valid`` high
-after edge ``k + 2`` and stays for one cycle. The stream has no
-backpressure and never drops a word. ``cap_out_data`` holds the last
-word while ``cap_out_valid`` is low, and it is undefined until the
-first word has passed. ``cap_in_data`` is ignored when ``cap_in_valid``
+west edge, ``cap_stage2_*`` at the east edge). A word that is on
+``cap_in_data`` with ``cap_in_valid`` high in one cycle is on
+``cap_out_data`` with ``cap_out_valid`` high exactly two cycles later,
+for one cycle. The stream has no backpressure and never drops a word.
+``cap_out_data`` holds the last word while ``cap_out_valid`` is low,
+and it is undefined until the first word has passed. ``cap_in_data`` is ignored when ``cap_in_valid``
 is low.
 
 Symbol output
