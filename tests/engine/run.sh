@@ -1,7 +1,7 @@
 #!/bin/sh
 set -e
 cd "$(dirname "$0")/../.."
-BUILD=build/eng
+BUILD=${BUILD:-build/eng}
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 FRAMES=${FRAMES:-700}
 
