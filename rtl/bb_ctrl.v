@@ -75,9 +75,21 @@ module bb_ctrl (
   end
 
   // ACCESS SCHEDULE
+  // The demodulator read also shifts the rings and starts stage B, so it is
+  // decoded a cycle early into a register to keep its large fanout off the
+  // counter.
+  reg demod_read;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      demod_read <= 1'b0;
+    end else begin
+      demod_read <= slot_run && !frame_start && (slot_phase == PHASE_DEMOD - 7'd1);
+    end
+  end
+
   wire corr_read  = slot_run && !slot_phase[0] && (slot_phase >= 7'd2) && (slot_phase <= 7'd32);
   wire write_now  = slot_run && (slot_phase == PHASE_WRITE);
-  wire demod_read = slot_run && (slot_phase == PHASE_DEMOD);
   wire access     = corr_read | write_now | demod_read;
 
   reg [6:0] offset;

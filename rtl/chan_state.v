@@ -15,8 +15,8 @@ module chan_state #(
   output wire [PEAK_BITS-1:0]  peak_tail,
   input  wire [DEMOD_BITS-1:0] demod_head,
   output wire [DEMOD_BITS-1:0] demod_tail,
-  output wire                  chan_pend,
-  output wire                  chan_en
+  output reg                   chan_pend,
+  output reg                   chan_en
 );
 
   localparam DEPTH = 31;
@@ -73,7 +73,17 @@ module chan_state #(
     end
   end
 
-  assign chan_pend = pend[slot_chan];
-  assign chan_en   = cfg_chan_en[slot_chan];
+  // SLOT CHANNEL BITS
+  // Both bits are registered, so the peak test sees the values of the cycle
+  // before it. The pending bit and the enable keep their order.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chan_pend <= 1'b0;
+      chan_en   <= 1'b0;
+    end else begin
+      chan_pend <= pend[slot_chan];
+      chan_en   <= cfg_chan_en[slot_chan];
+    end
+  end
 
 endmodule

@@ -40,7 +40,7 @@ module sync_corr (
   localparam PHASE_PRODUCT = 7'd46;
   localparam PHASE_SUM   = 7'd47;
   localparam PHASE_DIV   = 7'd48;
-  localparam PHASE_PEAK  = 7'd62;
+  localparam PHASE_TEST  = 7'd61;
   localparam ARM_COUNT   = 7'd77;
 
   wire [6:0] ph = slot_run ? slot_phase : 7'd127;
@@ -418,19 +418,40 @@ module sync_corr (
   wire [15:0] metric = quot_zero ? 16'd0 : (quot_sat ? 16'hffff : quot);
 
   // PEAK TEST
+  // The metric comparisons are taken at phase 61 and the enable and pending
+  // bits arrive registered, so the decision at phase 62 is a few gates deep.
   reg  [6:0]  fresh;
   reg         cand_valid;
   reg  [15:0] cand_q;
   reg  [13:0] cand_dw;
+  reg         peak_now;
+  reg         over_thresh;
+  reg         below_cand;
+  reg         cand_nonzero;
 
-  wire        peak_now   = (ph == PHASE_PEAK);
+  wire [15:0] threshold = tail_in_burst ? cfg_resync_thresh : cfg_sync_thresh;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      peak_now <= 1'b0;
+    end else begin
+      peak_now <= (ph == PHASE_TEST);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (ph == PHASE_TEST) begin
+      over_thresh  <= metric >= threshold;
+      below_cand   <= metric < cand_q;
+      cand_nonzero <= cand_q != 16'd0;
+    end
+  end
+
   wire [6:0]  fresh_inc  = (fresh >= ARM_COUNT) ? ARM_COUNT : fresh + 7'd1;
   wire [6:0]  fresh_next = chan_en ? fresh_inc : fresh;
-  wire        armed      = chan_en && (fresh_next >= ARM_COUNT);
-  wire [15:0] metric_eff = armed ? metric : 16'd0;
-  wire [15:0] threshold  = tail_in_burst ? cfg_resync_thresh : cfg_sync_thresh;
-  wire        is_cand    = armed && !energy_zero && (metric >= threshold);
-  wire        peak_found = cand_valid && (metric_eff < cand_q);
+  wire        armed      = chan_en && (fresh >= ARM_COUNT - 7'd1);
+  wire        is_cand    = armed && !energy_zero && over_thresh;
+  wire        peak_found = cand_valid && (armed ? below_cand : cand_nonzero);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
