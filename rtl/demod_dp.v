@@ -199,23 +199,43 @@ module demod_dp (
   end
 
   // PRODUCT LANES
-  // Step 18 interpolates, step 21 forms the timing error terms.
+  // The lane operands are registered, so each lane multiplies from flops.
+  // Step 17 loads the interpolation terms, step 20 the timing error terms,
+  // and sync_corr loads its metric operands in phases 45 and 46.
   reg signed [17:0] z_re;
   reg signed [17:0] z_im;
-  reg signed [18:0] diff_re;
-  reg signed [18:0] diff_im;
-  reg signed [18:0] ds_re;
-  reg signed [18:0] ds_im;
+  reg signed [19:0] lane0_a;
+  reg signed [19:0] lane0_b;
+  reg signed [19:0] lane1_a;
+  reg signed [19:0] lane1_b;
 
-  wire               lane_interp = (step == 6'd18);
-  wire signed [19:0] own0_a = lane_interp ? {diff_re[18], diff_re} : {ds_re[18], ds_re};
-  wire signed [19:0] own0_b = lane_interp ? {4'd0, frac} : {{2{smid_re[17]}}, smid_re};
-  wire signed [19:0] own1_a = lane_interp ? {diff_im[18], diff_im} : {ds_im[18], ds_im};
-  wire signed [19:0] own1_b = lane_interp ? {4'd0, frac} : {{2{smid_im[17]}}, smid_im};
-  wire signed [19:0] lane0_a = lane_req ? req_lane0_a : own0_a;
-  wire signed [19:0] lane0_b = lane_req ? req_lane0_b : own0_b;
-  wire signed [19:0] lane1_a = lane_req ? req_lane1_a : own1_a;
-  wire signed [19:0] lane1_b = lane_req ? req_lane1_b : own1_b;
+  wire signed [18:0] z_ext_re = {cx[17], cx[17:0]};
+  wire signed [18:0] z_ext_im = {cy[17], cy[17:0]};
+  wire signed [18:0] diff_re  = z_ext_re - {zprev_re[17], zprev_re};
+  wire signed [18:0] diff_im  = z_ext_im - {zprev_im[17], zprev_im};
+  wire signed [18:0] ds_re    = {s_re[17], s_re} - {sprev_re[17], sprev_re};
+  wire signed [18:0] ds_im    = {s_im[17], s_im} - {sprev_im[17], sprev_im};
+
+  // smid is taken before its update at step 20. The two differ only on a
+  // mid-symbol strobe, whose timing error is never used.
+  always @(posedge clk) begin
+    if (lane_req) begin
+      lane0_a <= req_lane0_a;
+      lane0_b <= req_lane0_b;
+      lane1_a <= req_lane1_a;
+      lane1_b <= req_lane1_b;
+    end else if (step == 6'd17) begin
+      lane0_a <= {diff_re[18], diff_re};
+      lane0_b <= {4'd0, frac};
+      lane1_a <= {diff_im[18], diff_im};
+      lane1_b <= {4'd0, frac};
+    end else if (step == 6'd20) begin
+      lane0_a <= {ds_re[18], ds_re};
+      lane0_b <= {{2{smid_re[17]}}, smid_re};
+      lane1_a <= {ds_im[18], ds_im};
+      lane1_b <= {{2{smid_im[17]}}, smid_im};
+    end
+  end
 
   reg signed [30:0] lane0_lo;
   reg signed [29:0] lane0_hi;
@@ -235,26 +255,19 @@ module demod_dp (
   // verilator lint_off UNUSEDSIGNAL
 
   // INTERPOLATION
-  wire signed [18:0] z_ext_re = {cx[17], cx[17:0]};
-  wire signed [18:0] z_ext_im = {cy[17], cy[17:0]};
+  // verilator lint_off UNUSEDSIGNAL
   wire signed [19:0] s_next_re = $signed({z_re[17], z_re}) - $signed(lane0_prod[35:16]);
   wire signed [19:0] s_next_im = $signed({z_im[17], z_im}) - $signed(lane1_prod[35:16]);
   // verilator lint_on UNUSEDSIGNAL
 
   always @(posedge clk) begin
     if (step == 6'd17) begin
-      z_re    <= cx[17:0];
-      z_im    <= cy[17:0];
-      diff_re <= z_ext_re - {zprev_re[17], zprev_re};
-      diff_im <= z_ext_im - {zprev_im[17], zprev_im};
+      z_re <= cx[17:0];
+      z_im <= cy[17:0];
     end
     if (step == 6'd19) begin
       s_re <= s_next_re[17:0];
       s_im <= s_next_im[17:0];
-    end
-    if (step == 6'd20) begin
-      ds_re <= {s_re[17], s_re} - {sprev_re[17], sprev_re};
-      ds_im <= {s_im[17], s_im} - {sprev_im[17], sprev_im};
     end
   end
 

@@ -38,8 +38,9 @@ module sync_corr (
   localparam PHASE_SHIFT = 7'd44;
   localparam PHASE_SQUARE = 7'd45;
   localparam PHASE_PRODUCT = 7'd46;
-  localparam PHASE_SUM   = 7'd47;
-  localparam PHASE_DIV   = 7'd48;
+  localparam PHASE_SQUARED = 7'd47;
+  localparam PHASE_SUM   = 7'd48;
+  localparam PHASE_DIV   = 7'd49;
   localparam PHASE_TEST  = 7'd61;
   localparam ARM_COUNT   = 7'd77;
 
@@ -348,8 +349,8 @@ module sync_corr (
   assign dopp_start = (ph == PHASE_SQUARE);
 
   // METRIC PRODUCTS
-  // The two product lanes sit in demod_dp, which leaves them free in
-  // phases 45 and 46. Each lane returns its product one cycle later.
+  // The two product lanes sit in demod_dp. Their operand registers load in
+  // phases 45 and 46, and each product returns two cycles after its load.
   assign lane_req  = (ph == PHASE_SQUARE) || (ph == PHASE_PRODUCT);
   assign lane0_a   = (ph == PHASE_SQUARE) ? {corr_re[18], corr_re} : {2'b00, energy_a_n};
   assign lane0_b   = (ph == PHASE_SQUARE) ? {corr_re[18], corr_re} : {2'b00, energy_b_n};
@@ -362,7 +363,7 @@ module sync_corr (
   reg [35:0] denom;
 
   always @(posedge clk) begin
-    if (ph == PHASE_PRODUCT) begin
+    if (ph == PHASE_SQUARED) begin
       square_re <= lane0_prod[37:0];
       square_im <= lane1_prod[37:0];
     end
@@ -373,7 +374,7 @@ module sync_corr (
   end
 
   // DIVIDER
-  // Two quotient bits a cycle over phases 49 to 56. Four times the remainder
+  // Two quotient bits a cycle over phases 50 to 57. Four times the remainder
   // is compared with Q, 2Q and 3Q side by side to keep one subtractor on the
   // path.
   reg [35:0] rem;
@@ -409,7 +410,7 @@ module sync_corr (
       quot      <= 16'd0;
       quot_zero <= energy_zero || (denom == 36'd0) || unbalanced;
       quot_sat  <= numer >= {2'b00, denom};
-    end else if ((ph >= 7'd49) && (ph <= 7'd56)) begin
+    end else if ((ph > PHASE_DIV) && (ph <= PHASE_DIV + 7'd8)) begin
       rem  <= rem_next[35:0];
       quot <= {quot[13:0], digit};
     end
