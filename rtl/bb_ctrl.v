@@ -28,6 +28,7 @@ module bb_ctrl (
 
   localparam PHASE_BIN   = 7'd0;
   localparam PHASE_CONV  = 7'd3;
+  localparam PHASE_SHIFT = 7'd4;
   localparam PHASE_WRITE = 7'd5;
   localparam PHASE_DEMOD = 7'd63;
   localparam PHASE_LAST  = 7'd67;
@@ -137,26 +138,45 @@ module bb_ctrl (
   assign bb_bm   = sweep_active ? {256{1'b1}} : {4{half_mask}};
 
   // READ DATA SELECT
-  reg [1:0] read_macro_1;
-  reg [1:0] read_macro_2;
-  reg       read_half_1;
-  reg       read_half_2;
+  // The macro and half of the read are decoded into a one-hot register in
+  // the cycle before the data arrives, so the select starts from flops.
+  reg [1:0] read_macro;
+  reg       read_half;
+  reg [7:0] read_pick;
 
   always @(posedge clk) begin
-    read_macro_1 <= slot_chan[1:0];
-    read_half_1  <= sample_index[0];
-    read_macro_2 <= read_macro_1;
-    read_half_2  <= read_half_1;
+    read_macro <= slot_chan[1:0];
+    read_half  <= sample_index[0];
+    read_pick  <= 8'd1 << {read_macro, read_half};
   end
 
-  wire [63:0] read_word = bb_dout[read_macro_2 * 64 +: 64];
+  reg [31:0] read_sample;
+  integer    word_index;
 
-  assign rd_sample = read_half_2 ? read_word[63:32] : read_word[31:0];
+  always @(*) begin
+    read_sample = 32'd0;
+    for (word_index = 0; word_index < 8; word_index = word_index + 1) begin
+      read_sample = read_sample | ({32{read_pick[word_index]}} & bb_dout[32 * word_index +: 32]);
+    end
+  end
+
+  assign rd_sample = read_sample;
 
   // BIN CONVERSION
-  wire               negate   = slot_chan[0] & frame[0];
-  wire signed [28:0] bin_re_n = negate ? -$signed({bin_re[27], bin_re}) : $signed({bin_re[27], bin_re});
-  wire signed [28:0] bin_im_n = negate ? -$signed({bin_im[27], bin_im}) : $signed({bin_im[27], bin_im});
+  // The negation is registered at phase 3 and the shift and saturation at
+  // phase 4, so new_sample is valid from phase 5.
+  wire negate = slot_chan[0] & frame[0];
+
+  reg signed [28:0] bin_re_n;
+  reg signed [28:0] bin_im_n;
+
+  always @(posedge clk) begin
+    if (slot_run && (slot_phase == PHASE_CONV)) begin
+      bin_re_n <= negate ? -$signed({bin_re[27], bin_re}) : $signed({bin_re[27], bin_re});
+      bin_im_n <= negate ? -$signed({bin_im[27], bin_im}) : $signed({bin_im[27], bin_im});
+    end
+  end
+
   wire signed [28:0] shift_re = bin_re_n >>> cfg_bin_shift;
   wire signed [28:0] shift_im = bin_im_n >>> cfg_bin_shift;
 
@@ -176,7 +196,7 @@ module bb_ctrl (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       new_sample <= 32'd0;
-    end else if (slot_run && (slot_phase == PHASE_CONV)) begin
+    end else if (slot_run && (slot_phase == PHASE_SHIFT)) begin
       new_sample <= {sat16(shift_re), sat16(shift_im)};
     end
   end

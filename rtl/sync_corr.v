@@ -56,15 +56,17 @@ module sync_corr (
 
   always @(posedge clk) begin
     if (sample_load) begin
-      prev_re <= (ph == 7'd4) ? new_sample[31:16] : cur_re;
-      prev_im <= (ph == 7'd4) ? new_sample[15:0] : cur_im;
+      prev_re <= cur_re;
+      prev_im <= cur_im;
       cur_re  <= rd_sample[31:16];
       cur_im  <= rd_sample[15:0];
     end
   end
 
   // OPERANDS
-  // Even phases square the current sample, odd phases take a[k] * conj(a[k+1]).
+  // Odd phases take a[k] * conj(a[k+1]) and even phases square a[k]. The new
+  // sample a[0] is valid from phase 5, so it enters the first product there
+  // and its own square at phase 37.
   reg signed [15:0] x_re;
   reg signed [15:0] x_im;
   reg signed [15:0] y_re;
@@ -72,33 +74,51 @@ module sync_corr (
   reg               op_valid;
   reg               op_energy;
 
+  wire first_op  = (ph == 7'd5);
+  wire square_a0 = (ph == 7'd37);
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       op_valid  <= 1'b0;
       op_energy <= 1'b0;
     end else begin
-      op_valid  <= (ph >= 7'd4) && (ph <= 7'd36);
-      op_energy <= !ph[0];
+      op_valid  <= (ph >= 7'd5) && (ph <= 7'd37);
+      op_energy <= !ph[0] || square_a0;
     end
   end
 
   always @(posedge clk) begin
-    if (ph == 7'd4) begin
+    if (first_op || square_a0) begin
       x_re <= new_sample[31:16];
       x_im <= new_sample[15:0];
-      y_re <= new_sample[31:16];
-      y_im <= new_sample[15:0];
     end else if (ph[0]) begin
       x_re <= prev_re;
       x_im <= prev_im;
-      y_re <= cur_re;
-      y_im <= cur_im;
     end else begin
       x_re <= cur_re;
       x_im <= cur_im;
+    end
+    if (square_a0) begin
+      y_re <= new_sample[31:16];
+      y_im <= new_sample[15:0];
+    end else begin
       y_re <= cur_re;
       y_im <= cur_im;
     end
+  end
+
+  // The cross products only count in odd phases, so they get operand
+  // registers of their own that halve the fanout of x and y.
+  reg signed [15:0] cross_x_re;
+  reg signed [15:0] cross_x_im;
+  reg signed [15:0] cross_y_re;
+  reg signed [15:0] cross_y_im;
+
+  always @(posedge clk) begin
+    cross_x_re <= first_op ? new_sample[31:16] : prev_re;
+    cross_x_im <= first_op ? new_sample[15:0] : prev_im;
+    cross_y_re <= cur_re;
+    cross_y_im <= cur_im;
   end
 
   // COMPLEX MULTIPLIER
@@ -112,8 +132,8 @@ module sync_corr (
   always @(posedge clk) begin
     prod_rr <= x_re * y_re;
     prod_ii <= x_im * y_im;
-    prod_ir <= x_im * y_re;
-    prod_ri <= x_re * y_im;
+    prod_ir <= cross_x_im * cross_y_re;
+    prod_ri <= cross_x_re * cross_y_im;
   end
 
   reg signed [32:0] d_re;
@@ -149,10 +169,10 @@ module sync_corr (
       energy_a <= 36'd0;
       energy_b <= 36'd0;
     end else if (d_valid && d_energy) begin
-      if (ph <= 7'd37) begin
+      if (ph != 7'd39) begin
         energy_a <= energy_a + {3'b000, d_re};
       end
-      if (ph >= 7'd9) begin
+      if (ph != 7'd40) begin
         energy_b <= energy_b + {3'b000, d_re};
       end
     end
