@@ -29,7 +29,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 # STAGE HASHES
 # A stage is redone when the content of its inputs changes. Dates are no
-# guide, because the checkout is laid anew while build/ survives.
+# guide, because the checkout is laid anew while build/ survives, so ORFS is
+# driven only through its do- targets, which skip its own date checks.
 hash = $(shell cat $(1) | sha256sum | cut -c1-16)
 
 TOOLS_ID       := $(shell (openroad -version; yosys -V) 2>/dev/null | sha256sum | cut -c1-16)
@@ -57,8 +58,7 @@ $(SYNTH_STAMP):
 	@mkdir -p $(STAMPS)
 	rm -f $(STAMPS)/synth-* $(STAMPS)/floorplan-* $(STAMPS)/place-*
 	$(ORFS) clean_synth
-	$(ORFS) synth
-	$(ORFS) synth-report
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth do-synth-report
 	python3 scripts/banned_cells.py $(RESULT)/1_2_yosys.v --budget 600 | tee $(WORK)/banned.txt
 	touch $@
 

@@ -10,8 +10,18 @@ proc net_driver {net} {
   return ""
 }
 
-# The clock port behind a flop, through clock gates and buffers.
+# The clock port behind a flop, through clock gates and buffers. Clock nets
+# have thousands of pins, so each net is traced once.
+set ::clock_roots {}
 proc clock_root {net} {
+  set key [$net getName]
+  if {![dict exists $::clock_roots $key]} {
+    dict set ::clock_roots $key [trace_clock $net]
+  }
+  return [dict get $::clock_roots $key]
+}
+
+proc trace_clock {net} {
   for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
@@ -27,10 +37,6 @@ proc clock_root {net} {
   return ""
 }
 
-proc location {inst} {
-  return [$inst getLocation]
-}
-
 # SCAN FLOPS BY CLOCK
 set flops {}
 foreach inst [$block getInsts] {
@@ -44,8 +50,9 @@ foreach inst [$block getInsts] {
 
 # ORDER
 # Each domain is walked in rows of 100 um, alternating direction, so that a
-# chain links neighbours. The sample and APB domains sit at the two ends of
-# the order, which costs only two clock changes in all.
+# chain links neighbours. The sample and APB flops open the order, so every
+# chain ends on a core flop (scan_out is timed on core_clk) and the clock
+# changes only twice.
 set band [expr {100 * [$block getDbUnitsPerMicron]}]
 proc serpentine {insts band} {
   set keyed {}
@@ -63,7 +70,7 @@ proc serpentine {insts band} {
 }
 
 set order {}
-foreach root {smp_clk core_clk apb_clk} {
+foreach root {smp_clk apb_clk core_clk} {
   if {[dict exists $flops $root]} {
     lappend order {*}[serpentine [dict get $flops $root] $band]
   }

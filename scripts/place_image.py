@@ -20,27 +20,54 @@ options.lefdef_config.placement_blockage_layer = "PLACEMENT_BLK"
 options.lefdef_config.produce_labels = False
 options.lefdef_config.produce_lef_labels = False
 options.lefdef_config.produce_pins = False
+options.lefdef_config.macro_resolution_mode = 1
 
 view = pya.LayoutView()
 view.load_layout(layout, options, True)
+cellview = view.active_cellview()
+design = cellview.layout()
+top = cellview.cell
+
+
+def layer_named(name):
+    for index in design.layer_indexes():
+        if design.get_info(index).name == name:
+            return index
+    return design.layer(pya.LayerInfo(name))
+
+
+# The top cell's outline is the die, and the macros' outlines get a layer of
+# their own, so that cells, macros and die can be told apart.
+outline = layer_named("OUTLINE")
+die = layer_named("DIE")
+macro = layer_named("MACRO")
+top.shapes(die).insert(top.shapes(outline))
+top.shapes(outline).clear()
+for cell in design.each_cell():
+    if cell.name.startswith("RM_IHPSG13"):
+        cell.shapes(macro).insert(cell.shapes(outline))
+        cell.shapes(outline).clear()
+
+# Flattened, so that no instance frame or cell name is drawn
+design.flatten(cellview.cell_index, -1, True)
+view.add_missing_layers()
 view.max_hier()
 view.set_config("text-visible", "false")
 view.set_config("cell-box-visible", "false")
 
-# Only cell outlines and placement blockages are drawn
+styles = {
+    "OUTLINE": (0x5080d0, 0x5080d0, 0),
+    "MACRO": (0x909090, 0x404040, 0),
+    "PLACEMENT_BLK": (0xf0b040, 0xc08000, 5),
+    "DIE": (0xffffff, 0x000000, 1),
+}
 layers = view.begin_layers()
 while not layers.at_end():
     properties = layers.current().dup()
-    source = properties.source
-    properties.visible = "OUTLINE" in source or "PLACEMENT_BLK" in source
-    if "PLACEMENT_BLK" in source:
-        properties.fill_color = 0xf0b040
-        properties.frame_color = 0xc08000
-        properties.dither_pattern = 5
-    else:
-        properties.fill_color = 0x4070c0
-        properties.frame_color = 0x203870
-        properties.dither_pattern = 1
+    name = properties.source.split()[0].split("@")[0]
+    properties.visible = name in styles
+    if name in styles:
+        properties.fill_color, properties.frame_color, properties.dither_pattern = styles[name]
     view.set_layer_properties(layers, properties)
     layers.next()
 

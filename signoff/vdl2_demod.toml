@@ -2,9 +2,13 @@ include = "signoff/vdl2_demod.limits.toml"
 design = "design.json"
 patience = 4
 
+# The final database by default; -D layout=3_place judges the placed one.
+[vars]
+layout = "6_final"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/vdl2_demod/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/vdl2_demod/base/6_final.odb"
+odb = "build/flow/results/ihp-sg13g2/vdl2_demod/base/$layout.odb"
 gds = "build/flow/results/ihp-sg13g2/vdl2_demod/base/6_final.gds"
 
 # MACROS
@@ -40,8 +44,8 @@ sdc = ["constraints/shift.sdc"]
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_smp_if.wr_gray*", "u_smp_if.rd_gray*"]
-reason = "sample FIFO Gray pointers, one bit changes per step and the bits arrive within half a core period"
+from = ["u_smp_if.wr_gray*", "u_smp_if.rd_gray*", "u_smp_if.rd_bin[3]"]
+reason = "sample FIFO Gray pointers, one bit changes per step and the bits arrive within half a core period; synthesis merges the top Gray bit of the read pointer with its binary twin rd_bin[3]"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -60,7 +64,7 @@ reason = "APB four-phase handshake, request and acknowledge levels"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_if.bus_write", "u_apb_if.bus_addr*", "u_apb_if.bus_wdata*", "u_reg_bank.*rdata*"]
+from = ["u_apb_if.bus_write", "u_apb_if.bus_addr*", "u_apb_if.bus_wdata*", "u_reg_bank.read_data*"]
 reason = "APB request fields and read data, held stable while the request or acknowledge is high"
 
 [[crossing]]
@@ -74,7 +78,18 @@ from = ["core_rst_n", "smp_rst_n", "apb_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset ports, each into its own domain's reset synchronizer"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word addressed, so the byte address bits are not decoded"
+
 # SCAN
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
