@@ -40,7 +40,9 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=levels", "+test=resync", "+test=timing",
+                 "+test=trailing", "+test=resets", "+test=reset_all +seed=7", "+test=apb",
+                 "+test=overflow +case=backpressure", "+test=backpressure", "+test=enable"]
   },
   "spec": "doc/specification.rst",
   "model": "model/vdl2_model.py",
