@@ -272,21 +272,32 @@ module demod_dp (
   end
 
   // TIMING ERROR
-  reg signed [38:0] g_re;
+  // The sum of the two lane products is formed in two 20-bit halves at
+  // steps 23 and 24, and its sign is taken at step 25.
+  reg signed [39:0] g_re;
   reg signed [38:0] g_im;
+  reg               g_carry;
   reg               g_pos;
   reg               g_neg;
 
-  wire signed [39:0] g_sum = g_re + g_im;
+  wire [20:0] g_low  = {1'b0, g_re[19:0]} + {1'b0, g_im[19:0]};
+  wire [19:0] g_high = g_re[39:20] + {g_im[38], g_im[38:20]} + {19'd0, g_carry};
 
   always @(posedge clk) begin
     if (step == 6'd22) begin
-      g_re <= lane0_prod[38:0];
+      g_re <= {lane0_prod[38], lane0_prod[38:0]};
       g_im <= lane1_prod[38:0];
     end
     if (step == 6'd23) begin
-      g_pos <= !g_sum[39] && (g_sum != 40'sd0);
-      g_neg <= g_sum[39];
+      g_re[19:0] <= g_low[19:0];
+      g_carry    <= g_low[20];
+    end
+    if (step == 6'd24) begin
+      g_re[39:20] <= g_high;
+    end
+    if (step == 6'd25) begin
+      g_pos <= !g_re[39] && (g_re != 40'sd0);
+      g_neg <= g_re[39];
     end
   end
 

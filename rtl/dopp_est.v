@@ -82,17 +82,35 @@ module dopp_est (
   end
 
   // DOPPLER WORD
-  // 862 is taken as 1024 - 128 - 32 - 2.
-  wire signed [25:0] theta = {{10{z[15]}}, z};
+  // 862 theta is formed as 896 theta - 34 theta over two cycles, phases 60
+  // and 61, so the word is ready for the peak test at phase 62.
+  wire signed [18:0] theta_x7  = {z, 3'd0} - {{3{z[15]}}, z};
+  wire signed [20:0] theta_x17 = {{1{z[15]}}, z, 4'd0} + {{5{z[15]}}, z};
+
+  reg signed [18:0] part_high;   // 7 theta, weight 128
+  reg signed [20:0] part_low;    // 17 theta, weight 2
+  reg               part_valid;
+
   // verilator lint_off UNUSEDSIGNAL
-  wire signed [25:0] scaled = (theta <<< 10) - (theta <<< 7) - (theta <<< 5) - (theta <<< 1);
+  wire signed [25:0] scaled = {part_high, 7'd0} - {{4{part_low[20]}}, part_low, 1'b0};
   // verilator lint_on UNUSEDSIGNAL
+
+  always @(posedge clk) begin
+    if (finish) begin
+      part_high <= theta_x7;
+      part_low  <= theta_x17;
+    end
+  end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dopp_word <= 14'd0;
-    end else if (finish) begin
-      dopp_word <= scaled[25:12];
+      part_valid <= 1'b0;
+      dopp_word  <= 14'd0;
+    end else begin
+      part_valid <= finish;
+      if (part_valid) begin
+        dopp_word <= scaled[25:12];
+      end
     end
   end
 

@@ -179,27 +179,28 @@ module sync_corr (
   end
 
   // SYNC STEP UNROTATION
-  // D_k is valid at phase 2k + 8 and is turned back by D[15 - k].
+  // D_k is valid at phase 2k + 8 and is turned back by D[15 - k]. The step
+  // is looked up one phase ahead into a register.
   reg [2:0] step;
 
-  always @(*) begin
-    case (ph[4:1])
-      4'd4:    step = 3'd3;
-      4'd5:    step = 3'd7;
-      4'd6:    step = 3'd5;
-      4'd7:    step = 3'd6;
-      4'd8:    step = 3'd5;
-      4'd9:    step = 3'd2;
-      4'd10:   step = 3'd7;
-      4'd11:   step = 3'd1;
-      4'd12:   step = 3'd4;
-      4'd13:   step = 3'd6;
-      4'd14:   step = 3'd1;
-      4'd15:   step = 3'd0;
-      4'd0:    step = 3'd4;
-      4'd1:    step = 3'd2;
-      4'd2:    step = 3'd3;
-      default: step = 3'd0;
+  always @(posedge clk) begin
+    case (ph[4:1] + 4'd1)
+      4'd4:    step <= 3'd3;
+      4'd5:    step <= 3'd7;
+      4'd6:    step <= 3'd5;
+      4'd7:    step <= 3'd6;
+      4'd8:    step <= 3'd5;
+      4'd9:    step <= 3'd2;
+      4'd10:   step <= 3'd7;
+      4'd11:   step <= 3'd1;
+      4'd12:   step <= 3'd4;
+      4'd13:   step <= 3'd6;
+      4'd14:   step <= 3'd1;
+      4'd15:   step <= 3'd0;
+      4'd0:    step <= 3'd4;
+      4'd1:    step <= 3'd2;
+      4'd2:    step <= 3'd3;
+      default: step <= 3'd0;
     endcase
   end
 
@@ -394,28 +395,33 @@ module sync_corr (
   end
 
   // DIVIDER
-  // Two quotient bits a cycle over phases 50 to 57. Four times the remainder
-  // is compared with Q, 2Q and 3Q side by side to keep one subtractor on the
-  // path.
-  reg [35:0] rem;
+  // Two quotient bits a cycle. Four times the remainder is compared with Q,
+  // 2Q and 3Q side by side, and all four candidates are registered with
+  // their compare results. The choice is made at the start of the next
+  // step, so the compare carry never drives the wide remainder select.
+  // Steps run in phases 50 to 57 and their digits enter quot one phase
+  // later, in phases 51 to 58.
+  reg [35:0] rem_keep;      // 4r, taken for digit 0
+  reg [35:0] rem_less_x1;   // 4r - Q
+  reg [35:0] rem_less_x2;   // 4r - 2Q
+  reg [35:0] rem_less_x3;   // 4r - 3Q
+  reg        fits_x1;
+  reg        fits_x2;
+  reg        fits_x3;
   reg [37:0] denom_x3;
   reg [15:0] quot;
   reg        quot_zero;
   reg        quot_sat;
 
-  wire [37:0] rem_x4   = {rem, 2'b00};
-  wire [37:0] denom_x1 = {2'b00, denom};
-  wire [37:0] denom_x2 = {1'b0, denom, 1'b0};
-  wire [37:0] diff_x1  = rem_x4 - denom_x1;
-  wire [37:0] diff_x2  = rem_x4 - denom_x2;
-  wire [37:0] diff_x3  = rem_x4 - denom_x3;
-  wire        fits_x1  = rem_x4 >= denom_x1;
-  wire        fits_x2  = rem_x4 >= denom_x2;
-  wire        fits_x3  = rem_x4 >= denom_x3;
+  wire [35:0] rem = fits_x3 ? rem_less_x3 : (fits_x2 ? rem_less_x2 : (fits_x1 ? rem_less_x1 : rem_keep));
+  wire [1:0]  digit = {fits_x2, fits_x3 | (fits_x1 & !fits_x2)};
+
   // verilator lint_off UNUSEDSIGNAL
-  wire [37:0] rem_next = fits_x3 ? diff_x3 : (fits_x2 ? diff_x2 : (fits_x1 ? diff_x1 : rem_x4));
+  wire [38:0] rem_x4   = {1'b0, rem, 2'b00};
+  wire [38:0] diff_x1  = rem_x4 - {3'b000, denom};
+  wire [38:0] diff_x2  = rem_x4 - {2'b00, denom, 1'b0};
+  wire [38:0] diff_x3  = rem_x4 - {1'b0, denom_x3};
   // verilator lint_on UNUSEDSIGNAL
-  wire [1:0]  digit    = fits_x3 ? 2'd3 : (fits_x2 ? 2'd2 : (fits_x1 ? 2'd1 : 2'd0));
 
   // BALANCE TEST
   // A window with its energy at one end scores 0.
@@ -425,13 +431,23 @@ module sync_corr (
 
   always @(posedge clk) begin
     if (ph == PHASE_DIV) begin
-      rem       <= numer[35:0];
+      rem_keep  <= numer[35:0];
+      fits_x1   <= 1'b0;
+      fits_x2   <= 1'b0;
+      fits_x3   <= 1'b0;
       denom_x3  <= {2'b00, denom} + {1'b0, denom, 1'b0};
-      quot      <= 16'd0;
       quot_zero <= energy_zero || (denom == 36'd0) || unbalanced;
       quot_sat  <= numer >= {2'b00, denom};
     end else if ((ph > PHASE_DIV) && (ph <= PHASE_DIV + 7'd8)) begin
-      rem  <= rem_next[35:0];
+      rem_keep    <= rem_x4[35:0];
+      rem_less_x1 <= diff_x1[35:0];
+      rem_less_x2 <= diff_x2[35:0];
+      rem_less_x3 <= diff_x3[35:0];
+      fits_x1     <= !diff_x1[38];
+      fits_x2     <= !diff_x2[38];
+      fits_x3     <= !diff_x3[38];
+    end
+    if ((ph > PHASE_DIV + 7'd1) && (ph <= PHASE_DIV + 7'd9)) begin
       quot <= {quot[13:0], digit};
     end
   end

@@ -16,8 +16,8 @@ set_false_path -from [get_ports rst_n]
 
 # Placement buffers every large net, so fanout is repaired before timing.
 set_max_fanout 16 [current_design]
-repair_design
+repair_design -pre_placement -buffer_gain 4.0
 
 report_checks -path_delay max -group_path_count 3000 -endpoint_path_count 1 -format end
 puts "worst slack [format %.2f [sta::worst_slack -max]]"
-report_checks -path_delay max -group_path_count 12 -unique_paths_to_endpoint -fields {fanout} -digits 2
+report_checks -path_delay max -group_path_count 400 -endpoint_path_count 1 -fields {fanout} -digits 2

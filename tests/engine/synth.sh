@@ -3,17 +3,24 @@ set -e
 cd "$(dirname "$0")/../.."
 BUILD=${BUILD:-build/eng}/synth
 LIB=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-RTL="rtl/bb_ctrl.v rtl/sync_corr.v rtl/dopp_est.v rtl/demod_dp.v rtl/chan_state.v rtl/clk_gate.v tests/engine/engine_top.v"
+SOURCE=${SOURCE:-rtl}
+RTL="$SOURCE/bb_ctrl.v $SOURCE/sync_corr.v $SOURCE/dopp_est.v $SOURCE/demod_dp.v $SOURCE/chan_state.v rtl/clk_gate.v tests/engine/engine_top.v"
 mkdir -p $BUILD
+
+# MAP=area maps with the area script of the flow, as the block synthesis does.
+MAPPING="-D 8000"
+if [ "$MAP" = area ]; then
+  MAPPING="-script $FLOW_HOME/scripts/abc_area.script -D 8695"
+fi
 
 yosys -q -l $BUILD/yosys.log -p "
   read_liberty -lib $LIB
   read_verilog -sv $RTL
   chformal -remove
-  synth -flatten -top engine_top
+  synth -flatten -booth -extra-map $FLOW_HOME/platforms/common/lcu_kogge_stone.v -top engine_top
   autoname
   dfflibmap -liberty $LIB
-  abc -D 8000 -liberty $LIB
+  abc $MAPPING -liberty $LIB
   opt_clean
   tee -q -o $BUILD/engine.stat stat -liberty $LIB
   write_verilog -noattr $BUILD/engine_raw.v
