@@ -1,3 +1,4 @@
+# SETTINGS
 NUM_CORES ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT  ?= /opt/pdk
@@ -10,10 +11,14 @@ LOGS   := $(WORK)/logs/ihp-sg13g2/vdl2_demod/base
 DESIGN_JSON ?= design.json
 RTL_FILES   ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
+# The banned cells are derived from the Liberty and kept out of synthesis
+# and repair through DONT_USE_CELLS.
 BANNED_CELLS := $(shell python3 scripts/banned_cells.py --names)
 ifeq ($(BANNED_CELLS),)
   $(error scripts/banned_cells.py found no banned cells in the Liberty)
 endif
+
+# TOOLS
 OPENROAD := $(shell command -v openroad)
 YOSYS    := $(shell command -v yosys)
 
@@ -47,7 +52,7 @@ PLACE_STAMP := $(STAMPS)/place-$(PLACE_HASH)
 
 PLACED_ODB := $(RESULT)/3_place.odb
 
-.PHONY: synth floorplan place ci-flow check-flow check-floorplan banned signoff-early clean-flow
+.PHONY: synth floorplan place ci-flow check-flow check-floorplan banned signoff-early place-image clean-flow
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOOR_STAMP)
@@ -86,6 +91,11 @@ check-flow: place
 check-floorplan: place
 	CHECK_ODB=$(PLACED_ODB) \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) -log $(WORK)/check_floorplan.log scripts/check_floorplan.tcl
+
+place-image: place
+	CHECK_ODB=$(PLACED_ODB) PLACED_DEF=$(WORK)/3_place.def \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/write_def.tcl
+	klayout -b -r scripts/place_image.py -rd layout=$(WORK)/3_place.def -rd image=$(WORK)/place.png
 
 ci-flow: place banned check-flow
 

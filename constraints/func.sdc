@@ -87,9 +87,9 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to
 # No hold relation exists between asynchronous clocks.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks smp_clk]
 
+set gray_first_stages [get_pins {*gray_sync.stage1*/D}]
 # The bits of a Gray pointer must arrive within half a core period of each
 # other, or a read could see a pointer that never existed.
-set gray_first_stages [get_pins {*gray_sync.stage1*/D}]
 set_max_delay 4.3 -ignore_clock_latency -to $gray_first_stages
 
 # APB HANDSHAKE CROSSINGS

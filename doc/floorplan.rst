@@ -175,10 +175,12 @@ grid is built, because ``scan_replace`` crashes on this kit once the grid
 exists. After the first global placement ``flow/scan_stitch.tcl`` stitches
 eight chains by location:
 
-* The sample-clock and APB flops open the order and the core flops follow,
-  so the chains change clock only twice and every chain ends on a core flop
-  (``scan_out`` is timed on ``core_clk``). A lockup latch (``sg13g2_dllrq_1``,
-  ``RESET_B`` tied high) is placed at each change, open while the launching
-  clock is low.
+* The sample-clock flops open the order, and the APB flops sit between
+  two halves of the core flops. The chains change clock three times, never
+  directly between ``smp_clk`` and ``apb_clk`` (which the SDC does not
+  relate), and every chain ends on a core flop because ``scan_out`` is
+  timed on ``core_clk``. A lockup latch (``sg13g2_dllrq_1``, ``RESET_B``
+  tied high) is placed at each change, open while the launching clock is
+  low.
 * The chains differ in length by at most one flop.
 * No chain ends on a synchronizer's first stage.

@@ -6,7 +6,8 @@ export PLATFORM        = ihp-sg13g2
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(RTL_FILES))
 export SDC_FILE      = $(PROJECT_ROOT)/constraints/func.sdc
 
-# ORFS forgets SDC_FILE after synthesis; the clock and scan hooks read this one.
+# ORFS clears SDC_FILE after synthesis, so the clock hook reads the
+# constraints again under this name.
 export FLOW_SDC_FILE = $(SDC_FILE)
 
 export PLATFORM_TCL = $(PROJECT_ROOT)/flow/setup.tcl
@@ -50,9 +51,11 @@ export CORE_ASPECT_RATIO  = 0.625
 export CORE_MARGIN        = 10
 
 # Scan adds 17% to the synthesized cells, repair at placement 7% and the
-# tree with hold repair about 8% (1.17 x 1.07 x 1.08).
+# tree with hold repair about 8% (1.17 x 1.07 x 1.08). The floorplan check
+# grows the placed cells by the last share to judge the final utilization.
 export CORE_TARGET_UTILIZATION = 50
 export CELL_GROWTH             = 1.35
+export TREE_GROWTH             = 1.08
 
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
 export IO_CONSTRAINTS     = $(PROJECT_ROOT)/flow/pins.tcl
@@ -63,6 +66,8 @@ export PDN_TCL            = $(PROJECT_ROOT)/flow/pdn.tcl
 export MACRO_PLACE_HALO = 0 0
 
 # PLACEMENT
+# Below the platform's 0.65, which leaves room in the channel for the tree
+# and hold buffers.
 export PLACE_DENSITY = 0.60
 
 # Chains are stitched by location once the cells have first positions.
@@ -81,6 +86,7 @@ export PRE_CTS_TCL       = $(PROJECT_ROOT)/flow/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/post_cts.tcl
 
+# A hold margin of 30 ps covers the difference to sign-off's extraction.
 export HOLD_SLACK_MARGIN = 0.03
 
 # ROUTING

@@ -50,9 +50,11 @@ foreach inst [$block getInsts] {
 
 # ORDER
 # Each domain is walked in rows of 100 um, alternating direction, so that a
-# chain links neighbours. The sample and APB flops open the order, so every
-# chain ends on a core flop (scan_out is timed on core_clk) and the clock
-# changes only twice.
+# chain links neighbours. The sample flops open the order and the APB flops
+# sit between two halves of the core flops. The chains then change clock
+# three times, never directly between smp_clk and apb_clk, which the SDC
+# does not relate, and every chain ends on a core flop (scan_out is timed on
+# core_clk).
 set band [expr {100 * [$block getDbUnitsPerMicron]}]
 proc serpentine {insts band} {
   set keyed {}
@@ -69,16 +71,18 @@ proc serpentine {insts band} {
   return $order
 }
 
-set order {}
-foreach root {smp_clk apb_clk core_clk} {
-  if {[dict exists $flops $root]} {
-    lappend order {*}[serpentine [dict get $flops $root] $band]
+foreach root [dict keys $flops] {
+  if {$root ni {smp_clk apb_clk core_clk}} {
+    error "scan: flops on unexpected clock $root"
   }
 }
-set unknown [dict keys [dict remove $flops smp_clk core_clk apb_clk]]
-if {[llength $unknown]} {
-  error "scan: flops on unexpected clocks $unknown"
-}
+set core [serpentine [dict get $flops core_clk] $band]
+set half [expr {[llength $core] / 2}]
+set order [concat \
+  [serpentine [dict get $flops smp_clk] $band] \
+  [lrange $core 0 [expr {$half - 1}]] \
+  [serpentine [dict get $flops apb_clk] $band] \
+  [lrange $core $half end]]
 
 # CHAINS
 set total [llength $order]

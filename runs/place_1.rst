@@ -57,6 +57,6 @@ Figure                      Run 1              Run 2
 ==========================  =================  =================
 Banned instances            1,333              0
 Growth factor               1.20               1.35
-Placed utilization          51.1%              see place_2.rst
-Setup WNS (slow)            -0.464 ns          see place_2.rst
+Placed utilization          51.1%              47.3%
+Setup WNS (slow)            -0.464 ns          -0.281 ns
 ==========================  =================  =================

@@ -56,8 +56,9 @@ verdict [expr {abs($aspect - $::plan_aspect) <= 0.01}] \
   [format "core %.1f x %.1f um, aspect %.3f:1 with the long side east-west" $core_width $core_height $aspect]
 
 # UTILIZATION
-# Scan flops are in by placement, while the tree and the last repairs are
-# not, so the placed design may sit up to 3 points under the target.
+# The tree and hold repair are still to come at placement, so the placed
+# cells are grown by their share before the result is held to the target.
+set tree_growth [dict get $settings TREE_GROWTH]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -69,10 +70,12 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-verdict [expr {$utilization >= $target - 0.03 && $utilization <= $target + 0.01}] \
-  [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2), target 50%% -3/+1" \
-    [expr {$utilization * 100}] $cell_area $macro_area]
+set core_area [expr {$core_width * $core_height}]
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+set projected [expr {($cell_area * $tree_growth + $macro_area) / $core_area}]
+verdict [expr {abs($projected - $target) <= 0.02}] \
+  [format "utilization %.1f%% placed, %.1f%% with the tree (x %.2f), target 50%% within 2 points (cells %.0f um2, macros %.0f um2)" \
+    [expr {$utilization * 100}] [expr {$projected * 100}] $tree_growth $cell_area $macro_area]
 
 # MACROS
 proc find_macro {wrapper} {
