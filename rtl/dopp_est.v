@@ -46,16 +46,33 @@ module dopp_est (
   wire signed [19:0] x_shift = x >>> iter;
   wire signed [19:0] y_shift = y >>> iter;
 
+  // DOPPLER WORD
+  // 862 theta is formed as 896 theta - 34 theta over phases 60 and 61. The
+  // CORDIC registers are free after the last iteration, so x takes 7 theta
+  // and y takes 17 theta without its low bit, which is z[0] because 17 is
+  // odd. z holds theta until the next start.
+  wire signed [18:0] theta_x7  = {z, 3'd0} - {{3{z[15]}}, z};
+  // verilator lint_off UNUSEDSIGNAL
+  wire signed [20:0] theta_x17 = {z[15], z, 4'd0} + {{5{z[15]}}, z};
+  wire signed [25:0] scaled = {x[18:0], 7'd0} - {{4{y[19]}}, y, z[0], 1'b0};
+  // verilator lint_on UNUSEDSIGNAL
+
+  reg part_valid;
+
+  // CORDIC AND WORD REGISTERS
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      x      <= 20'sd0;
-      y      <= 20'sd0;
-      z      <= 16'd0;
-      iter   <= 4'd0;
-      busy   <= 1'b0;
-      finish <= 1'b0;
+      x          <= 20'sd0;
+      y          <= 20'sd0;
+      z          <= 16'd0;
+      iter       <= 4'd0;
+      busy       <= 1'b0;
+      finish     <= 1'b0;
+      part_valid <= 1'b0;
+      dopp_word  <= 14'd0;
     end else begin
-      finish <= 1'b0;
+      finish     <= 1'b0;
+      part_valid <= finish;
       if (start) begin
         x    <= in_x[19] ? -in_x : in_x;
         y    <= in_x[19] ? -in_y : in_y;
@@ -77,37 +94,10 @@ module dopp_est (
           busy   <= 1'b0;
           finish <= 1'b1;
         end
+      end else if (finish) begin
+        x <= {theta_x7[18], theta_x7};
+        y <= theta_x17[20:1];
       end
-    end
-  end
-
-  // DOPPLER WORD
-  // 862 theta is formed as 896 theta - 34 theta over two cycles, phases 60
-  // and 61, so the word is ready for the peak test at phase 62.
-  wire signed [18:0] theta_x7  = {z, 3'd0} - {{3{z[15]}}, z};
-  wire signed [20:0] theta_x17 = {{1{z[15]}}, z, 4'd0} + {{5{z[15]}}, z};
-
-  reg signed [18:0] part_high;   // 7 theta, weight 128
-  reg signed [20:0] part_low;    // 17 theta, weight 2
-  reg               part_valid;
-
-  // verilator lint_off UNUSEDSIGNAL
-  wire signed [25:0] scaled = {part_high, 7'd0} - {{4{part_low[20]}}, part_low, 1'b0};
-  // verilator lint_on UNUSEDSIGNAL
-
-  always @(posedge clk) begin
-    if (finish) begin
-      part_high <= theta_x7;
-      part_low  <= theta_x17;
-    end
-  end
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      part_valid <= 1'b0;
-      dopp_word  <= 14'd0;
-    end else begin
-      part_valid <= finish;
       if (part_valid) begin
         dopp_word <= scaled[25:12];
       end

@@ -107,18 +107,14 @@ module sync_corr (
     end
   end
 
-  // The cross products only count in odd phases, so they get operand
-  // registers of their own that halve the fanout of x and y.
+  // The cross products only count in odd phases, so their x operands get
+  // registers of their own that halve the fanout of x.
   reg signed [15:0] cross_x_re;
   reg signed [15:0] cross_x_im;
-  reg signed [15:0] cross_y_re;
-  reg signed [15:0] cross_y_im;
 
   always @(posedge clk) begin
     cross_x_re <= first_op ? new_sample[31:16] : prev_re;
     cross_x_im <= first_op ? new_sample[15:0] : prev_im;
-    cross_y_re <= cur_re;
-    cross_y_im <= cur_im;
   end
 
   // COMPLEX MULTIPLIER
@@ -132,8 +128,8 @@ module sync_corr (
   always @(posedge clk) begin
     prod_rr <= x_re * y_re;
     prod_ii <= x_im * y_im;
-    prod_ir <= cross_x_im * cross_y_re;
-    prod_ri <= cross_x_re * cross_y_im;
+    prod_ir <= cross_x_im * y_re;
+    prod_ri <= cross_x_re * y_im;
   end
 
   reg signed [32:0] d_re;
@@ -228,27 +224,40 @@ module sync_corr (
     endcase
   end
 
+  // The odd steps need re + im or im - re, either of them negated. A
+  // negated value is stored inverted with a flag, and the missing one is
+  // added as 46341 in the scaler, so no negation sits ahead of the adders.
+  wire signed [33:0] pair_sum  = {d_re[32], d_re} + {d_im[32], d_im};
+  wire signed [33:0] pair_diff = {d_im[32], d_im} - {d_re[32], d_re};
+  wire               sum_neg   = step[2];
+  wire               diff_neg  = step[2] ^ step[1];
+
   reg signed [32:0] turn_re;
   reg signed [32:0] turn_im;
-  reg signed [33:0] turn_sum;
+  reg signed [33:0] turn_sum;    // inverted when turn_sum_neg is set
   reg signed [33:0] turn_diff;
+  reg               turn_sum_neg;
+  reg               turn_diff_neg;
   reg               turn_odd;
 
   always @(posedge clk) begin
     if (d_valid && !d_energy) begin
-      turn_re   <= even_re;
-      turn_im   <= even_im;
-      turn_sum  <= even_re + even_im;
-      turn_diff <= even_im - even_re;
-      turn_odd  <= step[0];
+      turn_re       <= even_re;
+      turn_im       <= even_im;
+      turn_sum      <= (step[1] ? pair_diff : pair_sum) ^ {34{sum_neg}};
+      turn_diff     <= (step[1] ? pair_sum : pair_diff) ^ {34{diff_neg}};
+      turn_sum_neg  <= sum_neg;
+      turn_diff_neg <= diff_neg;
+      turn_odd      <= step[0];
     end
   end
 
   // 45 DEGREE SCALING
   // One shift-add multiplier by 46341 serves both parts, the sum in odd
   // phases and the difference in even phases.
-  wire signed [33:0] scale_in = ph[0] ? turn_sum : turn_diff;
-  wire signed [49:0] scale_x  = {{16{scale_in[33]}}, scale_in};
+  wire signed [33:0] scale_in  = ph[0] ? turn_sum : turn_diff;
+  wire               scale_neg = ph[0] ? turn_sum_neg : turn_diff_neg;
+  wire signed [49:0] scale_x   = {{16{scale_in[33]}}, scale_in};
 
   reg signed [49:0] scale_a;
   reg signed [49:0] scale_b;
@@ -259,7 +268,7 @@ module sync_corr (
     scale_a <= (scale_x <<< 15) + (scale_x <<< 13);
     scale_b <= (scale_x <<< 12) + (scale_x <<< 10);
     scale_c <= (scale_x <<< 8) + (scale_x <<< 2);
-    scale_d <= scale_x;
+    scale_d <= scale_x + (scale_neg ? 50'sd46341 : 50'sd0);
   end
 
   // verilator lint_off UNUSEDSIGNAL
