@@ -200,50 +200,34 @@ module sync_corr (
     endcase
   end
 
-  reg signed [32:0] even_re;
-  reg signed [32:0] even_im;
-
-  always @(*) begin
-    case (step[2:1])
-      2'd0: begin
-        even_re = d_re;
-        even_im = d_im;
-      end
-      2'd1: begin
-        even_re = d_im;
-        even_im = -d_re;
-      end
-      2'd2: begin
-        even_re = -d_re;
-        even_im = -d_im;
-      end
-      default: begin
-        even_re = -d_im;
-        even_im = d_re;
-      end
-    endcase
-  end
-
-  // The odd steps need re + im or im - re, either of them negated. A
-  // negated value is stored inverted with a flag, and the missing one is
-  // added as 46341 in the scaler, so no negation sits ahead of the adders.
+  // A quarter turn swaps and negates the parts, and the odd steps need
+  // re + im or im - re, either of them negated. Every negated value is
+  // stored inverted with a flag, and the missing one is added later, as a
+  // carry into the correlation sum or as 46341 in the scaler. No negation
+  // sits in this stage because a wide negation maps to a long chain.
   wire signed [33:0] pair_sum  = {d_re[32], d_re} + {d_im[32], d_im};
   wire signed [33:0] pair_diff = {d_im[32], d_im} - {d_re[32], d_re};
+  wire               re_neg    = step[2];
+  wire               im_neg    = step[2] ^ step[1];
   wire               sum_neg   = step[2];
   wire               diff_neg  = step[2] ^ step[1];
 
-  reg signed [32:0] turn_re;
+  reg signed [32:0] turn_re;     // inverted when turn_re_neg is set
   reg signed [32:0] turn_im;
-  reg signed [33:0] turn_sum;    // inverted when turn_sum_neg is set
+  reg signed [33:0] turn_sum;
   reg signed [33:0] turn_diff;
+  reg               turn_re_neg;
+  reg               turn_im_neg;
   reg               turn_sum_neg;
   reg               turn_diff_neg;
   reg               turn_odd;
 
   always @(posedge clk) begin
     if (d_valid && !d_energy) begin
-      turn_re       <= even_re;
-      turn_im       <= even_im;
+      turn_re       <= (step[1] ? d_im : d_re) ^ {33{re_neg}};
+      turn_im       <= (step[1] ? d_re : d_im) ^ {33{im_neg}};
+      turn_re_neg   <= re_neg;
+      turn_im_neg   <= im_neg;
       turn_sum      <= (step[1] ? pair_diff : pair_sum) ^ {34{sum_neg}};
       turn_diff     <= (step[1] ? pair_sum : pair_diff) ^ {34{diff_neg}};
       turn_sum_neg  <= sum_neg;
@@ -284,23 +268,34 @@ module sync_corr (
   // CORRELATION SUM
   reg signed [32:0] hold_re;
   reg signed [32:0] hold_im;
+  reg               hold_re_neg;
+  reg               hold_im_neg;
   reg               hold_odd;
   reg signed [32:0] late_im;
+  reg               late_im_neg;
   reg               late_odd;
   reg signed [37:0] corr_sum_re;
   reg signed [37:0] corr_sum_im;
 
   always @(posedge clk) begin
     if (ph[0] && (ph >= 7'd9) && (ph <= 7'd39)) begin
-      hold_re  <= turn_re;
-      hold_im  <= turn_im;
-      hold_odd <= turn_odd;
+      hold_re     <= turn_re;
+      hold_im     <= turn_im;
+      hold_re_neg <= turn_re_neg;
+      hold_im_neg <= turn_im_neg;
+      hold_odd    <= turn_odd;
     end
     if (ph[0]) begin
-      late_im  <= hold_im;
-      late_odd <= hold_odd;
+      late_im     <= hold_im;
+      late_im_neg <= hold_im_neg;
+      late_odd    <= hold_odd;
     end
   end
+
+  wire signed [37:0] term_re  = hold_odd ? {{4{scale_out[33]}}, scale_out} : {{5{hold_re[32]}}, hold_re};
+  wire signed [37:0] term_im  = late_odd ? {{4{scale_out[33]}}, scale_out} : {{5{late_im[32]}}, late_im};
+  wire               carry_re = !hold_odd && hold_re_neg;
+  wire               carry_im = !late_odd && late_im_neg;
 
   always @(posedge clk) begin
     if (ph == 7'd0) begin
@@ -308,10 +303,10 @@ module sync_corr (
       corr_sum_im <= 38'sd0;
     end else begin
       if (ph[0] && (ph >= 7'd11) && (ph <= 7'd41)) begin
-        corr_sum_re <= corr_sum_re + (hold_odd ? {{4{scale_out[33]}}, scale_out} : {{5{hold_re[32]}}, hold_re});
+        corr_sum_re <= corr_sum_re + term_re + {37'd0, carry_re};
       end
       if (!ph[0] && (ph >= 7'd12) && (ph <= 7'd42)) begin
-        corr_sum_im <= corr_sum_im + (late_odd ? {{4{scale_out[33]}}, scale_out} : {{5{late_im[32]}}, late_im});
+        corr_sum_im <= corr_sum_im + term_im + {37'd0, carry_im};
       end
     end
   end
