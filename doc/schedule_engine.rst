@@ -19,8 +19,11 @@ Each slot is split into two stages:
   symbol steps and the word output.
 
 The two stages of one channel overlap the stage A of the next channel.
-They share no multiplier, no CORDIC and no register, so the overlap needs
-no checks.
+They share no CORDIC and no register. The two product lanes of
+``demod_dp`` are lent to ``sync_corr`` for the metric: their operand
+registers load the metric terms in phases 45 and 46, while stage B loads
+them at steps 17 and 20, which fall in phases 12 and 15 of the next slot
+(15 and 18 after a back-to-back start). The two uses never meet.
 
 State ring
 ----------
@@ -51,7 +54,8 @@ sits during slot ``c``.
 
 The 32 pending-clear bits and the last enable value are ordinary
 registers in ``chan_state``. They are read through a one-bit multiplexer
-on ``slot_chan``.
+on ``slot_chan`` whose output is registered, so the peak test at phase 62
+sees the enable and the pending bit of phase 61.
 
 Slot map
 --------
@@ -59,29 +63,42 @@ Slot map
 Phases are counted from the slot start. ``k`` is the correlator index and
 ``F`` the engine frame.
 
-=========  =====================  ============================================
-Phase      Burst buffer port      Other activity
-=========  =====================  ============================================
-0          idle                   ``bin_rd`` of bin ``(c + 16) mod 32``
-2k, k=1-16 read ``F - p[k]``      sample ``a[k]`` in ``rd_sample`` at 2k + 2
-3          idle                   bin data converted into ``new_sample``
-4                                 operands of ``|a[0]|^2``
-5          write sample ``F``     first product ``a[0] conj(a[1])``
-5 to 37                           complex multiplier (four 16 x 16 products)
-7 to 39                           energy sums ``Ea`` (to 37) and ``Eb`` (9 on)
-8 to 42                           sync-step unrotation, 46341 scaling, ``C``
-43                                energy length, shift ``18 + sh``
-44                                ``C'``, ``Ea'`` and ``Eb'``
-45                                metric lanes square ``C'``, CORDIC start
-46, 47                            metric lanes form ``Ea' Eb'``, ``P`` and ``Q``
-48                                divider start, ``P >= Q``, ``Q = 0`` and balance tests
-49 to 56                          radix-4 divider against ``Q``, ``2Q``, ``3Q``
-46 to 59                          Doppler CORDIC, one iteration a cycle
-60                                ``dw`` from the angle (shift-add)
-62                                peak test, pending-clear bit taken
-63         read ``F - 77``        ``ring_shift``, ``demod_go``, ``eng_done`` in
-                                  slot 31
-=========  =====================  ============================================
+==========  =====================  ============================================
+Phase       Burst buffer port      Other activity
+==========  =====================  ============================================
+0           idle                   ``bin_rd`` of bin ``(c + 16) mod 32``
+2k, k=1-16  read ``F - p[k]``      sample ``a[k]`` in ``rd_sample`` at 2k + 2
+3           idle                   bin data negated for odd bins in odd frames
+4                                  ``BIN_SHIFT`` and saturation into
+                                   ``new_sample``
+5           write sample ``F``     first product ``a[0] conj(a[1])``
+5 to 37                            complex multiplier (four 16 x 16 products),
+                                   ``|a[0]|^2`` at 37
+9 to 40                            energy sums, ``Ea`` without phase 39 and
+                                   ``Eb`` without phase 40
+8 to 42                            sync-step unrotation, 46341 scaling, ``C``
+43                                 energy length, shift ``18 + sh``
+44                                 ``C'``, ``Ea'`` and ``Eb'``
+45                                 lane operands ``C'``, CORDIC start
+46                                 lane operands ``Ea'`` and ``Eb'``
+47, 48                             squares back, then ``P`` and ``Q``
+49                                 divider start, ``P >= Q``, ``Q = 0`` and
+                                   balance tests
+50 to 57                           radix-4 divider steps, digits into the
+                                   quotient one phase later (51 to 58)
+46 to 59                           Doppler CORDIC, one iteration a cycle
+60, 61                             ``dw`` from the angle (shift-add in two
+                                   steps)
+61                                 metric against threshold and candidate,
+                                   enable and pending bit registered
+62                                 peak test, pending-clear bit taken
+63          read ``F - 77``        ``ring_shift``, ``demod_go``, ``eng_done`` in
+                                   slot 31
+==========  =====================  ============================================
+
+The read at phase 63 and its ``ring_shift`` and ``demod_go`` are decoded
+at phase 62 into a register, because they load the working entries of
+both rings.
 
 Every macro is used in phases 2 to 63 of its own slots only, which is 18
 accesses in 62 cycles. The next use of the same macro comes four slots
@@ -96,10 +113,12 @@ Step    Phase     Work
 2       65        sample at the derotator, quadrant turn, ``t1`` and strobes
 3       66        ``frac``, rotation iteration 0
 3-16    66-79     rotation, one iteration a cycle
-17      80        ``z`` and ``z - zprev``
+17      80        ``z``, lane operands ``z - zprev`` and ``frac``
 18-19   81-82     interpolation product on the two lanes, ``s``
-20      83        ``smid``, ``zprev`` and ``tau`` stored, vectoring start
-21-23   84-86     timing error ``g`` on the two lanes
+20      83        ``smid``, ``zprev`` and ``tau`` stored, vectoring start,
+                  lane operands ``s - sprev`` and ``smid``
+21-22   84-85     timing error products on the two lanes
+23-25   86-88     ``g`` summed in two 20-bit halves, then its sign
 21-34   84-97     vectoring, one iteration a cycle
 35      98        decision, phase error, level
 36      99        loops, ``k``, held word out, burst end test
@@ -162,14 +181,16 @@ Meeting requests
   carries the Doppler of its own burst.
 * Disable against the slot. A 1-to-0 change of ``cfg_chan_en[c]`` or
   ``chan_clear_all`` sets bit ``c`` of the pending vector one cycle later. The
-  peak test of slot ``c`` reads the registered bit at phase 62 and clears it
-  in the same edge. A set in that same cycle wins over the clear, so a
-  disable that arrives at phase 62 is taken in the next frame.
+  peak test of slot ``c`` sees the bit as it was at phase 61 and clears it
+  at the end of phase 62. A set in phase 62 wins over the clear, and a bit
+  that was set after phase 60 is not seen, so a disable that arrives after
+  phase 59 is taken in the next frame. The enable is registered in the
+  same way, so the two keep their order.
 * Pending clear in the slot. Stage A resets the fresh count to the enable
   value read at phase 62 and drops the candidate. Stage B sends the held
   word with ``last = 1`` and clears the burst flag. Samples are still
   written to the buffer.
-* Enable read without a pending bit. If the enable reads 0 at phase 62 but
+* Enable read without a pending bit. If the registered enable reads 0 at phase 62 but
   the pending bit is not yet set, the fresh count holds and the channel is
   not armed for that frame. The pending bit then clears the channel in the
   next frame.
@@ -207,23 +228,86 @@ Synthesis
 Each unit was synthesized alone with yosys (``synth -flatten``, then
 ``dfflibmap`` and ``abc -D 8695`` on the typical SG13G2 library). The
 ``-booth`` column uses Booth multipliers, as the flow does. Depth is the
-longest path in generic gates before mapping, with flops cut.
+longest path in generic gates before mapping (with ``-booth``), with flops
+cut.
 
-==========  ===========  ===========  =====  =====
-Unit        Cells        Cells booth  Flops  Depth
-==========  ===========  ===========  =====  =====
-bb_ctrl     985          985          60     40
-sync_corr   15,207       12,394       1,224  90
-dopp_est    1,206        1,206        76     48
-demod_dp    10,286       9,217        777    65
-chan_state  7,934        7,934        7,752  9
-total       35,618       31,736       9,889
-==========  ===========  ===========  =====  =====
+==========  ===========  ===========  ======  =====
+Unit        Cells        Cells booth  Flops   Depth
+==========  ===========  ===========  ======  =====
+bb_ctrl     1,148        1,148        124     28
+sync_corr   15,548       12,629       1,384   88
+dopp_est    1,314        1,314        77      49
+demod_dp    10,252       9,100        778     61
+chan_state  7,936        7,936        7,754   9
+total       36,198       32,127       10,117
+==========  ===========  ===========  ======  =====
 
 The engine alone is therefore close to the planned 32,000 cells of the
 whole block. Most of it is in the ring flops, the four 16 x 16
 multipliers, the two split 20 x 20 lanes, the 46341 shift-add scaler and
-the four normalization shifters. The deepest path in ``sync_corr`` is the
-second stage of the 46341 scaler (two levels of 50-bit adders). This must
-be confirmed by static timing at the slow corner, and the stage can be
-split because the Doppler word is ready one cycle before the peak test needs it.
+the four normalization shifters. The stage split described below added
+391 cells (228 flops) to the Booth total.
+
+Timing estimate
+---------------
+
+The first placed runs of the block failed setup at the slow corner by up
+to 0.46 ns, almost only in the engine. The long stages had a slot counter
+decode or a wide negation in front of the arithmetic, or two carry chains
+in series. We removed them as follows:
+
+* Decodes one cycle early into registers: the demodulator read with
+  ``ring_shift`` and ``demod_go``, the peak test, the unrotation step, the
+  enable and pending bit of the slot channel and a one-hot select of the
+  read word.
+* Operand registers in front of the product lanes (in place of the old
+  difference registers) and separate ``x`` registers for the two cross
+  products of the correlator, which halves the fanout of ``x``.
+* Split stages: the bin conversion (negation at phase 3, shift and
+  saturation at phase 4), the Doppler word (phases 60 and 61), the timing
+  error sum (two 20-bit halves) and the peak test (comparisons at phase
+  61).
+* No wide negation before an adder. A negated part or sum of the
+  unrotation is stored inverted with a flag, and the missing one enters
+  later as a carry into the correlation sum or as 46341 in the scaler.
+* The divider keeps all four candidates of a step with their compare
+  results and chooses at the start of the next step, so the compare carry
+  no longer drives the 36-bit select.
+
+``tests/engine/synth.sh`` maps the five units together
+(``tests/engine/engine_top.v``) on the slow library with Booth multipliers
+and Kogge-Stone adders, as the flow does, and times them in OpenROAD with
+the block's clock, uncertainty and late derate after a buffering pass.
+``MAP=area`` uses the area script of the flow instead of ``abc -D 8000``.
+The estimate has no wires and no scan flops, so it reads 1 to 3.5 ns more
+optimistic than the placed block on the same paths. We therefore judge
+each stage by how much of the cycle its logic takes, and a plain 16 x 16
+product with its final adder is the reference. Worst slack per register
+group, in ns:
+
+=======================  ========  ========  ========  ========
+Group                    -D 8000             area script
+-----------------------  ------------------  ------------------
+(prefix)                 before    after     before    after
+=======================  ========  ========  ========  ========
+u_demod_dp.lane0_lo      0.45      1.69      0.62      2.03
+u_demod_dp.lane1_lo      0.34      1.64      0.62      1.82
+u_sync_corr.cand_dw      3.19      6.23      2.55      5.65
+u_sync_corr.cand_q       3.19      6.32      2.55      5.65
+u_demod_dp.g\_           1.70      2.58      2.34      2.44
+u_demod_dp.cy            2.30      2.29      1.97      2.06
+u_sync_corr.rem          1.53      1.28      1.63      2.19
+u_sync_corr.quot         2.00      5.13      1.87      3.67
+u_bb_ctrl.new_sample     2.17      5.20      1.22      3.45
+u_sync_corr.prod\_       1.50      0.99      1.65      1.75
+u_sync_corr.turn\_       0.52      1.22      0.66      2.32
+engine worst             0.28      0.99      0.62      1.70
+engine cells             33,038    33,350    44,589    44,014
+=======================  ========  ========  ========  ========
+
+The worst stage after the change is a correlator product in both
+mappings. The divider step (``rem``) and the read select into ``cy``
+changed least. The divider still has one 39-bit compare per step, and the
+read path still carries the quadrant negation, so both must be watched in
+the next placed run. Between runs of the mapper the same stage moves by up
+to 0.5 ns, which is the resolution of this estimate.

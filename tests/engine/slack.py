@@ -1,9 +1,10 @@
 import re
 import sys
 
+# Each entry covers every register group whose name starts with it.
 LISTED = ["u_demod_dp.lane0_lo", "u_demod_dp.lane1_lo", "u_sync_corr.cand_dw", "u_sync_corr.cand_q",
-          "u_demod_dp.g_pos", "u_demod_dp.cy", "u_sync_corr.rem", "u_bb_ctrl.new_sample",
-          "u_sync_corr.prod_ri"]
+          "u_demod_dp.g_", "u_demod_dp.cy", "u_sync_corr.rem", "u_sync_corr.quot",
+          "u_bb_ctrl.new_sample", "u_sync_corr.prod_", "u_sync_corr.turn_"]
 MARGIN = 0.3
 
 
@@ -23,7 +24,10 @@ if not logs or not all(logs):
 
 print("listed endpoints")
 for group in LISTED:
-    cells = [f"{log[group]:7.2f}" if group in log else "      -" for log in logs]
+    cells = []
+    for log in logs:
+        slacks = [slack for name, slack in log.items() if name.startswith(group)]
+        cells.append(f"{min(slacks):7.2f}" if slacks else "      -")
     print(f"  {group:24s} " + " ".join(cells))
 
 print(f"register groups under {MARGIN} ns in the last report")
