@@ -235,18 +235,18 @@ cut.
 Unit        Cells        Cells booth  Flops   Depth
 ==========  ===========  ===========  ======  =====
 bb_ctrl     1,148        1,148        124     28
-sync_corr   15,548       12,629       1,384   88
+sync_corr   15,518       12,745       1,385   90
 dopp_est    1,314        1,314        77      49
 demod_dp    10,252       9,100        778     61
 chan_state  7,936        7,936        7,754   9
-total       36,198       32,127       10,117
+total       36,168       32,243       10,118
 ==========  ===========  ===========  ======  =====
 
 The engine alone is therefore close to the planned 32,000 cells of the
 whole block. Most of it is in the ring flops, the four 16 x 16
 multipliers, the two split 20 x 20 lanes, the 46341 shift-add scaler and
 the four normalization shifters. The stage split described below added
-391 cells (228 flops) to the Booth total.
+507 cells (229 flops) to the Booth total.
 
 Timing estimate
 ---------------
@@ -270,9 +270,9 @@ in series. We removed them as follows:
 * No wide negation before an adder. A negated part or sum of the
   unrotation is stored inverted with a flag, and the missing one enters
   later as a carry into the correlation sum or as 46341 in the scaler.
-* The divider keeps all four candidates of a step with their compare
-  results and chooses at the start of the next step, so the compare carry
-  no longer drives the 36-bit select.
+* The divider keeps all four candidates of a step with a one-hot pick
+  from their compares and chooses at the start of the next step, so the
+  compare carry no longer drives the 36-bit select.
 
 ``tests/engine/synth.sh`` maps the five units together
 (``tests/engine/engine_top.v``) on the slow library with Booth multipliers
@@ -290,24 +290,25 @@ Group                    -D 8000             area script
 -----------------------  ------------------  ------------------
 (prefix)                 before    after     before    after
 =======================  ========  ========  ========  ========
-u_demod_dp.lane0_lo      0.45      1.69      0.62      2.03
-u_demod_dp.lane1_lo      0.34      1.64      0.62      1.82
-u_sync_corr.cand_dw      3.19      6.23      2.55      5.65
-u_sync_corr.cand_q       3.19      6.32      2.55      5.65
-u_demod_dp.g\_           1.70      2.58      2.34      2.44
-u_demod_dp.cy            2.30      2.29      1.97      2.06
-u_sync_corr.rem          1.53      1.28      1.63      2.19
-u_sync_corr.quot         2.00      5.13      1.87      3.67
-u_bb_ctrl.new_sample     2.17      5.20      1.22      3.45
-u_sync_corr.prod\_       1.50      0.99      1.65      1.75
-u_sync_corr.turn\_       0.52      1.22      0.66      2.32
-engine worst             0.28      0.99      0.62      1.70
-engine cells             33,038    33,350    44,589    44,014
+u_demod_dp.lane0_lo      0.45      1.88      0.62      2.21
+u_demod_dp.lane1_lo      0.34      2.12      0.62      2.17
+u_sync_corr.cand_dw      3.19      6.28      2.55      6.08
+u_sync_corr.cand_q       3.19      6.39      2.55      6.08
+u_demod_dp.g\_           1.70      3.00      2.34      2.62
+u_demod_dp.cy            2.30      2.37      1.97      2.24
+u_sync_corr.rem          1.53      2.09      1.63      2.42
+u_sync_corr.quot         2.00      5.08      1.87      3.84
+u_bb_ctrl.new_sample     2.17      5.48      1.22      3.61
+u_sync_corr.prod\_       1.50      1.41      1.65      1.63
+u_sync_corr.turn\_       0.52      1.87      0.66      2.45
+engine worst             0.28      1.41      0.62      1.63
+engine cells             33,038    33,546    44,589    44,865
 =======================  ========  ========  ========  ========
 
 The worst stage after the change is a correlator product in both
-mappings. The divider step (``rem``) and the read select into ``cy``
-changed least. The divider still has one 39-bit compare per step, and the
-read path still carries the quadrant negation, so both must be watched in
-the next placed run. Between runs of the mapper the same stage moves by up
-to 0.5 ns, which is the resolution of this estimate.
+mappings. The read select into ``cy`` and the divider step (``rem``)
+gained least here. The read path still carries the quadrant negation and
+the wires from the burst buffers, and the divider still has a 39-bit
+compare per step, so both must be watched in the next placed run. Between
+runs of the mapper the same stage moves by up to 0.5 ns and the cell count
+by several hundred cells, which is the resolution of this estimate.

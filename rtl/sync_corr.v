@@ -400,25 +400,25 @@ module sync_corr (
 
   // DIVIDER
   // Two quotient bits a cycle. Four times the remainder is compared with Q,
-  // 2Q and 3Q side by side, and all four candidates are registered with
-  // their compare results. The choice is made at the start of the next
-  // step, so the compare carry never drives the wide remainder select.
+  // 2Q and 3Q side by side, and all four candidates are registered with a
+  // one-hot pick from the compare results. The choice is made at the start
+  // of the next step, so the compare carry never drives the wide remainder
+  // select.
   // Steps run in phases 50 to 57 and their digits enter quot one phase
   // later, in phases 51 to 58.
   reg [35:0] rem_keep;      // 4r, taken for digit 0
   reg [35:0] rem_less_x1;   // 4r - Q
   reg [35:0] rem_less_x2;   // 4r - 2Q
   reg [35:0] rem_less_x3;   // 4r - 3Q
-  reg        fits_x1;
-  reg        fits_x2;
-  reg        fits_x3;
+  reg [3:0]  pick;          // one-hot digit of the last step
   reg [37:0] denom_x3;
   reg [15:0] quot;
   reg        quot_zero;
   reg        quot_sat;
 
-  wire [35:0] rem = fits_x3 ? rem_less_x3 : (fits_x2 ? rem_less_x2 : (fits_x1 ? rem_less_x1 : rem_keep));
-  wire [1:0]  digit = {fits_x2, fits_x3 | (fits_x1 & !fits_x2)};
+  wire [35:0] rem   = ({36{pick[3]}} & rem_less_x3) | ({36{pick[2]}} & rem_less_x2) |
+                      ({36{pick[1]}} & rem_less_x1) | ({36{pick[0]}} & rem_keep);
+  wire [1:0]  digit = {pick[3] | pick[2], pick[3] | pick[1]};
 
   // verilator lint_off UNUSEDSIGNAL
   wire [38:0] rem_x4   = {1'b0, rem, 2'b00};
@@ -436,9 +436,7 @@ module sync_corr (
   always @(posedge clk) begin
     if (ph == PHASE_DIV) begin
       rem_keep  <= numer[35:0];
-      fits_x1   <= 1'b0;
-      fits_x2   <= 1'b0;
-      fits_x3   <= 1'b0;
+      pick      <= 4'b0001;
       denom_x3  <= {2'b00, denom} + {1'b0, denom, 1'b0};
       quot_zero <= energy_zero || (denom == 36'd0) || unbalanced;
       quot_sat  <= numer >= {2'b00, denom};
@@ -447,9 +445,10 @@ module sync_corr (
       rem_less_x1 <= diff_x1[35:0];
       rem_less_x2 <= diff_x2[35:0];
       rem_less_x3 <= diff_x3[35:0];
-      fits_x1     <= !diff_x1[38];
-      fits_x2     <= !diff_x2[38];
-      fits_x3     <= !diff_x3[38];
+      pick[3]     <= !diff_x3[38];
+      pick[2]     <= !diff_x2[38] && diff_x3[38];
+      pick[1]     <= !diff_x1[38] && diff_x2[38];
+      pick[0]     <= diff_x1[38];
     end
     if ((ph > PHASE_DIV + 7'd1) && (ph <= PHASE_DIV + 7'd9)) begin
       quot <= {quot[13:0], digit};
