@@ -187,7 +187,7 @@ Meeting requests
   phase 59 is taken in the next frame. The enable is registered in the
   same way, so the two keep their order.
 * Pending clear in the slot. Stage A resets the fresh count to the enable
-  value read at phase 62 and drops the candidate. Stage B sends the held
+  value seen at phase 62 and drops the candidate. Stage B sends the held
   word with ``last = 1`` and clears the burst flag. Samples are still
   written to the buffer.
 * Enable read without a pending bit. If the registered enable reads 0 at phase 62 but
@@ -235,18 +235,18 @@ cut.
 Unit        Cells        Cells booth  Flops   Depth
 ==========  ===========  ===========  ======  =====
 bb_ctrl     1,148        1,148        124     28
-sync_corr   15,518       12,745       1,385   90
+sync_corr   15,615       12,780       1,386   89
 dopp_est    1,314        1,314        77      49
 demod_dp    10,252       9,100        778     61
 chan_state  7,936        7,936        7,754   9
-total       36,168       32,243       10,118
+total       36,265       32,278       10,119
 ==========  ===========  ===========  ======  =====
 
 The engine alone is therefore close to the planned 32,000 cells of the
 whole block. Most of it is in the ring flops, the four 16 x 16
 multipliers, the two split 20 x 20 lanes, the 46341 shift-add scaler and
 the four normalization shifters. The stage split described below added
-507 cells (229 flops) to the Booth total.
+542 cells (230 flops) to the Booth total.
 
 Timing estimate
 ---------------
@@ -258,8 +258,8 @@ in series. We removed them as follows:
 
 * Decodes one cycle early into registers: the demodulator read with
   ``ring_shift`` and ``demod_go``, the peak test, the unrotation step, the
-  enable and pending bit of the slot channel and a one-hot select of the
-  read word.
+  scaler's parity select, the enable and pending bit of the slot channel
+  and a one-hot select of the read word.
 * Operand registers in front of the product lanes (in place of the old
   difference registers) and separate ``x`` registers for the two cross
   products of the correlator, which halves the fanout of ``x``.
@@ -290,19 +290,19 @@ Group                    -D 8000             area script
 -----------------------  ------------------  ------------------
 (prefix)                 before    after     before    after
 =======================  ========  ========  ========  ========
-u_demod_dp.lane0_lo      0.45      1.88      0.62      2.21
-u_demod_dp.lane1_lo      0.34      2.12      0.62      2.17
-u_sync_corr.cand_dw      3.19      6.28      2.55      6.08
-u_sync_corr.cand_q       3.19      6.39      2.55      6.08
-u_demod_dp.g\_           1.70      3.00      2.34      2.62
-u_demod_dp.cy            2.30      2.37      1.97      2.24
-u_sync_corr.rem          1.53      2.09      1.63      2.42
-u_sync_corr.quot         2.00      5.08      1.87      3.84
-u_bb_ctrl.new_sample     2.17      5.48      1.22      3.61
-u_sync_corr.prod\_       1.50      1.41      1.65      1.63
-u_sync_corr.turn\_       0.52      1.87      0.66      2.45
-engine worst             0.28      1.41      0.62      1.63
-engine cells             33,038    33,546    44,589    44,865
+u_demod_dp.lane0_lo      0.45      1.75      0.62      2.00
+u_demod_dp.lane1_lo      0.34      1.63      0.62      2.11
+u_sync_corr.cand_dw      3.19      6.27      2.55      6.02
+u_sync_corr.cand_q       3.19      6.30      2.55      6.02
+u_demod_dp.g\_           1.70      2.30      2.34      2.74
+u_demod_dp.cy            2.30      2.27      1.97      2.20
+u_sync_corr.rem          1.53      2.20      1.63      2.34
+u_sync_corr.quot         2.00      4.76      1.87      4.94
+u_bb_ctrl.new_sample     2.17      5.15      1.22      4.43
+u_sync_corr.prod\_       1.50      1.26      1.65      1.81
+u_sync_corr.turn\_       0.52      1.67      0.66      2.53
+engine worst             0.28      1.26      0.62      1.81
+engine cells             33,038    33,469    44,589    44,500
 =======================  ========  ========  ========  ========
 
 The worst stage after the change is a correlator product in both

@@ -239,8 +239,15 @@ module sync_corr (
   // 45 DEGREE SCALING
   // One shift-add multiplier by 46341 serves both parts, the sum in odd
   // phases and the difference in even phases.
-  wire signed [33:0] scale_in  = ph[0] ? turn_sum : turn_diff;
-  wire               scale_neg = ph[0] ? turn_sum_neg : turn_diff_neg;
+  // The parity select is registered a phase ahead, off the slot counter.
+  reg scale_odd;
+
+  always @(posedge clk) begin
+    scale_odd <= !ph[0];
+  end
+
+  wire signed [33:0] scale_in  = scale_odd ? turn_sum : turn_diff;
+  wire               scale_neg = scale_odd ? turn_sum_neg : turn_diff_neg;
   wire signed [49:0] scale_x   = {{16{scale_in[33]}}, scale_in};
 
   reg signed [49:0] scale_a;
