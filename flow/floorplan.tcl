@@ -110,19 +110,17 @@ set fft_y [expr {round(($core_lly + $core_ury - $fft_height) / 2.0 / $row_height
 put_macro $::plan_macro(u_fft) [expr {$core_llx + $::plan_fft_west}] $fft_y MX
 
 # HALOS
-# Each macro keeps clear only its channel side and the gap to its neighbour in
-# the strip. The halos are hard placement blockages.
+# A strip macro keeps clear only its channel side and the gap to its
+# neighbour, and u_fft keeps 40 um all round, up to the west core edge. The
+# halos are hard placement blockages.
 proc halo {x1 y1 x2 y2} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set blockage [odb::dbBlockage_create $block \
+  odb::dbBlockage_create $block \
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
-    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
-  lappend ::plan_halos [list $x1 $y1 $x2 $y2]
-  return $blockage
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
 }
 
-set ::plan_halos {}
 set halo $::plan_channel_halo
 foreach strip [list {u_dl u_bb0 u_bb1} {u_coef u_bb2 u_bb3}] {
   set previous_end {}

@@ -5,6 +5,9 @@ foreach lib $::env(CHECK_LIBS) {
 read_db $::env(CHECK_ODB)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 cd $project
+if {[info exists ::env(CHECK_TREE)]} {
+  set ::clock_tree_built 1
+}
 read_sdc constraints/func.sdc
 estimate_parasitics -placement
 
@@ -12,8 +15,9 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 report_worst_slack -min
-foreach clock {core_clk smp_clk apb_clk} {
-  puts "$clock: [format %.3f [sta::worst_slack_cmd max]]"
+if {[info exists ::env(CHECK_TREE)]} {
+  report_clock_skew
+  report_clock_latency -clock core_clk
 }
 
 # WORST PATHS

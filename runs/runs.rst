@@ -1,0 +1,40 @@
+Runs
+====
+
+All runs are of the block on the IHP SG13G2 kit with ORFS, four threads.
+The bring-up runs used a stand-in top with the seven SRAM wrappers and a
+little logic, before the units existed. Timing is at the slow corner with
+ideal clocks, 5% derates and 260 ps of setup uncertainty. Overflow is the
+global placer's final density overflow. No run has been routed, so there is
+no DRC count yet.
+
+==========  ========  ================================  =========  =========  =========  ========  =======  ==========
+Run         RTL       Stage reached                     WNS (ns)   TNS (ns)   Hold (ns)  Overflow  Cells    Cell area
+==========  ========  ================================  =========  =========  =========  ========  =======  ==========
+B1          stand-in  floorplan, stopped (strip check)
+B2          stand-in  global placement, RSZ-0169
+B3          stand-in  power grid, PDN-0179
+B4          stand-in  placed, check_flow failed (grid)
+1           ef24eb7   placed                            -0.464     -16.36     -0.634     0.099     72,753   1.351 mm2
+2           01f0357   placed                            -0.281     -3.73      -0.569     0.100     69,595   1.321 mm2
+N           01f0357   floorplan at 90%, stopped
+3           ce7b48a   placed                            -1.299     -7.40      -0.574     0.100     66,829   1.301 mm2
+3T          ce7b48a   clock tree (trial)                -1.358     -12.54     0.03                 70,696
+4           d0f93d3   placed                            see below
+==========  ========  ================================  =========  =========  =========  ========  =======  ==========
+
+Cells are the placed standard cells without the seven macros, and the cell
+area leaves out the 0.776 mm2 of macros.
+
+Records:
+
+* ``sram_liberty.rst``: B2, the SRAM views.
+* ``power_grid.rst``: B3 and B4, Metal5 offset, short rows and the FFT
+  store's supply.
+* ``strip_check.rst``: B1 and N, the north strip check.
+* ``place_1.rst``: banned cells and the growth factor.
+* ``place_2.rst``: the first run within the timing target.
+* ``place_3.rst``: scan order and the utilization check.
+* ``cts_trial.rst``: the clock hooks on run 3.
+* ``place.png``: the placed design of the latest run. Standard cells are
+  blue, macros grey and halos hatched.
