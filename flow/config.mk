@@ -73,7 +73,7 @@ export PLACE_DENSITY = 0.60
 # Chains are stitched by location once the cells have first positions.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 
-export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
 
 # CLOCK TREE
 # The kit's fanout limit of 8 binds the tree as well.

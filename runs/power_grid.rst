@@ -39,8 +39,8 @@ still failed on VDD::
 The 64x64 macro's ``VDDARRAY!`` segment on Metal4 is only 18.9 um high,
 and a VDD stripe every 30.24 um can miss it. The 64x64 macro now has a
 grid of its own with a 15.12 um pitch. The same run showed 6,922 supply
-pins of repair buffers on no net, which ``flow/supplies.tcl`` (a
-``global_connect`` after detailed placement) cured.
+pins of repair buffers on no net, which a ``global_connect`` after
+detailed placement cured (now in ``flow/place_repair.tcl``).
 
 ===============================  ==============  =====================
 Item                             Before          After

@@ -1,2 +1,0 @@
-# Cells added by repair join the supply nets only through global_connect.
-global_connect
