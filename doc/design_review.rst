@@ -202,7 +202,7 @@ Second reading
      - With no timing loop the strobe drifts 0.3 symbol over 6,000
        symbols at 50 ppm, and the end of a long burst decodes wrongly.
      - A Gardner timing detector steers each channel's symbol phase.
-     - bench run ``timing`` (1,000 ppm over 300 symbols), model check
+     - bench run ``timing`` (3,000 ppm over 100 symbols), model check
        of 6,000 symbols at 50 ppm
      - open
    * - S-4

@@ -15,7 +15,7 @@ after ORFS has removed the buffers that ABC inserted. We size for the area
 that the cells will have once scan, the clock tree and repair are in, so
 that the finished block sits at the target utilization:
 
-* Scan flops take 63.5 um2 where a plain flop takes 49.0 um2. With 12,723
+* Scan flops take 63.5 um2 where a plain flop takes 49.0 um2. With 12,667
   flops that adds 17% to the synthesized cells.
 * Repair at placement added 7% in the first full run.
 * The clock tree and hold repair are expected to add about 8% more.
@@ -26,17 +26,17 @@ With the current RTL:
 =============================  ==============
 Quantity                       Value
 =============================  ==============
-Cells after buffer removal     1,075,226 um2
-Cells with growth (x 1.35)     1,451,555 um2
+Cells after buffer removal     1,078,176 um2
+Cells with growth (x 1.35)     1,455,538 um2
 Macros                         775,928 um2
 Target utilization             50%
-Core area asked for            4,454,966 um2
-Core (width x height)          2,670.2 x 1,670.8 um
-Die (width x height)           2,690.4 x 1,693.4 um
+Core area asked for            4,462,932 um2
+Core (width x height)          2,672.6 x 1,670.8 um
+Die (width x height)           2,692.8 x 1,693.4 um
 =============================  ==============
 
 The width is rounded up to whole sites (0.48 um) and the height to whole
-rows (3.78 um), which gives 4,461,330 um2 and an aspect of 1.598:1. The margin between die and core is
+rows (3.78 um), which gives 4,465,340 um2 and an aspect of 1.600:1. The margin between die and core is
 10.08 um at the sides and 11.34 um at top and bottom, which is the 10 um
 asked for, rounded to sites and rows. There is no core ring, because the
 supply enters on TopMetal1 stripes.
@@ -68,7 +68,7 @@ The north strip needs 416.64 + 20 + 784.48 + 20 + 784.48 = 2,025.6 um.
 ``flow/floorplan.tcl`` stops the run with an error if the core is narrower,
 which at 50% happens below 0.51 mm2 of grown cells (a core of
 2,564,410 um2). The east end of
-both strips leaves 644.6 um of core free for cells.
+both strips leaves 647.0 um of core free for cells.
 
 The channel between the strips is 1,670.8 - 2 x 191.34 = 1,288.1 um high,
 and 1,208.1 um of it is free of halos. ``u_fft`` spans 40 to 824.5 um from

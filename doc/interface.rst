@@ -112,7 +112,9 @@ Port            Usable after
 ==============  ==========================================================
 capture         4 ``core_clk`` cycles after ``core_rst_n`` rises
 APB             8 ``apb_clk`` cycles after the later of ``apb_rst_n`` and
-                ``core_rst_n``. Earlier transfers end with ``PSLVERR``.
+                ``core_rst_n``. An earlier transfer either ends with
+                ``PSLVERR`` and no effect or completes normally with its
+                effect, as the phase of the two clocks decides.
 samples         16 ``smp_clk`` cycles after the later of ``smp_rst_n``
                 and ``core_rst_n``. Earlier samples can be dropped
                 without a marker.

@@ -124,10 +124,10 @@ def resync():
 def timing():
     generator = random.Random(401)
     amplitude = 500
-    case = Case("timing", 1650, noise_sigma(amplitude, 20), 402,
+    case = Case("timing", 800, noise_sigma(amplitude, 20), 402,
                 regs={"CHAN_EN": ALL_CHANNELS})
-    for channel, ppm, start in [(9, 1000.0, 300.0), (23, -1000.0, 340.0)]:
-        case.add(Burst(channel, random_tribits(300, generator), start, amplitude,
+    for channel, ppm, start in [(9, 3000.0, 90.0), (23, -3000.0, 110.0)]:
+        case.add(Burst(channel, random_tribits(100, generator), start, amplitude,
                        doppler=generator.uniform(-300, 300), ppm=ppm,
                        phase=generator.uniform(0, 2 * math.pi)))
     return case
