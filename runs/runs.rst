@@ -20,11 +20,17 @@ B4          stand-in  placed, check_flow failed (grid)
 N           01f0357   floorplan at 90%, stopped
 3           ce7b48a   placed                            -1.299     -7.40      -0.574     0.100     66,829   1.301 mm2
 3T          ce7b48a   clock tree (trial)                -1.358     -12.54     0.03                 70,696
-4           d0f93d3   placed                            see below
+4           d0f93d3   placed                            -0.672     -6.64      -0.565     0.099     67,481   1.314 mm2
+5           f8c3c44   placed                            -0.727     -6.30      -0.605     0.099     66,906   1.310 mm2
+5D          f8c3c44   placed, ABC -D 5500 (same netlist)
+5S          f8c3c44   placed, ABC speed script          -1.400     -43.41     -0.622               71,271   1.374 mm2
+6           f8c3c44   placed, setup repair (CI clone)   +0.030     0.00       -0.605     0.099     66,906   1.310 mm2
 ==========  ========  ================================  =========  =========  =========  ========  =======  ==========
 
 Cells are the placed standard cells without the seven macros, and the cell
-area leaves out the 0.776 mm2 of macros.
+area leaves out the 0.776 mm2 of macros. Run 6 is the run of ``.ci/run``
+in a fresh clone (14 minutes for the flow, 17 for the whole script, which
+ended with ``4 passed, 0 failed``).
 
 Records:
 
@@ -36,5 +42,7 @@ Records:
 * ``place_2.rst``: the first run within the timing target.
 * ``place_3.rst``: scan order and the utilization check.
 * ``cts_trial.rst``: the clock hooks on run 3.
+* ``place_4.rst``: runs 4 to 6, the synthesis experiments and the setup
+  repair at placement.
 * ``place.png``: the placed design of the latest run. Standard cells are
   blue, macros grey and halos hatched.
