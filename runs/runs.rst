@@ -29,7 +29,7 @@ N           01f0357   floorplan at 90%, stopped
 
 Cells are the placed standard cells without the seven macros, and the cell
 area leaves out the 0.776 mm2 of macros. Run 6 is the run of ``.ci/run``
-in a fresh clone (14 minutes for the flow, 17 for the whole script, which
+in a fresh clone (14 minutes for the flow, 16 for the whole script, which
 ended with ``4 passed, 0 failed``).
 
 Records:
