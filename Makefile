@@ -11,12 +11,6 @@ LOGS   := $(WORK)/logs/ihp-sg13g2/vdl2_demod/base
 DESIGN_JSON ?= design.json
 RTL_FILES   ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
-# The banned cells are derived from the Liberty and kept out of synthesis
-# and repair through DONT_USE_CELLS.
-BANNED_CELLS := $(shell python3 scripts/banned_cells.py --names)
-ifeq ($(BANNED_CELLS),)
-  $(error scripts/banned_cells.py found no banned cells in the Liberty)
-endif
 
 # TOOLS
 OPENROAD := $(shell command -v openroad)
@@ -27,7 +21,6 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	WORK_HOME=$(abspath $(WORK)) \
 	PROJECT_ROOT=$(CURDIR) \
 	RTL_FILES="$(RTL_FILES)" \
-	BANNED_CELLS="$(BANNED_CELLS)" \
 	NUM_CORES=$(NUM_CORES) \
 	OPENROAD_EXE=$(OPENROAD) YOSYS_EXE=$(YOSYS) \
 	FLOW_HOME=$(FLOW_HOME)

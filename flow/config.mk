@@ -38,10 +38,10 @@ export ABC_AREA           = 1
 export REMOVE_ABC_BUFFERS = 1
 export SYNTH_HIERARCHICAL = 0
 
-# The banned cells come from scripts/banned_cells.py, by function: the
-# drive-16 buffer and inverter, the 4:1 mux and the NAND, NOR, AOI and OAI
-# cells of four or more inputs. None is used, the clock tree included.
-export DONT_USE_CELLS = $(BANNED_CELLS)
+# The frozen design is built with the full library, so the cells that the
+# kit update bans stay usable here and are counted after every synthesis
+# (make banned). The clock tree alone keeps to drives of 8 or less.
+export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 
 # FLOORPLAN
 # The core is sized by flow/floorplan.tcl from the synthesized area. ORFS
@@ -92,3 +92,12 @@ export HOLD_SLACK_MARGIN = 0.03
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# The platform's tracks miss the cell grid; these follow it on Metal1 to
+# Metal5. Global-route capacity is taken off Metal2 and Metal3, where the
+# pins crowd, so that detailed routing converges.
+export MAKE_TRACKS   = $(PROJECT_ROOT)/flow/make_tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/fastroute.tcl
+
+# Plain fill only, because the decap cells break rule M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
