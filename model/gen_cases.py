@@ -13,6 +13,7 @@
 # Lines past the events are 0, and meta.hex has at least eight lines.
 
 import argparse
+import cmath
 import math
 import os
 import random
@@ -75,8 +76,9 @@ def levels():
     generator = random.Random(201)
     strong = 4000
     weak = strong / 100
+    # BIN_SHIFT 2 lifts the strong burst's level field past 1023, so it saturates.
     case = Case("levels", 400, noise_sigma(weak, 25), 202,
-                regs={"CHAN_EN": ALL_CHANNELS, "CARRIER_THRESH": 2})
+                regs={"CHAN_EN": ALL_CHANNELS, "CARRIER_THRESH": 2, "BIN_SHIFT": 2})
     noise_symbols = 110
 
     # Bursts at three levels. They run to the end of the case, because the tail
@@ -189,7 +191,50 @@ def resets():
     return case
 
 
-CASES = [workload, levels, resync, timing, trailing, backpressure, enable, resets]
+def carrier(channel, start, values, amplitude, offset, phase):
+    turn = cmath.exp(1j * phase)
+    return Burst(channel, [], start, amplitude, doppler=offset, ramp=0,
+                 symbols=[turn * value for value in values])
+
+
+def peaks():
+    generator = random.Random(1)
+    frames = 300
+    case = Case("peaks", frames, 0.0, 2,
+                regs={"CHAN_EN": ALL_CHANNELS, "SYNC_THRESH": 0x1000, "RESYNC_THRESH": 0xFFFF,
+                      "MAX_SYMBOLS": 4, "BIN_SHIFT": 2})
+    swells = (0, 2, 4, 6, 25, 27, 29, 31)
+    for channel in range(32):
+        if 15 <= channel <= 17:
+            continue
+
+        # Slow swells put broad maxima into the metric, whose first step down after
+        # the candidate is often only a few counts.
+        if channel in swells:
+            start = generator.uniform(16 * 60, 16 * 100)
+            while start < 16 * (frames - 50):
+                rise = generator.randrange(10, 25)
+                shape = [n / rise for n in range(rise)] + [1 - n / rise for n in range(rise)]
+                case.others.append(carrier(channel, start, shape, generator.uniform(100, 1000),
+                                           generator.uniform(-3000, 3000),
+                                           generator.uniform(0, 6.3)))
+                start += 2 * rise * SYMBOL_SAMPLES + 16 * 20
+            continue
+
+        # Short carriers a few LSB high switch on and off abruptly. The window
+        # energies are then small integers, and the balance test meets its exact
+        # 2 to 1 boundary.
+        start = generator.uniform(16 * 60, 16 * 110)
+        while start < 16 * (frames - 20):
+            length = generator.uniform(16 * 20, 16 * 60)
+            shape = [1.0] * int(length / SYMBOL_SAMPLES)
+            case.others.append(carrier(channel, start, shape, generator.uniform(1, 4),
+                                       generator.uniform(-3000, 3000), generator.uniform(0, 6.3)))
+            start += length + generator.uniform(16 * 10, 16 * 40)
+    return case
+
+
+CASES = [workload, levels, resync, timing, trailing, backpressure, enable, resets, peaks]
 
 
 # WRITERS
