@@ -45,7 +45,7 @@ PLACE_STAMP := $(STAMPS)/place-$(PLACE_HASH)
 
 PLACED_ODB := $(RESULT)/3_place.odb
 
-.PHONY: synth floorplan place ci-flow check-flow check-floorplan banned signoff-early place-image clean-flow
+.PHONY: synth floorplan place ci-flow check-flow check-floorplan banned signoff-early place-image clean-flow xcheck model bench
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOOR_STAMP)
@@ -97,3 +97,13 @@ signoff-early: place
 
 clean-flow:
 	rm -rf $(WORK)
+
+# OWN SIMULATION CHECKS
+xcheck:
+	bash tests/xcheck/run.sh
+
+model:
+	python3 model/check_model.py
+
+bench:
+	bash tb/run.sh
