@@ -471,6 +471,21 @@ The engine processes frame ``f - 1`` while the filter and FFT process
 frame ``f``. The first ``frame_start`` after a core reset carries no
 engine frame.
 
+The fixed schedules of every memory port, cycle by cycle, are part of
+this specification and stand in two documents of their own: "Channelizer
+schedule" (``u_dl``, ``u_coef``, ``u_fft``) and "Channel engine schedule"
+(the slot map, the burst buffers and the rewind path). The engine's last
+access comes 2,172 cycles after ``frame_start``, within the 2,200 of the
+plan and the 2,300 of the budget. The rewind takes four cycles from the
+confirming cycle to the derotator input, against a bound of six, and an
+assertion in the RTL checks the bound in every simulation. Because the
+demodulator always reads at a lag of 77 samples, the burst start address
+equals the continuing address, so the rewind resets the channel's
+demodulator state and needs no address select.
+
+The floorplan, pins, power grid and clock tree, with their derivations,
+are in "Floorplan and clocking".
+
 Memories
 --------
 
