@@ -252,7 +252,7 @@ APB
 The slave follows APB with wait states. Address, write and write data
 are taken in the setup phase. ``apb_pready`` is high for exactly one
 cycle per transfer, and ``apb_prdata`` and ``apb_pslverr`` are valid in
-that cycle only. The two address bits 1 and 0 are ignored.
+that cycle only. ``apb_pslverr`` is low in every other cycle. The two address bits 1 and 0 are ignored.
 
 With the nominal clocks a transfer takes these wait states.
 
