@@ -48,6 +48,7 @@ Records:
 * ``cts_trial.rst``: the clock hooks on run 3.
 * ``place_4.rst``: runs 4 to 6, the synthesis experiments and the setup
   repair at placement.
+* ``bench.rst``: the bench and the mutant check.
 * ``place_7.rst``: run 7, the full library and the banned-cell count.
 * ``route_trial.rst``: R1, clock tree and global route on a copy.
 * ``place.png``: the placed design of the latest run (run 7). Standard cells are

@@ -24,8 +24,8 @@ in the last column, on the commit given under Status.
 | Routing | no overflow, no DRC | no global-route overflow; no detailed route yet | R1 |
 | IR drop | 3% per rail | not run | |
 | DRC, LVS | clean | not run | |
-| Bench | every run passes, under 40 s | 11 of 11 pass, 45 to 71 s | CI clone of run 7 |
-| Mutants | 85% of 30 and 70% of 20 caught | 28 of 30 and 18 of 20 | mutant run on commit 8f5fd0f |
+| Bench | every run passes, under 40 s | 11 of 11 pass, 43.7 s one after another, 48 to 76 s as sign-off counts them | `tb/run.sh` and CI clones |
+| Mutants | 85% of 30 and 70% of 20 caught | 29 of 30 and 18 of 20 | mutant check of the CI clone |
 
 ## Status
 
@@ -44,7 +44,8 @@ check's miss:
 * The design is about twice the planned cell count. The state ring holds
   7,700 of the 12,667 flops, and the number of channels moves the count
   by only about 250 cells a channel, so 32 channels are kept.
-* The bench takes 45 to 71 s against the aim of 40 s.
+* The bench takes 44 to 76 s against the aim of 40 s.
+* Mutants 3 (reg_bank), 90 (sync_corr) and 100 (dopp_est) survive. Reading the RTL suggests that no port shows them, but no proof has been run.
 * The VDL Mode 2 sync sequence and Gray map are used as the plan gives
   them and have not been checked against the text of the standard.
 * The kit update and its ECO have not been started.
