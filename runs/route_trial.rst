@@ -6,7 +6,7 @@ library, tree buffers of drive 8 or less) and the routing settings now in
 ``flow/config.mk`` (tracks on the cell grid, global-route capacity
 reduced on Metal2 and Metal3, plain fill) through the clock tree and
 global routing, on eight threads. It was started to learn the later
-stages early, and it decided nothing yet.
+stages early.
 
 Clock tree
 ----------
@@ -40,8 +40,23 @@ After the repair at global route the worst setup slack was -0.226 ns
    final | 5 | 217 | 194 | 0 | 159 | +0.1% | -0.226 | -29.1 | -1.7 | 12 | u_coef.dout\[0\]$_DFFE_PP_/D
 
 and hold was met with 193 buffers at a margin of 30 ps. The antenna
-repair that follows had not finished after an hour, so the run has no
-detailed route, DRC count or GDS.
+repair that follows had not finished after an hour, so we stopped it.
+
+Detailed route
+--------------
+
+Run R1b repeated global routing on the same database with antenna repair
+skipped (``SKIP_ANTENNA_REPAIR=1``) and went on to detailed routing on
+eight threads::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   Took 1114 seconds: detailed_route ... -droute_end_iter 64
+   Total number of vias = 486433.
+
+The router's own count is therefore 0 after 19 minutes. No antenna check,
+fill, GDS, extraction or sign-off run followed within this session, so
+the routed database is not judged yet, and its antenna rule violations
+are unknown.
 
 Next steps
 ----------
@@ -52,4 +67,5 @@ Next steps
 * Place each SRAM's read data register at the macro's pins and give the
   macro clock the register tree's arrival, so the 5.2 to 6.6 ns access
   time leaves its 1.2 ns for the one wire.
-* Find out why antenna repair stalls before the next routed run.
+* Find out why antenna repair stalls at global route, and repair
+  antennas after detailed routing instead if it cannot be mended.

@@ -6,30 +6,32 @@ The bring-up runs used a stand-in top with the seven SRAM wrappers and a
 little logic, before the units existed. Timing is at the slow corner with
 ideal clocks, 5% derates and 260 ps of setup uncertainty. Overflow is the
 global placer's final density overflow, or global routing's where marked.
-No run has been routed in detail, so there is no DRC count yet. Runs 1 to 6
+DRC is the detailed router's own count; the kit's DRC deck has not run on any
+layout yet. Runs 1 to 6
 left the banned cells out of synthesis; from run 7 on the full library is
 used.
 
-==========  ========  ================================  =========  =========  =========  ========  =======  ==========
-Run         RTL       Stage reached                     WNS (ns)   TNS (ns)   Hold (ns)  Overflow  Cells    Cell area
-==========  ========  ================================  =========  =========  =========  ========  =======  ==========
+==========  ========  ================================  =========  =========  =========  ========  =======  =========  ==========
+Run         RTL       Stage reached                     WNS (ns)   TNS (ns)   Hold (ns)  Overflow  Cells    DRC        Cell area
+==========  ========  ================================  =========  =========  =========  ========  =======  =========  ==========
 B1          stand-in  floorplan, stopped (strip check)
 B2          stand-in  global placement, RSZ-0169
 B3          stand-in  power grid, PDN-0179
 B4          stand-in  placed, check_flow failed (grid)
-1           ef24eb7   placed                            -0.464     -16.36     -0.634     0.099     72,753   1.351 mm2
-2           01f0357   placed                            -0.281     -3.73      -0.569     0.100     69,595   1.321 mm2
+1           ef24eb7   placed                            -0.464     -16.36     -0.634     0.099     72,753              1.351 mm2
+2           01f0357   placed                            -0.281     -3.73      -0.569     0.100     69,595              1.321 mm2
 N           01f0357   floorplan at 90%, stopped
-3           ce7b48a   placed                            -1.299     -7.40      -0.574     0.100     66,829   1.301 mm2
+3           ce7b48a   placed                            -1.299     -7.40      -0.574     0.100     66,829              1.301 mm2
 3T          ce7b48a   clock tree (trial)                -1.358     -12.54     0.03                 70,696
-4           d0f93d3   placed                            -0.672     -6.64      -0.565     0.099     67,481   1.314 mm2
-5           f8c3c44   placed                            -0.727     -6.30      -0.605     0.099     66,906   1.310 mm2
+4           d0f93d3   placed                            -0.672     -6.64      -0.565     0.099     67,481              1.314 mm2
+5           f8c3c44   placed                            -0.727     -6.30      -0.605     0.099     66,906              1.310 mm2
 5D          f8c3c44   placed, ABC -D 5500 (no change)
-5S          f8c3c44   placed, ABC speed script          -1.400     -43.41     -0.622               71,271   1.374 mm2
-6           f8c3c44   placed, setup repair (CI clone)   +0.030     0.00       -0.605     0.099     66,906   1.310 mm2
-7           7cf8ab3   placed, full library (CI clone)   +0.14      0.00                            66,575   1.297 mm2
+5S          f8c3c44   placed, ABC speed script          -1.400     -43.41     -0.622               71,271              1.374 mm2
+6           f8c3c44   placed, setup repair (CI clone)   +0.030     0.00       -0.605     0.099     66,906              1.310 mm2
+7           7cf8ab3   placed, full library (CI clone)   +0.14      0.00                            66,575              1.297 mm2
 R1          90fa89c   global route (trial)              -0.226     -29.1      +0.03      0 (GRT)
-==========  ========  ================================  =========  =========  =========  ========  =======  ==========
+R1b         90fa89c   detailed route (trial)                                                                0 router
+==========  ========  ================================  =========  =========  =========  ========  =======  =========  ==========
 
 Cells are the placed standard cells without the seven macros, and the cell
 area leaves out the 0.776 mm2 of macros. Run 6 is the run of ``.ci/run``
@@ -50,6 +52,6 @@ Records:
   repair at placement.
 * ``bench.rst``: the bench and the mutant check.
 * ``place_7.rst``: run 7, the full library and the banned-cell count.
-* ``route_trial.rst``: R1, clock tree and global route on a copy.
+* ``route_trial.rst``: R1 and R1b, clock tree, global and detailed route on a copy.
 * ``place.png``: the placed design of the latest run (run 7). Standard cells are
   blue, macros grey and halos hatched.

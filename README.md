@@ -21,7 +21,7 @@ in the last column, on the commit given under Status.
 | Cells | about 32,000 placed (ceiling 64,000) | 66,575 placed, 12,667 flops | run 7 |
 | Outline | 1.6:1, long side east-west, 50% | core 2,659.7 x 1,663.2 um, 46.9% placed (49.2% with the tree's share) | run 7 |
 | Banned cells | at most 600 in the frozen netlist | 1,651 at synthesis | run 7 |
-| Routing | no overflow, no DRC | no global-route overflow; no detailed route yet | R1 |
+| Routing | no overflow, no DRC | no global-route overflow; detailed route with 0 router violations, antennas and DRC not checked | R1, R1b |
 | IR drop | 3% per rail | not run | |
 | DRC, LVS | clean | not run | |
 | Bench | every run passes, under 40 s | 11 of 11 pass, 43.7 s one after another, 48 to 76 s as sign-off counts them | `tb/run.sh` and CI clones |
@@ -38,8 +38,10 @@ placed database and the floorplan check.
 Open items, each with its figure in `signoff/pending` where it is a
 check's miss:
 
-* The clock tree, detailed routing, GDS and the full `signoff run` have
-  not been done. A trial run reached global routing (`runs/route_trial.rst`).
+* The clock tree, routing, GDS and the full `signoff run` are not yet
+  part of the flow's make targets. A trial on a copy reached a detailed
+  route with no router violations (`runs/route_trial.rst`), but nothing
+  after it was run.
 * The banned-cell count of 1,651 is over the budget of 600.
 * The design is about twice the planned cell count. The state ring holds
   7,700 of the 12,667 flops, and the number of channels moves the count
