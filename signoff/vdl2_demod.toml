@@ -1,4 +1,4 @@
-include = "signoff/vdl2_demod.limits.toml"
+include = ["signoff/vdl2_demod.limits.toml", "signoff/coverage.toml"]
 design = "design.json"
 patience = 4
 
