@@ -29,7 +29,9 @@ State ring
 ----------
 
 ``chan_state`` holds two rings that shift together once a slot, at phase 63,
-behind one clock gate (``u_ring_gate``, enabled by ``ring_shift``):
+behind one clock gate an entry (``g_entry[n].u_gate``, all enabled by
+``ring_shift``), so that no gated branch of the clock tree holds more than
+248 registers:
 
 ==========  =====  ========  ===============================================
 Group       Bits   Entries   Fields

@@ -24,35 +24,44 @@ module chan_state #(
   // RING
   // The working entry of each group sits in its own unit, so the ring holds
   // 31 of the 32 channels and the head is written from that working entry.
-  wire ring_clk;
+  // Each entry has its own clock gate, so that the clock tree below a gate
+  // is no deeper than the ungated register tree (248 registers a gate
+  // instead of 7,688 behind one).
+  wire [PEAK_BITS-1:0]  peak_ring  [0:DEPTH];
+  wire [DEMOD_BITS-1:0] demod_ring [0:DEPTH];
 
-  clk_gate u_ring_gate (
-    .clk         (clk),
-    .enable      (ring_shift),
-    .test_enable (scan_en),
-    .gated_clk   (ring_clk)
-  );
+  assign peak_ring[DEPTH]  = peak_head;
+  assign demod_ring[DEPTH] = demod_head;
 
-  reg [PEAK_BITS-1:0]  peak_ring  [0:DEPTH-1];
-  reg [DEMOD_BITS-1:0] demod_ring [0:DEPTH-1];
+  genvar g;
 
-  integer i;
+  generate
+    for (g = 0; g < DEPTH; g = g + 1) begin : g_entry
+      wire                  entry_clk;
+      reg  [PEAK_BITS-1:0]  peak_q;
+      reg  [DEMOD_BITS-1:0] demod_q;
 
-  always @(posedge ring_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (i = 0; i < DEPTH; i = i + 1) begin
-        peak_ring[i]  <= {PEAK_BITS{1'b0}};
-        demod_ring[i] <= {DEMOD_BITS{1'b0}};
+      clk_gate u_gate (
+        .clk         (clk),
+        .enable      (ring_shift),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always @(posedge entry_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          peak_q  <= {PEAK_BITS{1'b0}};
+          demod_q <= {DEMOD_BITS{1'b0}};
+        end else begin
+          peak_q  <= peak_ring[g + 1];
+          demod_q <= demod_ring[g + 1];
+        end
       end
-    end else begin
-      for (i = 0; i < DEPTH - 1; i = i + 1) begin
-        peak_ring[i]  <= peak_ring[i + 1];
-        demod_ring[i] <= demod_ring[i + 1];
-      end
-      peak_ring[DEPTH - 1]  <= peak_head;
-      demod_ring[DEPTH - 1] <= demod_head;
+
+      assign peak_ring[g]  = peak_q;
+      assign demod_ring[g] = demod_q;
     end
-  end
+  endgenerate
 
   assign peak_tail  = peak_ring[0];
   assign demod_tail = demod_ring[0];
