@@ -34,40 +34,76 @@ hash = $(shell cat $(1) | sha256sum | cut -c1-16)
 TOOLS_ID       := $(shell (openroad -version; yosys -V) 2>/dev/null | sha256sum | cut -c1-16)
 SYNTH_INPUTS   := $(RTL_FILES) constraints/func.sdc flow/config.mk scripts/banned_cells.py
 SYNTH_HASH     := $(call hash,$(SYNTH_INPUTS))$(TOOLS_ID)
-FLOOR_INPUTS   := flow/config.mk flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
+FLOOR_INPUTS   := flow/config.mk flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl flow/make_tracks.tcl
 FLOOR_HASH     := $(shell echo $(SYNTH_HASH) $(CORE_TARGET_UTILIZATION) $(CELL_GROWTH) $(call hash,$(FLOOR_INPUTS)) | sha256sum | cut -c1-16)
 PLACE_INPUTS   := flow/scan_stitch.tcl flow/place_repair.tcl
 PLACE_HASH     := $(shell echo $(FLOOR_HASH) $(call hash,$(PLACE_INPUTS)) | sha256sum | cut -c1-16)
 
+CTS_INPUTS     := flow/clock.tcl flow/post_cts.tcl
+CTS_HASH       := $(shell echo $(PLACE_HASH) $(call hash,$(CTS_INPUTS)) | sha256sum | cut -c1-16)
+GRT_INPUTS     := flow/fastroute.tcl flow/antenna.tcl
+GRT_HASH       := $(shell echo $(CTS_HASH) $(call hash,$(GRT_INPUTS)) | sha256sum | cut -c1-16)
+ROUTE_HASH     := $(shell echo $(GRT_HASH) | sha256sum | cut -c1-16)
+FINISH_HASH    := $(shell echo $(ROUTE_HASH) | sha256sum | cut -c1-16)
+
 SYNTH_STAMP := $(STAMPS)/synth-$(SYNTH_HASH)
 FLOOR_STAMP := $(STAMPS)/floorplan-$(FLOOR_HASH)
 PLACE_STAMP := $(STAMPS)/place-$(PLACE_HASH)
+CTS_STAMP   := $(STAMPS)/cts-$(CTS_HASH)
+GRT_STAMP   := $(STAMPS)/grt-$(GRT_HASH)
+ROUTE_STAMP := $(STAMPS)/route-$(ROUTE_HASH)
+FINISH_STAMP := $(STAMPS)/finish-$(FINISH_HASH)
+LATER_STAMPS = $(STAMPS)/cts-* $(STAMPS)/grt-* $(STAMPS)/route-* $(STAMPS)/finish-*
 
 PLACED_ODB := $(RESULT)/3_place.odb
 
-.PHONY: synth floorplan place ci-flow check-flow check-floorplan banned signoff-early place-image clean-flow xcheck model bench
+.PHONY: synth floorplan place cts grt route finish ci-flow check-flow check-floorplan banned signoff-early place-image clean-flow xcheck model bench
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOOR_STAMP)
 place: $(PLACE_STAMP)
+cts: $(CTS_STAMP)
+grt: $(GRT_STAMP)
+route: $(ROUTE_STAMP)
+finish: $(FINISH_STAMP)
 
 # STAGES
 $(SYNTH_STAMP):
 	@mkdir -p $(STAMPS)
-	rm -f $(STAMPS)/synth-* $(STAMPS)/floorplan-* $(STAMPS)/place-*
+	rm -f $(STAMPS)/synth-* $(STAMPS)/floorplan-* $(STAMPS)/place-* $(LATER_STAMPS)
 	$(ORFS) clean_synth
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth do-synth-report
 	python3 scripts/banned_cells.py $(RESULT)/1_2_yosys.v --budget 600 | tee $(WORK)/banned.txt
 	touch $@
 
 $(FLOOR_STAMP): | $(SYNTH_STAMP)
-	rm -f $(STAMPS)/floorplan-* $(STAMPS)/place-*
+	rm -f $(STAMPS)/floorplan-* $(STAMPS)/place-* $(LATER_STAMPS)
 	$(ORFS) do-floorplan
 	touch $@
 
 $(PLACE_STAMP): | $(FLOOR_STAMP)
-	rm -f $(STAMPS)/place-*
+	rm -f $(STAMPS)/place-* $(LATER_STAMPS)
 	$(ORFS) do-place
+	touch $@
+
+$(CTS_STAMP): | $(PLACE_STAMP)
+	rm -f $(LATER_STAMPS)
+	$(ORFS) do-cts
+	touch $@
+
+$(GRT_STAMP): | $(CTS_STAMP)
+	rm -f $(STAMPS)/grt-* $(STAMPS)/route-* $(STAMPS)/finish-*
+	$(ORFS) do-grt
+	touch $@
+
+$(ROUTE_STAMP): | $(GRT_STAMP)
+	rm -f $(STAMPS)/route-* $(STAMPS)/finish-*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(FINISH_STAMP): | $(ROUTE_STAMP)
+	rm -f $(STAMPS)/finish-*
+	$(ORFS) do-finish do-gds
 	touch $@
 
 # CHECKS

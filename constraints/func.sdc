@@ -7,8 +7,13 @@ set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # TEST CONTROLS
-# Scan shift is off in functional mode, so the clock gates follow their enables.
-set_case_analysis 0 [get_ports scan_en]
+# The flow sets FLOW_TEST_FREE and leaves the scan enable free, so that repair
+# buffers its 12,700 loads and mends hold on the shift paths; sign-off's func
+# mode holds it.
+if {![info exists ::env(FLOW_TEST_FREE)]} {
+  # Scan shift is off in functional mode, so the clock gates follow their enables.
+  set_case_analysis 0 [get_ports scan_en]
+}
 # The reset bypass of the synchronizers is off in functional mode.
 set_case_analysis 0 [get_ports scan_mode]
 

@@ -6,6 +6,10 @@ export PLATFORM        = ihp-sg13g2
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(RTL_FILES))
 export SDC_FILE      = $(PROJECT_ROOT)/constraints/func.sdc
 
+# The flow times scan_en as a plain input (see constraints/func.sdc), so that
+# its net is buffered and the shift paths get hold repair.
+export FLOW_TEST_FREE = 1
+
 # ORFS clears SDC_FILE after synthesis, so the clock hook reads the
 # constraints again under this name.
 export FLOW_SDC_FILE = $(SDC_FILE)
@@ -98,6 +102,13 @@ export MAX_ROUTING_LAYER = Metal5
 # pins crowd, so that detailed routing converges.
 export MAKE_TRACKS   = $(PROJECT_ROOT)/flow/make_tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/fastroute.tcl
+
+# Antennas are repaired once global routing is done, with a 30% margin on
+# the ratio so that detailed routing's own detours stay under the limit
+# (flow/antenna.tcl). Two more rounds after detailed routing catch the rest.
+export SKIP_ANTENNA_REPAIR          = 1
+export POST_GLOBAL_ROUTE_TCL        = $(PROJECT_ROOT)/flow/antenna.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # Plain fill only, because the decap cells break rule M1.b.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
