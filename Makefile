@@ -57,7 +57,7 @@ LATER_STAMPS = $(STAMPS)/cts-* $(STAMPS)/grt-* $(STAMPS)/route-* $(STAMPS)/finis
 
 PLACED_ODB := $(RESULT)/3_place.odb
 
-.PHONY: synth floorplan place cts grt route finish ci-flow check-flow check-floorplan banned signoff-early place-image clean-flow xcheck model bench
+.PHONY: synth floorplan place cts grt route finish handoff ci-flow check-flow check-floorplan banned signoff-early place-image clean-flow xcheck model bench
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOOR_STAMP)
@@ -105,6 +105,21 @@ $(FINISH_STAMP): | $(ROUTE_STAMP)
 	rm -f $(STAMPS)/finish-*
 	$(ORFS) do-finish do-gds
 	touch $@
+
+# HAND-OFF VIEWS
+HANDOFF := $(WORK)/handoff
+FINAL_ODB := $(RESULT)/6_final.odb
+
+handoff: finish
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	for corner in typ slow fast; do \
+	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_ODB=$(FINAL_ODB) HANDOFF_SDC=constraints/func.sdc \
+	    $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) -log $(HANDOFF)/handoff_$$corner.log scripts/handoff.tcl || exit 1; \
+	done
+	cp $(RESULT)/6_final.gds $(HANDOFF)/vdl2_demod.gds
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
+	ls -l $(HANDOFF)
 
 # CHECKS
 banned: synth

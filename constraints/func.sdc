@@ -13,6 +13,10 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 if {![info exists ::env(FLOW_TEST_FREE)]} {
   # Scan shift is off in functional mode, so the clock gates follow their enables.
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # The scan enable changes only with the clocks stopped or at 25 MHz, which
+  # constraints/shift.sdc times, so its setup is not held to the core period.
+  set_false_path -setup -from [get_ports scan_en]
 }
 # The reset bypass of the synchronizers is off in functional mode.
 set_case_analysis 0 [get_ports scan_mode]
