@@ -35,15 +35,21 @@ chain.
 Results
 -------
 
-The final netlist did not exist yet, so two netlists were written with
-OpenROAD (``read_db``, ``write_verilog``) into ``build/scan``:
+Three netlists were checked:
 
-* ``r1_5_1_grt.v`` from the global-route database of trial R1.
-* ``flow_5_1_grt.v`` from a copy of the flow's own global-route database,
-  written at 10:47 by the run started at commit 82e5133. It has the split
-  clock gates of ``chan_state`` (79 gates) and a buffered ``scan_en``.
+* ``6_final.v`` of the flow, written at 11:18 by the run whose floorplan
+  dates from 10:18, just after commit 82e5133 (stamp
+  ``finish-6fb0a85577763abe``, file SHA-256 ``1e61d1661ee32133...``). It
+  has no fill, decap or antenna cells, because ORFS leaves physical-only
+  cells out of it, and it has the split clock gates of ``chan_state`` (79
+  gates) and a buffered ``scan_en``.
+* ``flow_5_1_grt.v``, written with OpenROAD (``read_db``,
+  ``write_verilog``) into ``build/scan`` from a copy of the same run's
+  global-route database (10:47).
+* ``r1_5_1_grt.v``, written the same way from the global-route database of
+  trial R1.
 
-Both pass with the same chains. The output for the second::
+All three pass with the same chains. The output for the final netlist::
 
    scan trace: 12667 scan flops, 12667 on chains, 0 flops without scan
    chain 0: 1583 flops, 1 lockup latch, shifts in 1583 cycles, 3233 of 3233 bits unchanged  PASS
@@ -57,7 +63,7 @@ Both pass with the same chains. The output for the second::
    balance: 1583 to 1584 flops, spread 0.06% (limit 5%)  PASS
    coverage: 12667 of 12667 scan flops on a chain, 0 flops without scan  PASS
    SCAN PASS
-   run time 122 s, 4816 shift cycles, netlist build/scan/flow_5_1_grt.v
+   run time 68 s, 4816 shift cycles, netlist build/flow/results/ihp-sg13g2/vdl2_demod/base/6_final.v
 
 The three lockup latches are where the stitch order changes clock: chain 0
 from ``smp_clk`` to ``core_clk``, chain 4 into and out of ``apb_clk``.
@@ -65,11 +71,12 @@ from ``smp_clk`` to ``core_clk``, chain 4 into and out of ``apb_clk``.
 ===================  =========  ========  ============  =========
 Netlist              Flops      Latches   Spread        Run time
 ===================  =========  ========  ============  =========
-``r1_5_1_grt.v``     12,667     3         0.06%         85 s
+``6_final.v``        12,667     3         0.06%         68 s
 ``flow_5_1_grt.v``   12,667     3         0.06%         122 s
+``r1_5_1_grt.v``     12,667     3         0.06%         85 s
 ===================  =========  ========  ============  =========
 
-The run time is 70 to 120 s on this machine with four threads, nearly all of
+The run time is 68 to 122 s on this machine with four threads, nearly all of
 it the Verilator build. The simulation itself takes under a second.
 
 Bad inputs
@@ -123,9 +130,9 @@ enable          7 pass    pass      pass      fail
 Not checked
 -----------
 
-* The final netlist has not been run. The command for it is
+* The final netlist was checked once, on the run above. The command is
   ``tests/scan/run.sh build/flow/results/ihp-sg13g2/vdl2_demod/base/6_final.v``,
-  which works in ``build/scan/6_final``.
+  which works in ``build/scan/6_final``. A later flow run needs it again.
 * The simulation has no delays, so hold and setup of the shift paths and the
   lockup latches' timing are left to STA in mode shift.
 * Verilator is two-state, so an unknown value shows as 0 or 1. A chain cut
