@@ -42,6 +42,11 @@ export ABC_AREA           = 1
 export REMOVE_ABC_BUFFERS = 1
 export SYNTH_HIERARCHICAL = 0
 
+# Booth multipliers. The worst path of the first routed run was the
+# channelizer's 14 x 16 product (7.6 ns of an 8.7 ns cycle); alone, Booth
+# mapping took that multiplier from 6.3 to 6.0 ns and 23% less area.
+export SYNTH_OPERATIONS_ARGS = -booth -extra-map $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
 # The frozen design is built with the full library, so the cells that the
 # kit update bans stay usable here and are counted after every synthesis
 # (make banned). The clock tree alone keeps to drives of 8 or less.

@@ -1,25 +1,32 @@
 set block [ord::get_db_block]
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM takes the clock buffer nearest its pin that drives registers.
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_buf* [[$inst getMaster] getName]]} continue
-  set output [$inst findITerm X]
-  set net [$output getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
-      lappend leaves $inst
-      break
+# Each SRAM takes the clock buffer nearest its pin among those that drive
+# registers of its own clock net before the tree was built, and that has a
+# load to spare.
+foreach entry $::sram_clock_pins {
+  lassign $entry pin old_net registers
+  set own [dict create]
+  foreach name $registers {
+    dict set own $name 1
+  }
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    # The kit's fanout limit of 8 holds on clock nets too.
+    if {[llength [$net getITerms]] > 8} continue
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK" && [dict exists $own [[$iterm getInst] getName]]} {
+        lappend leaves $inst
+        break
+      }
     }
   }
-}
-if {![llength $leaves]} {
-  error "clock: no register leaf found for the SRAM clock pins"
-}
-foreach entry $::sram_clock_pins {
-  lassign $entry pin old_net
+  if {![llength $leaves]} {
+    error "clock: no leaf of $old_net drives registers for [[$pin getInst] getName]"
+  }
   lassign [$pin getAvgXY] found x y
   set best ""
   set best_distance 0
@@ -32,6 +39,7 @@ foreach entry $::sram_clock_pins {
     }
   }
   $pin connect [[$best findITerm X] getNet]
+  puts "clock: [[$pin getInst] getName] on [[[$best findITerm X] getNet] getName] of $old_net, [expr {$best_distance / 1000.0}] um away"
 }
 estimate_parasitics -placement
 
