@@ -57,7 +57,7 @@ LATER_STAMPS = $(STAMPS)/cts-* $(STAMPS)/grt-* $(STAMPS)/route-* $(STAMPS)/finis
 
 PLACED_ODB := $(RESULT)/3_place.odb
 
-.PHONY: synth floorplan place cts grt route finish handoff ci-flow check-flow check-floorplan banned signoff-early place-image clean-flow xcheck model bench
+.PHONY: synth floorplan place cts grt route finish handoff signoff own-checks ci-flow check-flow check-floorplan banned signoff-early place-image clean-flow xcheck model bench
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOOR_STAMP)
@@ -120,6 +120,21 @@ handoff: finish
 	cp $(RESULT)/6_final.gds $(HANDOFF)/vdl2_demod.gds
 	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
 	ls -l $(HANDOFF)
+
+# SIGN-OFF
+# The command runs whole, then the project's own scripts. Both always run,
+# and the target fails if either does.
+SIGNOFF_OUT := build/signoff/vdl2_demod
+
+signoff: handoff
+	signoff run signoff/vdl2_demod.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT); \
+	  command_status=$$?; \
+	  NUM_CORES=$(NUM_CORES) bash scripts/own_checks.sh; \
+	  own_status=$$?; \
+	  test $$command_status -eq 0 -a $$own_status -eq 0
+
+own-checks: finish
+	NUM_CORES=$(NUM_CORES) bash scripts/own_checks.sh
 
 # CHECKS
 banned: synth
