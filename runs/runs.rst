@@ -6,8 +6,9 @@ The bring-up runs used a stand-in top with the seven SRAM wrappers and a
 little logic, before the units existed. Timing is at the slow corner with
 ideal clocks, 5% derates and 260 ps of setup uncertainty. Overflow is the
 global placer's final density overflow, or global routing's where marked.
-DRC is the detailed router's own count; the kit's DRC deck has not run on any
-layout yet. Runs 1 to 6
+DRC is the detailed router's own count. Run A's timing is sign-off's (slow
+corner setup, fast corner hold, func mode); run C's is the flow's at global
+route. Runs 1 to 6
 left the banned cells out of synthesis; from run 7 on the full library is
 used.
 
@@ -31,6 +32,8 @@ N           01f0357   floorplan at 90%, stopped
 7           7cf8ab3   placed, full library (CI clone)   +0.14      0.00                            66,575              1.297 mm2
 R1          90fa89c   global route (trial)              -0.226     -29.1      +0.03      0 (GRT)
 R1b         90fa89c   detailed route (trial)                                                                0 router
+A           82e5133   GDS, whole sign-off (8 threads)   -0.532     -4.87      -0.072     0 (GRT)   78,887   0 router   1.506 mm2
+C           95cdefc   global route (6 threads)          -0.007     -0.007     +0.030     0 (GRT)   70,850              1.420 mm2
 ==========  ========  ================================  =========  =========  =========  ========  =======  =========  ==========
 
 Cells are the placed standard cells without the seven macros, and the cell
@@ -53,5 +56,8 @@ Records:
 * ``bench.rst``: the bench and the mutant check.
 * ``place_7.rst``: run 7, the full library and the banned-cell count.
 * ``route_trial.rst``: R1 and R1b, clock tree, global and detailed route on a copy.
-* ``place.png``: the placed design of the latest run (run 7). Standard cells are
-  blue, macros grey and halos hatched.
+* ``pass_1.rst``: runs A and C, the first full pass to GDS and its sign-off.
+* ``scan_shift.rst``: the scan shift simulation of run A's final netlist.
+* ``place.png``: the placed design of run 7. Standard cells are blue,
+  macros grey and halos hatched.
+* ``routed.png``: run A's routed design, from the flow's final report.

@@ -8,52 +8,62 @@ with the measured Doppler removed, and sends one 32-bit word per decided
 symbol. A 128-bit capture stream passes through with a latency of two core
 cycles. The block is flat, with seven single-port SRAMs.
 
-![placed design](runs/place.png)
+![routed design](runs/routed.png)
 
-The block is **not signed off**. The figures below come from the runs named
-in the last column, on the commit given under Status.
+The block is **not signed off**, and the RTL is **not frozen**. The
+figures below come from the runs named in the last column (`runs/runs.rst`
+and `runs/pass_1.rst`). Run A is the first full pass to GDS with a whole
+`signoff run` on it; run C repeats the flow with the fixes that run A
+called for.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 115 MHz, setup at the slow corner with OCV | +0.14 ns worst slack at placement; -0.226 ns after the clock tree and global route | run 7; R1 |
-| Hold | met at the fast corner | repaired at global route with 30 ps margin, not yet signed off | R1 |
+| Core clock | 115 MHz, setup at the slow corner with OCV | -0.532 ns at sign-off (23 endpoints); -0.007 ns at global route after the fixes | A (sign-off); C |
+| Hold | met at every corner | -0.072 ns in func (95 endpoints at the fast corner); -1.95 ns in shift on functional inputs of synchronizers | A (sign-off) |
 | Throughput | one frame in at most 2,300 core cycles | 2,172 cycles, no overrun | bench `workload` |
-| Cells | about 32,000 placed (ceiling 64,000) | 66,575 placed, 12,667 flops | run 7 |
-| Outline | 1.6:1, long side east-west, 50% | core 2,659.7 x 1,663.2 um, 46.9% placed (49.2% with the tree's share) | run 7 |
-| Banned cells | at most 600 in the frozen netlist | 1,651 at synthesis | run 7 |
-| Routing | no overflow, no DRC | no global-route overflow; detailed route with 0 router violations, antennas and DRC not checked | R1, R1b |
-| IR drop | 3% per rail | not run | |
-| DRC, LVS | clean | not run | |
-| Bench | every run passes, under 40 s | 11 of 11 pass, 43.7 s one after another, 48 to 76 s as sign-off counts them | `tb/run.sh` and CI clones |
-| Mutants | 85% of 30 and 70% of 20 caught | 29 of 30 and 18 of 20 | mutant check of the CI clone |
+| Cells | about 32,000 placed (ceiling 64,000) | 78,887 standard cells routed; 62,110 placed with Booth multipliers | A; C |
+| Outline | 1.6:1, long side east-west, 50% | core 2,659.7 x 1,663.2 um, 51.6% used by cells and macros | A |
+| Banned cells | at most 600 in the frozen netlist | 1,784 at synthesis; 2,666 with Booth multipliers | A; C |
+| Routing | no overflow, no DRC | no overflow, 0 router violations, antenna and routing checks pass, LVS passes | A (sign-off) |
+| Electrical | Liberty's slew, capacitance and fanout | 54 slew and 8 capacitance misses at the slow corner; clock-pin slew 247 ps at typical on 30 pins | A (sign-off) |
+| IR drop, power | 3% per rail | not measured: the workload fails on run A's final netlist | A (sign-off) |
+| DRC | clean | not reported when this README was written | A (sign-off) |
+| Bench | every run passes, under 40 s | 11 of 11 pass, 59 s as sign-off counts them | A (sign-off) |
+| Coverage | 90% of lines and branches | passes (3 of 3 items) | A (sign-off) |
+| Mutants | 85% of 30 and 70% of 20 caught | 29 of 30 and 18 of 20 | mutant check of a CI clone |
+| Scan | eight chains within 5%, shift through every chain | 1,583 to 1,584 flops a chain, every chain shifts | `tests/scan/run.sh` on run A |
 
 ## Status
 
-The RTL, the reference model, the testbench and the flow up to the placed
-database are complete at full size, with 32 demodulated channels. CI
-(`.ci/run`) runs the test command above with the mutant check, the flow
-through global placement with its checks, sign-off's early checks on the
-placed database and the floorplan check.
+The RTL, the reference model, the testbench and the flow from synthesis to
+GDS are complete at full size. `make signoff` runs the flow, the hand-off
+views, the whole `signoff run` and then the project's own scripts
+(`scripts/own_checks.sh`). CI (`.ci/run`) runs the test command below with
+the mutant check, the flow through global placement with its checks,
+sign-off's early checks on the placed database and the floorplan check.
 
 Open items, each with its figure in `signoff/pending` where it is a
 check's miss:
 
-* The clock tree, routing, GDS and the full `signoff run` are not yet
-  part of the flow's make targets. A trial on a copy reached a detailed
-  route with no router violations (`runs/route_trial.rst`), but nothing
-  after it was run.
-* The banned-cell count of 1,651 is over the budget of 600.
+* Run A's sign-off fails crossings, equiv, rtl, gatesim, power and ir
+  because the flow hung two SRAMs on clock leaves of other domains or
+  gated branches. The flow is fixed (run C) and the sign-off has not yet
+  run on the fixed database.
+* Setup and hold misses at sign-off, shift-mode hold on synchronizer
+  inputs, slew and capacitance after detailed routing, and clock-pin slew
+  over 150 ps: no repair or ECO stage after detailed routing exists yet.
+* The `rtl` check reports 32 registers of `u_demod_dp.cz` and `apb_pready`
+  as different from the RTL. This has not been read yet.
+* The banned-cell count of 2,666 (1,784 before Booth mapping) is over the budget of 600.
 * The design is about twice the planned cell count. The state ring holds
   7,700 of the 12,667 flops, and the number of channels moves the count
   by only about 250 cells a channel, so 32 channels are kept.
-* The bench takes 44 to 76 s against the aim of 40 s.
+* The bench takes 59 s against the aim of 40 s.
 * Mutants 3 (reg_bank), 90 (sync_corr) and 100 (dopp_est) survive. Reading the RTL suggests that no port shows them, but no proof has been run.
 * The VDL Mode 2 sync sequence and Gray map are used as the plan gives
   them and have not been checked against the text of the standard.
-* The kit update and its ECO have not been started.
-
-The figures above come from commit 7cf8ab3 and its placed run, and from
-the runs named in `runs/runs.rst`. The RTL is not frozen yet.
+* The kit update's ECO has not been started. `scripts/kit_update.py`
+  generates the updated kit, and the own checks time a database with it.
 
 ## Use
 
@@ -67,7 +77,10 @@ Icarus Verilog and Python 3 are required as well.
 
 | Target | What it does |
 |---|---|
-| `make synth`, `make floorplan`, `make place` | the flow up to the placed database in `build/flow/` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make finish` | the flow stages, each redone when its inputs' content changes, results in `build/flow/` |
+| `make handoff` | GDS, LEF, Liberty at each corner, SPEF, netlist and SDC in `build/flow/handoff/` |
+| `make signoff` | everything above, the whole `signoff run`, then the project's own scripts |
+| `make own-checks` | the project's own scripts on the final database |
 | `make ci-flow` | synthesis to global placement with the placed-design checks |
 | `make banned` | count of instances of the cells that the kit update bans |
 | `make check-floorplan` | floorplan, pin, macro, layer and scan targets on the placed design |
@@ -86,7 +99,8 @@ Icarus Verilog and Python 3 are required as well.
 | `tests/engine/`, `tests/channelizer/`, `tests/xcheck/` | unit benches and the four-state check |
 | `constraints/` | SDC of the modes func and shift |
 | `flow/` | flow settings and hook scripts over ORFS |
-| `scripts/` | checks of the placed design and the banned-cell count |
+| `scripts/` | own checks of the placed and final design, kit update, hand-off, banned-cell count |
+| `tests/scan/` | scan shift simulation of a gate-level netlist |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, floorplan, integration notes and design review |
 | `runs/` | run table, run records, layout picture |
