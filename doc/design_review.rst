@@ -29,7 +29,8 @@ Serious findings
        with no read multiplexer. The frozen netlist is budgeted at 600
        banned instances.
      - ``make banned`` after every synthesis, figure in runs/
-     - open: 1,651 at synthesis
+     - open: 2,666 at synthesis with Booth multipliers (run C),
+       1,784 before (run A)
    * - R-02
      - A 25-stage multiplier path closed at zero slack loses 0.13 to
        0.27 ns with 15% more wire capacitance.
@@ -37,7 +38,9 @@ Serious findings
        long crossings), and the frozen database is timed with the
        updated RC from the first routed run.
      - timing with the updated RC, in runs/
-     - open: no routed run yet
+     - open: run A is routed, and ``scripts/check_update_timing.tcl``
+       times a routed database with the updated RC; its figures on a
+       signed-off database are still to come
    * - R-03
      - With 40 um halos on every side the north strip needs 2,146 um,
        more than a 1.6:1 core at 50% gives below 0.663 mm2 of cells.
@@ -213,7 +216,8 @@ Second reading
        the coefficient store's enable through a timed path, and the
        core registers clear one cycle later.
      - static timing of the reset paths, bench run ``resets``
-     - bench passed, reset timing not yet signed off
+     - bench passed; recovery and removal met in both modes at every
+       corner in run A's sign-off, whose setup and hold still fail
    * - S-5
      - A sample-side reset clears the core-side FIFO pointer
        asynchronously, so core registers sample the empty flag with
