@@ -31,6 +31,8 @@ called for.
 | Bench | every run passes, under 40 s | 11 of 11 pass, 59 s as sign-off counts them | A (sign-off) |
 | Coverage | 90% of lines and branches | passes (3 of 3 items) | A (sign-off) |
 | Mutants | 85% of 30 and 70% of 20 caught | 29 of 30 and 18 of 20 | mutant check of a CI clone |
+| Kit update | closes by ECO with no banned instance | updated RC alone: setup -0.679 ns at the slow corner (-0.113 ns with the original RC, flow extraction); 1,498 banned instances in the database; no ECO yet | A (`scripts/check_update_timing.tcl`) |
+| Clock tree | own limit of 0.6 ns full-tree skew on core_clk | 0.943 ns at the slow corner, insertion 2.4 to 3.3 ns | A (`scripts/check_clocks.tcl`) |
 | Scan | eight chains within 5%, shift through every chain | 1,583 to 1,584 flops a chain, every chain shifts | `tests/scan/run.sh` on run A |
 
 ## Status
