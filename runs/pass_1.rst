@@ -94,7 +94,30 @@ Diagnosis:
 * The ``rtl`` differences in ``u_demod_dp.cz`` and ``apb_pready`` have not
   been read yet.
 
-The drc and mutants checks had not reported when this record was written.
+The last lines of the run, at 14:51:
+
+.. code-block:: text
+
+    PASS  mutants      2 of 2 items passed, 2756 s
+    PASS  drc          3 of 3 items passed, 3408 s
+            note: density was not checked
+    PASS  goals        1 of 1 items passed, 0 s
+    ERROR record       0 of 1 items passed: runs/signoff.csv has no row for vdl2_demod
+    figures: bench_frame_cycles=2172 synth_cells=1.0212e+05 die_area_um2=4.5171e+06
+             core_area_um2=4.4228e+06 cell_area_um2=1.5057e+06 setup_slack_ns=-0.53195
+             hold_slack_ns=-1.9477
+    SIGNOFF FAIL vdl2_demod (not signed off): 20 passed; failed: gatesim, equiv, rtl,
+             crossings, power, ir, slack, clocks, electrical, record
+
+The pending rows were written after the run had started, so its verdict
+is FAIL rather than OPEN. No run has been made with ``--record`` yet.
+The whole run took 57 minutes, of which the kit's DRC deck took most.
+
+Own checks on run A's database (``runs/own_checks.rst``): with the
+updated kit's RC the slow-corner setup slack is -0.679 ns against
+-0.113 ns with the original RC (the flow's extraction), the core_clk
+tree has 0.943 ns of skew at the slow corner, and the layout check passes
+(51.6%, 1.599:1, 426 pins on their edges).
 
 Run C
 -----
@@ -114,7 +137,12 @@ clock tree, repaired   -0.772       +0.089                    +0.030
 global route           -0.912       -0.007       -0.007       +0.030
 =====================  ===========  ===========  ===========  ========
 
-Run C was in detailed routing when this record was written.
+Run C reached GDS at 14:50 (GDS in 53 minutes from synthesis with six
+threads). Detailed routing ended with 0 violations; one net still broke
+the antenna rule after the two rounds of repair. The flow's final report
+reads setup -0.605 ns (TNS -0.705 ns) and hold -0.211 ns, worse than at
+global route, with 70,953 standard cells (1.421 mm2) and 51.3% of the
+core used. Why setup lost 0.6 ns after global route has not been read yet.
 
 Not run or not checked
 ----------------------

@@ -34,6 +34,7 @@ R1          90fa89c   global route (trial)              -0.226     -29.1      +0
 R1b         90fa89c   detailed route (trial)                                                                0 router
 A           82e5133   GDS, whole sign-off (8 threads)   -0.532     -4.87      -0.072     0 (GRT)   78,887   0 router   1.506 mm2
 C           95cdefc   global route (6 threads)          -0.007     -0.007     +0.030     0 (GRT)   70,850              1.420 mm2
+C           95cdefc   GDS, flow's final report          -0.605     -0.705     -0.211     0 (GRT)   70,953   0 router   1.421 mm2
 ==========  ========  ================================  =========  =========  =========  ========  =======  =========  ==========
 
 Cells are the placed standard cells without the seven macros, and the cell
