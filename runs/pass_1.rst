@@ -144,6 +144,29 @@ reads setup -0.605 ns (TNS -0.705 ns) and hold -0.211 ns, worse than at
 global route, with 70,953 standard cells (1.421 mm2) and 51.3% of the
 core used. Why setup lost 0.6 ns after global route has not been read yet.
 
+``signoff run ... --only crossings,equiv,slack,electrical,clocks,structure,drc``
+on run C's database (out folder ``build/signoff_C``), at 14:53:
+
+.. code-block:: text
+
+    PASS  structure    7 of 7
+    PASS  equiv        6 of 6
+    PASS  crossings    9 of 9
+    FAIL  electrical   slew/func/slow: 48 pins over, worst u_pfb_fft.u_port_gate.u_cell/GATE 3.709 ns (at most 2.507)
+                       capacitance/func/slow: 6 pins over, worst output5337/X 360.1 fF (at most 300)
+    FAIL  slack        setup/func/slow: -1.243 ns, u_bb_ctrl.slot_phase[4] to u_pfb_fft.u_step_gate.u_cell/GATE; 11 endpoints
+                       hold/func/slow: -0.196 ns, u_pfb_fft.write_data[38] to u_fft.u_macro/A_DIN[38]; 16 endpoints
+                       hold/shift/slow: -1.625 ns, u_smp_if.wr_gray[2] to u_smp_if.u_wr_gray_sync.stage1[2]/D; 95 endpoints
+    FAIL  clocks       slew/func/typ: 372 ps (at most 150), u_cap_pipe.cap_stage1_data[112]/CLK; 38 pins
+
+The SRAM fix holds: equiv and crossings, which failed on run A, pass.
+The worst setup path is now a clock gate's enable. The tree builder gives
+the gates a tree of their own that arrives about 1 ns before the
+registers' leaves, so an enable launched from a late leaf misses the
+gate's early clock. The next run must balance the gates' clock pins
+against the registers, or start the enables from registers on the gates'
+own early branch.
+
 Not run or not checked
 ----------------------
 

@@ -18,7 +18,7 @@ called for.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 115 MHz, setup at the slow corner with OCV | -0.532 ns at sign-off (23 endpoints); -0.007 ns at global route after the fixes | A (sign-off); C |
+| Core clock | 115 MHz, setup at the slow corner with OCV | -0.532 ns at sign-off (23 endpoints); -1.243 ns at sign-off after the fixes, on a clock gate's enable (11 endpoints) | A; C (sign-off, timing only) |
 | Hold | met at every corner | -0.072 ns in func (95 endpoints at the fast corner); -1.95 ns in shift on functional inputs of synchronizers | A (sign-off) |
 | Throughput | one frame in at most 2,300 core cycles | 2,172 cycles, no overrun | bench `workload` |
 | Cells | about 32,000 placed (ceiling 64,000) | 78,887 standard cells routed; 62,110 placed with Booth multipliers | A; C |
@@ -49,8 +49,10 @@ check's miss:
 
 * Run A's sign-off fails crossings, equiv, rtl, gatesim, power and ir
   because the flow hung two SRAMs on clock leaves of other domains or
-  gated branches. The flow is fixed (run C) and the sign-off has not yet
-  run on the fixed database.
+  gated branches. The flow is fixed: on run C, equiv, crossings and
+  structure pass. The other checks have not yet run on run C.
+* Clock-gate enables miss setup by up to 1.24 ns on run C, because the
+  gates' own tree arrives about 1 ns before the registers' leaves.
 * Setup and hold misses at sign-off, shift-mode hold on synchronizer
   inputs, slew and capacitance after detailed routing, and clock-pin slew
   over 150 ps: no repair or ECO stage after detailed routing exists yet.
