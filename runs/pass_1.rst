@@ -4,7 +4,7 @@ First full pass (runs A and C)
 Run A took the full-size design from synthesis to GDS with
 ``make finish NUM_CORES=8`` at commit 82e5133 (the state ring split into
 31 clock gates, the flow's scan enable left free, antenna repair after
-global route). It ran from 10:00 to 11:23. ``signoff run`` then ran whole
+global route). It ran from 10:15 to 11:23. ``signoff run`` then ran whole
 on its database with ``-j 6``. Run C repeats the flow at commit 95cdefc
 with the two fixes that run A called for, with ``NUM_CORES=6``.
 
@@ -137,7 +137,7 @@ clock tree, repaired   -0.772       +0.089                    +0.030
 global route           -0.912       -0.007       -0.007       +0.030
 =====================  ===========  ===========  ===========  ========
 
-Run C reached GDS at 14:50 (GDS in 53 minutes from synthesis with six
+Run C reached GDS at 14:50 (GDS in 55 minutes from synthesis with six
 threads). Detailed routing ended with 0 violations; one net still broke
 the antenna rule after the two rounds of repair. The flow's final report
 reads setup -0.605 ns (TNS -0.705 ns) and hold -0.211 ns, worse than at

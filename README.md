@@ -30,7 +30,7 @@ called for.
 | DRC | clean | not reported when this README was written | A (sign-off) |
 | Bench | every run passes, under 40 s | 11 of 11 pass, 59 s as sign-off counts them | A (sign-off) |
 | Coverage | 90% of lines and branches | passes (3 of 3 items) | A (sign-off) |
-| Mutants | 85% of 30 and 70% of 20 caught | 29 of 30 and 18 of 20 | mutant check of a CI clone |
+| Mutants | 85% of 30 and 70% of 20 caught | 28 of 30 and 18 of 20 | A (sign-off) |
 | Kit update | closes by ECO with no banned instance | updated RC alone: setup -0.679 ns at the slow corner (-0.113 ns with the original RC, flow extraction); 1,498 banned instances in the database; no ECO yet | A (`scripts/check_update_timing.tcl`) |
 | Clock tree | own limit of 0.6 ns full-tree skew on core_clk | 0.943 ns at the slow corner, insertion 2.4 to 3.3 ns | A (`scripts/check_clocks.tcl`) |
 | Scan | eight chains within 5%, shift through every chain | 1,583 to 1,584 flops a chain, every chain shifts | `tests/scan/run.sh` on run A |
@@ -63,7 +63,7 @@ check's miss:
   7,700 of the 12,667 flops, and the number of channels moves the count
   by only about 250 cells a channel, so 32 channels are kept.
 * The bench takes 59 s against the aim of 40 s.
-* Mutants 3 (reg_bank), 90 (sync_corr) and 100 (dopp_est) survive. Reading the RTL suggests that no port shows them, but no proof has been run.
+* In run A's draw, mutants 3 (reg_bank coef_ack), 15 (a state-ring bit), 90 (sync_corr d_energy reset) and 111 (pfb_fft branch_pending) survive, so 28 of 30 and 18 of 20 are caught. They have no better test yet.
 * The VDL Mode 2 sync sequence and Gray map are used as the plan gives
   them and have not been checked against the text of the standard.
 * The kit update's ECO has not been started. `scripts/kit_update.py`
