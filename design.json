@@ -42,7 +42,8 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=levels +discard=11", "+test=resync", "+test=timing",
                  "+test=trailing", "+test=resets", "+test=reset_all +seed=7", "+test=apb",
-                 "+test=overflow +case=peaks +discard=12", "+test=backpressure", "+test=enable"]
+                 "+test=overflow +case=peaks +discard=12", "+test=backpressure", "+test=enable",
+                 "+test=saturation"]
   },
   "spec": "doc/specification.rst",
   "model": "model/vdl2_model.py",

@@ -24,7 +24,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import burst
 from burst import Burst, random_tribits, gaussian_symbols, noise_sigma
 from coef import prototype
-from engine import REGISTER_DEFAULTS, REGISTER_ORDER
+from engine import OFFSETS, REGISTER_DEFAULTS, REGISTER_ORDER, metric
 from vdl2_model import run, EVENT_CHAN_EN, EVENT_CLEAR_ALL
 
 SYMBOL_SAMPLES = burst.SAMPLE_RATE / burst.SYMBOL_RATE
@@ -43,12 +43,16 @@ class Case:
         self.bursts = []            # bursts that must decode
         self.others = []            # noise-like signals that must give no words
         self.quiet = []             # channels that must give no words
+        self.coef = None            # prototype() unless the case sets its own taps
+        self.fixed = None           # input samples given directly
 
     def add(self, item):
         self.bursts.append(item)
         return item
 
     def samples(self):
+        if self.fixed is not None:
+            return self.fixed
         return burst.transmit(self.bursts + self.others, self.count, self.sigma, self.seed)
 
 
@@ -234,7 +238,51 @@ def peaks():
     return case
 
 
-CASES = [workload, levels, resync, timing, trailing, backpressure, enable, resets, peaks]
+# Correlation windows, newest sample first, whose correlation part lands past
+# the 19-bit range after the normalization shift. The first has 2^29 - 52 of
+# energy and a real part of 2^29 + 53, because the factor 46341 rounds up. The
+# second has an energy of 31 and a real part of -33 from the floor of negative
+# values.
+SATURATE_HIGH = [(-5775, -436), (3773, 4394), (-434, 5773), (-3770, -4393), (4396, -3767),
+                 (-438, 5777), (5775, 435), (3773, 4396), (5776, 440), (-5781, -439),
+                 (443, -5782), (-3772, -4396), (-3776, -4394), (3772, 4395), (4394, -3775),
+                 (-5777, -435), (-5775, -436)]
+SATURATE_LOW = [(1, 0), (1, 1), (0, -1), (-1, -1), (-1, 1), (1, 2), (-2, 0), (1, 1), (-1, 0),
+                (-1, 0), (0, 1), (-1, -1), (1, 1), (1, 1), (-1, 1), (-1, 0), (1, 0)]
+
+
+def saturation():
+    generator = random.Random(901)
+    frames = 176
+    case = Case("saturation", frames, 0.0, 902,
+                regs={"CHAN_EN": ALL_CHANNELS, "SYNC_THRESH": 0xFFFF, "RESYNC_THRESH": 0xFFFF,
+                      "MAX_SYMBOLS": 2, "BIN_SHIFT": 0})
+
+    # A single tap of 1024 makes every bin equal to the newest input sample, so
+    # sample 16f + 15 is channel sample f of the even channels, and the odd
+    # channels see it negated in odd frames. The high window is placed for the
+    # even channels and the low one, three frames later, for the odd channels.
+    # No two frames of the windows meet, and the other inputs are never read.
+    case.coef = [1024] + [0] * 383
+    channel = [(0, 0)] * frames
+    for newest, window, odd in [(78, SATURATE_HIGH, False), (81, SATURATE_LOW, True)]:
+        for offset, (re, im) in zip(OFFSETS, window):
+            sign = -1 if odd and (newest - offset) % 2 else 1
+            channel[newest - offset] = (sign * re, sign * im)
+    case.fixed = []
+    for f in range(frames):
+        case.fixed += [(generator.randrange(-8192, 8192), generator.randrange(-8192, 8192))
+                       for _ in range(15)]
+        case.fixed.append(channel[f])
+
+    for window in (SATURATE_HIGH, SATURATE_LOW):
+        _, correlation = metric(window)
+        assert correlation[0] in (262143, -262144)
+    return case
+
+
+CASES = [workload, levels, resync, timing, trailing, backpressure, enable, resets, peaks,
+         saturation]
 
 
 # WRITERS
@@ -247,7 +295,7 @@ def write_lines(path, values, digits):
 def write_case(case, folder):
     os.makedirs(folder, exist_ok=True)
     samples = case.samples()
-    coef = prototype()
+    coef = case.coef or prototype()
     words, frames, _ = run(samples, coef, case.regs, case.events)
 
     write_lines(os.path.join(folder, "samples.hex"),
