@@ -153,6 +153,13 @@ Not run
 -------
 
 * Sign-off's bench and mutant checks cannot pass while ``apb`` fails.
-  ``--only bench`` reports the failing run, and the mutant result is given
-  below.
+  Both were run on the commit that adds this record. ``--only bench``
+  passed 16 of 17 items and failed ``run/test=apb``. ``--only mutants``
+  stopped before drawing a mutant, and its own build of the RTL as Yosys
+  reads it shows the same fault::
+
+     ERROR mutants      0 of 1 items passed, 75 s
+     error run: with no mutant on, run test=apb of vdl2_demod_tb does not pass on the RTL as Yosys reads it: BENCH FAIL 1412651.8 ns: APB access to 0x000 took 100 wait states, bound 7
+
+  The mutant score of the new runs is therefore not known.
 * The ``fi`` saturation has no test.
