@@ -153,7 +153,7 @@ Not run
 -------
 
 * Sign-off's bench and mutant checks cannot pass while ``apb`` fails.
-  Both were run on the commit that adds this record. ``--only bench``
+  Both were run on the bench as committed with this record. ``--only bench``
   passed 16 of 17 items and failed ``run/test=apb``. ``--only mutants``
   stopped before drawing a mutant, and its own build of the RTL as Yosys
   reads it shows the same fault::
