@@ -28,8 +28,8 @@ called for.
 | Electrical | Liberty's slew, capacitance and fanout | 54 slew and 8 capacitance misses at the slow corner; clock-pin slew 247 ps at typical on 30 pins | A (sign-off) |
 | IR drop, power | 3% per rail | not measured: the workload fails on run A's final netlist | A (sign-off) |
 | DRC | clean | not reported when this README was written | A (sign-off) |
-| Bench | every run passes, under 40 s | 11 of 11 pass, 59 s as sign-off counts them | A (sign-off) |
-| Coverage | 90% of lines and branches | passes (3 of 3 items) | A (sign-off) |
+| Bench | every run passes, under 40 s | 11 of 12 pass (`apb` fails on an RTL fault), 62 s as sign-off counts them | sign-off, last commit |
+| Coverage | 90% of lines and branches | 99.6% of lines, 98.5% of branches with the first 11 runs; not measurable while `apb` fails | A (sign-off); `runs/coverage.rst` |
 | Mutants | 85% of 30 and 70% of 20 caught | 28 of 30 and 18 of 20 | A (sign-off) |
 | Kit update | closes by ECO with no banned instance | updated RC alone: setup -0.679 ns at the slow corner (-0.113 ns with the original RC, flow extraction); 1,498 banned instances in the database; no ECO yet | A (`scripts/check_update_timing.tcl`) |
 | Clock tree | own limit of 0.6 ns full-tree skew on core_clk | 0.943 ns at the slow corner, insertion 2.4 to 3.3 ns | A (`scripts/check_clocks.tcl`) |
@@ -51,6 +51,11 @@ check's miss:
   because the flow hung two SRAMs on clock leaves of other domains or
   gated branches. The flow is fixed: on run C, equiv, crossings and
   structure pass. The other checks have not yet run on run C.
+* The bench run `apb` fails on an RTL fault: after an APB reset that cuts
+  a coefficient write held for the filter window, `reg_bank` takes the
+  late acknowledge for the next transfer, which returns stale data. While
+  it fails, coverage and mutants cannot be measured (99.6% of lines and
+  98.5% of branches with the eleven earlier runs; `runs/coverage.rst`).
 * Clock-gate enables miss setup by up to 1.24 ns on run C, because the
   gates' own tree arrives about 1 ns before the registers' leaves.
 * Setup and hold misses at sign-off, shift-mode hold on synchronizer
