@@ -166,7 +166,10 @@ APB-side reset alone
 * The core keeps its acknowledge low and ignores requests while it sees
   the APB side in reset. A register access that the core had already
   started is completed inside the core without an acknowledge. A
-  coefficient access that was waiting in the filter is completed too.
+  coefficient access that was waiting in the filter is completed too,
+  and its late acknowledge is dropped, even when the APB side is out
+  of reset again by then. A transfer that begins meanwhile waits for
+  it.
 * No transfer from before the reset is repeated after it.
 
 Sample input
@@ -264,6 +267,9 @@ coefficient, filter idle               8
 coefficient, filter window running     8 to about 175
 any transfer while the core is seen    2, with ``PSLVERR``
 in reset
+first transfer after an APB reset      as a coefficient access, filter
+that cut a coefficient access          window running: the core first
+                                       completes the cut access
 =====================================  ==================================
 
 The counts can grow by one with the phase of the clocks. Every

@@ -81,6 +81,7 @@ module reg_bank (
   reg  [1:0]  state;
   reg         ack;
   reg         coef_request;
+  reg         coef_cut;
   reg         field_write;
   reg  [9:0]  field_addr;
   reg  [31:0] field_wdata;
@@ -96,6 +97,7 @@ module reg_bank (
       state        <= ST_IDLE;
       ack          <= 1'b0;
       coef_request <= 1'b0;
+      coef_cut     <= 1'b0;
     end else begin
       case (state)
         ST_IDLE:
@@ -104,6 +106,7 @@ module reg_bank (
         ST_EXEC:
           if (coef_space) begin
             coef_request <= 1'b1;
+            coef_cut     <= ~apb_active;
             state        <= ST_COEF;
           end else begin
             ack   <= apb_active;
@@ -111,11 +114,16 @@ module reg_bank (
           end
         ST_COEF:
           // The coefficient access always runs to its acknowledge, even when
-          // the APB side has gone into reset meanwhile.
+          // the APB side has gone into reset meanwhile. A reset seen at any
+          // time during the access cuts the transfer: its acknowledge is then
+          // dropped, so that the next transfer does not take it.
           if (coef_ack) begin
             coef_request <= 1'b0;
-            ack          <= apb_active;
-            state        <= apb_active ? ST_ACK : ST_IDLE;
+            coef_cut     <= 1'b0;
+            ack          <= apb_active & ~coef_cut;
+            state        <= (apb_active & ~coef_cut) ? ST_ACK : ST_IDLE;
+          end else if (~apb_active) begin
+            coef_cut     <= 1'b1;
           end
         default:
           if (~req_seen | ~apb_active) begin
