@@ -32,7 +32,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 hash = $(shell cat $(1) | sha256sum | cut -c1-16)
 
 TOOLS_ID       := $(shell (openroad -version; yosys -V) 2>/dev/null | sha256sum | cut -c1-16)
-SYNTH_INPUTS   := $(RTL_FILES) constraints/func.sdc flow/config.mk scripts/banned_cells.py
+SYNTH_INPUTS   := $(RTL_FILES) constraints/func.sdc flow/config.mk flow/synth_canonicalize.tcl scripts/banned_cells.py
 SYNTH_HASH     := $(call hash,$(SYNTH_INPUTS))$(TOOLS_ID)
 FLOOR_INPUTS   := flow/config.mk flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl flow/make_tracks.tcl
 FLOOR_HASH     := $(shell echo $(SYNTH_HASH) $(CORE_TARGET_UTILIZATION) $(CELL_GROWTH) $(call hash,$(FLOOR_INPUTS)) | sha256sum | cut -c1-16)
@@ -44,7 +44,9 @@ CTS_HASH       := $(shell echo $(PLACE_HASH) $(call hash,$(CTS_INPUTS)) | sha256
 GRT_INPUTS     := flow/fastroute.tcl flow/antenna.tcl
 GRT_HASH       := $(shell echo $(CTS_HASH) $(call hash,$(GRT_INPUTS)) | sha256sum | cut -c1-16)
 ROUTE_HASH     := $(shell echo $(GRT_HASH) | sha256sum | cut -c1-16)
-FINISH_HASH    := $(shell echo $(ROUTE_HASH) | sha256sum | cut -c1-16)
+ECO_INPUTS     := flow/eco.tcl
+ECO_HASH       := $(shell echo $(ROUTE_HASH) $(call hash,$(ECO_INPUTS)) | sha256sum | cut -c1-16)
+FINISH_HASH    := $(shell echo $(ECO_HASH) | sha256sum | cut -c1-16)
 
 SYNTH_STAMP := $(STAMPS)/synth-$(SYNTH_HASH)
 FLOOR_STAMP := $(STAMPS)/floorplan-$(FLOOR_HASH)
@@ -52,12 +54,13 @@ PLACE_STAMP := $(STAMPS)/place-$(PLACE_HASH)
 CTS_STAMP   := $(STAMPS)/cts-$(CTS_HASH)
 GRT_STAMP   := $(STAMPS)/grt-$(GRT_HASH)
 ROUTE_STAMP := $(STAMPS)/route-$(ROUTE_HASH)
+ECO_STAMP   := $(STAMPS)/eco-$(ECO_HASH)
 FINISH_STAMP := $(STAMPS)/finish-$(FINISH_HASH)
-LATER_STAMPS = $(STAMPS)/cts-* $(STAMPS)/grt-* $(STAMPS)/route-* $(STAMPS)/finish-*
+LATER_STAMPS = $(STAMPS)/cts-* $(STAMPS)/grt-* $(STAMPS)/route-* $(STAMPS)/eco-* $(STAMPS)/finish-*
 
 PLACED_ODB := $(RESULT)/3_place.odb
 
-.PHONY: synth floorplan place cts grt route finish handoff signoff own-checks ci-flow check-flow check-floorplan banned signoff-early place-image clean-flow xcheck model bench
+.PHONY: synth floorplan place cts grt route eco finish handoff signoff own-checks ci-flow check-flow check-floorplan banned signoff-early place-image clean-flow xcheck model bench
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOOR_STAMP)
@@ -65,6 +68,7 @@ place: $(PLACE_STAMP)
 cts: $(CTS_STAMP)
 grt: $(GRT_STAMP)
 route: $(ROUTE_STAMP)
+eco: $(ECO_STAMP)
 finish: $(FINISH_STAMP)
 
 # STAGES
@@ -92,16 +96,24 @@ $(CTS_STAMP): | $(PLACE_STAMP)
 	touch $@
 
 $(GRT_STAMP): | $(CTS_STAMP)
-	rm -f $(STAMPS)/grt-* $(STAMPS)/route-* $(STAMPS)/finish-*
+	rm -f $(STAMPS)/grt-* $(STAMPS)/route-* $(STAMPS)/eco-* $(STAMPS)/finish-*
 	$(ORFS) do-grt
 	touch $@
 
 $(ROUTE_STAMP): | $(GRT_STAMP)
-	rm -f $(STAMPS)/route-* $(STAMPS)/finish-*
+	rm -f $(STAMPS)/route-* $(STAMPS)/eco-* $(STAMPS)/finish-*
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-$(FINISH_STAMP): | $(ROUTE_STAMP)
+# The ECO round reads the routed and filled database (5_3_fillcell.odb) and
+# writes 5_route.odb in its place, so that it can be redone alone.
+$(ECO_STAMP): | $(ROUTE_STAMP)
+	rm -f $(STAMPS)/eco-* $(STAMPS)/finish-*
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	grep -q "eco: .* 5_route.odb written" $(LOGS)/5_4_eco.log
+	touch $@
+
+$(FINISH_STAMP): | $(ECO_STAMP)
 	rm -f $(STAMPS)/finish-*
 	$(ORFS) do-finish do-gds
 	touch $@

@@ -48,3 +48,24 @@ set_output_delay {*}$apb_clock -max 10.0 $apb_outputs
 set_output_delay {*}$apb_clock -min 0.0 $apb_outputs
 set_output_delay {*}$core_clock -max 10.0 $core_outputs
 set_output_delay {*}$core_clock -min 0.0 $core_outputs
+
+# FUNCTIONAL INPUTS OF SCAN FLOPS FROM OTHER CLOCKS
+# While shifting, scan_en is 1 and every scan flop takes its scan input, so
+# its functional D input is not captured in this mode. A path into it from
+# another clock carries nothing here; in function such paths are the
+# asynchronous crossings into the synchronizers' first stages and the
+# qualified data registers, which have no hold check there either. With the
+# three trees of different depth (the core's is the deepest) the hold check
+# would read the tree difference as a miss. The hold check of these paths is
+# left out; their setup keeps the 40 ns bound, and paths of one clock, the
+# chains' lockup latches and the scan inputs keep both checks.
+foreach capture {core_clk smp_clk apb_clk} {
+  set functional_inputs {}
+  foreach pin [get_pins -quiet [all_registers -edge_triggered -clock [get_clocks $capture] -data_pins]] {
+    if {[get_property $pin lib_pin_name] eq "D"} {
+      lappend functional_inputs $pin
+    }
+  }
+  set launch [lsearch -all -inline -not -exact {core_clk smp_clk apb_clk} $capture]
+  set_false_path -hold -from [get_clocks $launch] -to $functional_inputs
+}

@@ -42,6 +42,15 @@ export ABC_AREA           = 1
 export REMOVE_ABC_BUFFERS = 1
 export SYNTH_HIERARCHICAL = 0
 
+# Registers keep the RTL's names and encodings, so that the netlist can be
+# compared with the RTL register by register. Constant tables stay logic
+# (flow/synth_canonicalize.tcl). State machines keep their encoding: with
+# FSM recoding, the APB slave's one-hot DONE state merged with its ready
+# register, and apb_pready then differed from the RTL (the rtl check of
+# run A).
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_canonicalize.tcl
+export SYNTH_ARGS             = -nofsm
+
 # Booth multipliers. The worst path of the first routed run was the
 # channelizer's 14 x 16 product (7.6 ns of an 8.7 ns cycle); alone, Booth
 # mapping took that multiplier from 6.3 to 6.0 ns and 23% less area.

@@ -16,11 +16,30 @@ foreach size {512x64 512x32 512x16 64x64} {
 read_db $::env(HANDOFF_ODB)
 
 # PARASITICS
-# The platform's rules carry one process corner, so slow and fast differ in
-# their cells only.
+# The platform's rules carry one process corner. The slow corner's view has
+# the extracted capacitance scaled by 1.12 and the fast corner's by 0.88 (the
+# SPEF's C_UNIT), as sign-off reads its corners; resistance as extracted.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $out/vdl2_demod_$corner.spef
+set scale [dict get {slow 1.12 fast 0.88 typ 1.0} $corner]
+set raw $out/vdl2_demod_$corner.raw.spef
+write_spef $raw
+set in [open $raw]
+set spef [open $out/vdl2_demod_$corner.spef w]
+set scaled 0
+while {[gets $in line] >= 0} {
+  if {!$scaled && [regexp {^\*C_UNIT\s+1\s+PF} $line]} {
+    set line "*C_UNIT $scale PF"
+    set scaled 1
+  }
+  puts $spef $line
+}
+close $in
+close $spef
+file delete $raw
+if {!$scaled} {
+  error "handoff: no '*C_UNIT 1 PF' line in the extraction"
+}
 read_spef $out/vdl2_demod_$corner.spef
 
 # CONSTRAINTS

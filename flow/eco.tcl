@@ -1,0 +1,285 @@
+# ECO ON THE ROUTED DATABASE
+# Run by 'make eco' through ORFS's run target, so that the flow's libraries,
+# corners and settings apply. Reads 5_3_fillcell.odb, the routed and filled
+# database, and writes 5_route.odb in its place for the finishing stage.
+#
+# Timing after detailed routing, with extracted parasitics, differs from the
+# estimates that placement and global routing repaired against (run C: setup
+# -0.007 ns at global route, -1.24 ns at sign-off, on nets of up to 290 fF
+# behind drive-1 cells). The round here:
+#   1. extract, and read the parasitics for both corners;
+#   2. split clock nets whose sink slew is over the target, by a copy of the
+#      driving buffer on the same input, so that the latency stays;
+#   3. repair_design, repair_timing for setup, then for hold;
+#   4. legalize the new and resized cells only, destroy the wires of every
+#      net whose pins changed or moved, and route those again;
+#   5. repair antennas on the new wires, fill, connect supplies.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set eco_start [clock seconds]
+proc eco_log {message} {
+  puts "eco: \[[expr {[clock seconds] - $::eco_start}] s\] $message"
+}
+
+# Sink slew target on clock nets at the slow corner. Sign-off holds clock
+# pins to 150 ps at the typical corner; the slow corner's slews are about
+# 1.3 times the typical ones on these trees (run C).
+set clock_slew_slow [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 0.19}]
+set fanout_limit 8
+
+# PARASITICS
+# The platform's rules carry one process corner. As sign-off does, the slow
+# corner reads the extraction with its capacitance scaled by 1.12 and the
+# fast corner by 0.88 (the SPEF's C_UNIT), resistance as extracted.
+define_process_corner -ext_model_index 0 X
+set ::eco_c_scale [dict create slow 1.12 fast 0.88 typ 1.0]
+proc eco_parasitics {tag} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef $::env(RESULTS_DIR)/5_eco_$tag.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    set scale [dict get $::eco_c_scale $corner]
+    set corner_spef $::env(RESULTS_DIR)/5_eco_${tag}_$corner.spef
+    set in [open $spef]
+    set out [open $corner_spef w]
+    set scaled 0
+    while {[gets $in line] >= 0} {
+      if {!$scaled && [regexp {^\*C_UNIT\s+1\s+PF} $line]} {
+        set line "*C_UNIT $scale PF"
+        set scaled 1
+      }
+      puts $out $line
+    }
+    close $in
+    close $out
+    if {!$scaled} {
+      error "eco: no '*C_UNIT 1 PF' line in $spef"
+    }
+    read_spef -corner $corner $corner_spef
+  }
+  file delete $spef
+}
+
+# (The fanout count crashes this OpenSTA build in CheckFanouts::check;
+# fanout is left to sign-off.)
+proc eco_figures {tag} {
+  # The timer's own unit is the second.
+  set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+  eco_log [format "%s: setup %.3f ns (%d endpoints), hold %.3f ns (%d endpoints), slew %d, capacitance %d" \
+    $tag $setup [sta::endpoint_violation_count max] $hold [sta::endpoint_violation_count min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+eco_parasitics before
+eco_figures "before"
+
+# CHANGE RECORD
+# Each net's pins and each cell's place and master, to find afterwards the
+# nets that need new wires.
+set before_pins [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  dict set before_pins [$net getName] [lsort $pins]
+}
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set before_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# CLOCK NETS OVER THE SLEW TARGET
+# The worst sink slew of every clock net, from the extracted parasitics.
+set split_nets [dict create]
+set clock_sinks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+    if {[$iterm isOutputSignal]} continue
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "NULL" || $pin eq ""} continue
+    incr clock_sinks
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} { set worst $slew }
+  }
+  if {$worst > $clock_slew_slow} {
+    dict set split_nets [$net getName] $net
+  }
+}
+eco_log "$clock_sinks clock sinks read; [dict size $split_nets] clock nets have a sink over $clock_slew_slow ns"
+
+set clone_count 0
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+dict for {name net} $split_nets {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq ""} continue
+  set driver_inst [$driver getInst]
+  if {![string match sg13g2_buf* [[$driver_inst getMaster] getName]]} {
+    eco_log "clock net $name: driven by [[$driver_inst getMaster] getName], not split"
+    continue
+  }
+  set input_net [[$driver_inst findITerm A] getNet]
+  if {[llength [$input_net getITerms]] >= $fanout_limit + 1} {
+    eco_log "clock net $name: its driver's input net has no load to spare, not split"
+    continue
+  }
+  # Loads sorted along the longer side of their bounding box; the far half
+  # moves to the copy.
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $iterm $x $y]
+  }
+  if {[llength $loads] < 2} {
+    eco_log "clock net $name: one load, not split"
+    continue
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  lassign [$driver_inst getLocation] driver_x driver_y
+  set first [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]]
+  set second [lrange $loads [expr {[llength $loads] / 2}] end]
+  # The half whose centre is further from the driver moves.
+  set centre {}
+  foreach half [list $first $second] {
+    set cx [expr {[tcl::mathop::+ {*}[lmap load $half {lindex $load 1}]] / [llength $half]}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap load $half {lindex $load 2}]] / [llength $half]}]
+    lappend centre [list $cx $cy [expr {abs($cx - $driver_x) + abs($cy - $driver_y)}]]
+  }
+  if {[lindex $centre 0 2] > [lindex $centre 1 2]} {
+    set moved $first
+    lassign [lindex $centre 0] cx cy
+  } else {
+    set moved $second
+    lassign [lindex $centre 1] cx cy
+  }
+  set copy_name "eco_clkcopy_$clone_count"
+  set copy [odb::dbInst_create $block $buffer_master $copy_name]
+  $copy setLocation [expr {int($cx)}] [expr {int($cy)}]
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect $input_net
+  set copy_net [odb::dbNet_create $block "${copy_name}_net"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm X] connect $copy_net
+  foreach load $moved {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  # The copy drives as the original does.
+  $driver_inst swapMaster $buffer_master
+  incr clone_count
+}
+eco_log "$clone_count clock buffers copied"
+# REPAIRS
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+eco_figures "after repair_design"
+repair_timing -setup -setup_margin 0.05 -skip_last_gasp
+eco_figures "after setup repair"
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
+eco_figures "after hold repair"
+
+# LEGALIZATION
+# Cells that the round did not add or change are held, so that only new and
+# resized cells move.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_cells $name]} continue
+  lassign [dict get $before_cells $name] location master orient
+  if {$master ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# NETS TO ROUTE AGAIN
+set changed_cells [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_cells $name] || [dict get $before_cells $name] ne [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]} {
+    dict set changed_cells $name 1
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set pins {}
+  set moved 0
+  foreach iterm [$net getITerms] {
+    set inst_name [[$iterm getInst] getName]
+    lappend pins "$inst_name/[[$iterm getMTerm] getName]"
+    if {[dict exists $changed_cells $inst_name]} { set moved 1 }
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  set name [$net getName]
+  if {$moved || ![dict exists $before_pins $name] || [dict get $before_pins $name] ne [lsort $pins]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+eco_log "[dict size $changed_cells] cells added, resized or moved; $rerouted nets to route again"
+
+# ROUTING
+global_route -end_incremental
+set drt_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]
+if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)] && $::env(VIA_IN_PIN_MIN_LAYER) ne ""} {
+  lappend drt_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
+}
+if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)] && $::env(VIA_IN_PIN_MAX_LAYER) ne ""} {
+  lappend drt_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
+}
+detailed_route {*}$drt_args
+eco_log "detailed routing done"
+
+# Rerouted long nets can break antenna rules again.
+for {set round 1} {$round <= 2} {incr round} {
+  set violations [check_antennas]
+  eco_log "antenna check, round $round: $violations nets"
+  if {$violations == 0} break
+  repair_antennas -iterations 2 -ratio_margin 10
+  detailed_route {*}$drt_args
+}
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+eco_parasitics after
+eco_figures "after the ECO"
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+eco_log "5_route.odb written"
