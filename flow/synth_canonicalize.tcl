@@ -8,4 +8,4 @@
 # converted here without proc_rom, so each table stays logic between the
 # RTL's own registers. Run before synthesis's own proc, which then has
 # nothing left to do.
-proc -norom
+yosys proc -norom
