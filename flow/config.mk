@@ -42,14 +42,15 @@ export ABC_AREA           = 1
 export REMOVE_ABC_BUFFERS = 1
 export SYNTH_HIERARCHICAL = 0
 
-# Registers keep the RTL's names and encodings, so that the netlist can be
-# compared with the RTL register by register. Constant tables stay logic
-# (flow/synth_canonicalize.tcl). State machines keep their encoding: with
-# FSM recoding, the APB slave's one-hot DONE state merged with its ready
-# register, and apb_pready then differed from the RTL (the rtl check of
-# run A).
-export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_canonicalize.tcl
-export SYNTH_ARGS             = -nofsm
+# Registers stay where the RTL puts them, so that the netlist can be
+# compared with the RTL register by register (the rtl check of run A):
+# - no flip-flop is merged into a memory read port. Yosys turns constant
+#   case tables (the CORDIC's arctangent, the FFT's twiddles) into ROMs and
+#   moved their address registers (u_demod_dp.iter, u_pfb_fft.twiddle_2)
+#   behind the table, so that cz and operand_w differed from the RTL;
+# - state machines keep their encoding. Recoded one-hot, the APB slave's
+#   DONE state merged with its ready register, and apb_pready differed.
+export SYNTH_ARGS = -nofsm -nordff
 
 # Booth multipliers. The worst path of the first routed run was the
 # channelizer's 14 x 16 product (7.6 ns of an 8.7 ns cycle); alone, Booth
