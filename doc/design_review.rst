@@ -1,12 +1,13 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had no part in
-it and who worked concrete cases through it. A second reading of the
-plan and the requirements added cases S-1 to S-6. Each row gives the
-failing case, its severity, the fix now in the specification (or the
+These are the faults found in the plan before design work, each worked
+through as a concrete failing case (R-01 to R-19), and those found on a
+second reading of the plan against the requirements (S-1 to S-6). Each
+row gives the failing case, the fix now in the specification (or the
 reason for none) and the test or run that covers it. The state column
-says whether that test has been run on the design and passed.
+says whether that test has been run on the design and passed, and
+names the run.
 
 Serious findings
 ----------------

@@ -11,7 +11,7 @@ Outline
 -------
 
 The core is sized in ``flow/floorplan.tcl`` from the synthesized netlist,
-after ORFS has removed the buffers that ABC inserted. We size for the area
+after ORFS has removed the buffers that ABC inserted. The core is sized for the area
 that the cells will have once scan, the clock tree and repair are in, so
 that the finished block sits at the target utilization:
 

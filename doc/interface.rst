@@ -88,8 +88,8 @@ Minimum reset lengths
 A reset must last until every other domain has seen it, because only
 then is the handshake back to its starting state. Seeing a reset takes
 a two-flop synchronizer, up to one cycle of phase and one cycle for the
-state change, so four cycles of the observing clock. We ask for twice
-that.
+state change, so four cycles of the observing clock. The specification asks for
+twice that.
 
 ==========  =============================================  ============
 Reset       Low for at least                               At nominal

@@ -145,7 +145,7 @@ lags and starts to find them once the sum lag reaches 16 slots.
 Time budget
 -----------
 
-We need the FFT of frame ``f`` finished before the next ``frame_start``.
+The FFT of frame ``f`` must be finished before the next ``frame_start``.
 
 * The FFT ends in cycle 721 plus one cycle for each bin read in cycles
   390 to its end. The engine reads 32 bins per schedule, so the end is

@@ -256,7 +256,7 @@ Timing estimate
 The first placed runs of the block failed setup at the slow corner by up
 to 0.46 ns, almost only in the engine. The long stages had a slot counter
 decode or a wide negation in front of the arithmetic, or two carry chains
-in series. We removed them as follows:
+in series. They were removed as follows:
 
 * Decodes one cycle early into registers: the demodulator read with
   ``ring_shift`` and ``demod_go``, the peak test, the unrotation step, the
@@ -282,9 +282,9 @@ and Kogge-Stone adders, as the flow does, and times them in OpenROAD with
 the block's clock, uncertainty and late derate after a buffering pass.
 ``MAP=area`` uses the area script of the flow instead of ``abc -D 8000``.
 The estimate has no wires and no scan flops, so it reads 1 to 3.5 ns more
-optimistic than the placed block on the same paths. We therefore judge
-each stage by how much of the cycle its logic takes, and a plain 16 x 16
-product with its final adder is the reference. Worst slack per register
+optimistic than the placed block on the same paths. Each stage is
+therefore judged by how much of the cycle its logic takes, and a plain
+16 x 16 product with its final adder is the reference. Worst slack per register
 group, in ns:
 
 =======================  ========  ========  ========  ========

@@ -26,8 +26,9 @@ proc eco_log {message} {
 
 # Sink slew target on clock nets at the slow corner. Sign-off holds clock
 # pins to 150 ps at the typical corner; the slow corner's slews are about
-# 1.3 times the typical ones on these trees (run C).
-set clock_slew_slow [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 0.19}]
+# 1.3 times the typical ones on these trees (run C: 485 and 372 ps on one
+# pin), so 180 ps at the slow corner keeps about 10 ps in hand.
+set clock_slew_slow [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 0.18}]
 set fanout_limit 8
 
 # PARASITICS
@@ -58,9 +59,14 @@ proc eco_parasitics {tag} {
     if {!$scaled} {
       error "eco: no '*C_UNIT 1 PF' line in $spef"
     }
-    read_spef -corner $corner $corner_spef
   }
   file delete $spef
+  eco_read_parasitics $tag
+}
+proc eco_read_parasitics {tag} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_${tag}_$corner.spef
+  }
 }
 
 # (The fanout count crashes this OpenSTA build in CheckFanouts::check;
@@ -192,13 +198,30 @@ dict for {name net} $split_nets {
 }
 eco_log "$clone_count clock buffers copied"
 # REPAIRS
+# repair_design buffers by its own wire estimates: with the extraction
+# alone it takes new wires as free, and on run C's database it left the
+# long nets over their slew limit (48 pins before, 15 after, 40 once
+# routed). It runs here on placement estimates for every net (the
+# platform's wire RC), and the extraction is read again for the timing
+# repairs.
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
+estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+eco_figures "after repair_design, placement estimates"
+eco_read_parasitics before
 eco_figures "after repair_design"
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp
 eco_figures "after setup repair"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
 eco_figures "after hold repair"
+# A second pass takes up what the hold buffers cost (a few seconds here).
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+eco_read_parasitics before
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+eco_figures "after the second pass"
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_electrical_after_repair.rpt
 
 # LEGALIZATION
 # Cells that the round did not add or change are held, so that only new and
@@ -254,6 +277,26 @@ eco_log "[dict size $changed_cells] cells added, resized or moved; $rerouted net
 
 # ROUTING
 global_route -end_incremental
+
+# Detailed routing of the touched nets alone, on the wires read back from
+# the database, stopped on run C's database with diagonal wire steps that
+# the router made itself at pin access points (DRT-1010, on about 40 nets,
+# none of them diagonal before it started). Every signal wire is therefore
+# destroyed and all nets are routed again on the global routes, which stay
+# as they were except on the touched nets.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+eco_log "$destroyed signal wires destroyed for detailed routing"
+if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)]} {
+  exit
+}
 set drt_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]
 if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)] && $::env(VIA_IN_PIN_MIN_LAYER) ne ""} {
   lappend drt_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
@@ -272,6 +315,7 @@ for {set round 1} {$round <= 2} {incr round} {
   repair_antennas -iterations 2 -ratio_margin 10
   detailed_route {*}$drt_args
 }
+eco_log "antenna check after the repairs: [check_antennas] nets"
 
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)
@@ -280,6 +324,9 @@ check_placement -verbose
 
 eco_parasitics after
 eco_figures "after the ECO"
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_electrical_after.rpt
+report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/eco_setup_after.rpt
+report_checks -path_delay min -group_path_count 5 -format end > $::env(REPORTS_DIR)/eco_hold_after.rpt
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 eco_log "5_route.odb written"

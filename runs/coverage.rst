@@ -10,8 +10,8 @@ change, the eleven runs already passed the check by a wide margin::
    lines     99.582 % (at least 90), 1192 of 1197 covered
    branches  98.515 % (at least 90), 597 of 606 covered
 
-Nine points were missed. We read each one in the RTL and sorted them into
-points that some input reaches and points that no input reaches.
+Nine points were missed. Each was read in the RTL and sorted into points
+that some input reaches and points that no input reaches.
 
 Reachable points
 ----------------
@@ -19,7 +19,7 @@ Reachable points
 * ``sync_corr`` ``sat19``, both arms. The specification (Demodulation)
   says that the rounding of the 45-degree rotations can lift a part of
   ``C`` above ``E``.
-  We searched the model's correlator for 17-sample windows that do it. One
+  A search of the model's correlator for 17-sample windows that do it found two. One
   has an energy of 2^29 - 52 and a real part of 2^29 + 53 (the factor
   46341 rounds up), and the other has an energy of 31 and a real part of
   -33 (the floor of negative values).
@@ -29,7 +29,7 @@ Reachable points
 * ``demod_dp`` ``fi`` saturation. Data decisions bound the phase error to
   an eighth of a turn, so ``fi`` can grow by at most 63 a symbol. Reaching
   32,767 takes about 390 data symbols with the error on one side, about
-  1,900 frames or some 28 s of bench time. We left it uncovered.
+  1,900 frames or some 28 s of bench time. It is left uncovered.
 
 Three additions to the bench target these points.
 
@@ -96,8 +96,8 @@ access without an acknowledge and repeats no transfer from before the
 reset. The run stays in
 the bench as it is, and the RTL is unchanged.
 
-Because a run fails, sign-off's coverage check stops before it counts. We
-therefore measured the figures once on a copy of the bench that waits 3,000
+Because a run fails, sign-off's coverage check stops before it counts. The
+figures were therefore measured once on a copy of the bench that waits 3,000
 core cycles instead of 64 after the release, so that the held write is over
 before the next transfer. The committed bench keeps the failing check.
 

@@ -23,7 +23,7 @@ The synthesized netlist holds 1,651 instances of banned kinds::
    OPEN: over budget, listed in signoff/pending
 
 The 303 drive-16 buffers are ABC's and go with ``REMOVE_ABC_BUFFERS`` at
-the floorplan, so the placed count is lower. We have not counted it yet.
+the floorplan, so the placed count is lower. It has not been counted yet.
 The four-input AOI and NAND/NOR cells come mostly from the AND-OR read
 multiplexers of the registers and the small FIFOs. The miss stays listed
 until the RTL is restructured or the count on the final database is

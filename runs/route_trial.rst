@@ -40,7 +40,7 @@ After the repair at global route the worst setup slack was -0.226 ns
    final | 5 | 217 | 194 | 0 | 159 | +0.1% | -0.226 | -29.1 | -1.7 | 12 | u_coef.dout\[0\]$_DFFE_PP_/D
 
 and hold was met with 193 buffers at a margin of 30 ps. The antenna
-repair that follows had not finished after an hour, so we stopped it.
+repair that follows had not finished after an hour, so it was stopped.
 
 Detailed route
 --------------

@@ -83,8 +83,8 @@ Bad inputs
 ----------
 
 ``tests/scan/break_chain.py`` writes a copy of a netlist with one fault in a
-chain, picked by chain and flop position. We made three from the trial
-netlist and ran the check on each::
+chain, picked by chain and flop position. Three were made from the trial
+netlist and the check run on each::
 
    python3 tests/scan/break_chain.py build/scan/r1_5_1_grt.v build/scan/bad_swap.v swap 3 400 1200
    python3 tests/scan/break_chain.py build/scan/r1_5_1_grt.v build/scan/bad_cut.v cut 5 700

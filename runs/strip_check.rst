@@ -3,7 +3,7 @@ North strip width check
 
 ``flow/floorplan.tcl`` stops the run when the core is narrower than the
 north strip (``u_dl``, ``u_bb0`` and ``u_bb1`` with two 20 um gaps,
-2,025.6 um). We made it fail twice on purpose.
+2,025.6 um). It was made to fail twice on purpose.
 
 * On the bring-up top, whose few cells (160,075 um2) gave a small core at
   the default 50%::

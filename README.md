@@ -78,7 +78,7 @@ check's miss:
 
 The test command, which CI runs through `.ci/run`:
 
-    signoff run signoff/vdl2_demod.toml --only lock,design,bench
+    signoff run signoff/vdl2_demod.toml --only lock,design,bench,coverage
 
 `signoff` is the project's sign-off tool and is required. OpenROAD-flow-scripts
 (in `$FLOW_HOME`), the IHP SG13G2 PDK (in `$PDK_ROOT`), Yosys, Verilator,
@@ -86,7 +86,7 @@ Icarus Verilog and Python 3 are required as well.
 
 | Target | What it does |
 |---|---|
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make finish` | the flow stages, each redone when its inputs' content changes, results in `build/flow/` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the flow stages, each redone when its inputs' content changes, results in `build/flow/`; `make eco` is the repair round on the routed database (`flow/eco.tcl`) |
 | `make handoff` | GDS, LEF, Liberty at each corner, SPEF, netlist and SDC in `build/flow/handoff/` |
 | `make signoff` | everything above, the whole `signoff run`, then the project's own scripts |
 | `make own-checks` | the project's own scripts on the final database |
