@@ -106,6 +106,63 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# LONG NETS ON WEAK DRIVERS
+# The slew and capacitance misses that the extraction shows come from
+# wires the estimates do not see: two-pin nets of 170 um span routed
+# round a macro behind xnor2_1 (3.7 ns slew), output port buffers of
+# drive 1 placed 1.4 mm from their pin (0.42 pF), SRAM outputs and inputs
+# at the far end of long wires (run D's first ECO). Each such net gets a
+# buffer of drive 8 beside its driver, or the port buffer itself becomes
+# one of drive 8.
+set report $::env(REPORTS_DIR)/eco_electrical_before.rpt
+report_check_types -max_slew -max_capacitance -violators > $report
+set handle [open $report]
+set weak_nets [dict create]
+while {[gets $handle line] >= 0} {
+  if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name]} continue
+  set slash [string last "/" $name]
+  if {$slash < 0} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} continue
+    set net [$bterm getNet]
+  } else {
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+  }
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+  dict set weak_nets [$net getName] $net
+}
+close $handle
+set strong_master [[ord::get_db] findMaster sg13g2_buf_8]
+set swapped 0
+set inserted 0
+dict for {name net} $weak_nets {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq ""} continue
+  set driver_inst [$driver getInst]
+  set driver_master [[$driver_inst getMaster] getName]
+  if {[llength [$net getBTerms]] && [string match sg13g2_buf_* $driver_master]} {
+    $driver_inst swapMaster $strong_master
+    incr swapped
+    continue
+  }
+  lassign [$driver getAvgXY] found x y
+  if {!$found} {
+    lassign [$driver_inst getLocation] x y
+  }
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $name \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_drive_$inserted -net_name eco_drive_${inserted}_net
+  incr inserted
+}
+eco_log "[dict size $weak_nets] nets over their slew or capacitance limit: $swapped port buffers made drive 8, $inserted buffers of drive 8 inserted"
+
 # CLOCK NETS OVER THE SLEW TARGET
 # The worst sink slew of every clock net, from the extracted parasitics.
 set split_nets [dict create]
