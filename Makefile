@@ -105,12 +105,20 @@ $(ROUTE_STAMP): | $(GRT_STAMP)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# The ECO round reads the routed and filled database (5_3_fillcell.odb) and
-# writes 5_route.odb in its place, so that it can be redone alone.
+# The ECO round reads the routed and filled database (5_3_fillcell.odb),
+# repairs it, and hands it to the flow's own detailed routing and fill as
+# FLOW_VARIANT eco. The result replaces 5_route.odb, so that the round can
+# be redone alone.
+ECO_RESULT := $(WORK)/results/ihp-sg13g2/vdl2_demod/eco
+
 $(ECO_STAMP): | $(ROUTE_STAMP)
 	rm -f $(STAMPS)/eco-* $(STAMPS)/finish-*
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	grep -q "eco: .* 5_route.odb written" $(LOGS)/5_4_eco.log
+	rm -rf $(ECO_RESULT)
+	ECO_OUT_DIR=$(abspath $(ECO_RESULT)) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	grep -q "eco: .* 5_1_grt.odb written for detailed routing" $(LOGS)/5_4_eco.log
+	$(ORFS) FLOW_VARIANT=eco do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(ECO_RESULT)/5_route.odb $(RESULT)/5_route.odb
+	cp $(ECO_RESULT)/5_route.sdc $(RESULT)/5_route.sdc
 	touch $@
 
 $(FINISH_STAMP): | $(ECO_STAMP)

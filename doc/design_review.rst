@@ -30,8 +30,8 @@ Serious findings
        with no read multiplexer. The frozen netlist is budgeted at 600
        banned instances.
      - ``make banned`` after every synthesis, figure in runs/
-     - open: 2,666 at synthesis with Booth multipliers (run C),
-       1,784 before (run A)
+     - open: 2,453 at synthesis (run D), 2,666 in run C, 1,784 in
+       run A before Booth multipliers
    * - R-02
      - A 25-stage multiplier path closed at zero slack loses 0.13 to
        0.27 ns with 15% more wire capacitance.
@@ -39,9 +39,10 @@ Serious findings
        long crossings), and the frozen database is timed with the
        updated RC from the first routed run.
      - timing with the updated RC, in runs/
-     - open: run A is routed, and ``scripts/check_update_timing.tcl``
-       times a routed database with the updated RC; its figures on a
-       signed-off database are still to come
+     - open: the frozen RTL's run D misses setup by 1.143 ns with the
+       original RC, so the 0.3 ns margin is not met;
+       ``scripts/check_update_timing.tcl`` times a routed database with
+       the updated RC (run A: -0.679 ns)
    * - R-03
      - With 40 um halos on every side the north strip needs 2,146 um,
        more than a 1.6:1 core at 50% gives below 0.663 mm2 of cells.
@@ -49,7 +50,7 @@ Serious findings
        2,026 um needed. The floorplan script derives the minimum and
        stops if the outline is narrower.
      - floorplan width check, seen to fail on a narrow outline
-     - passed, and seen to stop an outline 1,984 um wide
+     - passed (every floorplan of runs A to D), and seen to stop an outline 1,984 um wide
    * - R-04
      - After one completed APB write both toggles are 1. A core reset
        alone clears the acknowledge, and the core repeats the write.
@@ -58,7 +59,7 @@ Serious findings
        the core is in reset, acknowledge held low while the APB side is
        in reset.
      - bench runs ``resets`` and ``reset_all``
-     - passed
+     - passed (bench runs in run D's sign-off)
    * - R-05
      - Pointers both at 5, a sample-side reset alone clears the write
        pointer, and the core reads 11 stale words.
@@ -66,7 +67,7 @@ Serious findings
        only when the other has stopped, and the core then ends bursts
        and re-arms channels.
      - bench runs ``resets`` and ``reset_all``
-     - passed
+     - passed (bench runs in run D's sign-off)
    * - R-06
      - After reset the first frames read unwritten FFT and buffer
        words, so control outputs go unknown, and a burst on air across
@@ -76,21 +77,21 @@ Serious findings
        A disable ends the burst and clears the state.
      - four-state reset simulation, bench runs ``resets`` and
        ``enable``
-     - passed, except a channel enabled in mid-burst, which no run has yet
+     - passed (bench runs in run D's sign-off), except a channel enabled in mid-burst, which no run has yet
    * - R-07
      - With no samples arriving no frame starts, so a coefficient write
        that waits for a frame slot holds PREADY low for ever.
      - APB reaches the coefficient store in every cycle in which the
        filter does not read it, frames or not.
      - bench run ``apb``
-     - passed
+     - passed (run D's sign-off)
    * - R-08
      - ``|C|^2`` grows with the fourth power of the amplitude and the
        window energy with the square, so one threshold fires on noise
        20 dB higher and misses a burst 20 dB lower.
      - Level-free test ``|C|^2 >= T Ea Eb``, as a 16-bit ratio.
      - bench run ``levels``
-     - passed
+     - passed (bench runs in run D's sign-off)
 
 Minor findings
 --------------
@@ -108,32 +109,32 @@ Minor findings
      - The correlator term was lagged one sample and needed 32 reads.
      - Symbol-spaced products at ``p[k] = round(4.762 k)``, 17 reads.
      - bench runs against the reference model
-     - passed
+     - passed (bench runs in run D's sign-off)
    * - R-10
      - ``u_fft`` overlapped the convergence of the buffer buses.
      - Placed at mid-height, 40 to 825 um from the west core edge, with
        the logic east of it.
      - floorplan check in CI
-     - passed
+     - passed (CI of the last landing)
    * - R-11
      - A clock pin in the middle of the north edge sat over ``u_bb0``.
      - The pin is placed in the gap between ``u_bb0`` and ``u_bb1``.
      - pin-side check in CI
-     - passed
+     - passed (CI of the last landing)
    * - R-12
      - An early peak on a noise ripple is taken, and a following burst
        merges into the current one.
      - The peak test stays armed during a burst against a higher
        re-sync threshold.
      - bench run ``resync``
-     - passed
+     - passed (bench runs in run D's sign-off)
    * - R-13
      - The last flag trails the last real symbol by up to four symbols.
      - Not fixed. Holding four symbols per channel costs about 4,000
        flops, and the next stage reads the length from the header. The
        specification states it.
      - bench run ``trailing``
-     - passed
+     - passed (bench runs in run D's sign-off)
    * - R-14
      - Gray pointer bits with a one-period bound can skew past a read.
      - Pointer bits bounded to 4.3 ns, and the core reads at most every
@@ -145,32 +146,32 @@ Minor findings
      - Overflow travels as a marker bit in the FIFO, sticky flag in the
        core.
      - bench run ``overflow``
-     - passed
+     - passed (bench runs in run D's sign-off)
    * - R-16
      - Drops under long backpressure lose first and last flags and merge
        bursts.
      - After one dropped word the rest of that burst is dropped.
      - bench run ``backpressure``
-     - passed
+     - passed (bench runs in run D's sign-off)
    * - R-17
      - Candidate angles change the Doppler of a running burst.
      - The Doppler word is copied into the NCO at the rewind and held.
      - bench run ``resync`` (Doppler constant within a burst)
-     - passed
+     - passed (bench runs in run D's sign-off)
    * - R-18
      - FRAME_CYCLES either failed on the clock ratio or measured
        nothing.
      - Counted from frame start to the last slot access, with a sticky
        overrun flag.
      - bench run ``workload``
-     - passed, 2,172 cycles
+     - passed (bench runs in run D's sign-off), 2,172 cycles
    * - R-19
      - The rewind bound was counted from the frame of the peak, which
        cannot be known then.
      - Counted from the confirming slot, the earliest cycle at which
        the peak is known. The specification says so.
      - RTL assertion on the rewind path, in every bench run
-     - passed, 4 cycles
+     - passed, 4 cycles (bench runs in run D's sign-off)
 
 Second reading
 --------------
@@ -193,7 +194,7 @@ Second reading
        field of their own, and copied into the NCO at every confirmed
        peak, a re-sync too.
      - bench run ``resync`` (second burst with a different Doppler)
-     - passed
+     - passed (bench runs in run D's sign-off)
    * - S-2
      - With a fixed truncation to 18 bits, a clean burst of amplitude
        100 gives zero energies and a zero metric, so it is never
@@ -201,14 +202,14 @@ Second reading
      - One normalization shift, set by the larger energy, for ``C``,
        ``Ea`` and ``Eb``, and a zero energy gives no candidate.
      - bench run ``levels`` (burst of amplitude 100)
-     - passed
+     - passed (bench runs in run D's sign-off)
    * - S-3
      - With no timing loop the strobe drifts 0.3 symbol over 6,000
        symbols at 50 ppm, and the end of a long burst decodes wrongly.
      - A Gardner timing detector steers each channel's symbol phase.
      - bench run ``timing`` (3,000 ppm over 100 symbols), model check
        of 6,000 symbols at 50 ppm
-     - passed
+     - passed (bench runs in run D's sign-off)
    * - S-4
      - An asynchronous core reset during an APB coefficient write can
        reach the macro with write high and a partly cleared address,
@@ -218,7 +219,8 @@ Second reading
        core registers clear one cycle later.
      - static timing of the reset paths, bench run ``resets``
      - bench passed; recovery and removal met in both modes at every
-       corner in run A's sign-off, whose setup and hold still fail
+       corner in the sign-off of runs A and D, whose setup and hold
+       still fail
    * - S-5
      - A sample-side reset clears the core-side FIFO pointer
        asynchronously, so core registers sample the empty flag with
@@ -226,7 +228,7 @@ Second reading
      - No register is cleared by another domain's reset. Each side
        clears its own pointer synchronously once the other has stopped.
      - bench runs ``resets`` and ``reset_all``, crossing check
-     - passed, crossing check on a placed netlist
+     - passed (bench runs in run D's sign-off), crossing check passed on run D's final netlist
    * - S-6
      - A channel disabled and re-enabled between two of its slots
        never sees the disable, so its burst continues.
@@ -234,4 +236,4 @@ Second reading
        by the channel's next slot, which ends the burst and clears the
        state.
      - bench run ``enable``
-     - passed
+     - passed (bench runs in run D's sign-off)

@@ -1,7 +1,8 @@
 # ECO ON THE ROUTED DATABASE
 # Run by 'make eco' through ORFS's run target, so that the flow's libraries,
 # corners and settings apply. Reads 5_3_fillcell.odb, the routed and filled
-# database, and writes 5_route.odb in its place for the finishing stage.
+# database. Its result, routed by the flow's own step, replaces 5_route.odb
+# for the finishing stage.
 #
 # Timing after detailed routing, with extracted parasitics, differs from the
 # estimates that placement and global routing repaired against (run C: setup
@@ -11,9 +12,10 @@
 #   2. split clock nets whose sink slew is over the target, by a copy of the
 #      driving buffer on the same input, so that the latency stays;
 #   3. repair_design, repair_timing for setup, then for hold;
-#   4. legalize the new and resized cells only, destroy the wires of every
-#      net whose pins changed or moved, and route those again;
-#   5. repair antennas on the new wires, fill, connect supplies.
+#   4. legalize the new and resized cells only, update the global routes of
+#      the touched nets, and destroy every signal wire;
+#   5. hand the database to the flow's detailed routing step (antenna
+#      repair and fill included), which 'make eco' runs as FLOW_VARIANT eco.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -351,39 +353,14 @@ foreach net [$block getNets] {
   }
 }
 eco_log "$destroyed signal wires destroyed for detailed routing"
-if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)]} {
-  exit
-}
-set drt_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]
-if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)] && $::env(VIA_IN_PIN_MIN_LAYER) ne ""} {
-  lappend drt_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
-}
-if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)] && $::env(VIA_IN_PIN_MAX_LAYER) ne ""} {
-  lappend drt_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
-}
-detailed_route {*}$drt_args
-eco_log "detailed routing done"
-
-# Rerouted long nets can break antenna rules again.
-for {set round 1} {$round <= 2} {incr round} {
-  set violations [check_antennas]
-  eco_log "antenna check, round $round: $violations nets"
-  if {$violations == 0} break
-  repair_antennas -iterations 2 -ratio_margin 10
-  detailed_route {*}$drt_args
-}
-eco_log "antenna check after the repairs: [check_antennas] nets"
-
-# FILL AND SUPPLIES
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-eco_parasitics after
-eco_figures "after the ECO"
-report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_electrical_after.rpt
-report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/eco_setup_after.rpt
-report_checks -path_delay min -group_path_count 5 -format end > $::env(REPORTS_DIR)/eco_hold_after.rpt
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-eco_log "5_route.odb written"
+# The database goes to the flow's own detailed routing step (FLOW_VARIANT
+# eco), in a session of its own as in the route stage. Routed in this
+# session instead, run D's nets came without the router's minimum-area
+# patches: sign-off's routing rules then found 16,140 Metal2, 2,302
+# Metal3 and 813 Metal4 shapes under the minimum area, where the route
+# stage's database of the same run passes.
+set out_dir $::env(ECO_OUT_DIR)
+file mkdir $out_dir
+orfs_write_db $out_dir/5_1_grt.odb
+file copy -force $::env(RESULTS_DIR)/5_route.sdc $out_dir/5_1_grt.sdc
+eco_log "$out_dir/5_1_grt.odb written for detailed routing"

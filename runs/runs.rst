@@ -8,7 +8,8 @@ ideal clocks, 5% derates and 260 ps of setup uncertainty. Overflow is the
 global placer's final density overflow, or global routing's where marked.
 DRC is the detailed router's own count. Run A's timing is sign-off's (slow
 corner setup, fast corner hold, func mode); run C's is the flow's at global
-route. Runs 1 to 6
+route. Run D's RTL column names the RTL commit; its flow is that of commit
+2f6167a, and its last row is sign-off's (TNS is sign-off's sum of misses). Runs 1 to 6
 left the banned cells out of synthesis; from run 7 on the full library is
 used.
 
@@ -35,6 +36,9 @@ R1b         90fa89c   detailed route (trial)                                    
 A           82e5133   GDS, whole sign-off (8 threads)   -0.532     -4.87      -0.072     0 (GRT)   78,887   0 router   1.506 mm2
 C           95cdefc   global route (6 threads)          -0.007     -0.007     +0.030     0 (GRT)   70,850              1.420 mm2
 C           95cdefc   GDS, flow's final report          -0.605     -0.705     -0.211     0 (GRT)   70,953   0 router   1.421 mm2
+CE          2f6167a   ECO trial on C's database (6 th)  -0.107                -0.011                        0 router
+D           ebad7c1   global route (8 threads)          +0.001               +0.030     0 (GRT)
+D           ebad7c1   GDS after ECO, whole sign-off     -1.143     -3.277     -0.012     0 (GRT)   71,887   0 router   1.433 mm2
 ==========  ========  ================================  =========  =========  =========  ========  =======  =========  ==========
 
 Cells are the placed standard cells without the seven macros, and the cell
@@ -61,4 +65,7 @@ Records:
 * ``scan_shift.rst``: the scan shift simulation of run A's final netlist.
 * ``place.png``: the placed design of run 7. Standard cells are blue,
   macros grey and halos hatched.
-* ``routed.png``: run A's routed design, from the flow's final report.
+* ``pass_2.rst``: run D, the ECO round and the whole sign-off with ``--record``.
+* ``signoff.csv``: the figures of run D's whole sign-off, written by
+  ``signoff run --record``.
+* ``routed.png``: run D's routed design, from the flow's final report.

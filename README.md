@@ -10,69 +10,101 @@ cycles. The block is flat, with seven single-port SRAMs.
 
 ![routed design](runs/routed.png)
 
-The block is **not signed off**, and the RTL is **not frozen**. The
-figures below come from the runs named in the last column (`runs/runs.rst`
-and `runs/pass_1.rst`). Run A is the first full pass to GDS with a whole
-`signoff run` on it; run C repeats the flow with the fixes that run A
-called for.
+The block is **not signed off**. The **RTL is frozen** at commit
+ebad7c1 (below). The figures come from the runs named in the last column
+(`runs/runs.rst`, `runs/pass_1.rst`, `runs/pass_2.rst`). Run D is the
+second full pass: the frozen RTL from synthesis to GDS, a repair round on
+the routed database (`make eco`), and a whole `signoff run --record` on
+the result (`runs/signoff.csv`). Its verdict is SIGNOFF FAIL: routing
+and clocks fail, slack and electrical are open (`signoff/pending`), and
+every other check passes.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 115 MHz, setup at the slow corner with OCV | -0.532 ns at sign-off (23 endpoints); -1.243 ns at sign-off after the fixes, on a clock gate's enable (11 endpoints) | A; C (sign-off, timing only) |
-| Hold | met at every corner | -0.072 ns in func (95 endpoints at the fast corner); -1.95 ns in shift on functional inputs of synchronizers | A (sign-off) |
+| Core clock | 115 MHz, setup at the slow corner with OCV | -1.143 ns at sign-off, 6 endpoints (`u_bb_ctrl.bin_im_n`), 3.28 ns summed | D (sign-off) |
+| Hold | met at every corner | -0.012 ns at the fast corner (6 endpoints), -0.006 ns at the slow; shift mode the same | D (sign-off) |
 | Throughput | one frame in at most 2,300 core cycles | 2,172 cycles, no overrun | bench `workload` |
-| Cells | about 32,000 placed (ceiling 64,000) | 78,887 standard cells routed; 62,110 placed with Booth multipliers | A; C |
-| Outline | 1.6:1, long side east-west, 50% | core 2,659.7 x 1,663.2 um, 51.6% used by cells and macros | A |
-| Banned cells | at most 600 in the frozen netlist | 1,784 at synthesis; 2,666 with Booth multipliers | A; C |
-| Routing | no overflow, no DRC | no overflow, 0 router violations, antenna and routing checks pass, LVS passes | A (sign-off) |
-| Electrical | Liberty's slew, capacitance and fanout | 54 slew and 8 capacitance misses at the slow corner; clock-pin slew 247 ps at typical on 30 pins | A (sign-off) |
-| IR drop, power | 3% per rail | not measured: the workload fails on run A's final netlist | A (sign-off) |
-| DRC | clean | not reported when this README was written | A (sign-off) |
-| Bench | every run passes, under 40 s | 11 of 12 pass (`apb` fails on an RTL fault), 62 s as sign-off counts them | sign-off, last commit |
-| Coverage | 90% of lines and branches | 99.6% of lines, 98.5% of branches with the first 11 runs; not measurable while `apb` fails | A (sign-off); `runs/coverage.rst` |
-| Mutants | 85% of 30 and 70% of 20 caught | 28 of 30 and 18 of 20 | A (sign-off) |
-| Kit update | closes by ECO with no banned instance | updated RC alone: setup -0.679 ns at the slow corner (-0.113 ns with the original RC, flow extraction); 1,498 banned instances in the database; no ECO yet | A (`scripts/check_update_timing.tcl`) |
-| Clock tree | own limit of 0.6 ns full-tree skew on core_clk | 0.943 ns at the slow corner, insertion 2.4 to 3.3 ns | A (`scripts/check_clocks.tcl`) |
+| Cells | about 32,000 placed (ceiling 64,000) | 71,887 standard cells routed, 1.433 mm2; size check passes on the synthesized logic | D |
+| Outline | 1.6:1, long side east-west, 50% | core 2,615.0 x 1,636.7 um (1.598:1), 51.6% used by cells and macros | D |
+| Banned cells | at most 600 in the frozen netlist | 2,453 at synthesis | D (`make banned`) |
+| Routing | no overflow, no DRC | no overflow, 0 router violations, antenna and LVS pass; sign-off's routing rules fail: 19,262 shapes (16,140 Metal2 minimum area) | D (sign-off) |
+| Electrical | Liberty's slew, capacitance and fanout | 31 slew pins and 14 capacitance pins at the slow corner | D (sign-off) |
+| Clock-pin slew | 150 ps at typical | 159.9 ps on one pin (`u_dl.dout[25]`), 12,626 of 12,627 within | D (sign-off) |
+| IR drop, power | 3% per rail | ir and power pass | D (sign-off) |
+| DRC | clean | see `runs/pass_2.rst` | D (sign-off) |
+| Bench | every run passes, under 40 s | 12 of 12 pass, 80 s as sign-off counts them | D (sign-off) |
+| Coverage | 90% of lines and branches | 99.9% of lines, 99.7% of branches, four exclusions with reasons | D (sign-off); `runs/coverage.rst` |
+| Mutants | 85% of 30 and 70% of 20 caught | 28 of 30 and 18 of 20 | D (sign-off) |
+| Equivalence | final netlist equal to the synthesized one and to the RTL | equiv and rtl pass (295 of 40,093 points of rtl rest on 20,000 random cycles); gate-level bench passes on both netlists | D (sign-off) |
+| Kit update | closes by ECO with no banned instance | no ECO yet; run A's database with the updated RC: setup -0.679 ns at the slow corner | A (`scripts/check_update_timing.tcl`) |
+| Clock tree | own limit of 0.6 ns register skew on core_clk | 0.763 ns at typical, insertion 1.51 to 2.28 ns | D (`scripts/check_clocks.tcl`) |
 | Scan | eight chains within 5%, shift through every chain | 1,583 to 1,584 flops a chain, every chain shifts | `tests/scan/run.sh` on run A |
+
+## RTL freeze
+
+The RTL is frozen at commit ebad7c1, the RTL of run D. Its last changes
+each had a reason from a failing test or a report: the state ring's clock
+gate per entry (run A's trial tree) and `reg_bank`'s handling of a
+coefficient access that an APB reset cuts (bench run `apb`). Later RTL
+changes need such a reason too. Coverage is measured in CI from here on.
+
+Areas of run D for the outline:
+
+| Item | Figure |
+|---|---|
+| Standard cells, routed (fill left out) | 1.433 mm2 (71,887 cells) |
+| Macros (seven SRAMs) | 0.776 mm2 |
+| Core at 50% and 1.6:1 | 4.418 mm2: 2,658.6 x 1,661.6 um |
+| Die, with the 10 um margin | 2,678.6 x 1,681.6 um |
+| Core and die of run D | 2,615.0 x 1,636.7 um (51.6%), die 2,635.2 x 1,659.4 um |
 
 ## Status
 
 The RTL, the reference model, the testbench and the flow from synthesis to
-GDS are complete at full size. `make signoff` runs the flow, the hand-off
-views, the whole `signoff run` and then the project's own scripts
-(`scripts/own_checks.sh`). CI (`.ci/run`) runs the test command below with
-the mutant check, the flow through global placement with its checks,
-sign-off's early checks on the placed database and the floorplan check.
+GDS are complete at full size. `make signoff` runs the flow, the ECO
+round, the hand-off views, the whole `signoff run` and then the project's
+own scripts (`scripts/own_checks.sh`). CI (`.ci/run`) runs the test
+command below with the mutant check, the flow through global placement
+with its checks, sign-off's early checks on the placed database and the
+floorplan check.
 
 Open items, each with its figure in `signoff/pending` where it is a
 check's miss:
 
-* Run A's sign-off fails crossings, equiv, rtl, gatesim, power and ir
-  because the flow hung two SRAMs on clock leaves of other domains or
-  gated branches. The flow is fixed: on run C, equiv, crossings and
-  structure pass. The other checks have not yet run on run C.
-* The bench run `apb` fails on an RTL fault: after an APB reset that cuts
-  a coefficient write held for the filter window, `reg_bank` takes the
-  late acknowledge for the next transfer, which returns stale data. While
-  it fails, coverage and mutants cannot be measured (99.6% of lines and
-  98.5% of branches with the eleven earlier runs; `runs/coverage.rst`).
-* Clock-gate enables miss setup by up to 1.24 ns on run C, because the
-  gates' own tree arrives about 1 ns before the registers' leaves.
-* Setup and hold misses at sign-off, shift-mode hold on synchronizer
-  inputs, slew and capacitance after detailed routing, and clock-pin slew
-  over 150 ps: no repair or ECO stage after detailed routing exists yet.
-* The `rtl` check reports 32 registers of `u_demod_dp.cz` and `apb_pready`
-  as different from the RTL. This has not been read yet.
-* The banned-cell count of 2,666 (1,784 before Booth mapping) is over the budget of 600.
+* Routing rules: run D's database fails sign-off's routing rules with
+  16,140 Metal2, 2,302 Metal3 and 813 Metal4 minimum-area shapes, 5
+  Metal2 spacing and 2 notch shapes. The router reported 0 violations.
+  The ECO round routes every signal net again in the session of its
+  repairs; the cause is not found yet (`runs/pass_2.rst`).
+* Setup misses by up to 1.143 ns on six `u_bb_ctrl.bin_im_n` endpoints
+  and electrical misses on nets that the extraction shows long (two-pin
+  nets routed round a macro behind drive-1 cells, output port buffers of
+  drive 1 placed 1.4 mm from their pins, SRAM pins at the end of long
+  wires). A further ECO round, which puts a buffer of drive 8 beside
+  each such driver, is committed and was tried on run D's database
+  (`runs/pass_2.rst`); it has not had a whole sign-off.
+* Hold misses of up to 12 ps on six endpoints after the ECO round.
+* Clock-pin slew of 159.9 ps on one register of `u_dl`; the ECO round
+  copies clock buffers only above 180 ps at the slow corner.
+* The banned-cell count of 2,453 is over the budget of 600.
 * The design is about twice the planned cell count. The state ring holds
   7,700 of the 12,667 flops, and the number of channels moves the count
   by only about 250 cells a channel, so 32 channels are kept.
-* The bench takes 59 s against the aim of 40 s.
-* In run A's draw, mutants 3 (reg_bank coef_ack), 15 (a state-ring bit), 90 (sync_corr d_energy reset) and 111 (pfb_fft branch_pending) survive, so 28 of 30 and 18 of 20 are caught. They have no better test yet.
+* The bench takes 80 s in sign-off against the aim of 40 s.
+* Mutants 3 (`reg_bank` coef_ack), 15 (a state-ring bit), 90
+  (`sync_corr` d_energy reset) and 100 (`dopp_est` finish) survive in run
+  D's draw, so 28 of 30 and 18 of 20 are caught. They have no better
+  test yet.
+* The own clock check fails on core_clk's register skew (0.763 ns
+  against 0.6) and on clock-tree pins over 150 ps, the worst 273 ps at
+  the input of a clock-buffer copy that the ECO round placed.
 * The VDL Mode 2 sync sequence and Gray map are used as the plan gives
   them and have not been checked against the text of the standard.
 * The kit update's ECO has not been started. `scripts/kit_update.py`
   generates the updated kit, and the own checks time a database with it.
+* Run D's sign-off ran in a separate checkout outside the project's
+  usual place, so its lock check had nothing to compare (N/A); the lock
+  check passes in this checkout.
 
 ## Use
 
