@@ -115,7 +115,7 @@ $(ECO_STAMP): | $(ROUTE_STAMP)
 	rm -f $(STAMPS)/eco-* $(STAMPS)/finish-*
 	rm -rf $(ECO_RESULT)
 	ECO_OUT_DIR=$(abspath $(ECO_RESULT)) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	grep -q "eco: .* 5_1_grt.odb written for detailed routing" $(LOGS)/5_4_eco.log
+	grep -q "eco: .*5_1_grt.odb written for detailed routing" $(LOGS)/5_4_eco.log
 	$(ORFS) FLOW_VARIANT=eco do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(ECO_RESULT)/5_route.odb $(RESULT)/5_route.odb
 	cp $(ECO_RESULT)/5_route.sdc $(RESULT)/5_route.sdc

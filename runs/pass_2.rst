@@ -87,3 +87,87 @@ ECO, after repairs     +0.089       +0.030       on the old extraction
 =====================  ===========  ===========  =============================
 
 Banned instances in the synthesized netlist: 2,453 (``make banned``).
+
+The round on run D's database (log ``5_4_eco.log``)::
+
+    eco: before: setup -1.248 ns (21 endpoints), hold -0.043 ns (16 endpoints), slew 37, capacitance 15
+    eco: 19200 clock sinks read; 33 clock nets have a sink over 0.18 ns
+    eco: 32 clock buffers copied
+    eco: after repair_design, placement estimates: setup 0.032 ns (0 endpoints), hold -0.064 ns (44 endpoints), slew 4, capacitance 0
+    eco: after the second pass: setup 0.089 ns (0 endpoints), hold 0.030 ns (0 endpoints), slew 22, capacitance 15
+    eco: 420 cells added, resized or moved; 894 nets to route again
+    eco: antenna check, round 1: 14 nets
+    eco: antenna check, round 2: 0 nets
+    eco: after the ECO: setup -1.143 ns (6 endpoints), hold -0.012 ns (6 endpoints), slew 31, capacitance 15
+
+Figures between the repairs and the end read the old extraction on the
+touched nets, so they are not a forecast; the last line, after a new
+extraction, equals sign-off's.
+
+Final database: 71,887 standard cells (1.433 mm2, fill left out), the
+seven macros (0.776 mm2), core 2,615.0 x 1,636.7 um, die 2,635.2 x
+1,659.4 um, 51.6% used. ``routed.png`` is this database.
+
+Run D, sign-off
+---------------
+
+``signoff run signoff/vdl2_demod.toml --record -j 8`` from 18:44 to
+19:49, in a separate checkout of the same commit with ``signoff/pending``
+as committed with this record. Its lines, with the pending reasons and
+most notes left out:
+
+.. code-block:: text
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  design, size, structure, bench (17 of 17, 80 s), crossings, placement, antenna, equiv
+    PASS  coverage     7 of 7 items passed
+    PASS  grid, parasitics, corners, power, lvs, exceptions, constrained, sdc, ir, macros, gatesim (24 of 24)
+    PASS  rtl          7 of 7 items passed, 1457 s
+            note: not a full proof: 295 of 40093 compare points rest on 20000 random cycles
+    PASS  mutants      2 of 2 items passed, 2020 s
+            note: survivor 3 (all): rtl/reg_bank.v:93: u_pfb_filter.coef_ack stuck at 1
+            note: survivor 15 (all): rtl/chan_state.v:51: u_chan_state.g_entry[6].peak_q[9] inverted
+            note: survivor 90 (control): rtl/sync_corr.v:140: u_sync_corr.d_energy is never reset
+            note: survivor 100 (control): rtl/dopp_est.v:63: u_dopp_est.finish stuck at 1
+    OPEN  electrical   11 of 19 items passed
+            fail slew/func/slow_1p08V_125C: 31 pins over; worst _122718_/A2 3.664 ns (at most 2.507)
+            fail capacitance/func/slow_1p08V_125C: 14 pins over; worst output5398/X 422.7 fF (at most 300)
+    OPEN  slack        29 of 36 items passed
+            fail setup/func/slow_1p08V_125C: -1.1428 ns, u_bb_ctrl.frame[0]$_DFFE_PN1P_/Q to u_bb_ctrl.bin_im_n[22]$_DFFE_PP_/D; 6 of 26022 endpoints miss, by 3.277 ns in all
+            fail hold/func/fast_1p32V_m40C: -0.012044 ns, u_pfb_fft.sum_im[16]$_DFF_P_/Q to u_pfb_fft.write_data[21]$_SDFF_PP0_/SCD; 6 of 25925 endpoints miss
+            (hold at slow and typical -0.006 and -0.010 ns; shift mode the same)
+    FAIL  routing      5 of 10 items passed
+            fail rules/Min_Area/Metal2: 16140; Metal3: 2302; Metal4: 813; Metal_Spacing/Metal2: 5; NS_Metal/Metal2: 2
+    FAIL  clocks       20 of 22 items passed
+            fail slew/func/typ_1p20V_25C: 159.85 ps (at most 150), u_dl.dout[25]$_DFFE_PP_/CLK; 1 of 12627 pins over
+    FAIL  drc          3 of 8 items passed, 3848 s
+            fail rule/M2.a: 4; M2.b: 2; M2.d (Metal2 area 0.144 um2): 56367; M3.d: 7882; M4.d: 2796
+            note: density was not checked
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL vdl2_demod (not signed off): 23 passed; failed: routing, drc, clocks; open: slack, electrical
+
+Figures: power 47.2 mW (clock 17.5 mW), static IR drop 0.07% with the
+supply taken at the pin shapes, core_clk latency 3.24 ns at the slow
+corner, port skew 0.173 ns, clock-pin slew 159.9 ps.
+
+Diagnosis
+---------
+
+* Routing and DRC: the same database before the round (``-D
+  layout=5_3_fillcell``) passes the routing rules::
+
+      PASS  routing      6 of 6 items passed, 475 s
+
+  The round's own detailed routing left out the router's minimum-area
+  patches: a net that had RECT patches in the route stage's database had
+  none after the round. The round now hands its database to the flow's
+  detailed routing step in a session of its own, as the route stage
+  does (``make eco``, FLOW_VARIANT eco).
+* Setup, slew and capacitance: the misses are on nets whose length only
+  the extraction shows (two-pin nets of 170 um span routed round a macro
+  behind xnor2_1, output port buffers of drive 1 placed 1.4 mm from their
+  pins, SRAM pins at the end of long wires). The round now puts a buffer
+  of drive 8 beside each such driver, or gives the port buffer drive 8.
+* Clock-pin slew: one register over by 10 ps, under the round's 180 ps
+  target at the slow corner.
