@@ -15,9 +15,9 @@ ebad7c1 (below). The figures come from the runs named in the last column
 (`runs/runs.rst`, `runs/pass_1.rst`, `runs/pass_2.rst`). Run D is the
 second full pass: the frozen RTL from synthesis to GDS, a repair round on
 the routed database (`make eco`), and a whole `signoff run --record` on
-the result (`runs/signoff.csv`). Its verdict is SIGNOFF FAIL: routing
-and clocks fail, slack and electrical are open (`signoff/pending`), and
-every other check passes.
+the result (`runs/signoff.csv`). Its verdict is SIGNOFF FAIL: routing,
+drc and clocks fail, slack and electrical are open (`signoff/pending`),
+and the other 23 checks pass.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -30,8 +30,8 @@ every other check passes.
 | Routing | no overflow, no DRC | no overflow, 0 router violations, antenna and LVS pass; sign-off's routing rules fail: 19,262 shapes (16,140 Metal2 minimum area) | D (sign-off) |
 | Electrical | Liberty's slew, capacitance and fanout | 31 slew pins and 14 capacitance pins at the slow corner | D (sign-off) |
 | Clock-pin slew | 150 ps at typical | 159.9 ps on one pin (`u_dl.dout[25]`), 12,626 of 12,627 within | D (sign-off) |
-| IR drop, power | 3% per rail | ir and power pass | D (sign-off) |
-| DRC | clean | see `runs/pass_2.rst` | D (sign-off) |
+| IR drop, power | 3% per rail | 0.07% static drop with the supply at the pin shapes; 47.2 mW (17.5 mW clock) | D (sign-off) |
+| DRC | clean | fails: 67,045 minimum-area shapes on Metal2 to Metal4, 4 width and 2 spacing shapes on Metal2, the same cause as routing; density not checked | D (sign-off) |
 | Bench | every run passes, under 40 s | 12 of 12 pass, 80 s as sign-off counts them | D (sign-off) |
 | Coverage | 90% of lines and branches | 99.9% of lines, 99.7% of branches, four exclusions with reasons | D (sign-off); `runs/coverage.rst` |
 | Mutants | 85% of 30 and 70% of 20 caught | 28 of 30 and 18 of 20 | D (sign-off) |
@@ -71,11 +71,14 @@ floorplan check.
 Open items, each with its figure in `signoff/pending` where it is a
 check's miss:
 
-* Routing rules: run D's database fails sign-off's routing rules with
-  16,140 Metal2, 2,302 Metal3 and 813 Metal4 minimum-area shapes, 5
-  Metal2 spacing and 2 notch shapes. The router reported 0 violations.
-  The ECO round routes every signal net again in the session of its
-  repairs; the cause is not found yet (`runs/pass_2.rst`).
+* Routing rules and DRC: run D's database fails sign-off's routing rules
+  with 16,140 Metal2, 2,302 Metal3 and 813 Metal4 minimum-area shapes,
+  5 Metal2 spacing and 2 notch shapes, and DRC with the same shapes. The
+  route stage's database of the same run passes the routing rules. The
+  ECO round had routed every net again in the session of its repairs,
+  and the router's minimum-area patches were missing; the round now
+  hands its database to the flow's own detailed routing step. That has
+  not had a whole sign-off (`runs/pass_2.rst`).
 * Setup misses by up to 1.143 ns on six `u_bb_ctrl.bin_im_n` endpoints
   and electrical misses on nets that the extraction shows long (two-pin
   nets routed round a macro behind drive-1 cells, output port buffers of
