@@ -219,3 +219,33 @@ Not checked
 * The updated kit has not been read by the flow (``DONT_USE_CELLS`` and
   the RC views), because the Makefile and ``flow/config.mk`` are not
   changed here.
+
+Run D
+-----
+
+``NUM_CORES=3 bash scripts/own_checks.sh`` on run D's final database
+(the database of the whole sign-off in ``pass_2.rst``), 20:03 to 20:20.
+Its summary:
+
+.. code-block:: text
+
+    PASS  scan_shift                      66 s
+    PASS  four_state                      18 s
+    PASS  layout                           7 s
+    FAIL  clocks_func_slow                61 s  FAIL core_clk: register skew 1.235 ns, limit 0.600 ns
+    FAIL  clocks_func_typ                 59 s  FAIL core_clk: register skew 0.763 ns, limit 0.600 ns
+    PASS  clocks_func_fast                56 s
+    PASS  clocks_shift_slow               86 s
+    FAIL  clocks_shift_typ                88 s  FAIL core_clk: slew at 23321 tree pins, worst 0.2732 ns at eco_clkcopy_17/A, 10 over the limit
+    PASS  clocks_shift_fast               87 s
+    PASS  kit_update                       2 s
+    FAIL  update_timing_slow              52 s  FAIL setup at slow: WNS -1.283 ns, TNS -4.090 ns
+    FAIL  update_timing_fast              55 s  FAIL hold at fast: WNS -0.052 ns, TNS -0.257 ns
+    own checks: 7 passed, 5 failed
+
+Layout: core 2,615.04 x 1,636.74 um (1.598:1), 51.6% used, 426 signal
+pins on their edges. The database holds 2,325 instances of the eight
+cells that the kit update bans. The worst tree-pin slew is at the input
+of a clock-buffer copy that the ECO round placed at the centre of its
+sinks, which lengthens the wire from its driver; sign-off's clock check,
+which reads registers' clock pins, sees 159.9 ps on one pin.

@@ -119,7 +119,7 @@ most notes left out:
 .. code-block:: text
 
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no lock folder beside that checkout, so nothing was compared)
     PASS  design, size, structure, bench (17 of 17, 80 s), crossings, placement, antenna, equiv
     PASS  coverage     7 of 7 items passed
     PASS  grid, parasitics, corners, power, lvs, exceptions, constrained, sdc, ir, macros, gatesim (24 of 24)
@@ -171,3 +171,53 @@ Diagnosis
   of drive 8 beside each such driver, or gives the port buffer drive 8.
 * Clock-pin slew: one register over by 10 ps, under the round's 180 ps
   target at the slow corner.
+
+Run E: the round as it now stands, on run D's database
+------------------------------------------------------
+
+Run E redoes ``make eco`` and ``make finish`` at commit e13bf49 on run
+D's routed database (its route stage results copied, stamps valid),
+``NUM_CORES=8``: the buffers of drive 8 on the nets that the extraction
+shows long, and the flow's own detailed routing step (0 violations, no
+antenna net left). The round's log::
+
+    eco: before: setup -1.248 ns (21 endpoints), hold -0.043 ns (16 endpoints), slew 37, capacitance 15
+    eco: 37 nets over their slew or capacitance limit: 10 port buffers made drive 8, 27 buffers of drive 8 inserted
+    eco: 32 clock buffers copied
+    eco: after the second pass: setup 0.032 ns (0 endpoints), hold 0.030 ns (0 endpoints), slew 0, capacitance 0
+    eco: 443 cells added, resized or moved; 932 nets to route again
+
+``signoff run ... --only routing,slack,electrical,clocks,antenna -j 12``
+on the result (partial, not recorded):
+
+.. code-block:: text
+
+    PASS  antenna      1 of 1 items passed, 52 s
+    OPEN  electrical   13 of 19 items passed
+            fail slew/func/slow_1p08V_125C: 12 pins over; worst u_bb0.u_macro/A_DIN[13] 0.7083 ns (at most 0.5952)
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst output5276/X 335.2 fF (at most 300)
+    OPEN  slack        29 of 36 items passed
+            fail setup/func/slow_1p08V_125C: -0.34628 ns, u_smp_if.rd_stopped$_DFF_PN1_/Q to u_pfb_filter.u_dl_port_gate.u_cell/GATE; 2 of 26022 endpoints miss
+            fail hold/func/slow_1p08V_125C: -0.044796 ns, u_reg_bank.field_wdata[31]$_DFF_P_/Q to u_reg_bank.chan_en[31]$_DFF_PN0_/D; 4 endpoints
+            fail hold/func/fast_1p32V_m40C: -0.03881 ns, u_pfb_fft.sum_im[16]$_DFF_P_/Q to u_pfb_fft.write_data[21]$_SDFF_PP0_/SCD; 12 endpoints
+    PASS  routing      6 of 6 items passed, 362 s
+    FAIL  clocks       20 of 22 items passed
+            fail slew/func/typ_1p20V_25C: 216.32 ps (at most 150), u_dl.dout[25]$_DFFE_PP_/CLK; 1 of 12627 pins over
+
+========================  ==================  ==================
+Figure                    Run D               Run E
+========================  ==================  ==================
+setup, slow               -1.143 ns, 6 ends   -0.346 ns, 2 ends
+hold, worst corner        -0.012 ns, 6 ends   -0.045 ns, 12 ends
+slew pins, slow           31                  12 (SRAM A_DIN)
+capacitance pins, slow    14                  1
+routing rules             19,262 shapes       pass
+clock-pin slew, typical   159.9 ps, 1 pin     216.3 ps, 1 pin
+========================  ==================  ==================
+
+Not run on run E: drc, lvs, the functional and logic checks, and a whole
+run. The setup miss moved to a clock gate's enable fed from the sample
+FIFO's status register; the hold misses are 45 ps or less; the SRAM
+inputs of ``u_bb0`` still see slews over the macro's 0.595 ns limit; the
+one clock pin over the limit is on the same ``u_dl`` register as in run
+D and got worse, so the clock-buffer copy near it needs reading.

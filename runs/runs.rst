@@ -39,6 +39,7 @@ C           95cdefc   GDS, flow's final report          -0.605     -0.705     -0
 CE          2f6167a   ECO trial on C's database (6 th)  -0.107                -0.011                        0 router
 D           ebad7c1   global route (8 threads)          +0.001               +0.030     0 (GRT)
 D           ebad7c1   GDS after ECO, whole sign-off     -1.143     -3.277     -0.012     0 (GRT)   71,887   0 router   1.433 mm2
+E           ebad7c1   D's routed DB, ECO e13bf49        -0.346     -0.585     -0.045                        0 router
 ==========  ========  ================================  =========  =========  =========  ========  =======  =========  ==========
 
 Cells are the placed standard cells without the seven macros, and the cell
@@ -65,7 +66,9 @@ Records:
 * ``scan_shift.rst``: the scan shift simulation of run A's final netlist.
 * ``place.png``: the placed design of run 7. Standard cells are blue,
   macros grey and halos hatched.
-* ``pass_2.rst``: run D, the ECO round and the whole sign-off with ``--record``.
+* ``pass_2.rst``: run D, the ECO round and the whole sign-off with
+  ``--record``; run E, the round as it now stands on run D's database,
+  with a partial sign-off.
 * ``signoff.csv``: the figures of run D's whole sign-off, written by
   ``signoff run --record``.
 * ``routed.png``: run D's routed design, from the flow's final report.

@@ -27,7 +27,7 @@ and the other 23 checks pass.
 | Cells | about 32,000 placed (ceiling 64,000) | 71,887 standard cells routed, 1.433 mm2; size check passes on the synthesized logic | D |
 | Outline | 1.6:1, long side east-west, 50% | core 2,615.0 x 1,636.7 um (1.598:1), 51.6% used by cells and macros | D |
 | Banned cells | at most 600 in the frozen netlist | 2,453 at synthesis | D (`make banned`) |
-| Routing | no overflow, no DRC | no overflow, 0 router violations, antenna and LVS pass; sign-off's routing rules fail: 19,262 shapes (16,140 Metal2 minimum area) | D (sign-off) |
+| Routing | no overflow, no DRC | no overflow, 0 router violations, antenna and LVS pass; sign-off's routing rules fail: 19,262 shapes (16,140 Metal2 minimum area); they pass on run E | D (sign-off); E (partial) |
 | Electrical | Liberty's slew, capacitance and fanout | 31 slew pins and 14 capacitance pins at the slow corner | D (sign-off) |
 | Clock-pin slew | 150 ps at typical | 159.9 ps on one pin (`u_dl.dout[25]`), 12,626 of 12,627 within | D (sign-off) |
 | IR drop, power | 3% per rail | 0.07% static drop with the supply at the pin shapes; 47.2 mW (17.5 mW clock) | D (sign-off) |
@@ -76,19 +76,19 @@ check's miss:
   5 Metal2 spacing and 2 notch shapes, and DRC with the same shapes. The
   route stage's database of the same run passes the routing rules. The
   ECO round had routed every net again in the session of its repairs,
-  and the router's minimum-area patches were missing; the round now
-  hands its database to the flow's own detailed routing step. That has
-  not had a whole sign-off (`runs/pass_2.rst`).
-* Setup misses by up to 1.143 ns on six `u_bb_ctrl.bin_im_n` endpoints
-  and electrical misses on nets that the extraction shows long (two-pin
-  nets routed round a macro behind drive-1 cells, output port buffers of
-  drive 1 placed 1.4 mm from their pins, SRAM pins at the end of long
-  wires). A further ECO round, which puts a buffer of drive 8 beside
-  each such driver, is committed and was tried on run D's database
-  (`runs/pass_2.rst`); it has not had a whole sign-off.
-* Hold misses of up to 12 ps on six endpoints after the ECO round.
-* Clock-pin slew of 159.9 ps on one register of `u_dl`; the ECO round
-  copies clock buffers only above 180 ps at the slow corner.
+  and the router's minimum-area patches were missing. The round now
+  hands its database to the flow's own detailed routing step: run E
+  (the round as it now stands, on run D's database) passes the routing
+  rules. DRC has not been run on run E.
+* Timing and electrical, run E (partial sign-off, `runs/pass_2.rst`):
+  setup -0.346 ns on two endpoints, the worst a clock-gate enable (run
+  D: -1.143 ns), hold -0.045 ns on 12 endpoints, 12 slew pins (the worst
+  on SRAM `u_bb0` A_DIN, 0.708 ns against 0.595) and 1 capacitance pin. The round's buffers of
+  drive 8 took run D's 31 slew and 14 capacitance pins to these.
+* Clock-pin slew: one register of `u_dl` over 150 ps at typical (159.9
+  ps in run D, 216.3 ps in run E); the ECO round copies clock buffers
+  only above 180 ps at the slow corner.
+* Run E has not had a whole sign-off; run D's is the recorded one.
 * The banned-cell count of 2,453 is over the budget of 600.
 * The design is about twice the planned cell count. The state ring holds
   7,700 of the 12,667 flops, and the number of channels moves the count
