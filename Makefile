@@ -44,7 +44,7 @@ CTS_HASH       := $(shell echo $(PLACE_HASH) $(call hash,$(CTS_INPUTS)) | sha256
 GRT_INPUTS     := flow/fastroute.tcl flow/antenna.tcl
 GRT_HASH       := $(shell echo $(CTS_HASH) $(call hash,$(GRT_INPUTS)) | sha256sum | cut -c1-16)
 ROUTE_HASH     := $(shell echo $(GRT_HASH) | sha256sum | cut -c1-16)
-ECO_INPUTS     := flow/eco.tcl
+ECO_INPUTS     := flow/eco.tcl flow/merge_spef.py
 ECO_HASH       := $(shell echo $(ROUTE_HASH) $(call hash,$(ECO_INPUTS)) | sha256sum | cut -c1-16)
 FINISH_HASH    := $(shell echo $(ECO_HASH) | sha256sum | cut -c1-16)
 

@@ -30,8 +30,8 @@ Serious findings
        with no read multiplexer. The frozen netlist is budgeted at 600
        banned instances.
      - ``make banned`` after every synthesis, figure in runs/
-     - open: 2,453 at synthesis (run D), 2,666 in run C, 1,784 in
-       run A before Booth multipliers
+     - open: 2,453 at synthesis (runs D and F), 2,326 in run G's final
+       database, 2,666 in run C, 1,784 in run A before Booth multipliers
    * - R-02
      - A 25-stage multiplier path closed at zero slack loses 0.13 to
        0.27 ns with 15% more wire capacitance.
@@ -39,10 +39,11 @@ Serious findings
        long crossings), and the frozen database is timed with the
        updated RC from the first routed run.
      - timing with the updated RC, in runs/
-     - open: the frozen RTL's run D misses setup by 1.143 ns with the
-       original RC, so the 0.3 ns margin is not met;
+     - open: the frozen RTL's run G has +0.161 ns of setup slack with
+       the original RC at sign-off, so the 0.3 ns margin is not met;
        ``scripts/check_update_timing.tcl`` times a routed database with
-       the updated RC (run A: -0.679 ns)
+       the updated RC (run G: +0.062 ns setup at slow, hold -0.022 ns at
+       fast; run A: -0.679 ns)
    * - R-03
      - With 40 um halos on every side the north strip needs 2,146 um,
        more than a 1.6:1 core at 50% gives below 0.663 mm2 of cells.

@@ -71,6 +71,53 @@ proc eco_read_parasitics {tag} {
   }
 }
 
+# After the round's edits, the extraction no longer fits the nets whose
+# pins changed, and a new net has none. Read back as it stands, it left
+# the split clock nets with the old wire and their copies with no wire at
+# all (1,001 STA-1651 warnings and a hold figure of -0.278 ns in run F's
+# first round). Those nets take placement estimates instead, merged into
+# the extraction.
+set ::eco_dir [file dirname [file normalize [info script]]]
+proc eco_changed_nets {} {
+  set changed {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    set moved 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set inst_name [$inst getName]
+      lappend pins "$inst_name/[[$iterm getMTerm] getName]"
+      if {![dict exists $::before_cells $inst_name] || [lindex [dict get $::before_cells $inst_name] 0] ne [$inst getLocation]} {
+        set moved 1
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    set name [$net getName]
+    if {$moved || ![dict exists $::before_pins $name] || [dict get $::before_pins $name] ne [lsort $pins]} {
+      lappend changed $name
+    }
+  }
+  return $changed
+}
+proc eco_merged_parasitics {} {
+  set changed [eco_changed_nets]
+  set list_file $::env(RESULTS_DIR)/5_eco_changed_nets.txt
+  set handle [open $list_file w]
+  puts $handle [join $changed "\n"]
+  close $handle
+  estimate_parasitics -placement -spef_file $::env(RESULTS_DIR)/5_eco_estimate.spef
+  foreach corner $::env(CORNERS) {
+    set merged $::env(RESULTS_DIR)/5_eco_merged_$corner.spef
+    eco_log [exec python3 $::eco_dir/merge_spef.py $::env(RESULTS_DIR)/5_eco_before_$corner.spef \
+      $::env(RESULTS_DIR)/5_eco_estimate_$corner.spef $list_file $merged]
+    read_spef -corner $corner $merged
+  }
+  eco_log "[llength $changed] changed nets take placement estimates"
+}
+
 # (The fanout count crashes this OpenSTA build in CheckFanouts::check;
 # fanout is left to sign-off.)
 proc eco_figures {tag} {
@@ -103,6 +150,33 @@ foreach net [$block getNets] {
 set before_cells [dict create]
 foreach inst [$block getInsts] {
   dict set before_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+}
+
+# SRAM INPUTS
+# The macros' inputs allow 0.595 ns at the slow corner, and their nets
+# cross the channel from logic placed up to a millimetre away, so the wire
+# alone gives the slew (run E: A_DIN of u_bb0 at 0.708 ns behind a drive-8
+# buffer). Each input over three quarters of the limit gets a buffer of its
+# own just outside the macro edge, which leaves the long wire on the
+# buffer's input.
+set macro_slew_limit [expr {[info exists ::env(ECO_MACRO_SLEW)] ? $::env(ECO_MACRO_SLEW) : 0.45}]
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  lassign [list [[$inst getBBox] yMin] [[$inst getBBox] yMax]] macro_bottom macro_top
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "NULL" || $pin eq ""} continue
+    if {[get_property $pin slew_max] <= $macro_slew_limit} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} continue
+    set gap [ord::microns_to_dbu 4]
+    set y [expr {$y - $macro_bottom < $macro_top - $y ? $macro_bottom - $gap : $macro_top + $gap}]
+    lappend macro_pins [list "[$inst getName]/[[$iterm getMTerm] getName]" $x $y]
+  }
 }
 
 remove_fillers
@@ -165,6 +239,16 @@ dict for {name net} $weak_nets {
 }
 eco_log "[dict size $weak_nets] nets over their slew or capacitance limit: $swapped port buffers made drive 8, $inserted buffers of drive 8 inserted"
 
+set macro_buffers 0
+foreach entry $macro_pins {
+  lassign $entry name x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [sta::find_pin $name]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_macro_$macro_buffers -net_name eco_macro_${macro_buffers}_net
+  incr macro_buffers
+}
+eco_log "$macro_buffers SRAM inputs over $macro_slew_limit ns buffered at the macro edge"
+
 # CLOCK NETS OVER THE SLEW TARGET
 # The worst sink slew of every clock net, from the extracted parasitics.
 set split_nets [dict create]
@@ -187,7 +271,12 @@ foreach net [$block getNets] {
 }
 eco_log "$clock_sinks clock sinks read; [dict size $split_nets] clock nets have a sink over $clock_slew_slow ns"
 
+# A weaker buffer is made drive 8, a drive-8 buffer gets a copy on the same
+# input for the far half of its sinks, and any other driver (a clock gate)
+# gets a drive-8 buffer beside it.
 set clone_count 0
+set upsized 0
+set gate_buffers 0
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 dict for {name net} $split_nets {
   set driver ""
@@ -196,8 +285,18 @@ dict for {name net} $split_nets {
   }
   if {$driver eq ""} continue
   set driver_inst [$driver getInst]
-  if {![string match sg13g2_buf* [[$driver_inst getMaster] getName]]} {
-    eco_log "clock net $name: driven by [[$driver_inst getMaster] getName], not split"
+  set driver_master [[$driver_inst getMaster] getName]
+  if {[string match sg13g2_buf_* $driver_master] && $driver_master ne "sg13g2_buf_8"} {
+    $driver_inst swapMaster $buffer_master
+    incr upsized
+    continue
+  }
+  if {$driver_master ne "sg13g2_buf_8"} {
+    lassign [$driver getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $name \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_clkdrive_$gate_buffers -net_name eco_clkdrive_${gate_buffers}_net
+    incr gate_buffers
     continue
   }
   set input_net [[$driver_inst findITerm A] getNet]
@@ -238,6 +337,10 @@ dict for {name net} $split_nets {
     set moved $second
     lassign [lindex $centre 1] cx cy
   }
+  # Halfway to the far half, so that the shared input net stays short
+  # (run D: 273 ps at a copy's input placed at the far half's centre).
+  set cx [expr {($cx + $driver_x) / 2}]
+  set cy [expr {($cy + $driver_y) / 2}]
   set copy_name "eco_clkcopy_$clone_count"
   set copy [odb::dbInst_create $block $buffer_master $copy_name]
   $copy setLocation [expr {int($cx)}] [expr {int($cy)}]
@@ -255,7 +358,7 @@ dict for {name net} $split_nets {
   $driver_inst swapMaster $buffer_master
   incr clone_count
 }
-eco_log "$clone_count clock buffers copied"
+eco_log "clock nets: $upsized drivers made drive 8, $clone_count drive-8 buffers copied, $gate_buffers buffers added behind other drivers"
 # REPAIRS
 # repair_design buffers by its own wire estimates: with the extraction
 # alone it takes new wires as free, and on run C's database it left the
@@ -264,21 +367,26 @@ eco_log "$clone_count clock buffers copied"
 # platform's wire RC), and the extraction is read again for the timing
 # repairs.
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
+# Rerouting moves slack both ways: run E lost 0.38 ns of setup and 0.075
+# ns of hold on some paths between this round's figures and sign-off's, so
+# the repairs aim well clear of zero.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.3}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.1}]
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 eco_figures "after repair_design, placement estimates"
-eco_read_parasitics before
+eco_merged_parasitics
 eco_figures "after repair_design"
-repair_timing -setup -setup_margin 0.05 -skip_last_gasp
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 eco_figures "after setup repair"
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 eco_figures "after hold repair"
 # A second pass takes up what the hold buffers cost (a few seconds here).
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-eco_read_parasitics before
-repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+eco_merged_parasitics
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 eco_figures "after the second pass"
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_electrical_after_repair.rpt
 
@@ -337,22 +445,33 @@ eco_log "[dict size $changed_cells] cells added, resized or moved; $rerouted net
 # ROUTING
 global_route -end_incremental
 
-# Detailed routing of the touched nets alone, on the wires read back from
-# the database, stopped on run C's database with diagonal wire steps that
-# the router made itself at pin access points (DRT-1010, on about 40 nets,
-# none of them diagonal before it started). Every signal wire is therefore
-# destroyed and all nets are routed again on the global routes, which stay
-# as they were except on the touched nets.
+# Which wires go. Routed in this session, the touched nets alone stopped
+# on run C's database with diagonal wire steps that the router made itself
+# at pin access points (DRT-1010, on about 40 nets, none of them diagonal
+# before it started), so 'all' destroys every wire and routes every net
+# again on its global route. Hold then moved by up to 75 ps between this
+# round's figures and sign-off's (run E), also on paths the round did not
+# touch, so 'signal' keeps the clock wires and 'touched' every wire the
+# round did not touch. The flow's router stopped on both with the same
+# error (run F: output port nets with 'touched', a clock leaf net with
+# 'signal'), so 'all' stays the default.
+set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "all"}]
+if {$reroute ni {all signal touched}} {
+  error "eco: ECO_REROUTE is $reroute, not all, signal or touched"
+}
 set destroyed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
+if {$reroute ne "touched"} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {$reroute eq "signal" && [$net getSigType] eq "CLOCK"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
   }
 }
-eco_log "$destroyed signal wires destroyed for detailed routing"
+eco_log "reroute $reroute: $destroyed more wires destroyed for detailed routing"
 # The database goes to the flow's own detailed routing step (FLOW_VARIANT
 # eco), in a session of its own as in the route stage. Routed in this
 # session instead, run D's nets came without the router's minimum-area

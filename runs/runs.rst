@@ -9,7 +9,10 @@ global placer's final density overflow, or global routing's where marked.
 DRC is the detailed router's own count. Run A's timing is sign-off's (slow
 corner setup, fast corner hold, func mode); run C's is the flow's at global
 route. Run D's RTL column names the RTL commit; its flow is that of commit
-2f6167a, and its last row is sign-off's (TNS is sign-off's sum of misses). Runs 1 to 6
+2f6167a, and its last row is sign-off's (TNS is sign-off's sum of misses).
+Run F is the flow of commit 3545937 on a new machine, and its row gives
+the ECO round's first figures on its routed database. Run G's row is
+sign-off's on the ECO round of ``pass_3.rst``. Runs 1 to 6
 left the banned cells out of synthesis; from run 7 on the full library is
 used.
 
@@ -40,6 +43,8 @@ CE          2f6167a   ECO trial on C's database (6 th)  -0.107                -0
 D           ebad7c1   global route (8 threads)          +0.001               +0.030     0 (GRT)
 D           ebad7c1   GDS after ECO, whole sign-off     -1.143     -3.277     -0.012     0 (GRT)   71,887   0 router   1.433 mm2
 E           ebad7c1   D's routed DB, ECO e13bf49        -0.346     -0.585     -0.045                        0 router
+F           ebad7c1   detailed route (8 threads)        -1.248                -0.043     0 (GRT)             0 router
+G           ebad7c1   F's DB, ECO, whole sign-off       +0.161     0.000      +0.019     0 (GRT)   75,420   0 router   1.491 mm2
 ==========  ========  ================================  =========  =========  =========  ========  =======  =========  ==========
 
 Cells are the placed standard cells without the seven macros, and the cell
@@ -71,4 +76,6 @@ Records:
   with a partial sign-off.
 * ``signoff.csv``: the figures of run D's whole sign-off, written by
   ``signoff run --record``.
-* ``routed.png``: run D's routed design, from the flow's final report.
+* ``pass_3.rst``: runs F and G, the rebuild from synthesis on a new
+  machine, the changed ECO round and its whole sign-off with ``--record``.
+* ``routed.png``: run G's routed design, from the flow's final report.

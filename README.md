@@ -12,33 +12,35 @@ cycles. The block is flat, with seven single-port SRAMs.
 
 The block is **not signed off**. The **RTL is frozen** at commit
 ebad7c1 (below). The figures come from the runs named in the last column
-(`runs/runs.rst`, `runs/pass_1.rst`, `runs/pass_2.rst`). Run D is the
-second full pass: the frozen RTL from synthesis to GDS, a repair round on
-the routed database (`make eco`), and a whole `signoff run --record` on
-the result (`runs/signoff.csv`). Its verdict is SIGNOFF FAIL: routing,
-drc and clocks fail, slack and electrical are open (`signoff/pending`),
-and the other 23 checks pass.
+(`runs/runs.rst`, `runs/pass_1.rst`, `runs/pass_2.rst`, `runs/pass_3.rst`).
+Run F rebuilt the frozen RTL from synthesis to detailed routing on a new
+machine, and run G is the repair round of this commit (`make eco`) on
+run F's routed database, finished to GDS, with a whole `signoff run
+--record` on the result. In run G, setup and hold pass in both modes at
+every corner and the routing rules pass. One capacitance pin and seven
+clock pins stay open (`signoff/pending`). DRC had not finished when this
+was written (below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 115 MHz, setup at the slow corner with OCV | -1.143 ns at sign-off, 6 endpoints (`u_bb_ctrl.bin_im_n`), 3.28 ns summed | D (sign-off) |
-| Hold | met at every corner | -0.012 ns at the fast corner (6 endpoints), -0.006 ns at the slow; shift mode the same | D (sign-off) |
+| Core clock | 115 MHz, setup at the slow corner with OCV | +0.161 ns at sign-off (`u_fft.dout[28]` to `u_bb_ctrl.bin_re_n[27]`), under the plan's 0.3 ns margin | G (sign-off) |
+| Hold | met at every corner | +0.019 ns at the fast corner, func and shift | G (sign-off) |
 | Throughput | one frame in at most 2,300 core cycles | 2,172 cycles, no overrun | bench `workload` |
-| Cells | about 32,000 placed (ceiling 64,000) | 71,887 standard cells routed, 1.433 mm2; size check passes on the synthesized logic | D |
-| Outline | 1.6:1, long side east-west, 50% | core 2,615.0 x 1,636.7 um (1.598:1), 51.6% used by cells and macros | D |
-| Banned cells | at most 600 in the frozen netlist | 2,453 at synthesis | D (`make banned`) |
-| Routing | no overflow, no DRC | no overflow, 0 router violations, antenna and LVS pass; sign-off's routing rules fail: 19,262 shapes (16,140 Metal2 minimum area); they pass on run E | D (sign-off); E (partial) |
-| Electrical | Liberty's slew, capacitance and fanout | 31 slew pins and 14 capacitance pins at the slow corner | D (sign-off) |
-| Clock-pin slew | 150 ps at typical | 159.9 ps on one pin (`u_dl.dout[25]`), 12,626 of 12,627 within | D (sign-off) |
-| IR drop, power | 3% per rail | 0.07% static drop with the supply at the pin shapes; 47.2 mW (17.5 mW clock) | D (sign-off) |
-| DRC | clean | fails: 67,045 minimum-area shapes on Metal2 to Metal4, 4 width and 2 spacing shapes on Metal2, the same cause as routing; density not checked | D (sign-off) |
-| Bench | every run passes, under 40 s | 12 of 12 pass, 80 s as sign-off counts them | D (sign-off) |
-| Coverage | 90% of lines and branches | 99.9% of lines, 99.7% of branches, four exclusions with reasons | D (sign-off); `runs/coverage.rst` |
-| Mutants | 85% of 30 and 70% of 20 caught | 28 of 30 and 18 of 20 | D (sign-off) |
-| Equivalence | final netlist equal to the synthesized one and to the RTL | equiv and rtl pass (295 of 40,093 points of rtl rest on 20,000 random cycles); gate-level bench passes on both netlists | D (sign-off) |
-| Kit update | closes by ECO with no banned instance | no ECO yet; run A's database with the updated RC: setup -0.679 ns at the slow corner | A (`scripts/check_update_timing.tcl`) |
-| Clock tree | own limit of 0.6 ns register skew on core_clk | 0.763 ns at typical, insertion 1.51 to 2.28 ns | D (`scripts/check_clocks.tcl`) |
-| Scan | eight chains within 5%, shift through every chain | 1,583 to 1,584 flops a chain, every chain shifts | `tests/scan/run.sh` on run A |
+| Cells | about 32,000 placed (ceiling 64,000) | 75,420 standard cells routed, 1.491 mm2; size check passes on the synthesized logic | G |
+| Outline | 1.6:1, long side east-west, 50% | core 2,615.0 x 1,636.7 um (1.598:1), 53.0% used by cells and macros | G |
+| Banned cells | at most 600 in the frozen netlist | 2,453 at synthesis, 2,326 in the final database | F (`make banned`), G |
+| Routing | no overflow, no DRC | no overflow, 0 router violations; routing rules, antenna and LVS pass | G (sign-off) |
+| Electrical | Liberty's slew, capacitance and fanout | no slew miss; 1 capacitance pin at the slow corner (335.1 fF against 300 on a drive-1 port buffer) | G (sign-off) |
+| Clock-pin slew | 150 ps at typical | 296.4 ps on `u_dl.dout[25]`, 7 of 12,627 pins over | G (sign-off) |
+| IR drop, power | 3% per rail | 0.07% static drop on VDD with the supply at the pin shapes; power check passes (47.2 mW in run D) | G (sign-off); D |
+| DRC | clean | six of the nine decks finished with no shape; the three others were still running (run D failed on 67,045 minimum-area shapes) | G (sign-off, unfinished) |
+| Bench | every run passes, under 40 s | 12 of 12 pass; 174 s as sign-off counted them beside other runs (80 s in run D) | G (sign-off) |
+| Coverage | 90% of lines and branches | check passes, four exclusions with reasons (99.9% of lines, 99.7% of branches in run D) | G (sign-off); D; `runs/coverage.rst` |
+| Mutants | 85% of 30 and 70% of 20 caught | 28 of 30 and 18 of 20 | G (sign-off) |
+| Equivalence | final netlist equal to the synthesized one and to the RTL | equiv and rtl pass (295 of 40,093 points of rtl rest on 20,000 random cycles); gate-level bench passes on both netlists | G (sign-off) |
+| Kit update | closes by ECO with no banned instance | no ECO yet; run G's database with the updated RC: setup +0.062 ns at slow, hold -0.022 ns at fast, 2,326 banned instances | G (`scripts/check_update_timing.tcl`) |
+| Clock tree | own limit of 0.6 ns register skew on core_clk | 0.798 ns at typical (1.258 ns at slow), insertion 1.53 to 2.32 ns at typical | G (`scripts/check_clocks.tcl`) |
+| Scan | eight chains within 5%, shift through every chain | every chain shifts on run G's final netlist | G (`tests/scan/run.sh`) |
 
 ## RTL freeze
 
@@ -71,41 +73,39 @@ floorplan check.
 Open items, each with its figure in `signoff/pending` where it is a
 check's miss:
 
-* Routing rules and DRC: run D's database fails sign-off's routing rules
-  with 16,140 Metal2, 2,302 Metal3 and 813 Metal4 minimum-area shapes,
-  5 Metal2 spacing and 2 notch shapes, and DRC with the same shapes. The
-  route stage's database of the same run passes the routing rules. The
-  ECO round had routed every net again in the session of its repairs,
-  and the router's minimum-area patches were missing. The round now
-  hands its database to the flow's own detailed routing step: run E
-  (the round as it now stands, on run D's database) passes the routing
-  rules. DRC has not been run on run E.
-* Timing and electrical, run E (partial sign-off, `runs/pass_2.rst`):
-  setup -0.346 ns on two endpoints, the worst a clock-gate enable (run
-  D: -1.143 ns), hold -0.045 ns on 12 endpoints, 12 slew pins (the worst
-  on SRAM `u_bb0` A_DIN, 0.708 ns against 0.595) and 1 capacitance pin. The round's buffers of
-  drive 8 took run D's 31 slew and 14 capacitance pins to these.
-* Clock-pin slew: one register of `u_dl` over 150 ps at typical (159.9
-  ps in run D, 216.3 ps in run E); the ECO round copies clock buffers
-  only above 180 ps at the slow corner.
-* Run E has not had a whole sign-off; run D's is the recorded one.
+* Clock-pin slew: seven core_clk pins over 150 ps at typical, the worst
+  296.4 ps on `u_dl.dout[25]`. Its net's driver stands 560 um from both
+  of its loads, and the ECO round's split of a net's far loads to a copy
+  does not shorten such a net.
+* Capacitance: one drive-1 port buffer (`output5276`, `cap_out_data[17]`)
+  placed beside its register, 1.3 mm from its pin.
+* DRC: run G's whole sign-off had not ended when this was written. Six
+  of its nine DRC decks had finished with no shape, and its record
+  (`runs/signoff.csv`, still run D's) had not been written.
+* Setup slack of +0.161 ns is under the plan's 0.3 ns margin for the
+  frozen design, and hold has 19 ps at the fast corner.
+* The ECO round of run G ran with its clock wires kept; the router
+  stopped on one of them, so they were destroyed by a one-off command
+  before the flow's routing step, which is what the script's default now
+  does. The committed round has not run end to end in that form.
 * The banned-cell count of 2,453 is over the budget of 600.
 * The design is about twice the planned cell count. The state ring holds
   7,700 of the 12,667 flops, and the number of channels moves the count
   by only about 250 cells a channel, so 32 channels are kept.
-* The bench takes 80 s in sign-off against the aim of 40 s.
+* The bench takes 80 s in sign-off (run D) against the aim of 40 s.
 * Mutants 3 (`reg_bank` coef_ack), 15 (a state-ring bit), 90
   (`sync_corr` d_energy reset) and 100 (`dopp_est` finish) survive in run
-  D's draw, so 28 of 30 and 18 of 20 are caught. They have no better
+  G's draw, so 28 of 30 and 18 of 20 are caught. They have no better
   test yet.
-* The own clock check fails on core_clk's register skew (0.763 ns
-  against 0.6) and on clock-tree pins over 150 ps, the worst 273 ps at
-  the input of a clock-buffer copy that the ECO round placed.
+* The own clock check fails on core_clk's register skew (0.798 ns at
+  typical, 1.258 ns at slow, against 0.6) and on 20 clock-tree pins over
+  150 ps at typical, the worst 297 ps at the input of
+  `clkbuf_leaf_115_core_clk_regs`, on the same net as `u_dl.dout[25]`.
 * The VDL Mode 2 sync sequence and Gray map are used as the plan gives
   them and have not been checked against the text of the standard.
 * The kit update's ECO has not been started. `scripts/kit_update.py`
   generates the updated kit, and the own checks time a database with it.
-* Run D's sign-off ran in a separate checkout outside the project's
+* Run G's sign-off ran in a separate checkout outside the project's
   usual place, so its lock check had nothing to compare (N/A); the lock
   check passes in this checkout.
 
