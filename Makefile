@@ -44,9 +44,9 @@ CTS_HASH       := $(shell echo $(PLACE_HASH) $(call hash,$(CTS_INPUTS)) | sha256
 GRT_INPUTS     := flow/fastroute.tcl flow/antenna.tcl
 GRT_HASH       := $(shell echo $(CTS_HASH) $(call hash,$(GRT_INPUTS)) | sha256sum | cut -c1-16)
 ROUTE_HASH     := $(shell echo $(GRT_HASH) | sha256sum | cut -c1-16)
-ECO_INPUTS     := flow/eco.tcl flow/merge_spef.py
-ECO_HASH       := $(shell echo $(ROUTE_HASH) $(call hash,$(ECO_INPUTS)) | sha256sum | cut -c1-16)
-FINISH_HASH    := $(shell echo $(ECO_HASH) | sha256sum | cut -c1-16)
+REPAIR_INPUTS  := flow/route_repair.tcl flow/merge_spef.py
+REPAIR_HASH    := $(shell echo $(ROUTE_HASH) $(call hash,$(REPAIR_INPUTS)) | sha256sum | cut -c1-16)
+FINISH_HASH    := $(shell echo $(REPAIR_HASH) | sha256sum | cut -c1-16)
 
 SYNTH_STAMP := $(STAMPS)/synth-$(SYNTH_HASH)
 FLOOR_STAMP := $(STAMPS)/floorplan-$(FLOOR_HASH)
@@ -54,13 +54,13 @@ PLACE_STAMP := $(STAMPS)/place-$(PLACE_HASH)
 CTS_STAMP   := $(STAMPS)/cts-$(CTS_HASH)
 GRT_STAMP   := $(STAMPS)/grt-$(GRT_HASH)
 ROUTE_STAMP := $(STAMPS)/route-$(ROUTE_HASH)
-ECO_STAMP   := $(STAMPS)/eco-$(ECO_HASH)
+REPAIR_STAMP := $(STAMPS)/repair-$(REPAIR_HASH)
 FINISH_STAMP := $(STAMPS)/finish-$(FINISH_HASH)
-LATER_STAMPS = $(STAMPS)/cts-* $(STAMPS)/grt-* $(STAMPS)/route-* $(STAMPS)/eco-* $(STAMPS)/finish-*
+LATER_STAMPS = $(STAMPS)/cts-* $(STAMPS)/grt-* $(STAMPS)/route-* $(STAMPS)/repair-* $(STAMPS)/finish-*
 
 PLACED_ODB := $(RESULT)/3_place.odb
 
-.PHONY: synth floorplan place cts grt route eco finish handoff signoff own-checks ci-flow check-flow check-floorplan banned signoff-early place-image clean-flow xcheck model bench
+.PHONY: synth floorplan place cts grt route repair finish handoff signoff own-checks ci-flow check-flow check-floorplan banned signoff-early place-image clean-flow xcheck model bench
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOOR_STAMP)
@@ -68,7 +68,7 @@ place: $(PLACE_STAMP)
 cts: $(CTS_STAMP)
 grt: $(GRT_STAMP)
 route: $(ROUTE_STAMP)
-eco: $(ECO_STAMP)
+repair: $(REPAIR_STAMP)
 finish: $(FINISH_STAMP)
 
 # STAGES
@@ -96,50 +96,38 @@ $(CTS_STAMP): | $(PLACE_STAMP)
 	touch $@
 
 $(GRT_STAMP): | $(CTS_STAMP)
-	rm -f $(STAMPS)/grt-* $(STAMPS)/route-* $(STAMPS)/eco-* $(STAMPS)/finish-*
+	rm -f $(STAMPS)/grt-* $(STAMPS)/route-* $(STAMPS)/repair-* $(STAMPS)/finish-*
 	$(ORFS) do-grt
 	touch $@
 
 $(ROUTE_STAMP): | $(GRT_STAMP)
-	rm -f $(STAMPS)/route-* $(STAMPS)/eco-* $(STAMPS)/finish-*
+	rm -f $(STAMPS)/route-* $(STAMPS)/repair-* $(STAMPS)/finish-*
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# The ECO round reads the routed and filled database (5_3_fillcell.odb),
+# The route repair reads the routed and filled database (5_3_fillcell.odb),
 # repairs it, and hands it to the flow's own detailed routing and fill as
-# FLOW_VARIANT eco. The result replaces 5_route.odb, so that the round can
-# be redone alone.
-ECO_RESULT := $(WORK)/results/ihp-sg13g2/vdl2_demod/eco
+# FLOW_VARIANT repair. The result replaces 5_route.odb, so that the repair
+# can be redone alone.
+REPAIR_RESULT := $(WORK)/results/ihp-sg13g2/vdl2_demod/repair
 
-$(ECO_STAMP): | $(ROUTE_STAMP)
-	rm -f $(STAMPS)/eco-* $(STAMPS)/finish-*
-	rm -rf $(ECO_RESULT)
-	ECO_OUT_DIR=$(abspath $(ECO_RESULT)) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	grep -q "eco: .*5_1_grt.odb written for detailed routing" $(LOGS)/5_4_eco.log
-	$(ORFS) FLOW_VARIANT=eco do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	cp $(ECO_RESULT)/5_route.odb $(RESULT)/5_route.odb
-	cp $(ECO_RESULT)/5_route.sdc $(RESULT)/5_route.sdc
+$(REPAIR_STAMP): | $(ROUTE_STAMP)
+	rm -f $(STAMPS)/repair-* $(STAMPS)/finish-*
+	rm -rf $(REPAIR_RESULT)
+	REPAIR_OUT_DIR=$(abspath $(REPAIR_RESULT)) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair
+	grep -q "repair: .*5_1_grt.odb written for detailed routing" $(LOGS)/5_4_repair.log
+	$(ORFS) FLOW_VARIANT=repair do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(REPAIR_RESULT)/5_route.odb $(RESULT)/5_route.odb
+	cp $(REPAIR_RESULT)/5_route.sdc $(RESULT)/5_route.sdc
 	touch $@
 
-$(FINISH_STAMP): | $(ECO_STAMP)
+$(FINISH_STAMP): | $(REPAIR_STAMP)
 	rm -f $(STAMPS)/finish-*
 	$(ORFS) do-finish do-gds
 	touch $@
 
-# HAND-OFF VIEWS
-HANDOFF := $(WORK)/handoff
-FINAL_ODB := $(RESULT)/6_final.odb
-
-handoff: finish
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	for corner in typ slow fast; do \
-	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_ODB=$(FINAL_ODB) HANDOFF_SDC=constraints/func.sdc \
-	    $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) -log $(HANDOFF)/handoff_$$corner.log scripts/handoff.tcl || exit 1; \
-	done
-	cp $(RESULT)/6_final.gds $(HANDOFF)/vdl2_demod.gds
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
-	ls -l $(HANDOFF)
+# KIT UPDATE, HAND-OFF AND PROOFS
+include mk/eco.mk mk/handoff.mk mk/proofs.mk
 
 # SIGN-OFF
 # The command runs whole, then the project's own scripts. Both always run,

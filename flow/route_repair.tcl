@@ -1,5 +1,5 @@
-# ECO ON THE ROUTED DATABASE
-# Run by 'make eco' through ORFS's run target, so that the flow's libraries,
+# REPAIR ON THE ROUTED DATABASE
+# Run by 'make repair' through ORFS's run target, so that the flow's libraries,
 # corners and settings apply. Reads 5_3_fillcell.odb, the routed and filled
 # database. Its result, routed by the flow's own step, replaces 5_route.odb
 # for the finishing stage.
@@ -15,22 +15,22 @@
 #   4. legalize the new and resized cells only, update the global routes of
 #      the touched nets, and destroy every signal wire;
 #   5. hand the database to the flow's detailed routing step (antenna
-#      repair and fill included), which 'make eco' runs as FLOW_VARIANT eco.
+#      repair and fill included), which 'make repair' runs as FLOW_VARIANT repair.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
-set eco_start [clock seconds]
-proc eco_log {message} {
-  puts "eco: \[[expr {[clock seconds] - $::eco_start}] s\] $message"
+set repair_start [clock seconds]
+proc repair_log {message} {
+  puts "repair: \[[expr {[clock seconds] - $::repair_start}] s\] $message"
 }
 
 # Sink slew target on clock nets at the slow corner. Sign-off holds clock
 # pins to 150 ps at the typical corner; the slow corner's slews are about
 # 1.3 times the typical ones on these trees (run C: 485 and 372 ps on one
 # pin), so 180 ps at the slow corner keeps about 10 ps in hand.
-set clock_slew_slow [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 0.18}]
+set clock_slew_slow [expr {[info exists ::env(REPAIR_CLOCK_SLEW)] ? $::env(REPAIR_CLOCK_SLEW) : 0.18}]
 set fanout_limit 8
 
 # PARASITICS
@@ -38,14 +38,14 @@ set fanout_limit 8
 # corner reads the extraction with its capacitance scaled by 1.12 and the
 # fast corner by 0.88 (the SPEF's C_UNIT), resistance as extracted.
 define_process_corner -ext_model_index 0 X
-set ::eco_c_scale [dict create slow 1.12 fast 0.88 typ 1.0]
-proc eco_parasitics {tag} {
+set ::repair_c_scale [dict create slow 1.12 fast 0.88 typ 1.0]
+proc repair_parasitics {tag} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  set spef $::env(RESULTS_DIR)/5_eco_$tag.spef
+  set spef $::env(RESULTS_DIR)/5_repair_$tag.spef
   write_spef $spef
   foreach corner $::env(CORNERS) {
-    set scale [dict get $::eco_c_scale $corner]
-    set corner_spef $::env(RESULTS_DIR)/5_eco_${tag}_$corner.spef
+    set scale [dict get $::repair_c_scale $corner]
+    set corner_spef $::env(RESULTS_DIR)/5_repair_${tag}_$corner.spef
     set in [open $spef]
     set out [open $corner_spef w]
     set scaled 0
@@ -59,15 +59,15 @@ proc eco_parasitics {tag} {
     close $in
     close $out
     if {!$scaled} {
-      error "eco: no '*C_UNIT 1 PF' line in $spef"
+      error "repair: no '*C_UNIT 1 PF' line in $spef"
     }
   }
   file delete $spef
-  eco_read_parasitics $tag
+  repair_read_parasitics $tag
 }
-proc eco_read_parasitics {tag} {
+proc repair_read_parasitics {tag} {
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_${tag}_$corner.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_repair_${tag}_$corner.spef
   }
 }
 
@@ -77,8 +77,8 @@ proc eco_read_parasitics {tag} {
 # all (1,001 STA-1651 warnings and a hold figure of -0.278 ns in run F's
 # first round). Those nets take placement estimates instead, merged into
 # the extraction.
-set ::eco_dir [file dirname [file normalize [info script]]]
-proc eco_changed_nets {} {
+set ::repair_dir [file dirname [file normalize [info script]]]
+proc repair_changed_nets {} {
   set changed {}
   foreach net [$::block getNets] {
     if {[$net isSpecial]} continue
@@ -102,35 +102,35 @@ proc eco_changed_nets {} {
   }
   return $changed
 }
-proc eco_merged_parasitics {} {
-  set changed [eco_changed_nets]
-  set list_file $::env(RESULTS_DIR)/5_eco_changed_nets.txt
+proc repair_merged_parasitics {} {
+  set changed [repair_changed_nets]
+  set list_file $::env(RESULTS_DIR)/5_repair_changed_nets.txt
   set handle [open $list_file w]
   puts $handle [join $changed "\n"]
   close $handle
-  estimate_parasitics -placement -spef_file $::env(RESULTS_DIR)/5_eco_estimate.spef
+  estimate_parasitics -placement -spef_file $::env(RESULTS_DIR)/5_repair_estimate.spef
   foreach corner $::env(CORNERS) {
-    set merged $::env(RESULTS_DIR)/5_eco_merged_$corner.spef
-    eco_log [exec python3 $::eco_dir/merge_spef.py $::env(RESULTS_DIR)/5_eco_before_$corner.spef \
-      $::env(RESULTS_DIR)/5_eco_estimate_$corner.spef $list_file $merged]
+    set merged $::env(RESULTS_DIR)/5_repair_merged_$corner.spef
+    repair_log [exec python3 $::repair_dir/merge_spef.py $::env(RESULTS_DIR)/5_repair_before_$corner.spef \
+      $::env(RESULTS_DIR)/5_repair_estimate_$corner.spef $list_file $merged]
     read_spef -corner $corner $merged
   }
-  eco_log "[llength $changed] changed nets take placement estimates"
+  repair_log "[llength $changed] changed nets take placement estimates"
 }
 
 # (The fanout count crashes this OpenSTA build in CheckFanouts::check;
 # fanout is left to sign-off.)
-proc eco_figures {tag} {
+proc repair_figures {tag} {
   # The timer's own unit is the second.
   set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
   set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
-  eco_log [format "%s: setup %.3f ns (%d endpoints), hold %.3f ns (%d endpoints), slew %d, capacitance %d" \
+  repair_log [format "%s: setup %.3f ns (%d endpoints), hold %.3f ns (%d endpoints), slew %d, capacitance %d" \
     $tag $setup [sta::endpoint_violation_count max] $hold [sta::endpoint_violation_count min] \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-eco_parasitics before
-eco_figures "before"
+repair_parasitics before
+repair_figures "before"
 
 # CHANGE RECORD
 # Each net's pins and each cell's place and master, to find afterwards the
@@ -159,7 +159,7 @@ foreach inst [$block getInsts] {
 # buffer). Each input over three quarters of the limit gets a buffer of its
 # own just outside the macro edge, which leaves the long wire on the
 # buffer's input.
-set macro_slew_limit [expr {[info exists ::env(ECO_MACRO_SLEW)] ? $::env(ECO_MACRO_SLEW) : 0.45}]
+set macro_slew_limit [expr {[info exists ::env(REPAIR_MACRO_SLEW)] ? $::env(REPAIR_MACRO_SLEW) : 0.45}]
 set macro_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -187,10 +187,10 @@ global_route -start_incremental
 # wires the estimates do not see: two-pin nets of 170 um span routed
 # round a macro behind xnor2_1 (3.7 ns slew), output port buffers of
 # drive 1 placed 1.4 mm from their pin (0.42 pF), SRAM outputs and inputs
-# at the far end of long wires (run D's first ECO). Each such net gets a
+# at the far end of long wires (run D's first round). Each such net gets a
 # buffer of drive 8 beside its driver, or the port buffer itself becomes
 # one of drive 8.
-set report $::env(REPORTS_DIR)/eco_electrical_before.rpt
+set report $::env(REPORTS_DIR)/repair_electrical_before.rpt
 report_check_types -max_slew -max_capacitance -violators > $report
 set handle [open $report]
 set weak_nets [dict create]
@@ -234,20 +234,20 @@ dict for {name net} $weak_nets {
   }
   insert_buffer -buffer_cell sg13g2_buf_8 -net $name \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name eco_drive_$inserted -net_name eco_drive_${inserted}_net
+    -buffer_name repair_drive_$inserted -net_name repair_drive_${inserted}_net
   incr inserted
 }
-eco_log "[dict size $weak_nets] nets over their slew or capacitance limit: $swapped port buffers made drive 8, $inserted buffers of drive 8 inserted"
+repair_log "[dict size $weak_nets] nets over their slew or capacitance limit: $swapped port buffers made drive 8, $inserted buffers of drive 8 inserted"
 
 set macro_buffers 0
 foreach entry $macro_pins {
   lassign $entry name x y
   insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [sta::find_pin $name]] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name eco_macro_$macro_buffers -net_name eco_macro_${macro_buffers}_net
+    -buffer_name repair_macro_$macro_buffers -net_name repair_macro_${macro_buffers}_net
   incr macro_buffers
 }
-eco_log "$macro_buffers SRAM inputs over $macro_slew_limit ns buffered at the macro edge"
+repair_log "$macro_buffers SRAM inputs over $macro_slew_limit ns buffered at the macro edge"
 
 # CLOCK NETS OVER THE SLEW TARGET
 # The worst sink slew of every clock net, from the extracted parasitics.
@@ -269,7 +269,7 @@ foreach net [$block getNets] {
     dict set split_nets [$net getName] $net
   }
 }
-eco_log "$clock_sinks clock sinks read; [dict size $split_nets] clock nets have a sink over $clock_slew_slow ns"
+repair_log "$clock_sinks clock sinks read; [dict size $split_nets] clock nets have a sink over $clock_slew_slow ns"
 
 # A weaker buffer is made drive 8, a drive-8 buffer gets a copy on the same
 # input for the far half of its sinks, and any other driver (a clock gate)
@@ -295,13 +295,13 @@ dict for {name net} $split_nets {
     lassign [$driver getAvgXY] found x y
     insert_buffer -buffer_cell sg13g2_buf_8 -net $name \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name eco_clkdrive_$gate_buffers -net_name eco_clkdrive_${gate_buffers}_net
+      -buffer_name repair_clkdrive_$gate_buffers -net_name repair_clkdrive_${gate_buffers}_net
     incr gate_buffers
     continue
   }
   set input_net [[$driver_inst findITerm A] getNet]
   if {[llength [$input_net getITerms]] >= $fanout_limit + 1} {
-    eco_log "clock net $name: its driver's input net has no load to spare, not split"
+    repair_log "clock net $name: its driver's input net has no load to spare, not split"
     continue
   }
   # Loads sorted along the longer side of their bounding box; the far half
@@ -313,7 +313,7 @@ dict for {name net} $split_nets {
     lappend loads [list $iterm $x $y]
   }
   if {[llength $loads] < 2} {
-    eco_log "clock net $name: one load, not split"
+    repair_log "clock net $name: one load, not split"
     continue
   }
   set xs [lmap load $loads {lindex $load 1}]
@@ -341,7 +341,7 @@ dict for {name net} $split_nets {
   # (run D: 273 ps at a copy's input placed at the far half's centre).
   set cx [expr {($cx + $driver_x) / 2}]
   set cy [expr {($cy + $driver_y) / 2}]
-  set copy_name "eco_clkcopy_$clone_count"
+  set copy_name "repair_clkcopy_$clone_count"
   set copy [odb::dbInst_create $block $buffer_master $copy_name]
   $copy setLocation [expr {int($cx)}] [expr {int($cy)}]
   $copy setPlacementStatus PLACED
@@ -358,7 +358,7 @@ dict for {name net} $split_nets {
   $driver_inst swapMaster $buffer_master
   incr clone_count
 }
-eco_log "clock nets: $upsized drivers made drive 8, $clone_count drive-8 buffers copied, $gate_buffers buffers added behind other drivers"
+repair_log "clock nets: $upsized drivers made drive 8, $clone_count drive-8 buffers copied, $gate_buffers buffers added behind other drivers"
 # REPAIRS
 # repair_design buffers by its own wire estimates: with the extraction
 # alone it takes new wires as free, and on run C's database it left the
@@ -366,29 +366,29 @@ eco_log "clock nets: $upsized drivers made drive 8, $clone_count drive-8 buffers
 # routed). It runs here on placement estimates for every net (the
 # platform's wire RC), and the extraction is read again for the timing
 # repairs.
-set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
+set slew_margin [expr {[info exists ::env(REPAIR_SLEW_MARGIN)] ? $::env(REPAIR_SLEW_MARGIN) : 10}]
 # Rerouting moves slack both ways: run E lost 0.38 ns of setup and 0.075
 # ns of hold on some paths between this round's figures and sign-off's, so
 # the repairs aim well clear of zero.
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.3}]
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.1}]
+set setup_margin [expr {[info exists ::env(REPAIR_SETUP_MARGIN)] ? $::env(REPAIR_SETUP_MARGIN) : 0.3}]
+set hold_margin [expr {[info exists ::env(REPAIR_HOLD_MARGIN)] ? $::env(REPAIR_HOLD_MARGIN) : 0.1}]
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-eco_figures "after repair_design, placement estimates"
-eco_merged_parasitics
-eco_figures "after repair_design"
+repair_figures "after repair_design, placement estimates"
+repair_merged_parasitics
+repair_figures "after repair_design"
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-eco_figures "after setup repair"
+repair_figures "after setup repair"
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-eco_figures "after hold repair"
+repair_figures "after hold repair"
 # A second pass takes up what the hold buffers cost (a few seconds here).
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-eco_merged_parasitics
+repair_merged_parasitics
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-eco_figures "after the second pass"
-report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_electrical_after_repair.rpt
+repair_figures "after the second pass"
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/repair_electrical_after.rpt
 
 # LEGALIZATION
 # Cells that the round did not add or change are held, so that only new and
@@ -440,7 +440,7 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-eco_log "[dict size $changed_cells] cells added, resized or moved; $rerouted nets to route again"
+repair_log "[dict size $changed_cells] cells added, resized or moved; $rerouted nets to route again"
 
 # ROUTING
 global_route -end_incremental
@@ -455,9 +455,9 @@ global_route -end_incremental
 # round did not touch. The flow's router stopped on both with the same
 # error (run F: output port nets with 'touched', a clock leaf net with
 # 'signal'), so 'all' stays the default.
-set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "all"}]
+set reroute [expr {[info exists ::env(REPAIR_REROUTE)] ? $::env(REPAIR_REROUTE) : "all"}]
 if {$reroute ni {all signal touched}} {
-  error "eco: ECO_REROUTE is $reroute, not all, signal or touched"
+  error "repair: REPAIR_REROUTE is $reroute, not all, signal or touched"
 }
 set destroyed 0
 if {$reroute ne "touched"} {
@@ -471,15 +471,15 @@ if {$reroute ne "touched"} {
     }
   }
 }
-eco_log "reroute $reroute: $destroyed more wires destroyed for detailed routing"
+repair_log "reroute $reroute: $destroyed more wires destroyed for detailed routing"
 # The database goes to the flow's own detailed routing step (FLOW_VARIANT
-# eco), in a session of its own as in the route stage. Routed in this
+# repair), in a session of its own as in the route stage. Routed in this
 # session instead, run D's nets came without the router's minimum-area
 # patches: sign-off's routing rules then found 16,140 Metal2, 2,302
 # Metal3 and 813 Metal4 shapes under the minimum area, where the route
 # stage's database of the same run passes.
-set out_dir $::env(ECO_OUT_DIR)
+set out_dir $::env(REPAIR_OUT_DIR)
 file mkdir $out_dir
 orfs_write_db $out_dir/5_1_grt.odb
 file copy -force $::env(RESULTS_DIR)/5_route.sdc $out_dir/5_1_grt.sdc
-eco_log "$out_dir/5_1_grt.odb written for detailed routing"
+repair_log "$out_dir/5_1_grt.odb written for detailed routing"

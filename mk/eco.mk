@@ -1,0 +1,1 @@
+# KIT-UPDATE ECO

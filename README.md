@@ -121,7 +121,7 @@ Icarus Verilog and Python 3 are required as well.
 
 | Target | What it does |
 |---|---|
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the flow stages, each redone when its inputs' content changes, results in `build/flow/`; `make eco` is the repair round on the routed database (`flow/eco.tcl`) |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make repair`, `make finish` | the flow stages, each redone when its inputs' content changes, results in `build/flow/`; `make repair` is the route repair on the routed database (`flow/route_repair.tcl`) |
 | `make handoff` | GDS, LEF, Liberty at each corner, SPEF, netlist and SDC in `build/flow/handoff/` |
 | `make signoff` | everything above, the whole `signoff run`, then the project's own scripts |
 | `make own-checks` | the project's own scripts on the final database |
