@@ -35,8 +35,8 @@ TOOLS_ID       := $(shell (openroad -version; yosys -V) 2>/dev/null | sha256sum 
 SYNTH_INPUTS   := $(RTL_FILES) constraints/func.sdc flow/config.mk scripts/banned_cells.py
 SYNTH_HASH     := $(call hash,$(SYNTH_INPUTS))$(TOOLS_ID)
 FLOOR_INPUTS   := flow/config.mk flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl flow/make_tracks.tcl
-FLOOR_HASH     := $(shell echo $(SYNTH_HASH) $(CORE_TARGET_UTILIZATION) $(CELL_GROWTH) $(call hash,$(FLOOR_INPUTS)) | sha256sum | cut -c1-16)
-PLACE_INPUTS   := flow/scan_stitch.tcl flow/place_repair.tcl
+FLOOR_HASH     := $(shell echo $(SYNTH_HASH) $(call hash,$(FLOOR_INPUTS)) | sha256sum | cut -c1-16)
+PLACE_INPUTS   := flow/port_trace.tcl flow/port_place.tcl flow/scan_stitch.tcl flow/place_repair.tcl
 PLACE_HASH     := $(shell echo $(FLOOR_HASH) $(call hash,$(PLACE_INPUTS)) | sha256sum | cut -c1-16)
 
 CTS_INPUTS     := flow/clock.tcl flow/post_cts.tcl

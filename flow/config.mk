@@ -63,18 +63,17 @@ export SYNTH_OPERATIONS_ARGS = -booth -extra-map $(FLOW_HOME)/platforms/common/l
 export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 
 # FLOORPLAN
-# The core is sized by flow/floorplan.tcl from the synthesized area. ORFS
-# needs a first outline to start from, which that script replaces.
+# The core outline is fixed in flow/setup.tcl. ORFS needs a first outline
+# to start from, which flow/floorplan.tcl replaces.
 export CORE_UTILIZATION   = 40
 export CORE_ASPECT_RATIO  = 0.625
 export CORE_MARGIN        = 10
 
-# Scan adds 17% to the synthesized cells, repair at placement 7% and the
-# tree with hold repair about 8% (1.17 x 1.07 x 1.08). The floorplan check
-# grows the placed cells by the last share to judge the final utilization.
+# The final database is held to 50%. The floorplan check grows the placed
+# cells by the share that the tree, hold repair and the route repair added
+# in runs F and G (x 1.19) to judge the final utilization.
 export CORE_TARGET_UTILIZATION = 50
-export CELL_GROWTH             = 1.35
-export TREE_GROWTH             = 1.08
+export TREE_GROWTH             = 1.19
 
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
 export IO_CONSTRAINTS     = $(PROJECT_ROOT)/flow/pins.tcl
@@ -88,6 +87,10 @@ export MACRO_PLACE_HALO = 0 0
 # Below the platform's 0.65, which leaves room in the channel for the tree
 # and hold buffers.
 export PLACE_DENSITY = 0.60
+
+# The registers next to the ports are placed by flow/port_place.tcl in bands
+# beside their pins and kept FIRM, ahead of the first placement.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/port_place.tcl
 
 # Chains are stitched by location once the cells have first positions.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl

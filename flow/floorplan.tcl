@@ -30,21 +30,21 @@ foreach wrapper {u_dl u_bb0 u_bb1 u_coef u_bb2 u_bb3 u_fft} {
 }
 
 # OUTLINE
-# Scan, the clock tree and repair add to the synthesized cells, so the core
-# is sized for the grown area at the target utilization.
-set utilization [expr {$::env(CORE_TARGET_UTILIZATION) / 100.0}]
-set growth $::env(CELL_GROWTH)
-set core_area [expr {($cell_area * $growth + $macro_area) / $utilization}]
-
+# The core is a fixed figure (derived in doc/floorplan.rst from the routed
+# frozen design), so that a rebuild keeps the outline whatever the
+# synthesized area. The synthesized area is only reported.
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
+set core_width $::plan_core_width
+set core_height $::plan_core_height
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6 ||
+    abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+  error "floorplan: the core $core_width x $core_height um is off the site grid"
+}
 
-set core_width [expr {ceil(sqrt($core_area * $::plan_aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $::plan_aspect / $row_height) * $row_height}]
-
-puts [format "floorplan: cells %.0f um2 (x %.2f), macros %.0f um2, core %.1f x %.1f um at %.0f%%" \
-  $cell_area $growth $macro_area $core_width $core_height [expr {$utilization * 100}]]
+puts [format "floorplan: cells %.0f um2 at synthesis, macros %.0f um2, core %.2f x %.2f um" \
+  $cell_area $macro_area $core_width $core_height]
 
 # NORTH STRIP CHECK
 set strip_need [expr {$::plan_strip_gap * 2}]

@@ -33,8 +33,15 @@ def group_body(text, start):
     raise ValueError("unbalanced group at offset %d" % start)
 
 
+# Comments and quoted strings are blanked to spaces of the same length, so
+# that offsets found in the mask hold in the original text.
+def masked(text):
+    return re.sub(r"/\*.*?\*/|\"[^\"\n]*\"", lambda match: re.sub(r"[^\n]", " ", match.group(0)), text, flags=re.S)
+
+
 def liberty_cells(path):
     text = re.sub(r"/\*.*?\*/", "", open(path).read(), flags=re.S)
+    headers = len(re.findall(r"\bcell\s*\(", masked(text)))
     cells = {}
     for match in re.finditer(r"\bcell\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", text):
         body = group_body(text, match.end() - 1)
@@ -52,7 +59,51 @@ def liberty_cells(path):
         stateful = re.search(r"\b(ff|latch|statetable)\s*\(", body) is not None
         tristate = "three_state" in body
         cells[match.group(1)] = dict(inputs=inputs, functions=functions, stateful=stateful, tristate=tristate)
+    if not cells or len(cells) != headers:
+        raise ValueError("%s: %d cell groups read of %d cell headers" % (path, len(cells), headers))
     return cells
+
+
+def cell_spans(text):
+    mask = masked(text)
+    if mask.count("{") != mask.count("}"):
+        raise ValueError("%d opening and %d closing braces" % (mask.count("{"), mask.count("}")))
+    spans = {}
+    for match in re.finditer(r"\bcell\s*\(([^()]*)\)\s*\{", mask):
+        name = text[match.start(1):match.end(1)].strip().strip('"')
+        end = match.end() - 1 + len(group_body(mask, match.end() - 1)) + 2
+        start = mask.rfind("\n", 0, match.start()) + 1
+        if mask[start:match.start()].strip():
+            start = match.start()
+        line_end = mask.find("\n", end)
+        if line_end >= 0 and not mask[end:line_end].strip():
+            end = line_end + 1
+        spans[name] = (start, end)
+    return spans
+
+
+def write_without(source, target, banned):
+    text = open(source).read()
+    spans = cell_spans(text)
+    removed = sorted((spans[name] for name in banned if name in spans), reverse=True)
+    for start, end in removed:
+        text = text[:start] + text[end:]
+    with open(target, "w") as out:
+        out.write(text)
+    return len(removed)
+
+
+def check_written(source, target, banned):
+    kept = set(liberty_cells(source)) - set(banned)
+    written = set(liberty_cells(target))
+    text = open(target).read()
+    left = sorted(name for name in banned if re.search(r"\b%s\b" % re.escape(name), text))
+    problems = []
+    if left:
+        problems.append("banned cells left in %s: %s" % (target, " ".join(left)))
+    if written != kept:
+        problems.append("%s lost %s and gained %s" % (target, sorted(kept - written), sorted(written - kept)))
+    return problems
 
 
 # BOOLEAN FUNCTIONS
