@@ -39,7 +39,7 @@ FLOOR_HASH     := $(shell echo $(SYNTH_HASH) $(call hash,$(FLOOR_INPUTS)) | sha2
 PLACE_INPUTS   := flow/port_trace.tcl flow/port_place.tcl flow/scan_stitch.tcl flow/place_repair.tcl
 PLACE_HASH     := $(shell echo $(FLOOR_HASH) $(call hash,$(PLACE_INPUTS)) | sha256sum | cut -c1-16)
 
-CTS_INPUTS     := flow/clock.tcl flow/post_cts.tcl
+CTS_INPUTS     := flow/clock_tree.tcl
 CTS_HASH       := $(shell echo $(PLACE_HASH) $(call hash,$(CTS_INPUTS)) | sha256sum | cut -c1-16)
 GRT_INPUTS     := flow/fastroute.tcl flow/antenna.tcl
 GRT_HASH       := $(shell echo $(CTS_HASH) $(call hash,$(GRT_INPUTS)) | sha256sum | cut -c1-16)
@@ -92,7 +92,8 @@ $(PLACE_STAMP): | $(FLOOR_STAMP)
 
 $(CTS_STAMP): | $(PLACE_STAMP)
 	rm -f $(LATER_STAMPS)
-	$(ORFS) do-cts
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_tree.tcl RUN_LOG_NAME_STEM=4_1_cts
+	$(ORFS) do-4_cts
 	touch $@
 
 $(GRT_STAMP): | $(CTS_STAMP)

@@ -59,8 +59,7 @@ export SYNTH_OPERATIONS_ARGS = -booth -extra-map $(FLOW_HOME)/platforms/common/l
 
 # The frozen design is built with the full library, so the cells that the
 # kit update bans stay usable here and are counted after every synthesis
-# (make banned). The clock tree alone keeps to drives of 8 or less.
-export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+# (make banned). The clock trees use drives of 8 or less.
 
 # FLOORPLAN
 # The core outline is fixed in flow/setup.tcl. ORFS needs a first outline
@@ -98,16 +97,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
 
 # CLOCK TREE
-# The kit's fanout limit of 8 binds the tree as well.
-export CTS_CLUSTER_SIZE  = 8
-export CTS_BUF_DISTANCE  = 100
-export PRE_CTS_TCL       = $(PROJECT_ROOT)/flow/clock.tcl
-
-# Port budgets follow the tree, so timing repair waits for the SDC to be read
-# again with the tree built.
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/post_cts.tcl
-
+# The trees are built by flow/clock_tree.tcl in place of the flow's CTS
+# step, which then repairs timing with the port budgets of the built tree.
 # A hold margin of 30 ps covers the difference to sign-off's extraction.
 export HOLD_SLACK_MARGIN = 0.03
 

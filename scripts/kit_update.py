@@ -36,12 +36,15 @@ def group_body(text, start):
 # Comments and quoted strings are blanked to spaces of the same length, so
 # that offsets found in the mask hold in the original text.
 def masked(text):
-    return re.sub(r"/\*.*?\*/|\"[^\"\n]*\"", lambda match: re.sub(r"[^\n]", " ", match.group(0)), text, flags=re.S)
+    return re.sub(r"/\*.*?\*/|\"[^\"]*\"", lambda match: re.sub(r"[^\n]", " ", match.group(0)), text, flags=re.S)
 
 
 def liberty_cells(path):
     text = re.sub(r"/\*.*?\*/", "", open(path).read(), flags=re.S)
-    headers = len(re.findall(r"\bcell\s*\(", masked(text)))
+    mask = masked(text)
+    if mask.count("{") != mask.count("}"):
+        raise ValueError("%d opening and %d closing braces" % (mask.count("{"), mask.count("}")))
+    headers = len(re.findall(r"\bcell\s*\(", mask))
     cells = {}
     for match in re.finditer(r"\bcell\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", text):
         body = group_body(text, match.end() - 1)
@@ -60,7 +63,7 @@ def liberty_cells(path):
         tristate = "three_state" in body
         cells[match.group(1)] = dict(inputs=inputs, functions=functions, stateful=stateful, tristate=tristate)
     if not cells or len(cells) != headers:
-        raise ValueError("%s: %d cell groups read of %d cell headers" % (path, len(cells), headers))
+        raise ValueError("%d cell groups read of %d cell headers" % (len(cells), headers))
     return cells
 
 
@@ -268,7 +271,10 @@ def scale_set_rc(source, target):
             value = re.search(r"-capacitance\s+(\S+)", line)
             if not value:
                 fail("no -capacitance on line %r of %s" % (line.strip(), source))
-            new_value = float(value.group(1)) * CAP_SCALE
+            try:
+                new_value = float(value.group(1)) * CAP_SCALE
+            except ValueError:
+                fail("cannot scale %r on line %r of %s" % (value.group(1), line.strip(), source))
             line = line[:value.start(1)] + "%.6E" % new_value + line[value.end(1):]
             scaled.append((layer and "Metal" + layer.group(1)) or "set_wire_rc " + wire.group(1))
         lines.append(line)
@@ -301,7 +307,10 @@ def scale_rcx_rules(source, target):
             fail("%s line %d: expected four numbers in a DIST row, got %r" % (source, number, line.strip()))
         elif inside and layer in CAP_LAYERS and kind != "RESOVER":
             spacing, coupling, fringe, resistance = fields
-            line = "%s %g %g %s\n" % (spacing, float(coupling) * CAP_SCALE, float(fringe) * CAP_SCALE, resistance)
+            try:
+                line = "%s %g %g %s\n" % (spacing, float(coupling) * CAP_SCALE, float(fringe) * CAP_SCALE, resistance)
+            except ValueError:
+                fail("%s line %d: cannot scale %r" % (source, number, line.strip()))
             counts[(layer, kind)] = counts.get((layer, kind), 0) + 1
         lines.append(line)
     with open(target, "w") as out:
@@ -310,7 +319,7 @@ def scale_rcx_rules(source, target):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Build the updated kit's cell ban and RC views.")
+    parser = argparse.ArgumentParser(description="Build the updated kit's Liberty, cell ban and RC views.")
     parser.add_argument("outdir")
     parser.add_argument("--liberty-dir", default=os.path.join(PLATFORM, "lib"))
     parser.add_argument("--set-rc", default=os.path.join(PLATFORM, "setRC.tcl"))
@@ -325,7 +334,10 @@ def main():
         liberty = os.path.join(args.liberty_dir, "sg13g2_stdcell_%s.lib" % corner)
         if not os.path.exists(liberty):
             fail("no Liberty %s" % liberty)
-        lists[corner] = find_banned(liberty)
+        try:
+            lists[corner] = find_banned(liberty)
+        except ValueError as error:
+            fail("cannot read the cells of %s: %s" % (liberty, error))
     banned = lists[CORNERS[1]]
     for corner in CORNERS:
         if sorted(lists[corner]) != sorted(banned):
@@ -347,6 +359,27 @@ def main():
     for name in sorted(banned):
         print("banned %-18s %s" % (name, banned[name]))
     print("%d cells banned, the same in the %s Liberty files" % (len(banned), ", ".join(CORNERS)))
+
+    # LIBERTY WITHOUT THE BANNED CELLS
+    os.makedirs(os.path.join(args.outdir, "lib"), exist_ok=True)
+    for corner in CORNERS:
+        name = "sg13g2_stdcell_%s.lib" % corner
+        source = os.path.join(args.liberty_dir, name)
+        target = os.path.join(args.outdir, "lib", name)
+        try:
+            removed = write_without(source, target, banned)
+            problems = check_written(source, target, banned)
+        except ValueError as error:
+            problems = ["cannot write %s: %s" % (target, error)]
+            removed = 0
+        for problem in problems:
+            print("FAIL " + problem)
+        failures += len(problems)
+        if removed != len(banned):
+            print("FAIL %s: %d of the %d banned cells removed" % (target, removed, len(banned)))
+            failures += 1
+        if not problems:
+            print("lib/%s: %d cells removed, %d left" % (name, removed, len(liberty_cells(target))))
 
     # AGREEMENT WITH THE COUNT
     sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))

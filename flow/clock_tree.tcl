@@ -1,0 +1,280 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(PROJECT_ROOT)/flow/setup.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tree_start [clock seconds]
+proc tree_log {message} {
+  puts "clock_tree: \[[expr {[clock seconds] - $::tree_start}] s\] $message"
+}
+
+# SETTINGS
+# The kit's fanout limit of 8 holds on every tree net. A clock gate drives
+# at most 4, because the kit has it at drive 1 only.
+set fanout 8
+set gate_fanout 4
+set leaf_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set tree_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set gate_master sg13g2_slgcp_1
+
+# Edges longer than this get repeaters, on every edge of their level alike,
+# so that each sink keeps the same number of stages.
+set max_edge [expr {round(350 * $dbu)}]
+
+# NODES
+# A node is a pin that a tree net drives: a register or macro clock pin, a
+# clock gate's clock pin or a tree buffer's input. It is kept as a list of
+# the iterm, its x and y, and its stage count below it.
+proc node_of {iterm level} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $iterm $x $y $level]
+}
+
+# GROUPS
+# Recursive bisection across the longer side, with the first half a whole
+# number of full groups, so that every group but one is full.
+proc split_groups {nodes size} {
+  if {[llength $nodes] <= $size} {
+    return [list $nodes]
+  }
+  set xs [lmap node $nodes {lindex $node 1}]
+  set ys [lmap node $nodes {lindex $node 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $nodes]
+  set groups [expr {int(ceil(double([llength $nodes]) / $size))}]
+  set first [expr {$size * int(ceil($groups / 2.0))}]
+  return [concat [split_groups [lrange $sorted 0 $first-1] $size] \
+    [split_groups [lrange $sorted $first end] $size]]
+}
+
+proc centroid {nodes} {
+  set x 0
+  set y 0
+  foreach node $nodes {
+    incr x [lindex $node 1]
+    incr y [lindex $node 2]
+  }
+  return [list [expr {$x / [llength $nodes]}] [expr {$y / [llength $nodes]}]]
+}
+
+# BUFFERS
+set ::buffer_count 0
+proc new_buffer {master x y clock} {
+  set block [ord::get_db_block]
+  set name "ctree_${clock}_[incr ::buffer_count]"
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc drive {driver_net nodes} {
+  foreach node $nodes {
+    set iterm [lindex $node 0]
+    $iterm disconnect
+    $iterm connect $driver_net
+  }
+}
+
+# A parent buffer for each group of nodes, with repeaters on the edges when
+# the longest edge of the level is over the limit.
+proc build_level {nodes size master clock} {
+  set parents {}
+  set groups [split_groups $nodes $size]
+  set longest 0
+  foreach group $groups {
+    lassign [centroid $group] x y
+    foreach node $group {
+      set length [expr {abs([lindex $node 1] - $x) + abs([lindex $node 2] - $y)}]
+      set longest [expr {max($longest, $length)}]
+    }
+  }
+  # Few groups (the upper levels): every edge gets the repeaters that the
+  # longest needs. Many groups: only an edge over the limit gets its own.
+  set uniform [expr {[llength $groups] <= 64}]
+  set level_repeaters [expr {$uniform ? max(0, int(ceil(double($longest) / $::max_edge)) - 1) : 0}]
+  set level [expr {[lindex $nodes 0 3] + 1 + $level_repeaters}]
+  set added 0
+  foreach group $groups {
+    lassign [centroid $group] x y
+    set parent [new_buffer $master $x $y $clock]
+    set net [[$parent findITerm X] getNet]
+    foreach node $group {
+      lassign $node iterm node_x node_y
+      set length [expr {abs($node_x - $x) + abs($node_y - $y)}]
+      set repeaters [expr {$uniform ? $level_repeaters : max(0, int(ceil(double($length) / $::max_edge)) - 1)}]
+      set feed $net
+      for {set step 1} {$step <= $repeaters} {incr step} {
+        set fraction [expr {double($step) / ($repeaters + 1)}]
+        set repeater [new_buffer $::tree_buffer \
+          [expr {round($x + ($node_x - $x) * $fraction)}] [expr {round($y + ($node_y - $y) * $fraction)}] $clock]
+        [$repeater findITerm A] connect $feed
+        set feed [[$repeater findITerm X] getNet]
+        incr added
+      }
+      drive $feed [list $node]
+    }
+    lappend parents [node_of [$parent findITerm A] $level]
+  }
+  return [list $parents $added [expr {$longest / double($::dbu)}]]
+}
+
+# Builds upwards from the nodes until at most 'top' remain.
+proc build_up {nodes top clock {extra {}}} {
+  set levels {}
+  while {[llength $nodes] > $top || [llength $extra]} {
+    set level [lindex $nodes 0 3]
+    set joining {}
+    set waiting {}
+    foreach node $extra {
+      if {[lindex $node 3] <= $level} {
+        lappend joining $node
+      } else {
+        lappend waiting $node
+      }
+    }
+    set extra $waiting
+    set nodes [concat $nodes $joining]
+    if {[llength $nodes] <= $top && ![llength $extra]} break
+    set master [expr {$level == 0 ? $::leaf_buffer : $::tree_buffer}]
+    lassign [build_level $nodes $::fanout $master $clock] nodes repeaters longest
+    lappend levels [format "%d buffers, longest edge %.0f um, %d repeaters" [llength $nodes] $longest $repeaters]
+  }
+  return [list $nodes $levels]
+}
+
+# CLOCK TREES
+# Each clock's port net is taken apart: its sinks are registers, SRAM
+# clock pins and clock gates. A gate's registers get a tree of their own,
+# the gate is moved to their centre, and it joins the clock's tree at the
+# level that matches the stages below it.
+proc is_gate {inst} {
+  return [expr {[[$inst getMaster] getName] eq $::gate_master}]
+}
+
+proc sink_nodes {net} {
+  set nodes {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend nodes [node_of $iterm 0]
+    }
+  }
+  return $nodes
+}
+
+foreach clock {core_clk smp_clk apb_clk} {
+  set port [$block findBTerm $clock]
+  set root_net [$port getNet]
+  $root_net setSigType CLOCK
+  set direct {}
+  set gates {}
+  foreach iterm [$root_net getITerms] {
+    set inst [$iterm getInst]
+    if {[is_gate $inst]} {
+      if {[[$iterm getMTerm] getName] ne "CLK"} {
+        error "clock_tree: $clock reaches [$inst getName] on [[$iterm getMTerm] getName]"
+      }
+      lappend gates $inst
+    } elseif {[string match sg13g2_buf* [[$inst getMaster] getName]] || [string match sg13g2_inv* [[$inst getMaster] getName]]} {
+      error "clock_tree: $clock already has a buffer, [$inst getName]"
+    } else {
+      lappend direct [node_of $iterm 0]
+    }
+  }
+
+  # Gated groups
+  set gate_nodes {}
+  set gate_sinks 0
+  foreach gate $gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    $gated_net setSigType CLOCK
+    set sinks [sink_nodes $gated_net]
+    foreach node $sinks {
+      if {[is_gate [[lindex $node 0] getInst]]} {
+        error "clock_tree: gate [$gate getName] drives another gate"
+      }
+    }
+    incr gate_sinks [llength $sinks]
+    lassign [centroid $sinks] x y
+    set master [$gate getMaster]
+    $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    lassign [build_up $sinks $::gate_fanout $clock] top levels
+    drive $gated_net $top
+    lappend gate_nodes [node_of [$gate findITerm CLK] [expr {[lindex $top 0 3] + 1}]]
+  }
+
+  # Clock's own tree
+  lassign [build_up $direct 1 $clock $gate_nodes] top levels
+  # Root buffer beside the pin, so that the port drives a short wire
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set core [$block getCoreArea]
+  set pin_x [expr {min(max($pin_x, [$core xMin] + 5 * $dbu), [$core xMax] - 5 * $dbu)}]
+  set pin_y [expr {min(max($pin_y, [$core yMin] + 5 * $dbu), [$core yMax] - 5 * $dbu)}]
+  set root [new_buffer $tree_buffer $pin_x $pin_y $clock]
+  set feed [[$root findITerm X] getNet]
+  lassign [lindex $top 0] iterm top_x top_y depth
+  set length [expr {abs($top_x - $pin_x) + abs($top_y - $pin_y)}]
+  set repeaters [expr {max(0, int(ceil(double($length) / $max_edge)) - 1)}]
+  for {set step 1} {$step <= $repeaters} {incr step} {
+    set fraction [expr {double($step) / ($repeaters + 1)}]
+    set repeater [new_buffer $tree_buffer \
+      [expr {round($pin_x + ($top_x - $pin_x) * $fraction)}] [expr {round($pin_y + ($top_y - $pin_y) * $fraction)}] $clock]
+    [$repeater findITerm A] connect $feed
+    set feed [[$repeater findITerm X] getNet]
+  }
+  drive $feed $top
+  [$root findITerm A] connect $root_net
+  set depth [expr {$depth + 1 + $repeaters}]
+  tree_log [format "%s: %d register and macro pins, %d gates with %d pins, %d stages from the port" \
+    $clock [llength $direct] [llength $gates] $gate_sinks $depth]
+  foreach line $levels {
+    tree_log "$clock: level $line"
+  }
+}
+
+# FANOUT
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+  if {$loads > $fanout} {
+    error "clock_tree: [$net getName] drives $loads pins"
+  }
+}
+
+# LEGALIZATION
+global_connect
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# PORT BUDGETS AFTER THE TREE
+# The SDC is read again with the tree built, so that port delays count from
+# the registers' mean clock arrival. ORFS has dropped SDC_FILE by now.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+report_clock_skew -setup
+report_clock_skew -hold
+
+# REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect
+tree_log "$::buffer_count tree buffers"
+
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc
