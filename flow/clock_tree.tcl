@@ -19,9 +19,15 @@ set leaf_buffer [[ord::get_db] findMaster sg13g2_buf_4]
 set tree_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 set gate_master sg13g2_slgcp_1
 
-# Edges longer than this get repeaters, on every edge of their level alike,
-# so that each sink keeps the same number of stages.
-set max_edge [expr {round(350 * $dbu)}]
+# Loads per driver, from the kit's clock wire (0.145 fF/um) and buffer
+# inputs. A star from the group's centre is counted, which is more than the
+# router's tree. Edges longer than the limit get repeaters.
+set wire_cap 0.145
+set pin_cap 4.0
+set leaf_load 80.0
+set buffer_load 150.0
+set gate_load 40.0
+set max_edge [expr {round(500 * $dbu)}]
 
 # NODES
 # A node is a pin that a tree net drives: a register or macro clock pin, a
@@ -38,10 +44,22 @@ proc node_of {iterm level} {
 }
 
 # GROUPS
-# Recursive bisection across the longer side, with the first half a whole
-# number of full groups, so that every group but one is full.
-proc split_groups {nodes size} {
-  if {[llength $nodes] <= $size} {
+# Recursive bisection across the longer side, until a group has at most
+# 'size' nodes and its star of wires from the centre stays under the load
+# limit. Every node still gets exactly one parent, so the stage count stays
+# even across the level. A pair that is still over the limit stays a pair
+# and gets repeaters.
+proc group_load {nodes} {
+  lassign [centroid $nodes] x y
+  set length 0
+  foreach node $nodes {
+    incr length [expr {abs([lindex $node 1] - $x) + abs([lindex $node 2] - $y)}]
+  }
+  return [expr {$length / double($::dbu) * $::wire_cap + [llength $nodes] * $::pin_cap}]
+}
+
+proc split_groups {nodes size limit} {
+  if {[llength $nodes] <= 1 || ([llength $nodes] <= $size && [group_load $nodes] <= $limit) || [llength $nodes] == 2} {
     return [list $nodes]
   }
   set xs [lmap node $nodes {lindex $node 1}]
@@ -50,10 +68,14 @@ proc split_groups {nodes size} {
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $axis $nodes]
-  set groups [expr {int(ceil(double([llength $nodes]) / $size))}]
-  set first [expr {$size * int(ceil($groups / 2.0))}]
-  return [concat [split_groups [lrange $sorted 0 $first-1] $size] \
-    [split_groups [lrange $sorted $first end] $size]]
+  if {[llength $nodes] <= 2 * $size} {
+    set first [expr {[llength $nodes] / 2}]
+  } else {
+    set groups [expr {int(ceil(double([llength $nodes]) / $size))}]
+    set first [expr {$size * int(ceil($groups / 2.0))}]
+  }
+  return [concat [split_groups [lrange $sorted 0 $first-1] $size $limit] \
+    [split_groups [lrange $sorted $first end] $size $limit]]
 }
 
 proc centroid {nodes} {
@@ -88,33 +110,25 @@ proc drive {driver_net nodes} {
   }
 }
 
-# A parent buffer for each group of nodes, with repeaters on the edges when
-# the longest edge of the level is over the limit.
-proc build_level {nodes size master clock} {
+# A parent buffer for each group of nodes. An edge over the length limit
+# gets repeaters; in a pair from the centre both edges get the same.
+proc build_level {nodes size limit master clock} {
   set parents {}
-  set groups [split_groups $nodes $size]
+  set groups [split_groups $nodes $size $limit]
   set longest 0
-  foreach group $groups {
-    lassign [centroid $group] x y
-    foreach node $group {
-      set length [expr {abs([lindex $node 1] - $x) + abs([lindex $node 2] - $y)}]
-      set longest [expr {max($longest, $length)}]
-    }
-  }
-  # Few groups (the upper levels): every edge gets the repeaters that the
-  # longest needs. Many groups: only an edge over the limit gets its own.
-  set uniform [expr {[llength $groups] <= 64}]
-  set level_repeaters [expr {$uniform ? max(0, int(ceil(double($longest) / $::max_edge)) - 1) : 0}]
-  set level [expr {[lindex $nodes 0 3] + 1 + $level_repeaters}]
   set added 0
+  set level [expr {[lindex $nodes 0 3] + 1}]
   foreach group $groups {
     lassign [centroid $group] x y
     set parent [new_buffer $master $x $y $clock]
     set net [[$parent findITerm X] getNet]
+    set group_repeaters 0
     foreach node $group {
       lassign $node iterm node_x node_y
       set length [expr {abs($node_x - $x) + abs($node_y - $y)}]
-      set repeaters [expr {$uniform ? $level_repeaters : max(0, int(ceil(double($length) / $::max_edge)) - 1)}]
+      set longest [expr {max($longest, $length)}]
+      set repeaters [expr {max(0, int(ceil(double($length) / $::max_edge)) - 1)}]
+      set group_repeaters [expr {max($group_repeaters, $repeaters)}]
       set feed $net
       for {set step 1} {$step <= $repeaters} {incr step} {
         set fraction [expr {double($step) / ($repeaters + 1)}]
@@ -126,15 +140,16 @@ proc build_level {nodes size master clock} {
       }
       drive $feed [list $node]
     }
-    lappend parents [node_of [$parent findITerm A] $level]
+    lappend parents [node_of [$parent findITerm A] [expr {$level + $group_repeaters}]]
   }
-  return [list $parents $added [expr {$longest / double($::dbu)}]]
+  return [list $parents $added [expr {$longest / double($::dbu)}] [llength $groups]]
 }
 
-# Builds upwards from the nodes until at most 'top' remain.
-proc build_up {nodes top clock {extra {}}} {
+# Builds upwards from the nodes until at most 'top' remain within the
+# driver's load. Waiting nodes (clock gates) join at their own level.
+proc build_up {nodes top top_limit clock {extra {}}} {
   set levels {}
-  while {[llength $nodes] > $top || [llength $extra]} {
+  while {1} {
     set level [lindex $nodes 0 3]
     set joining {}
     set waiting {}
@@ -147,10 +162,13 @@ proc build_up {nodes top clock {extra {}}} {
     }
     set extra $waiting
     set nodes [concat $nodes $joining]
-    if {[llength $nodes] <= $top && ![llength $extra]} break
-    set master [expr {$level == 0 ? $::leaf_buffer : $::tree_buffer}]
-    lassign [build_level $nodes $::fanout $master $clock] nodes repeaters longest
-    lappend levels [format "%d buffers, longest edge %.0f um, %d repeaters" [llength $nodes] $longest $repeaters]
+    if {[llength $nodes] <= $top && [group_load $nodes] <= $top_limit && ![llength $extra]} break
+    if {$level == 0} {
+      lassign [build_level $nodes $::fanout $::leaf_load $::leaf_buffer $clock] nodes repeaters longest groups
+    } else {
+      lassign [build_level $nodes $::fanout $::buffer_load $::tree_buffer $clock] nodes repeaters longest groups
+    }
+    lappend levels [format "level %d: %d buffers, longest edge %.0f um, %d repeaters" $level $groups $longest $repeaters]
   }
   return [list $nodes $levels]
 }
@@ -210,13 +228,13 @@ foreach clock {core_clk smp_clk apb_clk} {
     lassign [centroid $sinks] x y
     set master [$gate getMaster]
     $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-    lassign [build_up $sinks $::gate_fanout $clock] top levels
+    lassign [build_up $sinks $::gate_fanout $::gate_load $clock] top levels
     drive $gated_net $top
     lappend gate_nodes [node_of [$gate findITerm CLK] [expr {[lindex $top 0 3] + 1}]]
   }
 
   # Clock's own tree
-  lassign [build_up $direct 1 $clock $gate_nodes] top levels
+  lassign [build_up $direct 1 1e9 $clock $gate_nodes] top levels
   # Root buffer beside the pin, so that the port drives a short wire
   set pin_box [[lindex [$port getBPins] 0] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -242,7 +260,7 @@ foreach clock {core_clk smp_clk apb_clk} {
   tree_log [format "%s: %d register and macro pins, %d gates with %d pins, %d stages from the port" \
     $clock [llength $direct] [llength $gates] $gate_sinks $depth]
   foreach line $levels {
-    tree_log "$clock: level $line"
+    tree_log "$clock: $line"
   }
 }
 

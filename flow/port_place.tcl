@@ -15,24 +15,24 @@ proc macro_inside {wrapper} {
 # OCCUPIED SITES
 # Macros, their halos and the fixed cells are taken out of every row, so
 # that the registers land on free, legal sites and need no legalization.
-set core [$block getCoreArea]
+set ::core [$block getCoreArea]
 set site [[lindex [$block getRows] 0] getSite]
-set site_width [$site getWidth]
-set row_height [$site getHeight]
-set row_orient [dict create]
+set ::site_width [$site getWidth]
+set ::row_height [$site getHeight]
+set ::row_orient [dict create]
 foreach row [$block getRows] {
-  dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+  dict set ::row_orient [lindex [$row getOrigin] 1] [$row getOrient]
 }
-set taken {}
+set ::taken {}
 foreach inst [$block getInsts] {
   if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend ::taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  lappend ::taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
 proc site_free {x y width} {
@@ -118,7 +118,7 @@ proc place_band {registers edge low high} {
 
 # Registers stand at most this far from their edge; rows that a halo
 # fills that far are skipped.
-set band_depth [expr {round(40 * $dbu)}]
+set ::band_depth [expr {round(40 * $dbu)}]
 set halo [expr {round($::plan_channel_halo * $dbu)}]
 set coef [[macro_inside u_coef] getBBox]
 set bb0 [[macro_inside u_bb0] getBBox]

@@ -1,5 +1,4 @@
 #!/bin/bash
-# Feeds scripts/kit_update.py broken copies of the kit's views and expects each to fail.
 set -u
 cd "$(dirname "$0")/../.."
 

@@ -49,12 +49,16 @@ design -copy-from mutant -as mutant mutant
 miter -equiv -flatten gold mutant miter
 hierarchy -top miter
 ${PROOF_CLOCKS:-async2sync}
+techmap
+opt -fast -nodffe -nosdff
 dffunmap
-opt -fast
+aigmap
+setundef -zero -init
+opt_clean
 stat
 write_aiger -zinit $out/miter.aig
 YOSYS
-yosys -q -l "$out/miter.log" "$out/miter.ys" > /dev/null || { echo "PROOF FAIL $name: miter not built, see $out/miter.log"; exit 1; }
+yosys -q -l "$out/miter.log" "$out/miter.ys" > /dev/null 2>&1 || { echo "PROOF FAIL $name: miter not built, see $out/miter.log"; exit 1; }
 
 # PROOF
 start=$(date +%s)
@@ -62,7 +66,7 @@ timeout "$limit" yosys-abc -c "read_aiger $out/miter.aig; strash; dprove -v" > "
 seconds=$(( $(date +%s) - start ))
 if grep -q "Networks are equivalent" "$out/dprove.log"; then
   echo "PROOF PASS $name: equivalent to the RTL ($seconds s)"
-elif grep -q "NOT EQUIVALENT" "$out/dprove.log"; then
+elif grep -qi "networks are not equivalent" "$out/dprove.log"; then
   echo "PROOF FAIL $name: not equivalent, see $out/dprove.log ($seconds s)"
   exit 1
 else
