@@ -30,9 +30,9 @@ set gate_load 40.0
 set max_edge [expr {round(500 * $dbu)}]
 
 # NODES
-# A node is a pin that a tree net drives: a register or macro clock pin, a
-# clock gate's clock pin or a tree buffer's input. It is kept as a list of
-# the iterm, its x and y, and its stage count below it.
+# A node is a pin that a tree net drives (a register or macro clock pin, a
+# clock gate's clock pin or a tree buffer's input), kept as its iterm, x, y
+# and the number of stages below it.
 proc node_of {iterm level} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
@@ -111,7 +111,7 @@ proc drive {driver_net nodes} {
 }
 
 # A parent buffer for each group of nodes. An edge over the length limit
-# gets repeaters; in a pair from the centre both edges get the same.
+# gets repeaters, and in a pair from the centre both edges get the same.
 proc build_level {nodes size limit master clock} {
   set parents {}
   set groups [split_groups $nodes $size $limit]
@@ -288,6 +288,9 @@ report_clock_skew -setup
 report_clock_skew -hold
 
 # REPAIR
+# Setup is repaired to the 0.3 ns that the frozen design keeps at the slow
+# corner for the kit update, on placement estimates.
+set ::env(SETUP_SLACK_MARGIN) 0.3
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -54,6 +54,8 @@ set core_height [expr {$core_ury - $core_lly}]
 set aspect [expr {$core_width / $core_height}]
 verdict [expr {abs($aspect - $::plan_aspect) <= 0.01}] \
   [format "core %.1f x %.1f um, aspect %.3f:1 with the long side east-west" $core_width $core_height $aspect]
+verdict [expr {abs($core_width - $::plan_core_width) < 0.005 && abs($core_height - $::plan_core_height) < 0.005}] \
+  [format "core matches the fixed outline %.2f x %.2f um" $::plan_core_width $::plan_core_height]
 
 # UTILIZATION
 # The tree and hold repair are still to come at placement, so the placed

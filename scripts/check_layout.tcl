@@ -28,8 +28,9 @@ set die [$block getDieArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 set aspect [expr {$core_width / $core_height}]
-verdict [expr {$aspect >= 1.5 && $aspect <= 1.7}] \
-  [format "core %.2f x %.2f um, aspect %.3f:1 east-west, limits 1.5 to 1.7" $core_width $core_height $aspect]
+verdict [expr {abs($core_width - $::plan_core_width) < 0.005 && abs($core_height - $::plan_core_height) < 0.005}] \
+  [format "core %.2f x %.2f um, aspect %.3f:1 east-west, fixed outline %.2f x %.2f um" \
+    $core_width $core_height $aspect $::plan_core_width $::plan_core_height]
 
 # UTILIZATION
 # Fill is left out. Every other cell counts, antenna diodes and tree buffers included.
@@ -47,8 +48,8 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-verdict [expr {$utilization >= 45.0 && $utilization <= 55.0}] \
-  [format "utilization %.1f%% (%d cells %.0f um2, macros %.0f um2), target 50%%, limits 45%% to 55%%" \
+verdict [expr {$utilization >= 48.0 && $utilization <= 52.0}] \
+  [format "utilization %.1f%% (%d cells %.0f um2, macros %.0f um2), target 50%% within 2 points" \
     $utilization $cells $cell_area $macro_area]
 
 # MACROS
@@ -63,7 +64,48 @@ foreach wrapper {u_dl u_bb0 u_bb1 u_coef u_bb2 u_bb3} {
 }
 verdict [expr {[dict size $boxes] == 6}] "strip macros found: [dict keys $boxes]"
 if {[dict size $boxes] != 6} {
-  puts "check_layout: $failures failed"
+  # PORT WIRES
+# The registers next to each interface's ports stand in a band 40 um deep
+# beside the pins (flow/port_place.tcl). The distance from each port's pin
+# to its first or last register is held to the band depth and a row pitch
+# of spread, plus the pin placer's freedom along the edge.
+source $project/flow/port_trace.tcl
+set port_wire_limit 150.0
+foreach interface {smp_ cap_in_ cap_out_ sym_ apb_} {
+  set longest 0.0
+  set longest_name ""
+  set ports 0
+  set lonely {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match "${interface}*" $name] || [string match *_clk $name] || [string match *_rst_n $name]} continue
+    if {![llength [$bterm getBPins]]} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set registers [port_registers $bterm]
+    if {![llength $registers]} {
+      if {[$bterm getNet] ne "NULL" && [llength [[$bterm getNet] getITerms]]} {
+        lappend lonely $name
+      }
+      continue
+    }
+    incr ports
+    foreach inst $registers {
+      set cell [$inst getBBox]
+      set distance [um [expr {abs(([$cell xMin] + [$cell xMax]) / 2 - $pin_x) + abs(([$cell yMin] + [$cell yMax]) / 2 - $pin_y)}]]
+      if {$distance > $longest} {
+        set longest $distance
+        set longest_name "$name to [$inst getName]"
+      }
+    }
+  }
+  verdict [expr {$ports > 0 && ![llength $lonely] && $longest <= $port_wire_limit}] \
+    [format "%s ports: %d with registers, longest pin to register %.1f um (%s), limit %.0f um, %d connected ports without a register %s" \
+      $interface $ports $longest $longest_name $port_wire_limit [llength $lonely] [lrange $lonely 0 4]]
+}
+
+puts "check_layout: $failures failed"
   exit 1
 }
 lassign [dict get $boxes u_coef] coef_x1 coef_y1 coef_x2 coef_y2
@@ -131,6 +173,47 @@ foreach bterm [$block getBTerms] {
 }
 verdict [expr {$pins > 0 && ![llength $wrong]}] \
   "$pins signal pins on their edges, regions and layers, [llength $wrong] wrong [lrange $wrong 0 4]"
+
+# PORT WIRES
+# The registers next to each interface's ports stand in a band 40 um deep
+# beside the pins (flow/port_place.tcl). The distance from each port's pin
+# to its first or last register is held to the band depth and a row pitch
+# of spread, plus the pin placer's freedom along the edge.
+source $project/flow/port_trace.tcl
+set port_wire_limit 150.0
+foreach interface {smp_ cap_in_ cap_out_ sym_ apb_} {
+  set longest 0.0
+  set longest_name ""
+  set ports 0
+  set lonely {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match "${interface}*" $name] || [string match *_clk $name] || [string match *_rst_n $name]} continue
+    if {![llength [$bterm getBPins]]} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set registers [port_registers $bterm]
+    if {![llength $registers]} {
+      if {[$bterm getNet] ne "NULL" && [llength [[$bterm getNet] getITerms]]} {
+        lappend lonely $name
+      }
+      continue
+    }
+    incr ports
+    foreach inst $registers {
+      set cell [$inst getBBox]
+      set distance [um [expr {abs(([$cell xMin] + [$cell xMax]) / 2 - $pin_x) + abs(([$cell yMin] + [$cell yMax]) / 2 - $pin_y)}]]
+      if {$distance > $longest} {
+        set longest $distance
+        set longest_name "$name to [$inst getName]"
+      }
+    }
+  }
+  verdict [expr {$ports > 0 && ![llength $lonely] && $longest <= $port_wire_limit}] \
+    [format "%s ports: %d with registers, longest pin to register %.1f um (%s), limit %.0f um, %d connected ports without a register %s" \
+      $interface $ports $longest $longest_name $port_wire_limit [llength $lonely] [lrange $lonely 0 4]]
+}
 
 puts "check_layout: $failures failed"
 if {$failures} {

@@ -35,7 +35,10 @@ switch $::env(DAMAGE_KIND) {
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] getType] eq "BLOCK"} {
         lassign [$inst getLocation] x y
+        set status [$inst getPlacementStatus]
+        $inst setPlacementStatus PLACED
         $inst setLocation [expr {$x + 480}] $y
+        $inst setPlacementStatus $status
         puts "moved [$inst getName] from $x $y to [expr {$x + 480}] $y"
         break
       }
