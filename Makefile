@@ -36,7 +36,7 @@ SYNTH_INPUTS   := $(RTL_FILES) constraints/func.sdc flow/config.mk scripts/banne
 SYNTH_HASH     := $(call hash,$(SYNTH_INPUTS))$(TOOLS_ID)
 FLOOR_INPUTS   := flow/config.mk flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl flow/make_tracks.tcl
 FLOOR_HASH     := $(shell echo $(SYNTH_HASH) $(call hash,$(FLOOR_INPUTS)) | sha256sum | cut -c1-16)
-PLACE_INPUTS   := flow/port_trace.tcl flow/port_place.tcl flow/scan_stitch.tcl flow/place_repair.tcl
+PLACE_INPUTS   := flow/port_trace.tcl flow/port_place.tcl flow/port_release.tcl flow/scan_stitch.tcl flow/place_repair.tcl
 PLACE_HASH     := $(shell echo $(FLOOR_HASH) $(call hash,$(PLACE_INPUTS)) | sha256sum | cut -c1-16)
 
 CTS_INPUTS     := flow/clock_tree.tcl

@@ -10,40 +10,39 @@ and runs on ORFS up to the placed database (``make place``).
 Outline
 -------
 
-The core is sized in ``flow/floorplan.tcl`` from the synthesized netlist,
-after ORFS has removed the buffers that ABC inserted. The core is sized for the area
-that the cells will have once scan, the clock tree and repair are in, so
-that the finished block sits at the target utilization:
+The outline is fixed. ``flow/setup.tcl`` holds the core as two figures,
+and ``flow/floorplan.tcl`` builds exactly that core whatever the
+synthesized area, so that a rebuild and the kit-update ECO keep it. The
+figures come from the routed frozen design of runs F and G at RTL freeze:
 
-* Scan flops take 63.5 um2 where a plain flop takes 49.0 um2. With 12,667
-  flops that adds 17% to the synthesized cells.
-* Repair at placement added 7% in the first full run.
-* The clock tree and hold repair are expected to add about 8% more.
+=============================================  ==============
+Quantity                                       Value
+=============================================  ==============
+Cells at synthesis, after ABC buffer removal   1,008,026 um2
+Cells in the final database (75,420)           1,490,557 um2
+Growth, synthesis to final database            x 1.479
+Macros                                         775,928 um2
+Cells and macros                               2,266,485 um2
+Core area at 50%                               4,532,970 um2
+Width at 1.6:1, rounded to sites (0.48 um)     2,693.28 um
+Height, rounded to rows (3.78 um)              1,682.10 um
+Core area                                      4,530,365 um2
+Aspect                                         1.601:1
+Die, with the margins below                    2,713.44 x 1,704.78 um
+Die area                                       4,625,800 um2
+=============================================  ==============
 
-This gives a growth factor of 1.17 x 1.07 x 1.08 = 1.35 (``CELL_GROWTH``).
-With the current RTL:
+The margin between die and core is 10.08 um at the sides and 11.34 um at
+top and bottom, which is the 10 um asked for, rounded to sites and rows.
+There is no core ring, because the supply enters on TopMetal1 stripes.
+The die stays inside the limits of 4,450,000 to 4,810,000 um2, which are
+this design at 52% and 48%.
 
-=============================  ==============
-Quantity                       Value
-=============================  ==============
-Cells after buffer removal     1,078,176 um2
-Cells with growth (x 1.35)     1,455,538 um2
-Macros                         775,928 um2
-Target utilization             50%
-Core area asked for            4,462,932 um2
-Core (width x height)          2,672.6 x 1,670.8 um
-Die (width x height)           2,692.8 x 1,693.4 um
-=============================  ==============
-
-The width is rounded up to whole sites (0.48 um) and the height to whole
-rows (3.78 um), which gives 4,465,340 um2 and an aspect of 1.600:1. The margin between die and core is
-10.08 um at the sides and 11.34 um at top and bottom, which is the 10 um
-asked for, rounded to sites and rows. There is no core ring, because the
-supply enters on TopMetal1 stripes.
-
-The macros are 0.776 mm2 and the cells 1.45 mm2 at the end, against the
-0.75 mm2 planned. The core is therefore larger than the 2,230 x 1,390 um of
-the first estimate.
+The growth covers scan flops, repair at placement, the clock tree, hold
+buffers and the route repair. A new tree or repair changes the final area
+a little, so the layout check holds the final database to 50% within 2
+points, and the floorplan check grows the placed cells by the share that
+the stages after placement added in runs F and G (x 1.19).
 
 Macro strips
 ------------
@@ -66,12 +65,11 @@ Channel    u_fft    MX (pins N)    40 um, at mid-height
 
 The north strip needs 416.64 + 20 + 784.48 + 20 + 784.48 = 2,025.6 um.
 ``flow/floorplan.tcl`` stops the run with an error if the core is narrower,
-which at 50% happens below 0.51 mm2 of grown cells (a core of
-2,564,410 um2). The east end of
-both strips leaves 647.0 um of core free for cells.
+which the fixed core clears by 667.68 um. That east end of both strips is
+free for cells.
 
-The channel between the strips is 1,670.8 - 2 x 191.34 = 1,288.1 um high,
-and 1,208.1 um of it is free of halos. ``u_fft`` spans 40 to 824.5 um from
+The channel between the strips is 1,682.10 - 2 x 191.34 = 1,299.4 um high,
+and 1,219.4 um of it is free of halos. ``u_fft`` spans 40 to 824.5 um from
 the west core edge, with the logic that reads it to its east.
 
 Halos
@@ -116,6 +114,33 @@ North    ``core_rst_n``, ``scan_*``                east of ``u_bb1``
 ``core_clk`` is fixed at the centre of the gap, 1,231.12 um from the west
 core edge, on Metal2. Horizontal pins use Metal3 and vertical pins Metal2.
 
+Port registers
+--------------
+
+The registers that take an interface's inputs or drive its outputs are
+placed beside its pins before the first global placement
+(``flow/port_place.tcl``) and held FIRM through global placement. Repair
+may then resize them, so ``flow/port_release.tcl`` makes them movable and
+detailed placement legalizes them where they stand. They are found from
+each port through at most three cells of logic, never through a clock gate:
+
+=====================================  ======  ===============================
+Registers                              Edge    Band
+=====================================  ======  ===============================
+sample register (``smp_*``), capture   West    40 um deep, over the channel
+stage 1 (``cap_in_*``)                         height
+capture stage 2 (``cap_out_*``),       East    40 um deep, over the channel
+symbol output (``sym_*``)                      height
+APB request, read data and response    South   12 rows, between ``u_coef``
+(``apb_*``)                                    and ``u_bb2``
+=====================================  ======  ===============================
+
+The registers of a band are spread evenly over its rows and sit on free
+sites. The pin placer then puts each pin
+next to its register. The layout check holds the distance from every pin to
+its register to 150 um, the band depth plus the pin placer's freedom along
+the edge.
+
 Power grid
 ----------
 
@@ -148,24 +173,35 @@ The pitch is that of one net. VDD and VSS stripes alternate at half of it.
 Clock tree
 ----------
 
-The tree is not built yet. Its settings are in ``flow/config.mk`` and the
-two clock hooks:
+The three trees are built by ``flow/clock_tree.tcl`` in place of the flow's
+tree builder. The script finds every sink from the clock port by query and
+builds the tree upwards from the sinks:
 
-* Fanout of 8 at most, which is the kit's limit, so ``CTS_CLUSTER_SIZE`` is
-  8. ``CTS_BUF_DISTANCE`` is 100 um.
-* No ``sg13g2_buf_16`` or ``sg13g2_inv_16`` anywhere. They are in
-  ``DONT_USE_CELLS`` with the other banned cells.
-* ``flow/clock.tcl`` takes the SRAM clock pins off ``core_clk`` before the
-  tree is built, and ``flow/post_cts.tcl`` connects each to the nearest
-  register leaf afterwards. Otherwise the tree builder gives the SRAMs a
-  macro tree of their own that is clocked ahead of the registers.
-* The port budgets count from the registers' mean clock arrival, so the SDC
-  is read again after the tree with ``::clock_tree_built`` set, and timing
-  repair runs only then (``SKIP_CTS_REPAIR_TIMING``).
+* The sinks of a clock are its register clock pins, the SRAM clock pins and
+  the clock pins of its gates. A gate's own registers get a tree of their
+  own first. The gate is then moved to the centre of its registers, and it
+  joins its clock's tree at the level that matches the stages below it, so
+  that gated and ungated registers see the same number of stages.
+* Each level groups the nodes below it by recursive bisection across the
+  longer side. A group holds at most 8 nodes, which is the kit's fanout
+  limit, and at most 80 fF (leaf, ``sg13g2_buf_4``) or 150 fF (above,
+  ``sg13g2_buf_8``) of star wire from its centre at 0.145 fF/um plus 4 fF
+  a pin. A gate (``sg13g2_slgcp_1``, drive 1) drives at most 4 nodes and
+  40 fF. A buffer is placed at the centre of each group.
+* An edge over 500 um gets repeaters. Long edges occur only in the upper
+  levels, where a pair from its centre gets the same repeaters on both
+  edges.
+* The root buffer stands beside the pin. ``core_clk`` enters from the north
+  gap and runs south into the channel, ``smp_clk`` enters on the west edge
+  and ``apb_clk`` on the south edge.
+* The SRAM clock pins are sinks of the leaf level like the registers. Their
+  read-data registers are in the wrapper next to the macro's pins, so they
+  share leaf groups and arrive within the leaf spread.
+* No drive-16 buffer or inverter is used.
 
-``core_clk`` enters from the north gap and runs south into the channel.
-``smp_clk`` enters on the west edge next to the sample register, and
-``apb_clk`` on the south edge next to the APB slave.
+The port budgets count from the registers' mean clock arrival, so the SDC is
+read again after the tree with ``::clock_tree_built`` set, and timing repair
+runs only then, with 0.3 ns of setup margin on placement estimates.
 
 Scan
 ----

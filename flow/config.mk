@@ -88,8 +88,10 @@ export MACRO_PLACE_HALO = 0 0
 export PLACE_DENSITY = 0.60
 
 # The registers next to the ports are placed by flow/port_place.tcl in bands
-# beside their pins and kept FIRM, ahead of the first placement.
+# beside their pins and held FIRM through global placement, then released
+# so that repair can resize them and detailed placement legalize them.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/port_place.tcl
+export POST_GLOBAL_PLACE_TCL        = $(PROJECT_ROOT)/flow/port_release.tcl
 
 # Chains are stitched by location once the cells have first positions.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl

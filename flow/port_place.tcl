@@ -83,7 +83,7 @@ proc place_band {registers edge low high} {
       set x [$core xMax]
       set step [expr {-$::site_width}]
     } else {
-      set x $low
+      set x [expr {[$core xMin] + int(ceil(double($low - [$core xMin]) / $::site_width)) * $::site_width}]
       set step $::site_width
     }
     set in_row 0

@@ -1,16 +1,31 @@
 #!/bin/bash
-# Runs the project's own sign-off scripts on the final database after the signoff command.
 set -u
 cd "$(dirname "$0")/.."
 
-RESULT=${RESULT:-build/flow/results/ihp-sg13g2/vdl2_demod/base}
-OUT=${OWN_OUT:-build/own_checks}
+RESULTS=build/flow/results/ihp-sg13g2/vdl2_demod
+FROZEN_ODB=${FROZEN_ODB:-$RESULTS/base/6_final.odb}
+DATABASE=${OWN_DATABASE:-frozen}
+case $DATABASE in
+  frozen)
+    RESULT=${RESULT:-$RESULTS/base}
+    OUT=${OWN_OUT:-build/own_checks}
+    ;;
+  eco)
+    RESULT=${RESULT:-$RESULTS/eco}
+    OUT=${OWN_OUT:-build/own_checks_eco}
+    ;;
+  *)
+    echo "FAIL own checks: OWN_DATABASE is $DATABASE, neither frozen nor eco"
+    exit 1
+    ;;
+esac
 THREADS=${NUM_CORES:-4}
 ODB=$RESULT/6_final.odb
 rm -rf "$OUT"
 mkdir -p "$OUT"
 
 failed=0
+reported=0
 summary=()
 
 run_check() {
@@ -23,7 +38,26 @@ run_check() {
   if [ $status -eq 0 ] && ! grep -q "^FAIL" "$OUT/$name.log"; then
     summary+=("$(printf 'PASS  %-28s %5d s' "$name" "$seconds")")
   else
-    summary+=("$(printf 'FAIL  %-28s %5d s  %s' "$name" "$seconds" "$(grep -m1 '^FAIL' "$OUT/$name.log")")")
+    local reason=$(grep -m1 '^FAIL' "$OUT/$name.log" || echo "exit $status: $(tail -n 1 "$OUT/$name.log")")
+    summary+=("$(printf 'FAIL  %-28s %5d s  %s' "$name" "$seconds" "$reason")")
+    failed=$((failed + 1))
+  fi
+}
+
+# The script's verdicts stand as figures only. It fails if it stops before
+# the line that ends its run.
+report_check() {
+  local name=$1 last_line=$2
+  shift 2
+  local start=$(date +%s)
+  "$@" > "$OUT/$name.log" 2>&1
+  local seconds=$(( $(date +%s) - start ))
+  if grep -q "$last_line" "$OUT/$name.log"; then
+    local figures=$(grep -E '^(PASS|FAIL) ' "$OUT/$name.log" | cut -d' ' -f2- | paste -sd';' | sed 's/;/; /g')
+    summary+=("$(printf 'REPORT %-27s %5d s  %s' "$name" "$seconds" "$figures")")
+    reported=$((reported + 1))
+  else
+    summary+=("$(printf 'FAIL  %-28s %5d s  %s' "$name" "$seconds" "no '$last_line' line, so the run did not finish")")
     failed=$((failed + 1))
   fi
 }
@@ -47,11 +81,23 @@ for mode in func shift; do
 done
 
 # KIT UPDATE
+# The frozen database was built with the full library, so its timing on the
+# updated RC and its banned instances are reported. The ECO database must
+# pass them.
 run_check kit_update python3 scripts/kit_update.py "$OUT/kit_update"
 for corner in slow fast; do
-  openroad_check "update_timing_$corner" scripts/check_update_timing.tcl CHECK_ODB="$ODB" CHECK_CORNER=$corner KIT_DIR="$OUT/kit_update"
+  if [ "$DATABASE" = eco ]; then
+    openroad_check "update_timing_$corner" scripts/check_update_timing.tcl CHECK_ODB="$ODB" CHECK_CORNER=$corner KIT_DIR="$OUT/kit_update"
+  else
+    report_check "update_timing_$corner" "^check_update_timing: [0-9]* failed" \
+      env CHECK_ODB="$ODB" CHECK_CORNER=$corner KIT_DIR="$OUT/kit_update" openroad -no_init -no_splash -exit -threads "$THREADS" scripts/check_update_timing.tcl
+  fi
 done
+if [ "$DATABASE" = eco ]; then
+  run_check eco_count openroad -python -no_init -no_splash -threads "$THREADS" scripts/eco_count.py \
+    --frozen "$FROZEN_ODB" --eco "$ODB" --kit "$OUT/kit_update"
+fi
 
 printf '%s\n' "${summary[@]}" | tee "$OUT/summary.txt"
-echo "own checks: $(( ${#summary[@]} - failed )) passed, $failed failed" | tee -a "$OUT/summary.txt"
+echo "own checks on the $DATABASE database: $(( ${#summary[@]} - failed - reported )) passed, $failed failed, $reported reported" | tee -a "$OUT/summary.txt"
 [ $failed -eq 0 ]

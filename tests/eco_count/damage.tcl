@@ -61,6 +61,27 @@ switch $::env(DAMAGE_KIND) {
       break
     }
   }
+  pin_swap {
+    # Two signal pins exchange places, so that the edge holds them in the other order.
+    set ports {}
+    foreach port [$block getBTerms] {
+      if {[$port getSigType] eq "SIGNAL" && [llength $ports] < 2} {
+        lappend ports $port
+      }
+    }
+    set shapes {}
+    foreach port $ports {
+      set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+      lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach port $ports shape [lreverse $shapes] {
+      odb::dbBPin_destroy [lindex [$port getBPins] 0]
+      set pin [odb::dbBPin_create $port]
+      odb::dbBox_create $pin {*}$shape
+      $pin setPlacementStatus PLACED
+    }
+    puts "moved [[lindex $ports 0] getName] and [[lindex $ports 1] getName] to each other's place"
+  }
   changes {
     # Known numbers of each kind of change: 9,000 resizes, 50 changes of
     # function, 20 removals and 30 additions.
@@ -77,6 +98,21 @@ switch $::env(DAMAGE_KIND) {
       odb::dbInst_create $block $buffer damage_added_$index
     }
     puts "resized $resized, function changed $refunctioned, removed $removed, added 30"
+  }
+  unbanned {
+    # Every banned instance is removed. The copy has lost their logic, so it
+    # serves only the count.
+    set list [open $::env(DAMAGE_KIT)/dont_use.txt]
+    set banned [split [string trim [read $list]]]
+    close $list
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] in $banned} {
+        odb::dbInst_destroy $inst
+        incr removed
+      }
+    }
+    puts "removed $removed banned instances"
   }
   default {
     puts "FAIL damage: unknown kind $::env(DAMAGE_KIND)"

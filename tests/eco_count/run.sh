@@ -38,9 +38,9 @@ expect_failure() {
 
 damage() {
   local kind=$1
-  DAMAGE_IN=$FROZEN DAMAGE_OUT=$TEST_DIR/$kind.odb DAMAGE_KIND=$kind \
+  DAMAGE_IN=$FROZEN DAMAGE_OUT=$TEST_DIR/$kind.odb DAMAGE_KIND=$kind DAMAGE_KIT=$TEST_DIR/kit \
     openroad -no_init -no_splash -exit -threads "$THREADS" tests/eco_count/damage.tcl > "$TEST_DIR/damage_$kind.log" 2>&1
-  verdict $? "$kind copy written: $(grep -m1 -E '^(moved|resized|FAIL)' "$TEST_DIR/damage_$kind.log")"
+  verdict $? "$kind copy written: $(grep -m1 -E '^(moved|resized|removed|FAIL)' "$TEST_DIR/damage_$kind.log")"
 }
 
 [ -f "$FROZEN" ] || { echo "FAIL no frozen database $FROZEN"; exit 1; }
@@ -64,6 +64,10 @@ damage pin
 count pin "$TEST_DIR/pin.odb" --banned report
 expect_failure pin "pins: .* 1 with another" $?
 
+damage pin_swap
+count pin_swap "$TEST_DIR/pin_swap.odb" --banned report
+expect_failure pin_swap "pin order: .* 3 out of order" $?
+
 # 9,000 resizes, 50 changes of function, 20 removals and 30 additions are
 # 9,150 changes, over 12% of the 75,000 or so instances.
 damage changes
@@ -72,6 +76,13 @@ expect_failure changes "9150 changes" $?
 figures=$(grep -E '^(added|removed|resized) ' "$TEST_DIR/changes.log" | awk '{ printf "%s %s ", $1, $2 }')
 [ "$figures" = "added 80 removed 70 resized 9000 " ]
 verdict $? "changes: $figures(expected added 80 removed 70 resized 9000)"
+
+# Without its banned instances, the frozen database passes with each of them
+# counted as removed.
+damage unbanned
+count unbanned "$TEST_DIR/unbanned.odb"
+status=$?
+verdict $(( status != 0 )) "unbanned: exit $status, $(grep -E '^(removed|PASS [0-9]+ banned)' "$TEST_DIR/unbanned.log" | paste -sd' ')"
 
 echo "eco_count tests: $failed failed"
 [ $failed -eq 0 ]

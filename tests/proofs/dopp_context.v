@@ -1,4 +1,4 @@
-// Slot schedule, correlator and Doppler CORDIC of the channel engine, with every other input free.
+// Slot schedule, correlator and Doppler CORDIC, with every other input free.
 module dopp_context (
   input  wire         clk,
   input  wire         rst_n,

@@ -1,0 +1,517 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+set step $::env(ECO_STEP)
+set kit $::env(ECO_KIT)
+set results $::env(RESULTS_DIR)
+set start [clock seconds]
+proc eco_log {message} {
+  puts "eco: \[[expr {[clock seconds] - $::start}] s\] $message"
+}
+
+lassign [dict get {
+  1 {eco_0_frozen eco_1_replace}
+  2 {eco_1_replace eco_2_repair}
+  3 {eco_2_repair 5_1_grt}
+  4 {6_final {}}
+} $step] input output
+load_design $input.odb $input.sdc
+set_propagated_clock [all_clocks]
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+proc read_lines {path} {
+  set handle [open $path]
+  set lines [split [string trim [read $handle]] "\n"]
+  close $handle
+  return $lines
+}
+
+# UPDATED KIT
+set banned [split [string trim [join [read_lines $kit/dont_use.txt]]]]
+set_dont_use [concat $banned $::env(DONT_USE_CELLS)]
+set classes [dict create]
+foreach line [read_lines $kit/cell_classes.tsv] {
+  lassign [split $line "\t"] cell class
+  dict set classes $cell $class
+}
+
+# CHANGE COUNT
+# Counted against the frozen database's standard cells, fill and tap cells
+# aside. A cell that changes function counts as removed and added.
+proc eco_countable {inst} {
+  set master [$inst getMaster]
+  expr {![$master isBlock] && [$master getType] ni {CORE_SPACER CORE_WELLTAP}}
+}
+set inventory $results/eco_0_cells.txt
+if {$step == 1} {
+  set handle [open $inventory w]
+  foreach inst [$block getInsts] {
+    if {[eco_countable $inst]} {
+      puts $handle [list [$inst getName] [[$inst getMaster] getName]]
+    }
+  }
+  close $handle
+}
+set frozen_cells [dict create]
+foreach line [read_lines $inventory] {
+  dict set frozen_cells {*}$line
+}
+set budget [expr {int(0.12 * [dict size $frozen_cells])}]
+
+proc eco_class {master} {
+  if {[dict exists $::classes $master]} {
+    return [dict get $::classes $master]
+  }
+  return $master
+}
+
+proc eco_count {tag} {
+  set now [dict create]
+  foreach inst [$::block getInsts] {
+    if {[eco_countable $inst]} {
+      dict set now [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  lassign {0 0 0} added removed resized
+  dict for {name master} $::frozen_cells {
+    if {![dict exists $now $name]} {
+      incr removed
+    } elseif {[dict get $now $name] ne $master} {
+      if {[eco_class [dict get $now $name]] eq [eco_class $master]} {
+        incr resized
+      } else {
+        incr removed
+        incr added
+      }
+    }
+  }
+  dict for {name master} $now {
+    if {![dict exists $::frozen_cells $name]} {
+      incr added
+    }
+  }
+  set total [expr {$added + $removed + $resized}]
+  eco_log [format "%s: %d added, %d removed, %d resized, %d changes of %d allowed (%d cells)" \
+    $tag $added $removed $resized $total $::budget [dict size $::frozen_cells]]
+  return $total
+}
+
+proc eco_banned_count {} {
+  set count 0
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] in $::banned} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# PARASITICS
+# Routed nets take the updated extraction rules. As in the route repair,
+# the slow corner reads it with capacitance scaled by 1.12 and the fast
+# corner by 0.88. Nets without a wire take placement estimates on the
+# updated layer RC, merged into the extraction.
+set c_scale [dict create slow 1.12 fast 0.88 typ 1.0]
+set flow_dir [file dirname [file normalize [info script]]]
+
+proc eco_extract {} {
+  extract_parasitics -ext_model_file $::kit/rcx_patterns.rules
+  set spef $::results/eco_extracted.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    set in [open $spef]
+    set out [open $::results/eco_extracted_$corner.spef w]
+    set scaled 0
+    while {[gets $in line] >= 0} {
+      if {!$scaled && [regexp {^\*C_UNIT\s+1\s+PF} $line]} {
+        set line "*C_UNIT [dict get $::c_scale $corner] PF"
+        set scaled 1
+      }
+      puts $out $line
+    }
+    close $in
+    close $out
+    if {!$scaled} {
+      error "eco: no '*C_UNIT 1 PF' line in $spef"
+    }
+  }
+  file delete $spef
+}
+
+proc eco_unrouted_nets {} {
+  set nets {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
+
+proc eco_parasitics {} {
+  set unrouted [eco_unrouted_nets]
+  if {![llength $unrouted]} {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $::results/eco_extracted_$corner.spef
+    }
+    return
+  }
+  set list_file $::results/eco_unrouted_nets.txt
+  set handle [open $list_file w]
+  puts $handle [join $unrouted "\n"]
+  close $handle
+  estimate_parasitics -placement -spef_file $::results/eco_estimate.spef
+  foreach corner $::env(CORNERS) {
+    set merged $::results/eco_merged_$corner.spef
+    exec python3 $::flow_dir/merge_spef.py $::results/eco_extracted_$corner.spef \
+      $::results/eco_estimate_$corner.spef $list_file $merged
+    read_spef -corner $corner $merged
+  }
+  eco_log "[llength $unrouted] nets without wires take placement estimates"
+}
+
+proc eco_violations {check corner} {
+  set report $::env(REPORTS_DIR)/eco_${check}_$corner.rpt
+  report_check_types -$check -violators -scenes $corner -max_count 1000000 > $report
+  set count 0
+  foreach line [read_lines $report] {
+    if {[string match "*(VIOLATED)*" $line]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc eco_figures {tag} {
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    # The timer's own unit is the second.
+    set setup [expr {[sta::worst_slack_scene $scene max] * 1e9}]
+    set hold [expr {[sta::worst_slack_scene $scene min] * 1e9}]
+    eco_log [format "%s, %s: setup %.3f ns, hold %.3f ns, slew %d, capacitance %d" $tag $corner \
+      $setup $hold [eco_violations max_slew $corner] [eco_violations max_capacitance $corner]]
+  }
+}
+
+# TOUCHED NETS
+# Every net whose pins changed, or that reaches a cell that was added,
+# resized or moved, loses its wire for detailed routing.
+proc eco_snapshot {} {
+  set ::snapshot_pins [dict create]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} continue
+    dict set ::snapshot_pins [$net getName] [eco_pins $net]
+  }
+  set ::snapshot_cells [dict create]
+  foreach inst [$::block getInsts] {
+    dict set ::snapshot_cells [$inst getName] [eco_place $inst]
+  }
+}
+
+proc eco_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc eco_place {inst} {
+  list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]
+}
+
+proc eco_unwire_touched {} {
+  set count 0
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set touched [expr {![dict exists $::snapshot_pins [$net getName]] \
+      || [dict get $::snapshot_pins [$net getName]] ne [eco_pins $net]}]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {$touched} break
+      if {![dict exists $::snapshot_cells [$inst getName]] \
+        || [dict get $::snapshot_cells [$inst getName]] ne [eco_place $inst]} {
+        set touched 1
+      }
+    }
+    if {$touched} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+
+# Cells that the step did not add or change are locked, so that only new
+# and resized cells move.
+proc eco_legalize {} {
+  set held {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::snapshot_cells $name] || [dict get $::snapshot_cells $name] ne [eco_place $inst]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+proc eco_write {} {
+  orfs_write_db $::results/$::output.odb
+  file copy -force $::results/$::input.sdc $::results/$::output.sdc
+  eco_log "$::output.odb written"
+}
+
+
+# 1 REPLACE BANNED CELLS
+if {$step == 1} {
+  eco_extract
+  eco_parasitics
+  eco_figures "frozen design, updated RC"
+  eco_log "[eco_banned_count] banned instances before replacement"
+
+  set replacements [dict create]
+  foreach line [read_lines $kit/replacements.txt] {
+    dict lappend replacements [lindex $line 0] [lrange $line 1 end]
+  }
+
+  # Slack at every input of a banned gate, read before the netlist changes.
+  set targets {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $replacements $master]} continue
+    set slacks [dict create]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin_name [[$iterm getMTerm] getName]
+      set pin [sta::find_pin "[$inst getName]/$pin_name"]
+      set slack [expr {$pin eq "NULL" || $pin eq "" ? "" : [get_property $pin slack_max]}]
+      dict set slacks $pin_name [expr {[string is double -strict $slack] ? $slack : 1e6}]
+    }
+    lappend targets [list $inst $master $slacks]
+  }
+
+  eco_snapshot
+  remove_fillers
+  global_route -start_incremental
+
+  # Each gate takes the pin order that puts its latest inputs on the
+  # shortest arcs (least of delay less slack over its inputs).
+  set kinds [dict create]
+  foreach target $targets {
+    lassign $target inst master slacks
+    set choices [dict get $replacements $master]
+    if {[lindex $choices 0 0] eq "resize"} {
+      set new_master [lindex $choices 0 1]
+      $inst swapMaster [$db findMaster $new_master]
+      dict lappend kinds "$master resized to $new_master" 1
+      continue
+    }
+    set best ""
+    foreach choice $choices {
+      lassign $choice kind cells delays
+      set cost -1e9
+      dict for {pin delay} $delays {
+        set cost [expr {max($cost, $delay - [dict get $slacks $pin])}]
+      }
+      if {$best eq "" || $cost < $best_cost} {
+        set best $cells
+        set best_cost $cost
+      }
+    }
+
+    set name [$inst getName]
+    set nets [dict create]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+        dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+          set output_net [$iterm getNet]
+        }
+      }
+    }
+    set location [$inst getLocation]
+    set orient [$inst getOrient]
+    odb::dbInst_destroy $inst
+
+    foreach cell $best {
+      lassign $cell role
+      if {$role ne "out"} {
+        dict set nets $role [odb::dbNet_create $block "${name}_eco_${role}_net"]
+      }
+    }
+    set shape {}
+    foreach cell $best {
+      lassign $cell role cell_master sources
+      set new_inst [odb::dbInst_create $block [$db findMaster $cell_master] \
+        [expr {$role eq "out" ? $name : "${name}_eco_$role"}]]
+      $new_inst setOrient $orient
+      $new_inst setLocation {*}$location
+      $new_inst setPlacementStatus PLACED
+      dict for {pin source} $sources {
+        [$new_inst findITerm $pin] connect [dict get $nets $source]
+      }
+      foreach iterm [$new_inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          $iterm connect [expr {$role eq "out" ? $output_net : [dict get $nets $role]}]
+        }
+      }
+      lappend shape $cell_master
+    }
+    dict lappend kinds "$master split into [join $shape { + }]" [expr {[llength $best] + 1}]
+  }
+  global_connect
+
+  puts "eco: replacements"
+  puts [format "  %-60s %9s %8s" "banned cell and replacement" instances changes]
+  dict for {kind changes} $kinds {
+    puts [format "  %-60s %9d %8d" $kind [llength $changes] [tcl::mathop::+ {*}$changes]]
+  }
+
+  eco_legalize
+  eco_log "[eco_unwire_touched] nets lost their wires"
+  global_route -end_incremental
+  eco_parasitics
+  eco_figures "after replacement"
+  eco_log "[eco_banned_count] banned instances after replacement"
+  if {[eco_count "after replacement"] > $budget} {
+    error "eco: the replacements alone exceed the change budget"
+  }
+  eco_write
+}
+
+# 2 REPAIR
+# Margins as in the route repair. Setup repair runs first and hold repair
+# may use only what is left of the budget, less a reserve for the antenna
+# diodes that detailed routing adds.
+if {$step == 2} {
+  set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
+  set setup_margin 0.3
+  set hold_margin 0.1
+  set antenna_reserve 200
+
+  eco_extract
+  eco_parasitics
+  eco_figures "before repair"
+  eco_count "before repair"
+  eco_snapshot
+  global_route -start_incremental
+
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+  eco_log "[eco_unwire_touched] nets lost their wires"
+  eco_parasitics
+  eco_figures "after repair_design"
+  set changes [eco_count "after repair_design"]
+
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+  eco_log "[eco_unwire_touched] nets lost their wires"
+  eco_parasitics
+  eco_figures "after setup repair"
+  set changes [eco_count "after setup repair"]
+
+  set left [expr {$budget - $changes - $antenna_reserve}]
+  if {$left <= 0} {
+    error "eco: no budget left for hold repair ($changes changes of $budget)"
+  }
+  set buffer_percent [expr {100.0 * $left / [llength [$block getInsts]]}]
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent $buffer_percent
+  eco_log "[eco_unwire_touched] nets lost their wires"
+  eco_parasitics
+  eco_figures "after hold repair"
+  eco_count "after hold repair"
+
+  eco_legalize
+  eco_log "[eco_unwire_touched] nets lost their wires after legalization"
+  global_route -end_incremental
+  eco_parasitics
+  eco_figures "after legalization"
+  if {[eco_count "after repair"] > $budget} {
+    error "eco: over the change budget after repair"
+  }
+  eco_write
+}
+
+# 3 ROUTE
+# Wires of untouched nets are kept. The router cannot read back a path it
+# wrote with an extension point (the end on an off-grid port or SRAM pin)
+# where another path on the same layer meets it: it joins the two into one
+# diagonal segment and stops with DRT-1010 (run F, cap_out_data[60]:
+# 2556,254.52 to 2556,254.94 and on to 2634.72,254.94). Such nets are routed
+# again as well.
+if {$step == 3} {
+  set handle [open $results/eco_rerouted_nets.txt w]
+  foreach name [eco_unrouted_nets] {
+    puts $handle "$name touched"
+  }
+  set touched [llength [eco_unrouted_nets]]
+  set extension_nets 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set paths {}
+    set path {}
+    # Opcodes of dbWireDecoder: 0 to 3 start a path, 4 is a point, 5 a
+    # point with extension, 12 the end.
+    while {[set opcode [$decoder next]] != 12} {
+      if {$opcode <= 3} {
+        if {[llength $path]} {
+          lappend paths $path
+        }
+        set path [list [[$decoder getLayer] getName] {} 0]
+      } elseif {$opcode == 4} {
+        lset path 1 [concat [lindex $path 1] [list [$decoder getPoint]]]
+      } elseif {$opcode == 5} {
+        lset path 1 [concat [lindex $path 1] [list [lrange [$decoder getPoint_ext] 0 1]]]
+        lset path 2 1
+      }
+    }
+    if {[llength $path]} {
+      lappend paths $path
+    }
+    set joined 0
+    foreach first $paths {
+      if {![lindex $first 2]} continue
+      foreach second $paths {
+        if {$second eq $first || [lindex $second 0] ne [lindex $first 0]} continue
+        foreach point [lindex $first 1] {
+          if {$point in [lindex $second 1]} {
+            set joined 1
+          }
+        }
+      }
+    }
+    if {$joined} {
+      puts $handle "[$net getName] extension"
+      odb::dbWire_destroy [$net getWire]
+      incr extension_nets
+    }
+  }
+  close $handle
+  eco_log "nets to route: $touched touched by the ECO, $extension_nets with an extension point joined on its layer"
+  eco_write
+}
+
+# 4 CHECK
+if {$step == 4} {
+  eco_extract
+  eco_parasitics
+  eco_figures "routed ECO"
+  set remaining [eco_banned_count]
+  set changes [eco_count "routed ECO"]
+  eco_log "$remaining banned instances"
+  if {$remaining > 0 || $changes > $budget} {
+    error "eco: check failed, $remaining banned instances and $changes changes of $budget"
+  }
+  eco_log "check passed"
+}

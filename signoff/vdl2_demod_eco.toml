@@ -1,0 +1,136 @@
+include = ["signoff/vdl2_demod.limits.toml", "signoff/coverage.toml"]
+design = "design.json"
+patience = 4
+
+# The kit-update ECO on the signed-off database, judged on the updated kit
+# that make eco derives into build/flow/kit_update.
+[vars]
+eco = "build/flow/results/ihp-sg13g2/vdl2_demod/eco"
+frozen = "build/flow/results/ihp-sg13g2/vdl2_demod/base"
+kit = "build/flow/kit_update"
+
+# The frozen netlist holds banned cells, which the updated Liberty lacks, so
+# the ECO's own netlist stands as the synthesized one. The check rtl compares
+# the final netlist with the RTL.
+[files]
+synth = "$eco/6_final.v"
+odb = "$eco/6_final.odb"
+gds = "$eco/6_final.gds"
+
+# UPDATED KIT
+[[corner]]
+name = "slow_1p08V_125C"
+lib = ["$kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
+rcx = "$kit/rcx_patterns.rules"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = ["$kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
+rcx = "$kit/rcx_patterns.rules"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = ["$kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
+rcx = "$kit/rcx_patterns.rules"
+
+# FROZEN
+[frozen]
+start = "$frozen/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the kit update is closed by ECO with the outline, macros and pins of the signed-off database"
+
+# GOALS
+# Sign-off counts a change of function once, as a resize, where
+# scripts/eco_count.py counts a removal and an addition, so this share is
+# never above the script's. The frozen count is taken as the ECO's placed
+# cells less those added and plus those removed, which also holds the
+# antenna diodes.
+[[goal]]
+figure = "eco_changed_pct"
+value = "100 * (cells_added + cells_removed + cells_resized) / (placed_cells + cells_removed - cells_added)"
+max = 12
+
+# MACROS
+# The flow uses the PDK's views of all four SRAMs. The platform's Liberty of
+# the 512x64 and 64x64 macros gives max_capacitance in farads.
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef"
+gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_smp_if.wr_gray*", "u_smp_if.rd_gray*", "u_smp_if.rd_bin[3]"]
+reason = "sample FIFO Gray pointers, one bit changes per step and the bits arrive within half a core period; synthesis merges the top Gray bit of the read pointer with its binary twin rd_bin[3]"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_smp_if.wr_stopped", "u_smp_if.wr_ready", "u_smp_if.rd_stopped", "u_smp_if.rd_ready"]
+reason = "sample FIFO reset status of each side, levels that change only while the other side waits"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_smp_if.*entry*"]
+reason = "sample FIFO words, written before the Gray write pointer that announces them and held until read"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_if.*req*", "u_reg_bank.*ack*"]
+reason = "APB four-phase handshake, request and acknowledge levels"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_if.bus_write", "u_apb_if.bus_addr*", "u_apb_if.bus_wdata*", "u_reg_bank.read_data*"]
+reason = "APB request fields and read data, held stable while the request or acknowledge is high"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_rst_hold.*", "u_apb_rst_sync.*"]
+reason = "reset-status synchronizers, which reset to the in-reset value"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "smp_rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, each into its own domain's reset synchronizer"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word addressed, so the byte address bits are not decoded"
+
+# SCAN
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement, and the RTL ties scan_out low"
