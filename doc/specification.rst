@@ -50,8 +50,11 @@ Sync sequence and Gray map
 --------------------------
 
 These values follow the VDL Mode 2 physical layer (ICAO Annex 10,
-Volume III, Part I, Chapter 6) as used here. The standard's text was not
-at hand, and the check of these values against it is open.
+Volume III, Part I, Chapter 6) as used here. The sequence and the map
+agree with the preamble phase table and the Gray code table in the
+demodulator source of dumpvdl2, an open-source VDL Mode 2 decoder. The
+standard's own text has not been read, and the check of these values
+against it is open.
 
 The burst begins with a reference symbol of phase 0 (the end of the
 ramp-up) followed by 16 synchronization symbols with cumulative phases,
