@@ -1,7 +1,7 @@
 // APB slave and register bank under nominal clocks and legal resets.
 module apb_context (
-  input  wire        phase_pick,      // first step only: starting phase of the clocks
-  input  wire [13:0] phase_start,
+  input  wire        phase_pick,      // the clocks start once it is high
+  input  wire [13:0] phase_start,     // their starting phase
   input  wire [5:0]  core_jitter,
   input  wire [6:0]  apb_jitter,
   input  wire        core_rst_n,
