@@ -14,7 +14,7 @@ proc give_up {what} {
   exit 1
 }
 
-foreach name {CHECK_ODB CHECK_CORNER CHECK_MODEL CHECK_SDC CHECK_RULES} {
+foreach name {CHECK_ODB CHECK_CORNER CHECK_MODEL CHECK_SDC CHECK_LIB_DIR CHECK_RULES} {
   if {![info exists ::env($name)]} {
     give_up "check_handoff: $name is not set"
   }
@@ -39,13 +39,25 @@ if {![dict exists $conditions $corner]} {
   give_up "check_handoff: corner $corner is not slow, typ or fast"
 }
 lassign [dict get $conditions $corner] cell_condition sram_condition scale
-read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_condition.lib
+read_liberty $::env(CHECK_LIB_DIR)/sg13g2_stdcell_$cell_condition.lib
 foreach size {512x64 512x32 512x16 64x64} {
   read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_$sram_condition.lib
 }
 
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
+
+set unlinked {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+  if {[get_lib_cells -quiet [$master getName]] eq ""} {
+    dict incr unlinked [$master getName]
+  }
+}
+if {[dict size $unlinked]} {
+  give_up "check_handoff: no Liberty cell in $::env(CHECK_LIB_DIR) for $unlinked"
+}
 
 # CONSTRAINTS
 set ::clock_tree_built 1
@@ -92,21 +104,14 @@ while {[gets $handle line] >= 0} {
   if {[regexp {^\s*library\s*\(\s*"?([^")]+)"?\s*\)} $line -> library]} {
     set model_corner $library
   } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
-    dict set model $pin direction ""
-    dict set model $pin capacitance 0.0
     dict set model $pin arcs {}
   } elseif {$pin eq ""} {
     continue
-  } elseif {[regexp {^\s*direction\s*:\s*(\w+)} $line -> direction]} {
-    dict set model $pin direction $direction
-  } elseif {[regexp {^\s*capacitance\s*:\s*([-0-9.eE]+)} $line -> capacitance]} {
-    dict set model $pin capacitance $capacitance
   } elseif {[regexp {^\s*timing\s*\(\s*\)} $line]} {
-    set arc [dict create related "" type "" rise_constraint {} fall_constraint {} cell_rise {} cell_fall {}]
-    dict set arc index {}
-    dict with model $pin {
-      lappend arcs $arc
-    }
+    set arc [dict create related "" type "" index {} rise_constraint {} fall_constraint {} cell_rise {} cell_fall {}]
+    set arcs [dict get $model $pin arcs]
+    lappend arcs $arc
+    dict set model $pin arcs $arcs
   } elseif {[regexp {^\s*related_pin\s*:\s*"?([^";]+)"?} $line -> related]} {
     set arcs [dict get $model $pin arcs]
     lset arcs end [dict replace [lindex $arcs end] related $related]
@@ -181,6 +186,7 @@ proc output_figure {port side rf} {
   set found {}
   foreach end [find_timing_paths -${rf}_to [get_ports $port] -path_delay $side -group_path_count 1000 -endpoint_path_count 1000] {
     if {![$end is_output_delay]} continue
+    # The path's tag names the launching clock fourth.
     set clock [lindex [[$end path] tag] 3]
     set value [expr {[$end data_arrival_time] * 1e9}]
     if {![dict exists $found $clock] || ($side eq "max" ? $value > [dict get $found $clock] : $value < [dict get $found $clock])} {
@@ -291,8 +297,8 @@ foreach port $ports {
   }
 }
 
-# Every output has one launching register, so its early and late paths are
-# one path and one arc serves both. A shorter early path would be lost.
+# The model has one arc an output, which serves early and late alike. An
+# output whose early path is shorter than its late one counts as a miss.
 foreach port $ports {
   if {[get_property [get_ports $port] direction] ne "output"} continue
   foreach rf {rise fall} {
@@ -313,7 +319,7 @@ foreach port $ports {
       dict for {clock figure} [dict get $nominal $port $side $rf] {
         if {![dict exists $derated $port $side $rf $clock]} continue
         set margin [expr {abs([dict get $derated $port $side $rf $clock] - $figure)}]
-        set group [group_of $port]
+        set group "[group_of $port] [get_property [get_ports $port] direction]s"
         if {![dict exists $allowance $group $side] || $margin > [dict get $allowance $group $side]} {
           dict set allowance $group $side $margin
         }
@@ -337,13 +343,13 @@ foreach group {smp_ cap_in_ cap_out_ sym_ apb_} {
     lassign [dict get $worst_difference $group] difference where
     set worst [format "%+.5f ns (%s)" $difference $where]
   }
-  verdict [expr {$count > 0 && ![llength $group_misses]}] [format "%s*: %d arcs within %.3f ns, %d misses, worst %s" $group $count $tolerance [llength $group_misses] $worst]
+  verdict [expr {$count > 0 && ![llength $group_misses]}] [format "%s*: %d arcs compared, %d misses over %.3f ns, worst %s" $group $count [llength $group_misses] $tolerance $worst]
 }
 
 # DERATES
 puts "derates: the block's own figures with its 5% derates, beyond the nominal model"
 dict for {group sides} $allowance {
-  puts [format "  %-9s setup or late arrival %.3f ns, hold or early arrival %.3f ns" $group [dict get $sides max] [dict get $sides min]]
+  puts [format "  %-17s setup or late arrival %.3f ns, hold or early arrival %.3f ns" $group [dict get $sides max] [dict get $sides min]]
 }
 
 puts "check_handoff: $failures failed"

@@ -1,7 +1,7 @@
 set corner $::env(HANDOFF_CORNER)
 set out $::env(HANDOFF_DIR)
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set cell_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set cell_lib $::env(HANDOFF_LIB_DIR)
 
 # LIBRARIES
 # The SRAMs have no -40 C view, so the fast corner reads their -55 C one.
@@ -16,6 +16,20 @@ foreach size {512x64 512x32 512x16 64x64} {
 }
 
 read_db $::env(HANDOFF_ODB)
+
+# A cell that the Liberty lacks would leave its instances untimed without an
+# error, as the frozen database's banned cells do under the updated kit.
+set unlinked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+  if {[get_lib_cells -quiet [$master getName]] eq ""} {
+    dict incr unlinked [$master getName]
+  }
+}
+if {[dict size $unlinked]} {
+  error "handoff: no Liberty cell in $cell_lib for [dict size $unlinked] cells of the database: $unlinked"
+}
 
 # PARASITICS
 # The rules carry one process corner. As at sign-off, the slow corner reads
@@ -61,7 +75,7 @@ if {$corner eq "typ"} {
   set physical {}
   foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
-      if {[string match CORE_SPACER [$master getType]] || [string match CORE_WELLTAP [$master getType]] || [string match ENDCAP* [$master getType]]} {
+      if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match ENDCAP* [$master getType]]} {
         lappend physical [$master getName]
       }
     }

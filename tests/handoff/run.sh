@@ -1,12 +1,12 @@
 #!/bin/bash
-# Usage: tests/handoff/run.sh HANDOFF_DIR ODB RULES [CORNER]
 set -u
 cd "$(dirname "$0")/../.."
 
-handoff=$1
-odb=$2
-rules=$3
-corner=${4:-slow}
+handoff=${HANDOFF:-build/flow/handoff}
+odb=${HANDOFF_ODB:-build/flow/results/ihp-sg13g2/vdl2_demod/eco/6_final.odb}
+lib_dir=${HANDOFF_LIB_DIR:-build/flow/kit_update/lib}
+rules=${HANDOFF_RULES:-build/flow/kit_update/rcx_patterns.rules}
+corner=${HANDOFF_CORNER:-slow}
 threads=${NUM_CORES:-2}
 out=${HANDOFF_TEST_OUT:-$handoff/test}
 rm -rf "$out"
@@ -17,8 +17,8 @@ other=$handoff/vdl2_demod_typ.lib
 if [ "$corner" = typ ]; then
   other=$handoff/vdl2_demod_slow.lib
 fi
-for file in "$model" "$other" "$handoff/vdl2_demod_model.sdc" "$odb" "$rules"; do
-  if [ ! -f "$file" ]; then
+for file in "$model" "$other" "$handoff/vdl2_demod_model.sdc" "$odb" "$lib_dir" "$rules"; do
+  if [ ! -e "$file" ]; then
     echo "FAIL no $file"
     exit 1
   fi
@@ -45,7 +45,8 @@ fi
 
 run_check() {
   local name=$1 library=$2
-  CHECK_ODB=$odb CHECK_CORNER=$corner CHECK_MODEL=$library CHECK_SDC=$handoff/vdl2_demod_model.sdc CHECK_RULES=$rules \
+  CHECK_ODB=$odb CHECK_CORNER=$corner CHECK_MODEL=$library CHECK_SDC=$handoff/vdl2_demod_model.sdc \
+    CHECK_LIB_DIR=$lib_dir CHECK_RULES=$rules \
     openroad -no_init -no_splash -exit -threads "$threads" scripts/check_handoff.tcl > "$out/$name.log" 2>&1
 }
 
