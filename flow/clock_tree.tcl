@@ -279,13 +279,110 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+# BALANCING
+# The stage counts are even, but the wires and the clock gates are not: the
+# state ring's entries spread their registers over much of the channel and
+# get deeper trees under their gates. Each tree node whose registers all
+# arrive early (slow corner, placement estimates) gets buffers in front of
+# it, as high in the tree as the margin allows. Three passes, because a
+# pad's delay depends on where it lands, and a fourth that only measures.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+set pad_buffer [[ord::get_db] findMaster sg13g2_buf_2]
+
+proc pin_arrival {inst pin} {
+  set vertex [lindex [[sta::find_pin "[$inst getName]/$pin"] vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  if {$path eq "NULL"} {
+    error "clock_tree: no clock arrival at [$inst getName]/$pin"
+  }
+  return [expr {[$path arrival] * 1e9}]
+}
+
+proc tree_output {inst} {
+  return [$inst findITerm [expr {[is_gate $inst] ? "GCLK" : "X"}]]
+}
+
+proc tree_input {inst} {
+  return [$inst findITerm [expr {[is_gate $inst] ? "CLK" : "A"}]]
+}
+
+# Latest register arrival below each tree node.
+proc latest_below {inst} {
+  set latest -1e9
+  foreach iterm [[[tree_output $inst] getNet] getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set child [$iterm getInst]
+    set master [[$child getMaster] getName]
+    if {[is_gate $child] || [string match sg13g2_buf* $master]} {
+      set arrival [latest_below $child]
+    } else {
+      set arrival [pin_arrival $child [[$iterm getMTerm] getName]]
+      set ::earliest [expr {min($::earliest, $arrival)}]
+      incr ::sinks_read
+    }
+    set latest [expr {max($latest, $arrival)}]
+  }
+  dict set ::latest $inst $latest
+  return $latest
+}
+
+proc pad_below {inst target applied} {
+  set count [expr {int(floor(($target - [dict get $::latest $inst] - $applied) / $::pad_delay))}]
+  if {$count > 0} {
+    set input [tree_input $inst]
+    set feed [$input getNet]
+    lassign [$inst getLocation] x y
+    for {set step 0} {$step < $count} {incr step} {
+      set pad [new_buffer $::pad_buffer $x $y pad]
+      [$pad findITerm A] connect $feed
+      set feed [[$pad findITerm X] getNet]
+    }
+    $input disconnect
+    $input connect $feed
+    incr ::pads $count
+    set applied [expr {$applied + $count * $::pad_delay}]
+  }
+  foreach iterm [[[tree_output $inst] getNet] getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set child [$iterm getInst]
+    if {[is_gate $child] || [string match sg13g2_buf* [[$child getMaster] getName]]} {
+      pad_below $child $target $applied
+    }
+  }
+}
+
+set pad_delay 0.10
+foreach pass {1 2 3 4} {
+  estimate_parasitics -placement
+
+  # The skew report makes the timer bring its arrivals up to date.
+  sta::redirect_string_begin
+  report_clock_skew -setup
+  sta::redirect_string_end
+  foreach clock {core_clk smp_clk apb_clk} {
+    set root [[lindex [[[$block findBTerm $clock] getNet] getITerms] 0] getInst]
+    set ::latest [dict create]
+    set ::sinks_read 0
+    set ::earliest 1e9
+    set target [latest_below $root]
+    set ::pads 0
+    if {$pass < 4} {
+      pad_below $root $target 0.0
+    }
+    tree_log [format "%s pass %d: %d sinks from %.3f to %.3f ns, %d pads" \
+      $clock $pass $::sinks_read $::earliest $target $::pads]
+  }
+  if {$pass < 4} {
+    global_connect
+    detailed_placement
+  }
+}
+
 # PORT BUDGETS AFTER THE TREE
 # The SDC is read again with the tree built, so that port delays count from
 # the registers' mean clock arrival. ORFS has dropped SDC_FILE by now.
-set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
-report_clock_skew -setup
-report_clock_skew -hold
 
 # REPAIR
 # Setup is repaired to the 0.3 ns that the frozen design keeps at the slow
