@@ -39,7 +39,7 @@ FLOOR_HASH     := $(shell echo $(SYNTH_HASH) $(call hash,$(FLOOR_INPUTS)) | sha2
 PLACE_INPUTS   := flow/port_trace.tcl flow/port_place.tcl flow/port_release.tcl flow/scan_stitch.tcl flow/place_repair.tcl
 PLACE_HASH     := $(shell echo $(FLOOR_HASH) $(call hash,$(PLACE_INPUTS)) | sha256sum | cut -c1-16)
 
-CTS_INPUTS     := flow/clock_tree.tcl
+CTS_INPUTS     := flow/clock_tree.tcl flow/fastroute.tcl
 CTS_HASH       := $(shell echo $(PLACE_HASH) $(call hash,$(CTS_INPUTS)) | sha256sum | cut -c1-16)
 GRT_INPUTS     := flow/fastroute.tcl flow/antenna.tcl
 GRT_HASH       := $(shell echo $(CTS_HASH) $(call hash,$(GRT_INPUTS)) | sha256sum | cut -c1-16)
@@ -131,16 +131,21 @@ $(FINISH_STAMP): | $(REPAIR_STAMP)
 include mk/eco.mk mk/handoff.mk mk/proofs.mk
 
 # SIGN-OFF
-# The command runs whole, then the project's own scripts. Both always run,
-# and the target fails if either does.
-SIGNOFF_OUT := build/signoff/vdl2_demod
+# Both databases are built, the frozen one and the kit-update ECO's, and
+# each gets the command whole and then the project's own scripts. Every
+# part always runs, and the target fails if any does.
+SIGNOFF_OUT := build/signoff
 
 signoff: handoff
-	signoff run signoff/vdl2_demod.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT); \
-	  command_status=$$?; \
-	  NUM_CORES=$(NUM_CORES) bash scripts/own_checks.sh; \
+	signoff run signoff/vdl2_demod.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/vdl2_demod; \
+	  frozen_status=$$?; \
+	  signoff run signoff/vdl2_demod_eco.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/vdl2_demod_eco; \
+	  eco_status=$$?; \
+	  OWN_DATABASE=frozen NUM_CORES=$(NUM_CORES) bash scripts/own_checks.sh; \
 	  own_status=$$?; \
-	  test $$command_status -eq 0 -a $$own_status -eq 0
+	  OWN_DATABASE=eco NUM_CORES=$(NUM_CORES) bash scripts/own_checks.sh; \
+	  own_eco_status=$$?; \
+	  test $$frozen_status -eq 0 -a $$eco_status -eq 0 -a $$own_status -eq 0 -a $$own_eco_status -eq 0
 
 own-checks: finish
 	NUM_CORES=$(NUM_CORES) bash scripts/own_checks.sh

@@ -199,9 +199,29 @@ builds the tree upwards from the sinks:
   share leaf groups and arrive within the leaf spread.
 * No drive-16 buffer or inverter is used.
 
+The stage counts come out even, but the wires and the gates do not. The
+state ring's entries spread their registers over much of the channel, so
+their gates get deeper trees, and the upper levels around ``u_fft`` route
+round the macro. The tree is therefore balanced by delay. Each tree node
+whose registers all arrive early at the slow corner gets drive-2 buffers in
+front of it, as high in the tree as the margin allows. Three passes run on
+placement estimates and three on global routes of the whole design, each
+followed by legalization (and an incremental global route), and a last
+pass of each kind only measures.
+
+==========================================  =====================  ============
+Point (run H's placement, slow corner)      core_clk registers     Pads added
+==========================================  =====================  ============
+Built, placement estimates                  2.437 to 3.474 ns      0
+Balanced, placement estimates               3.460 to 3.584 ns      2,152
+First global route                          3.218 to 4.497 ns      0
+Balanced, global routes                     4.649 to 4.825 ns      2,688
+==========================================  =====================  ============
+
+These figures are from the tree step run alone on run H's placed database.
 The port budgets count from the registers' mean clock arrival, so the SDC is
 read again after the tree with ``::clock_tree_built`` set, and timing repair
-runs only then, with 0.3 ns of setup margin on placement estimates.
+runs only then, on global routes, with 0.3 ns of setup margin.
 
 Scan
 ----

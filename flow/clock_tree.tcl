@@ -352,32 +352,58 @@ proc pad_below {inst target applied} {
   }
 }
 
-set pad_delay 0.10
-foreach pass {1 2 3 4} {
-  estimate_parasitics -placement
-
-  # The skew report makes the timer bring its arrivals up to date.
+# The timing report brings the timer's arrivals up to date. The skew
+# report would too, but it aborted in this flow after parasitics changed.
+proc balance_pass {tag pad} {
   sta::redirect_string_begin
-  report_clock_skew -setup
+  report_checks -path_delay max
   sta::redirect_string_end
   foreach clock {core_clk smp_clk apb_clk} {
-    set root [[lindex [[[$block findBTerm $clock] getNet] getITerms] 0] getInst]
+    set root [[lindex [[[[ord::get_db_block] findBTerm $clock] getNet] getITerms] 0] getInst]
     set ::latest [dict create]
     set ::sinks_read 0
     set ::earliest 1e9
     set target [latest_below $root]
     set ::pads 0
-    if {$pass < 4} {
+    if {$pad} {
       pad_below $root $target 0.0
     }
-    tree_log [format "%s pass %d: %d sinks from %.3f to %.3f ns, %d pads" \
-      $clock $pass $::sinks_read $::earliest $target $::pads]
+    tree_log [format "%s %s: %d sinks from %.3f to %.3f ns, %d pads" \
+      $clock $tag $::sinks_read $::earliest $target $::pads]
   }
+}
+
+set pad_delay 0.10
+foreach pass {1 2 3 4} {
+  estimate_parasitics -placement
+  balance_pass "placement pass $pass" [expr {$pass < 4}]
   if {$pass < 4} {
     global_connect
     detailed_placement
   }
 }
+
+# BALANCING ON GLOBAL ROUTES
+# Global routes of the tree differ from placement's straight wires where
+# they go round a macro: the first global route of run H put about 120
+# registers by u_fft 0.6 to 1.0 ns late and spread the rest from 3.2 to
+# 3.9 ns. Three more passes pad against global-route parasitics, and a
+# fourth measures.
+source $::env(FASTROUTE_TCL)
+global_route -congestion_iterations 30 -allow_congestion
+foreach pass {1 2 3 4} {
+  estimate_parasitics -global_routing
+  if {$pass < 4} {
+    global_route -start_incremental
+  }
+  balance_pass "global-route pass $pass" [expr {$pass < 4}]
+  if {$pass < 4} {
+    global_connect
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+  }
+}
+
 
 # PORT BUDGETS AFTER THE TREE
 # The SDC is read again with the tree built, so that port delays count from
@@ -386,9 +412,13 @@ source $::env(FLOW_SDC_FILE)
 
 # REPAIR
 # Setup is repaired to the 0.3 ns that the frozen design keeps at the slow
-# corner for the kit update, on placement estimates.
-set ::env(SETUP_SLACK_MARGIN) 0.3
-repair_timing_helper
+# corner for the kit update. Hold waits for the routing stage's repair on
+# global routes: the tree is balanced on them, and placement estimates show
+# thousands of false hold misses (3,934 endpoints in a trial on run H's
+# placement). Here repair runs on placement estimates, because on
+# global-route parasitics it stopped with EST-0104 in this script.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
 detailed_placement
 check_placement -verbose
 global_connect
