@@ -111,6 +111,12 @@ proc eco_banned_count {} {
 # the slow corner reads it with capacitance scaled by 1.12 and the fast
 # corner by 0.88. Nets without a wire take placement estimates on the
 # updated layer RC, merged into the extraction.
+#
+# The extraction rewrites every wire it reads as one continuous path and
+# drops the router's minimum-area patches. Kept that way, the first trial's
+# wires gave 130,300 violations by 30% of the router's first pass (run G's
+# full route: 3,055). A step that writes a database therefore reads an
+# extraction made in a session of its own (ECO_EXTRACT), which writes none.
 set c_scale [dict create slow 1.12 fast 0.88 typ 1.0]
 set flow_dir [file dirname [file normalize [info script]]]
 
@@ -272,10 +278,15 @@ proc eco_write {} {
   eco_log "$::output.odb written"
 }
 
+if {[info exists ::env(ECO_EXTRACT)]} {
+  eco_extract
+  eco_log "extraction of $input.odb written"
+  exit
+}
+
 
 # 1 REPLACE BANNED CELLS
 if {$step == 1} {
-  eco_extract
   eco_parasitics
   eco_figures "frozen design, updated RC"
   eco_log "[eco_banned_count] banned instances before replacement"
@@ -391,16 +402,34 @@ if {$step == 1} {
 }
 
 # 2 REPAIR
-# Margins as in the route repair. Setup repair runs first and hold repair
-# may use only what is left of the budget, less a reserve for the antenna
-# diodes that detailed routing adds.
+# Margins as in the route repair. Hold repair may use only what is left of
+# the budget, less a reserve for the antenna diodes of detailed routing.
 if {$step == 2} {
   set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
   set setup_margin 0.3
   set hold_margin 0.1
   set antenna_reserve 200
 
-  eco_extract
+  proc eco_settle {tag} {
+    eco_log "[eco_unwire_touched] nets lost their wires"
+    eco_parasitics
+    eco_figures $tag
+    set changes [eco_count $tag]
+    if {$changes > $::budget} {
+      error "eco: over the change budget $tag"
+    }
+    return $changes
+  }
+
+  proc eco_hold {changes} {
+    set left [expr {$::budget - $changes - $::antenna_reserve}]
+    if {$left <= 0} {
+      error "eco: no budget left for hold repair ($changes changes of $::budget)"
+    }
+    set buffer_percent [expr {100.0 * $left / [llength [$::block getInsts]]}]
+    repair_timing -hold -hold_margin $::hold_margin -allow_setup_violations -max_buffer_percent $buffer_percent
+  }
+
   eco_parasitics
   eco_figures "before repair"
   eco_count "before repair"
@@ -408,97 +437,172 @@ if {$step == 2} {
   global_route -start_incremental
 
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-  eco_log "[eco_unwire_touched] nets lost their wires"
-  eco_parasitics
-  eco_figures "after repair_design"
-  set changes [eco_count "after repair_design"]
+  eco_settle "after repair_design"
+
+  # WEAK DRIVERS
+  # repair_design misses nets whose kept wire alone breaks the limit (2.8 ns
+  # of slew behind a drive-1 gate in the first trial). The driver of each
+  # net that the extraction shows over its slew or capacitance limit takes
+  # the strongest allowed drive of its own cell, or else a drive-8 buffer
+  # beside it.
+  set weak_nets [dict create]
+  foreach corner $::env(CORNERS) {
+    foreach check {max_slew max_capacitance} {
+      foreach line [read_lines $::env(REPORTS_DIR)/eco_${check}_$corner.rpt] {
+        if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name]} continue
+        set slash [string last "/" $name]
+        if {$slash < 0} {
+          set term [$block findBTerm $name]
+        } else {
+          set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+          set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$slash + 1}] end]]}]
+        }
+        if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+        dict set weak_nets [[$term getNet] getName] [$term getNet]
+      }
+    }
+  }
+  set resized 0
+  set buffered 0
+  dict for {name net} $weak_nets {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} continue
+    set driver_inst [$driver getInst]
+    set master [[$driver_inst getMaster] getName]
+    set stronger ""
+    if {[regexp {^(.*)_(\d+)$} $master -> stem drive]} {
+      foreach candidate [dict keys $classes ${stem}_*] {
+        if {![regexp {_(\d+)$} $candidate -> candidate_drive] || $candidate in $banned || $candidate in $::env(DONT_USE_CELLS)} continue
+        if {$candidate_drive > $drive && [dict get $classes $candidate] eq [dict get $classes $master]} {
+          set stronger $candidate
+          set drive $candidate_drive
+        }
+      }
+    }
+    if {$stronger ne ""} {
+      $driver_inst swapMaster [$db findMaster $stronger]
+      incr resized
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    if {!$found} {
+      lassign [$driver_inst getLocation] x y
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $name \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_drive_$buffered -net_name eco_drive_${buffered}_net
+    incr buffered
+  }
+  eco_log "[dict size $weak_nets] nets over their slew or capacitance limit: $resized drivers resized, $buffered buffers of drive 8 added"
+  set changes [eco_settle "after the weak drivers"]
 
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-  eco_log "[eco_unwire_touched] nets lost their wires"
-  eco_parasitics
-  eco_figures "after setup repair"
-  set changes [eco_count "after setup repair"]
+  set changes [eco_settle "after setup repair"]
+  eco_hold $changes
 
-  set left [expr {$budget - $changes - $antenna_reserve}]
-  if {$left <= 0} {
-    error "eco: no budget left for hold repair ($changes changes of $budget)"
-  }
-  set buffer_percent [expr {100.0 * $left / [llength [$block getInsts]]}]
-  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent $buffer_percent
-  eco_log "[eco_unwire_touched] nets lost their wires"
-  eco_parasitics
-  eco_figures "after hold repair"
-  eco_count "after hold repair"
-
+  # Legalization moves the upsized cells and the new buffers, so setup and
+  # hold are repaired once more on legal places.
   eco_legalize
-  eco_log "[eco_unwire_touched] nets lost their wires after legalization"
+  set changes [eco_settle "after legalization"]
+  repair_timing -setup -setup_margin $setup_margin
+  eco_hold [eco_count "after the second setup repair"]
+  eco_legalize
+  eco_settle "after repair"
+
   global_route -end_incremental
-  eco_parasitics
-  eco_figures "after legalization"
-  if {[eco_count "after repair"] > $budget} {
-    error "eco: over the change budget after repair"
-  }
   eco_write
 }
 
 # 3 ROUTE
-# Wires of untouched nets are kept. The router cannot read back a path it
-# wrote with an extension point (the end on an off-grid port or SRAM pin)
-# where another path on the same layer meets it: it joins the two into one
-# diagonal segment and stops with DRT-1010 (run F, cap_out_data[60]:
-# 2556,254.52 to 2556,254.94 and on to 2634.72,254.94). Such nets are routed
-# again as well.
+# Wires of untouched nets are kept, except where the router cannot read
+# them back. It joins a point with an extension (the end on an off-grid
+# port or SRAM pin) to the point two before it, and where the wire turns in
+# between, the result is a diagonal segment and the router stops with
+# DRT-1010 (cap_out_data[95]: 2556,253.68 up to 2556,254.1 and on to
+# 2634.72,254.1, read as one wire). Such nets are routed again as well.
+proc eco_turn {first middle last} {
+  lassign $first x1 y1
+  lassign $middle x2 y2
+  lassign $last x3 y3
+  expr {!(($x1 == $x2 && $x2 == $x3) || ($y1 == $y2 && $y2 == $y3))}
+}
+
 if {$step == 3} {
   set handle [open $results/eco_rerouted_nets.txt w]
-  foreach name [eco_unrouted_nets] {
+  set touched [eco_unrouted_nets]
+  foreach name $touched {
     puts $handle "$name touched"
   }
-  set touched [llength [eco_unrouted_nets]]
   set extension_nets 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     set decoder [odb::dbWireDecoder]
     $decoder begin [$net getWire]
-    set paths {}
-    set path {}
     # Opcodes of dbWireDecoder: 0 to 3 start a path, 4 is a point, 5 a
-    # point with extension, 12 the end.
+    # point with extension, 6 and 7 vias, 12 the end. A run of points on
+    # one layer goes on across a via, and into a new path on the same layer
+    # that starts where the run ends. The router's own segments are single
+    # paths, so an extended one that meets another on its layer counts too.
+    set paths {}
+    set run {}
+    set layer ""
+    set fresh 0
+    set unreadable 0
     while {[set opcode [$decoder next]] != 12} {
       if {$opcode <= 3} {
-        if {[llength $path]} {
-          lappend paths $path
+        set path_layer [[$decoder getLayer] getName]
+        set fresh 1
+        lappend paths [list $path_layer {} 0]
+      } elseif {$opcode == 6 || $opcode == 7} {
+        set run [lrange $run end end]
+        set layer ""
+      } elseif {$opcode == 4 || $opcode == 5} {
+        set point [expr {$opcode == 4 ? [$decoder getPoint] : [lrange [$decoder getPoint_ext] 0 1]}]
+        lset paths end 1 [concat [lindex $paths end 1] [list $point]]
+        if {$opcode == 5} {
+          lset paths end 2 1
         }
-        set path [list [[$decoder getLayer] getName] {} 0]
-      } elseif {$opcode == 4} {
-        lset path 1 [concat [lindex $path 1] [list [$decoder getPoint]]]
-      } elseif {$opcode == 5} {
-        lset path 1 [concat [lindex $path 1] [list [lrange [$decoder getPoint_ext] 0 1]]]
-        lset path 2 1
+        if {$fresh} {
+          set fresh 0
+          if {$path_layer eq $layer && [lrange [lindex $run end] 0 1] eq $point} {
+            lset run end 2 [expr {[lindex $run end 2] || $opcode == 5}]
+            continue
+          }
+          set run {}
+          set layer $path_layer
+        }
+        lappend run [list {*}$point [expr {$opcode == 5}]]
+        if {[llength $run] < 3} continue
+        lassign [lrange $run end-2 end] first middle last
+        if {([lindex $first 2] || [lindex $last 2]) && [eco_turn $first $middle $last]} {
+          set unreadable 1
+        }
       }
     }
-    if {[llength $path]} {
-      lappend paths $path
-    }
-    set joined 0
     foreach first $paths {
       if {![lindex $first 2]} continue
       foreach second $paths {
         if {$second eq $first || [lindex $second 0] ne [lindex $first 0]} continue
         foreach point [lindex $first 1] {
           if {$point in [lindex $second 1]} {
-            set joined 1
+            set unreadable 1
           }
         }
       }
     }
-    if {$joined} {
+    if {$unreadable} {
       puts $handle "[$net getName] extension"
       odb::dbWire_destroy [$net getWire]
       incr extension_nets
     }
   }
   close $handle
-  eco_log "nets to route: $touched touched by the ECO, $extension_nets with an extension point joined on its layer"
+  eco_log "nets to route: [llength $touched] touched by the ECO, $extension_nets kept wires with an extension point that the router would misread"
   eco_write
 }
 

@@ -51,13 +51,15 @@ $(ECO_KIT_STAMP): | $(FINISH_STAMP)
 
 # STEPS
 # The ORFS run target pipes the log through tee, so each step is judged by
-# the database it leaves.
+# the database it leaves. Steps 1 and 2 read an extraction made in a
+# session of its own, which leaves the router's wires as they are.
 $(ECO_1_STAMP): | $(ECO_KIT_STAMP)
 	rm -f $(STAMPS)/eco_1-* $(STAMPS)/eco_2-* $(STAMPS)/eco_3-* $(STAMPS)/eco_4-*
 	rm -rf $(ECO_RESULT)
 	mkdir -p $(ECO_RESULT)
 	cp $(ECO_ODB) $(ECO_RESULT)/eco_0_frozen.odb
 	cp $(ECO_SDC) $(ECO_RESULT)/eco_0_frozen.sdc
+	ECO_STEP=1 ECO_EXTRACT=1 $(ECO_RUN) RUN_LOG_NAME_STEM=eco_1_extract
 	ECO_STEP=1 $(ECO_RUN) RUN_LOG_NAME_STEM=eco_1_replace
 	test -s $(ECO_RESULT)/eco_1_replace.odb
 	touch $@
@@ -65,6 +67,7 @@ $(ECO_1_STAMP): | $(ECO_KIT_STAMP)
 $(ECO_2_STAMP): | $(ECO_1_STAMP)
 	rm -f $(STAMPS)/eco_2-* $(STAMPS)/eco_3-* $(STAMPS)/eco_4-*
 	rm -f $(ECO_RESULT)/eco_2_repair.odb
+	ECO_STEP=2 ECO_EXTRACT=1 $(ECO_RUN) RUN_LOG_NAME_STEM=eco_2_extract
 	ECO_STEP=2 $(ECO_RUN) RUN_LOG_NAME_STEM=eco_2_repair
 	test -s $(ECO_RESULT)/eco_2_repair.odb
 	touch $@
