@@ -1,12 +1,12 @@
 # PORT REGISTERS
 # The registers that take an interface's inputs or drive its outputs, found
 # from the ports through at most three cells of logic (buffers, the scan
-# mux of the flop itself, an enable mux), never through a clock gate. Clock
-# and reset ports are left out. Shared by the placement hook and
-# the layout check.
+# mux of the flop itself, an enable mux, hold buffers and delay cells),
+# never through a clock gate. Clock and reset ports are left out. Shared by
+# the placement hook and the layout check.
 proc port_is_register {inst} {
   set master [[$inst getMaster] getName]
-  return [expr {[string match sg13g2_*df* $master] || [string match sg13g2_dl* $master]}]
+  return [expr {[string match sg13g2_*df* $master] || [string match {sg13g2_dl[hl]*} $master]}]
 }
 
 proc port_registers {bterm {depth 3}} {
