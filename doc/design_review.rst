@@ -30,8 +30,11 @@ Serious findings
        with no read multiplexer. The frozen netlist is budgeted at 600
        banned instances.
      - ``make banned`` after every synthesis, figure in runs/
-     - open: 2,453 at synthesis (runs D and F), 2,326 in run G's final
-       database, 2,666 in run C, 1,784 in run A before Booth multipliers
+     - open: 2,453 at synthesis (runs D, F and H), 2,326 in run G's
+       final database. The kit-update ECO's trial on run G replaced all
+       of them with 7,461 changes of the 9,050 allowed (9.9% of 75,420
+       cells), so the budget that decides holds there; the ECO has not
+       run on the closing database
    * - R-02
      - A 25-stage multiplier path closed at zero slack loses 0.13 to
        0.27 ns with 15% more wire capacitance.
@@ -51,7 +54,9 @@ Serious findings
        2,026 um needed. The floorplan script derives the minimum and
        stops if the outline is narrower.
      - floorplan width check, seen to fail on a narrow outline
-     - passed (every floorplan of runs A to D), and seen to stop an outline 1,984 um wide
+     - passed (every floorplan of runs A to H; run H's fixed core is
+       2,693.28 um wide against 2,025.6 um needed), and seen to stop an
+       outline 1,984 um wide
    * - R-04
      - After one completed APB write both toggles are 1. A core reset
        alone clears the acknowledge, and the core repeats the write.

@@ -12,7 +12,13 @@ route. Run D's RTL column names the RTL commit; its flow is that of commit
 2f6167a, and its last row is sign-off's (TNS is sign-off's sum of misses).
 Run F is the flow of commit 3545937 on a new machine, and its row gives
 the ECO round's first figures on its routed database. Run G's row is
-sign-off's on the ECO round of ``pass_3.rst``. Runs 1 to 6
+sign-off's on the ECO round of ``pass_3.rst``. Run GE is the kit-update
+ECO's trial on run G's database, timed by its own extraction with the
+updated kit (``eco_trial.rst``). Run H is the rebuild of ``pass_4.rst``
+with the fixed outline, the port bands and the scripted clock tree; its
+global-route row is the flow's report, in which the scan input path from
+``scan_in[0]`` is the worst, and its last row is sign-off's slack check
+(setup at slow, hold at slow). Runs 1 to 6
 left the banned cells out of synthesis; from run 7 on the full library is
 used.
 
@@ -45,6 +51,9 @@ D           ebad7c1   GDS after ECO, whole sign-off     -1.143     -3.277     -0
 E           ebad7c1   D's routed DB, ECO e13bf49        -0.346     -0.585     -0.045                        0 router
 F           ebad7c1   detailed route (8 threads)        -1.248                -0.043     0 (GRT)             0 router
 G           ebad7c1   F's DB, ECO, whole sign-off       +0.161     0.000      +0.019     0 (GRT)   75,420   0 router   1.491 mm2
+GE          ebad7c1   G's DB, kit-update ECO (4 th)     -0.447                +0.045                        0 router
+H           ebad7c1   global route (12 threads)         -0.821     -0.85      +0.012     0 (GRT)   73,339
+H           ebad7c1   GDS, sign-off in groups           -0.702     -0.791     -0.131     0 (GRT)   80,920   0 router   1.522 mm2
 ==========  ========  ================================  =========  =========  =========  ========  =======  =========  ==========
 
 Cells are the placed standard cells without the seven macros, and the cell
@@ -78,4 +87,7 @@ Records:
   ``signoff run --record``.
 * ``pass_3.rst``: runs F and G, the rebuild from synthesis on a new
   machine, the changed ECO round and its whole sign-off with ``--record``.
-* ``routed.png``: run G's routed design, from the flow's final report.
+* ``pass_4.rst``: run H, the fixed outline, the port bands, the scripted
+  clock tree and its sign-off in groups.
+* ``eco_trial.rst``: the kit-update ECO on run G's database.
+* ``routed.png``: run H's routed design, from the flow's final report.

@@ -10,104 +10,64 @@ cycles. The block is flat, with seven single-port SRAMs.
 
 ![routed design](runs/routed.png)
 
-The block is **not signed off**. The **RTL is frozen** at commit
-ebad7c1 (below). The figures come from the runs named in the last column
-(`runs/runs.rst`, `runs/pass_1.rst`, `runs/pass_2.rst`, `runs/pass_3.rst`).
-Run F rebuilt the frozen RTL from synthesis to detailed routing on a new
-machine, and run G is the repair round of this commit (`make eco`) on
-run F's routed database, finished to GDS, with a whole `signoff run
---record` on the result. In run G, setup and hold pass in both modes at
-every corner and the routing rules pass. One capacitance pin and seven
-clock pins stay open (`signoff/pending`). DRC had not finished when this
-was written (below).
+The block is **not signed off**, on the original kit or on the updated
+one. The **RTL is frozen** at commit ebad7c1. The frozen database is run H
+(`runs/pass_4.rst`): synthesis to GDS by `make finish` with the flow of
+commit 440b787, a fixed outline, port registers in bands beside their pins
+and the scripted clock tree. Its sign-off ran as separate `signoff run
+--only` groups, and DRC had not finished when this was written, so run H
+has no `--record` yet (`runs/signoff.csv` is still run D's). The ECO column
+is a trial of `make eco` on run G's database (`runs/eco_trial.rst`), not on
+run H.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Frozen database, run H | ECO database, trial on run G |
 |---|---|---|---|
-| Core clock | 115 MHz, setup at the slow corner with OCV | +0.161 ns at sign-off (`u_fft.dout[28]` to `u_bb_ctrl.bin_re_n[27]`), under the plan's 0.3 ns margin | G (sign-off) |
-| Hold | met at every corner | +0.019 ns at the fast corner, func and shift | G (sign-off) |
-| Throughput | one frame in at most 2,300 core cycles | 2,172 cycles, no overrun | bench `workload` |
-| Cells | about 32,000 placed (ceiling 64,000) | 75,420 standard cells routed, 1.491 mm2; size check passes on the synthesized logic | G |
-| Outline | 1.6:1, long side east-west, 50% | core 2,615.0 x 1,636.7 um (1.598:1), 53.0% used by cells and macros | G |
-| Banned cells | at most 600 in the frozen netlist | 2,453 at synthesis, 2,326 in the final database | F (`make banned`), G |
-| Routing | no overflow, no DRC | no overflow, 0 router violations; routing rules, antenna and LVS pass | G (sign-off) |
-| Electrical | Liberty's slew, capacitance and fanout | no slew miss; 1 capacitance pin at the slow corner (335.1 fF against 300 on a drive-1 port buffer) | G (sign-off) |
-| Clock-pin slew | 150 ps at typical | 296.4 ps on `u_dl.dout[25]`, 7 of 12,627 pins over | G (sign-off) |
-| IR drop, power | 3% per rail | 0.07% static drop on VDD with the supply at the pin shapes; power check passes (47.2 mW in run D) | G (sign-off); D |
-| DRC | clean | six of the nine decks finished with no shape; the three others were still running (run D failed on 67,045 minimum-area shapes) | G (sign-off, unfinished) |
-| Bench | every run passes, under 40 s | 12 of 12 pass; 174 s as sign-off counted them beside other runs (80 s in run D) | G (sign-off) |
-| Coverage | 90% of lines and branches | check passes, four exclusions with reasons (99.9% of lines, 99.7% of branches in run D) | G (sign-off); D; `runs/coverage.rst` |
-| Mutants | 85% of 30 and 70% of 20 caught | 28 of 30 and 18 of 20 | G (sign-off) |
-| Equivalence | final netlist equal to the synthesized one and to the RTL | equiv and rtl pass (295 of 40,093 points of rtl rest on 20,000 random cycles); gate-level bench passes on both netlists | G (sign-off) |
-| Kit update | closes by ECO with no banned instance | no ECO yet; run G's database with the updated RC: setup +0.062 ns at slow, hold -0.022 ns at fast, 2,326 banned instances | G (`scripts/check_update_timing.tcl`) |
-| Clock tree | own limit of 0.6 ns register skew on core_clk | 0.798 ns at typical (1.258 ns at slow), insertion 1.53 to 2.32 ns at typical | G (`scripts/check_clocks.tcl`) |
-| Scan | eight chains within 5%, shift through every chain | every chain shifts on run G's final netlist | G (`tests/scan/run.sh`) |
+| Setup at the slow corner, 115 MHz, OCV | no miss; 0.3 ns margin for the kit update | core paths -0.070 ns (`u_sync_corr.y_re[5]` to `prod_rr[31]`); `scan_in[0]` to the first flop's scan input -0.702 ns; 3 endpoints miss | -0.447 ns, updated RC (ECO's own extraction) |
+| Hold | no miss at any corner | -0.131 ns at slow (`u_pfb_fft.write_data[41]` to `u_fft` A_DIN), -0.083 typ, -0.038 fast; 14, 17 and 8 endpoints | +0.045 ns at fast |
+| Cells | about 32,000 placed (ceiling 64,000) | 80,920 standard cells, 1.522 mm2; the size check on the synthesized logic passes | 75,420 + 5,092 - 2,300 |
+| Outline | 1.6:1, die 4,450,000 to 4,810,000 um2, 50% | core 2,693.28 x 1,682.10 um (1.601:1), die 4,625,800 um2, 50.7% | unchanged (counting script) |
+| Port registers | beside their pins | longest pin to register 67.0 (smp), 62.8 (cap_in), 111.2 (cap_out), 112.4 (sym), 118.7 um (apb), own limit 150 um | not measured |
+| Clock tree | register and macro skew at most 0.6 ns (aim 0.3); tree pins at most 150 ps at typical | own check before the route repair: 0.704 ns slow, 0.426 typ, 0.275 fast; sign-off's clock check passes but for the stale pending row | not measured |
+| Electrical | Liberty's slew, capacitance, fanout | 3 slew pins (2.75 ns on a drive-1 gate's net beside `u_fft`), 1 capacitance pin (`u_bb2` A_DOUT[7], 66.4 fF against 64) | 6 capacitance pins at slow |
+| Banned cells | none after the ECO | 2,453 at synthesis | 0 |
+| ECO changes | at most 12% of cell instances | no ECO on run H | 7,461 of 75,420 (9.9%) |
+| Routing | no overflow, no DRC | 0 router violations; 1 antenna net (`bb_din[124]`, ratio 221.7 against 200) | 0 router violations |
+| DRC, LVS | clean | not finished | not run |
+| Crossings | every crossing has its scheme | fails: a lockup latch follows `u_apb_rst_sync.chain[0]` in the scan chain | not run |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% of 30 and 70% of 20 | 17 of 17 (167 s); coverage passes; mutants 29 of 30 and 18 of 20 (commit 3d53249, testbench only) | not run |
+| Equivalence | final netlist equal to the synthesized one | equiv passes | not run |
+| Scan | eight chains within 5%, shift through every chain | 8 x 1,578 flops, every chain shifts | not run |
 
-## RTL freeze
+Closed in this round: the fixed outline, the port bands, the scripted clock
+tree (skew at slow from 1.258 to 0.704 ns, at typical from 0.798 to 0.426
+ns), the route repair's new name and its end-to-end run, the kit-update ECO
+script, counting script and sign-off configuration, the hand-off views and
+their check, and tests for the four surviving mutants (mutant 15 caught,
+mutants 3, 90 and 100 proved equivalent by `make proofs`).
 
-The RTL is frozen at commit ebad7c1, the RTL of run D. Its last changes
-each had a reason from a failing test or a report: the state ring's clock
-gate per entry (run A's trial tree) and `reg_bank`'s handling of a
-coefficient access that an APB reset cuts (bench run `apb`). Later RTL
-changes need such a reason too. Coverage is measured in CI from here on.
+Open, with the cause in `runs/pass_4.rst` and `signoff/pending`:
 
-Areas of run D for the outline:
-
-| Item | Figure |
-|---|---|
-| Standard cells, routed (fill left out) | 1.433 mm2 (71,887 cells) |
-| Macros (seven SRAMs) | 0.776 mm2 |
-| Core at 50% and 1.6:1 | 4.418 mm2: 2,658.6 x 1,661.6 um |
-| Die, with the 10 um margin | 2,678.6 x 1,681.6 um |
-| Core and die of run D | 2,615.0 x 1,636.7 um (51.6%), die 2,635.2 x 1,659.4 um |
-
-## Status
-
-The RTL, the reference model, the testbench and the flow from synthesis to
-GDS are complete at full size. `make signoff` runs the flow, the ECO
-round, the hand-off views, the whole `signoff run` and then the project's
-own scripts (`scripts/own_checks.sh`). CI (`.ci/run`) runs the test
-command below with the mutant check, the flow through global placement
-with its checks, sign-off's early checks on the placed database and the
-floorplan check.
-
-Open items, each with its figure in `signoff/pending` where it is a
-check's miss:
-
-* Clock-pin slew: seven core_clk pins over 150 ps at typical, the worst
-  296.4 ps on `u_dl.dout[25]`. Its net's driver stands 560 um from both
-  of its loads, and the ECO round's split of a net's far loads to a copy
-  does not shorten such a net.
-* Capacitance: one drive-1 port buffer (`output5276`, `cap_out_data[17]`)
-  placed beside its register, 1.3 mm from its pin.
-* DRC: run G's whole sign-off had not ended when this was written. Six
-  of its nine DRC decks had finished with no shape, and its record
-  (`runs/signoff.csv`, still run D's) had not been written.
-* Setup slack of +0.161 ns is under the plan's 0.3 ns margin for the
-  frozen design, and hold has 19 ps at the fast corner.
-* The ECO round of run G ran with its clock wires kept; the router
-  stopped on one of them, so they were destroyed by a one-off command
-  before the flow's routing step, which is what the script's default now
-  does. The committed round has not run end to end in that form.
-* The banned-cell count of 2,453 is over the budget of 600.
-* The design is about twice the planned cell count. The state ring holds
-  7,700 of the 12,667 flops, and the number of channels moves the count
-  by only about 250 cells a channel, so 32 channels are kept.
-* The bench takes 80 s in sign-off (run D) against the aim of 40 s.
-* Mutants 3 (`reg_bank` coef_ack), 15 (a state-ring bit), 90
-  (`sync_corr` d_energy reset) and 100 (`dopp_est` finish) survive in run
-  G's draw, so 28 of 30 and 18 of 20 are caught. They have no better
-  test yet.
-* The own clock check fails on core_clk's register skew (0.798 ns at
-  typical, 1.258 ns at slow, against 0.6) and on 20 clock-tree pins over
-  150 ps at typical, the worst 297 ps at the input of
-  `clkbuf_leaf_115_core_clk_regs`, on the same net as `u_dl.dout[25]`.
-* The VDL Mode 2 sync sequence and Gray map are used as the plan gives
-  them and have not been checked against the text of the standard.
-* The kit update's ECO has not been started. `scripts/kit_update.py`
-  generates the updated kit, and the own checks time a database with it.
-* Run G's sign-off ran in a separate checkout outside the project's
-  usual place, so its lock check had nothing to compare (N/A); the lock
-  check passes in this checkout.
+* Setup: the scan input reaches the first flop of each chain, which the
+  scan order now puts in the sample band at the west edge, 2.5 mm from
+  `scan_in` on the north edge. Sign-off times that scan input in mode func
+  against 40% of the core period.
+* Hold: `u_fft`'s data inputs at slow and typical, and three scan paths at
+  fast. The route repair held 0.1 ns on estimates, which the final routes
+  did not keep.
+* Crossings: the scan order put a lockup latch after a reset
+  synchronizer's first stage. The stitching keeps such a stage only off
+  the end of a chain.
+* Clock tree: 0.704 ns of skew at slow against 0.6, because the tree is
+  balanced on global routes. The route repair still split 44 clock nets.
+* Electrical and antenna as in the table. DRC and LVS not finished, and no
+  `--record` of run H.
+* The ECO misses setup by 0.447 ns after routing on run G and has not run
+  on run H. The banned-instance count of 2,453 stays in `signoff/pending`
+  until the ECO counts its changes on the closing database.
+* The bench takes 167 s against the aim of 40 s.
+* The sync sequence and Gray map agree with the tables of the dumpvdl2
+  demodulator source (specification, Sync sequence and Gray map). The
+  standard's own text has not been read.
 
 ## Use
 
@@ -122,15 +82,27 @@ Icarus Verilog and Python 3 are required as well.
 | Target | What it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make repair`, `make finish` | the flow stages, each redone when its inputs' content changes, results in `build/flow/`; `make repair` is the route repair on the routed database (`flow/route_repair.tcl`) |
-| `make handoff` | GDS, LEF, Liberty at each corner, SPEF, netlist and SDC in `build/flow/handoff/` |
-| `make signoff` | everything above, the whole `signoff run`, then the project's own scripts |
+| `make eco` | the kit-update ECO on the frozen final database (`flow/eco.tcl`), results in `build/flow/results/ihp-sg13g2/vdl2_demod/eco/` |
+| `make eco-count` | the ECO's changes, banned instances, macros, pins and outline against the frozen database (`scripts/eco_count.py`) |
+| `make handoff` | GDS, LEF, Liberty at each corner, SPEF, netlist, both SDCs and the ECO script from the ECO database in `build/flow/handoff/` |
+| `make check-handoff` | the Liberty model's port arcs against the block's own timing |
+| `make signoff` | everything above, the whole `signoff run` of both configurations (`signoff/vdl2_demod.toml`, `signoff/vdl2_demod_eco.toml`), then the project's own scripts on both databases |
 | `make own-checks` | the project's own scripts on the final database |
+| `make proofs` | equivalence proofs of mutants 3, 90 and 100 (outside CI, about 25 minutes) |
 | `make ci-flow` | synthesis to global placement with the placed-design checks |
 | `make banned` | count of instances of the cells that the kit update bans |
 | `make check-floorplan` | floorplan, pin, macro, layer and scan targets on the placed design |
 | `make signoff-early` | sign-off's early checks on the placed database |
 | `make xcheck` | four-state reset simulation in Icarus |
 | `make model` | the reference model's own checks |
+
+The own scripts (`scripts/own_checks.sh`) judge the frozen database on
+scan shift through every chain, the four-state reset simulation, the
+layout (outline, utilization, pin sides, macro orientation, layers and
+port wires) and the clock trees. On the frozen database the timing with
+the updated kit and the banned-instance count are reported without
+failing, because the ECO is what they judge. On the ECO database
+(`OWN_DATABASE=eco`) they judge, and the counting script runs too.
 
 ## Layout of the repository
 
@@ -142,9 +114,12 @@ Icarus Verilog and Python 3 are required as well.
 | `tests/cases/` | generated stimulus and expected words (from `model/gen_cases.py`) |
 | `tests/engine/`, `tests/channelizer/`, `tests/xcheck/` | unit benches and the four-state check |
 | `constraints/` | SDC of the modes func and shift |
-| `flow/` | flow settings and hook scripts over ORFS |
-| `scripts/` | own checks of the placed and final design, kit update, hand-off, banned-cell count |
+| `flow/` | flow settings, hook scripts over ORFS, the clock tree, the route repair and the kit-update ECO |
+| `scripts/` | own checks of the placed and final design, kit update, ECO counting, hand-off, banned-cell count |
 | `tests/scan/` | scan shift simulation of a gate-level netlist |
+| `tests/kit_update/`, `tests/eco_count/`, `tests/handoff/` | bad-input tests of the kit update, the counting script and the hand-off check |
+| `tests/proofs/` | equivalence proofs of surviving mutants |
+| `mk/` | make rules of the ECO, the hand-off views and the proofs |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, floorplan, integration notes and design review |
 | `runs/` | run table, run records, layout picture |
