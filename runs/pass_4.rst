@@ -204,3 +204,32 @@ Causes, as far as the reports show them:
   stage must feed only its second stage, and the scan order put a lockup
   latch after it. The stitching keeps first stages only off the end of a
   chain, and should keep them right before their second stage.
+
+The physical group passed placement, grid, macros, routing, power (42.4
+mW) and IR (0.07% on VDD, 0.05% on VSS), and the logic group gatesim (24
+of 24) and rtl. DRC and LVS were still running when this was recorded.
+
+Own checks on the final database
+--------------------------------
+
+``scripts/own_checks.sh`` on run H's final database:
+
+===========================  ==========================================
+Check                        Result
+===========================  ==========================================
+scan shift                   PASS, 8 chains of 1,578 flops
+four-state reset             PASS
+layout                       PASS, outline, 50.7%, pins, port wires
+clocks func slow             FAIL, core_clk skew 0.933 ns (3.920 to 4.852)
+clocks func typ              FAIL, skew 0.569 ns, 7 tree pins over 150 ps
+clocks func fast             PASS, skew 0.371 ns
+clocks shift (all corners)   typ FAIL on the same 7 pins, skew within 1.6 ns
+===========================  ==========================================
+
+The route repair made the slow skew worse (0.704 to 0.933 ns): it split
+44 clock nets with a sink over its 0.18 ns target at slow, and the worst
+tree pin at typical is now one of its copies (``repair_clkcopy_6/A``,
+0.339 ns). The others are the upper-level buffer ``ctree_core_clk_3763``
+beside ``u_fft`` and the pads in front of it, where the tree's wires go
+round the macro. The next tree should keep its nodes out of the macro's
+halo, and the route repair should leave the tree alone.

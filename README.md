@@ -27,7 +27,7 @@ run H.
 | Cells | about 32,000 placed (ceiling 64,000) | 80,920 standard cells, 1.522 mm2; the size check on the synthesized logic passes | 75,420 + 5,092 - 2,300 |
 | Outline | 1.6:1, die 4,450,000 to 4,810,000 um2, 50% | core 2,693.28 x 1,682.10 um (1.601:1), die 4,625,800 um2, 50.7% | unchanged (counting script) |
 | Port registers | beside their pins | longest pin to register 67.0 (smp), 62.8 (cap_in), 111.2 (cap_out), 112.4 (sym), 118.7 um (apb), own limit 150 um | not measured |
-| Clock tree | register and macro skew at most 0.6 ns (aim 0.3); tree pins at most 150 ps at typical | own check before the route repair: 0.704 ns slow, 0.426 typ, 0.275 fast; sign-off's clock check passes but for the stale pending row | not measured |
+| Clock tree | register and macro skew at most 0.6 ns (aim 0.3); tree pins at most 150 ps at typical | own check on the final database: 0.933 ns slow (0.704 before the route repair), 0.569 typ, 0.371 fast; 7 tree pins over 150 ps at typical; sign-off's clock check passes but for the stale pending row | not measured |
 | Electrical | Liberty's slew, capacitance, fanout | 3 slew pins (2.75 ns on a drive-1 gate's net beside `u_fft`), 1 capacitance pin (`u_bb2` A_DOUT[7], 66.4 fF against 64) | 6 capacitance pins at slow |
 | Banned cells | none after the ECO | 2,453 at synthesis | 0 |
 | ECO changes | at most 12% of cell instances | no ECO on run H | 7,461 of 75,420 (9.9%) |
@@ -39,8 +39,8 @@ run H.
 | Scan | eight chains within 5%, shift through every chain | 8 x 1,578 flops, every chain shifts | not run |
 
 Closed in this round: the fixed outline, the port bands, the scripted clock
-tree (skew at slow from 1.258 to 0.704 ns, at typical from 0.798 to 0.426
-ns), the route repair's new name and its end-to-end run, the kit-update ECO
+tree (skew at typical from 0.798 ns in run G to 0.569 ns, at slow from
+1.258 to 0.933 ns), the route repair's new name and its end-to-end run, the kit-update ECO
 script, counting script and sign-off configuration, the hand-off views and
 their check, and tests for the four surviving mutants (mutant 15 caught,
 mutants 3, 90 and 100 proved equivalent by `make proofs`).
@@ -57,8 +57,9 @@ Open, with the cause in `runs/pass_4.rst` and `signoff/pending`:
 * Crossings: the scan order put a lockup latch after a reset
   synchronizer's first stage. The stitching keeps such a stage only off
   the end of a chain.
-* Clock tree: 0.704 ns of skew at slow against 0.6, because the tree is
-  balanced on global routes. The route repair still split 44 clock nets.
+* Clock tree: 0.933 ns of skew at slow against 0.6 (0.704 before the
+  route repair), because the tree is balanced on global routes and the
+  route repair still split 44 clock nets over its slew target.
 * Electrical and antenna as in the table. DRC and LVS not finished, and no
   `--record` of run H.
 * The ECO misses setup by 0.447 ns after routing on run G and has not run
