@@ -42,11 +42,13 @@ Serious findings
        long crossings), and the frozen database is timed with the
        updated RC from the first routed run.
      - timing with the updated RC, in runs/
-     - open: the frozen RTL's run G has +0.161 ns of setup slack with
-       the original RC at sign-off, so the 0.3 ns margin is not met;
-       ``scripts/check_update_timing.tcl`` times a routed database with
-       the updated RC (run G: +0.062 ns setup at slow, hold -0.022 ns at
-       fast; run A: -0.679 ns)
+     - open: the closing run H misses setup at sign-off with the
+       original RC (-0.070 ns on core paths at slow, -0.702 ns on the
+       scan input path), so the 0.3 ns margin is not met.
+       ``scripts/check_update_timing.tcl`` on run H's final database with
+       the updated RC gives setup WNS -0.754 ns and TNS -1.026 ns at slow,
+       hold -0.148 ns at slow and -0.111 ns at fast (run G: +0.062 ns
+       setup at slow). The ECO's trial on run G ended at -0.447 ns routed
    * - R-03
      - With 40 um halos on every side the north strip needs 2,146 um,
        more than a 1.6:1 core at 50% gives below 0.663 mm2 of cells.

@@ -207,7 +207,8 @@ Causes, as far as the reports show them:
 
 The physical group passed placement, grid, macros, routing, power (42.4
 mW) and IR (0.07% on VDD, 0.05% on VSS), and the logic group gatesim (24
-of 24) and rtl. DRC and LVS were still running when this was recorded.
+of 24) and rtl, and LVS passed (13 of 13). DRC was still running when
+this was recorded.
 
 Own checks on the final database
 --------------------------------
@@ -217,6 +218,9 @@ Own checks on the final database
 ===========================  ==========================================
 Check                        Result
 ===========================  ==========================================
+kit update, updated RC       REPORT, setup -0.754 ns (TNS -1.026) and
+                             hold -0.148 ns at slow, hold -0.111 ns at
+                             fast, 2,330 banned instances
 scan shift                   PASS, 8 chains of 1,578 flops
 four-state reset             PASS
 layout                       PASS, outline, 50.7%, pins, port wires
