@@ -40,9 +40,9 @@ run H.
 
 Closed in this round: the fixed outline, the port bands, the scripted clock
 tree (skew at typical from 0.798 ns in run G to 0.569 ns, at slow from
-1.258 to 0.933 ns), the route repair's new name and its end-to-end run, the kit-update ECO
-script, counting script and sign-off configuration, the hand-off views and
-their check, and tests for the four surviving mutants (mutant 15 caught,
+1.258 to 0.933 ns), the route repair's new name and its end-to-end run,
+the kit-update ECO script, counting script and sign-off configuration, the
+hand-off views and their check, and tests for the four surviving mutants (mutant 15 caught,
 mutants 3, 90 and 100 proved equivalent by `make proofs`).
 
 Open, with the cause in `runs/pass_4.rst` and `signoff/pending`:
@@ -51,8 +51,8 @@ Open, with the cause in `runs/pass_4.rst` and `signoff/pending`:
   scan order now puts in the sample band at the west edge, 2.5 mm from
   `scan_in` on the north edge. Sign-off times that scan input in mode func
   against 40% of the core period.
-* Hold: `u_fft`'s data inputs at slow and typical, and three scan paths at
-  fast. The route repair held 0.1 ns on estimates, which the final routes
+* Hold: `u_fft`'s data inputs at slow and typical, and at fast eight
+  endpoints, scan paths in `u_bb_ctrl` and `u_fft`'s data inputs. The route repair held 0.1 ns on estimates, which the final routes
   did not keep.
 * Crossings: the scan order put a lockup latch after a reset
   synchronizer's first stage. The stitching keeps such a stage only off
@@ -60,7 +60,7 @@ Open, with the cause in `runs/pass_4.rst` and `signoff/pending`:
 * Clock tree: 0.933 ns of skew at slow against 0.6 (0.704 before the
   route repair), because the tree is balanced on global routes and the
   route repair still split 44 clock nets over its slew target.
-* Electrical and antenna as in the table. DRC and LVS not finished, and no
+* Electrical and antenna as in the table. DRC not finished, and no
   `--record` of run H.
 * The ECO misses setup by 0.447 ns after routing on run G and has not run
   on run H. The banned-instance count of 2,453 stays in `signoff/pending`
