@@ -207,8 +207,9 @@ Causes, as far as the reports show them:
 
 The physical group passed placement, grid, macros, routing, power (42.4
 mW) and IR (0.07% on VDD, 0.05% on VSS), and the logic group gatesim (24
-of 24) and rtl, and LVS passed (13 of 13). DRC was still running when
-this was recorded.
+of 24) and rtl, and LVS passed (13 of 13). Of the nine DRC decks, wells
+and extra1 had ended with no shape and the other seven were still running
+when this was recorded.
 
 Own checks on the final database
 --------------------------------

@@ -32,7 +32,7 @@ run H.
 | Banned cells | none after the ECO | 2,453 at synthesis | 0 |
 | ECO changes | at most 12% of cell instances | no ECO on run H | 7,461 of 75,420 (9.9%) |
 | Routing | no overflow, no DRC | 0 router violations; 1 antenna net (`bb_din[124]`, ratio 221.7 against 200) | 0 router violations |
-| DRC, LVS | clean | LVS passes; DRC not finished | not run |
+| DRC, LVS | clean | LVS passes; DRC: two of nine decks ended clean, seven still running at landing | not run |
 | Crossings | every crossing has its scheme | fails: a lockup latch follows `u_apb_rst_sync.chain[0]` in the scan chain | not run |
 | Bench, coverage, mutants | every run passes; 90% lines and branches; 85% of 30 and 70% of 20 | 17 of 17 (167 s); coverage passes; mutants 29 of 30 and 18 of 20 (commit 3d53249, testbench only) | not run |
 | Equivalence | final netlist equal to the synthesized one | equiv passes | not run |
