@@ -50,19 +50,20 @@ foreach inst [$block getInsts] {
 
 # ORDER
 # Each domain is walked in rows of 100 um, alternating direction, so that a
-# chain links neighbours. The sample flops open the order and the APB flops
-# sit between two halves of the core flops. The chains then change clock
-# three times, never directly between smp_clk and apb_clk, which the SDC
-# does not relate, and every chain ends on a core flop (scan_out is timed on
-# core_clk).
+# chain links neighbours. The walk starts in the north-east corner, where the
+# scan ports are, so that the first chain starts beside its scan input.
 set band [expr {100 * [$block getDbUnitsPerMicron]}]
 proc serpentine {insts band} {
   set keyed {}
+  set top 0
+  foreach inst $insts {
+    set top [expr {max($top, [lindex [$inst getLocation] 1] / $band)}]
+  }
   foreach inst $insts {
     lassign [$inst getLocation] x y
-    set row [expr {$y / $band}]
-    set key [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $key $inst]
+    set rank [expr {$top - $y / $band}]
+    set key [expr {$rank % 2 ? $x : -$x}]
+    lappend keyed [list $rank $key $inst]
   }
   set order {}
   foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
@@ -71,35 +72,109 @@ proc serpentine {insts band} {
   return $order
 }
 
+# A synchronizer's first stage goes immediately before its second stage, in
+# the same clock domain, so that its output reaches nothing but the second
+# stage: no lockup latch, no other domain and no scan output.
+proc first_stage {inst} {
+  set name [$inst getName]
+  return [expr {[string match "*sync.stage1*" $name] || [regexp {_rst_sync\.chain\\?\[0\\?\]} $name]}]
+}
+
+proc second_stage {inst} {
+  set net [[$inst findITerm Q] getNet]
+  set found {}
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "D" && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+        lappend found [$iterm getInst]
+      }
+    }
+  }
+  if {[llength $found] != 1} {
+    error "scan: first stage [$inst getName] drives [llength $found] flops, not one"
+  }
+  return [lindex $found 0]
+}
+
+proc pair_stages {order} {
+  set before {}
+  set rest {}
+  foreach inst $order {
+    if {[first_stage $inst]} {
+      dict set before [[second_stage $inst] getName] $inst
+    } else {
+      lappend rest $inst
+    }
+  }
+  set paired {}
+  foreach inst $rest {
+    if {[dict exists $before [$inst getName]]} {
+      lappend paired [dict get $before [$inst getName]]
+      dict unset before [$inst getName]
+    }
+    lappend paired $inst
+  }
+  if {[dict size $before]} {
+    error "scan: second stage of [dict values $before] is in another domain"
+  }
+  return $paired
+}
+
 foreach root [dict keys $flops] {
   if {$root ni {smp_clk apb_clk core_clk}} {
     error "scan: flops on unexpected clock $root"
   }
 }
-set core [serpentine [dict get $flops core_clk] $band]
-set half [expr {[llength $core] / 2}]
-set order [concat \
-  [serpentine [dict get $flops smp_clk] $band] \
-  [lrange $core 0 [expr {$half - 1}]] \
-  [serpentine [dict get $flops apb_clk] $band] \
-  [lrange $core $half end]]
+set ::scan_core [pair_stages [serpentine [dict get $flops core_clk] $band]]
+set smp [pair_stages [serpentine [dict get $flops smp_clk] $band]]
+set apb [pair_stages [serpentine [dict get $flops apb_clk] $band]]
 
 # CHAINS
-set total [llength $order]
-set chains {}
-set start 0
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set length [expr {($total - $start) / ($chain_count - $chain)}]
-  set members [lrange $order $start [expr {$start + $length - 1}]]
-  set start [expr {$start + $length}]
-
-  # A chain must not end on a synchronizer's first stage, whose output would
-  # then be a scan port.
-  for {set index [expr {[llength $members] - 1}]} {$index > 0} {incr index -1} {
-    if {![string match "*sync.stage1*" [[lindex $members $index] getName]]} break
+# Every chain starts and ends on a core flop, since the scan ports are timed
+# on core_clk. The sample flops sit in the middle of the first chain and the
+# APB flops in the middle of the fifth, so that no chain passes directly
+# between smp_clk and apb_clk, which the SDC does not relate. A run of core
+# flops never ends between a first stage and its second stage.
+# ORFS sources this script inside a procedure, so the core list and its
+# cursor are global.
+set total [expr {[llength $::scan_core] + [llength $smp] + [llength $apb]}]
+set ::scan_next 0
+proc take_core {count} {
+  set first $::scan_next
+  set last [expr {min($first + $count, [llength $::scan_core]) - 1}]
+  if {$last >= $first && [first_stage [lindex $::scan_core $last]]} {
+    incr last
   }
-  set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
+  set ::scan_next [expr {$last + 1}]
+  return [lrange $::scan_core $first $last]
+}
+
+set inserts [dict create 0 $smp 4 $apb]
+set chains {}
+set placed 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set length [expr {($total - $placed) / ($chain_count - $chain)}]
+  if {[dict exists $inserts $chain]} {
+    set middle [dict get $inserts $chain]
+    set rest [expr {$length - [llength $middle]}]
+    if {$rest < 2} {
+      error "scan: chain $chain has no room for [llength $middle] flops of another domain"
+    }
+    set head [take_core [expr {$rest / 2}]]
+    set members [concat $head $middle [take_core [expr {$rest - [llength $head]}]]]
+  } elseif {$chain == $chain_count - 1} {
+    set members [take_core [llength $::scan_core]]
+  } else {
+    set members [take_core $length]
+  }
+  if {![llength $members] || [first_stage [lindex $members end]]} {
+    error "scan: chain $chain is empty or ends on a first stage"
+  }
+  set placed [expr {$placed + [llength $members]}]
   lappend chains $members
+}
+if {$::scan_next != [llength $::scan_core] || $placed != $total} {
+  error "scan: $placed of $total flops stitched"
 }
 
 # STITCHING
