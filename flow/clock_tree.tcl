@@ -11,23 +11,38 @@ proc tree_log {message} {
 }
 
 # SETTINGS
-# The kit's fanout limit of 8 holds on every tree net. A clock gate drives
-# at most 4, because the kit has it at drive 1 only.
+# The kit's fanout limit of 8 holds on every tree net. A clock gate drives a
+# single buffer beside it, because the kit has the gate at drive 1 only: in
+# run H, with up to four loads spread over its registers, a gate's delay
+# came out up to 0.17 ns shorter routed than on global routes.
 set fanout 8
-set gate_fanout 4
+set gate_fanout 1
 set leaf_buffer [[ord::get_db] findMaster sg13g2_buf_4]
 set tree_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 set gate_master sg13g2_slgcp_1
 
 # Loads per driver, from the kit's clock wire (0.145 fF/um) and buffer
 # inputs. A star from the group's centre is counted, which is more than the
-# router's tree. Edges longer than the limit get repeaters.
+# router's tree. Edges longer than the limit get repeaters. Run H's limit
+# of 500 um left nets whose routed delay was up to 0.15 ns over their
+# global-route figure, against a few ps on short nets.
 set wire_cap 0.145
 set pin_cap 4.0
 set leaf_load 80.0
 set buffer_load 150.0
-set gate_load 40.0
-set max_edge [expr {round(500 * $dbu)}]
+set gate_load 20.0
+set max_edge [expr {round(300 * $dbu)}]
+
+# SRAM CLOCKS
+# The SRAMs hold their inputs 0.41 ns after the clock at the fast corner,
+# and their read data binds setup, while their inputs have over 8 ns to
+# spare at slow. Each SRAM clock pin therefore gets a buffer of its own and
+# joins the tree six levels up, and the balancing leaves it 1.0 ns early at
+# slow (about 0.4 ns at fast). Run I's first tree, which clocked u_fft with
+# its registers, left hold at its data inputs at -0.47 ns at fast on global
+# routes, and the routing stage's hold repair did not converge.
+set macro_level 6
+set macro_offset 1.0
 
 # NODES
 # A node is a pin that a tree net drives (a register or macro clock pin, a
@@ -198,6 +213,7 @@ foreach clock {core_clk smp_clk apb_clk} {
   $root_net setSigType CLOCK
   set direct {}
   set gates {}
+  set macro_nodes {}
   foreach iterm [$root_net getITerms] {
     set inst [$iterm getInst]
     if {[is_gate $inst]} {
@@ -207,6 +223,11 @@ foreach clock {core_clk smp_clk apb_clk} {
       lappend gates $inst
     } elseif {[string match sg13g2_buf* [[$inst getMaster] getName]] || [string match sg13g2_inv* [[$inst getMaster] getName]]} {
       error "clock_tree: $clock already has a buffer, [$inst getName]"
+    } elseif {[[$inst getMaster] isBlock]} {
+      lassign [node_of $iterm 0] pin_iterm pin_x pin_y
+      set buffer [new_buffer $tree_buffer $pin_x $pin_y $clock]
+      drive [[$buffer findITerm X] getNet] [list [node_of $iterm 0]]
+      lappend macro_nodes [node_of [$buffer findITerm A] $macro_level]
     } else {
       lappend direct [node_of $iterm 0]
     }
@@ -234,7 +255,7 @@ foreach clock {core_clk smp_clk apb_clk} {
   }
 
   # Clock's own tree
-  lassign [build_up $direct 1 1e9 $clock $gate_nodes] top levels
+  lassign [build_up $direct 1 1e9 $clock [concat $gate_nodes $macro_nodes]] top levels
   # Root buffer beside the pin, so that the port drives a short wire
   set pin_box [[lindex [$port getBPins] 0] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -257,8 +278,8 @@ foreach clock {core_clk smp_clk apb_clk} {
   drive $feed $top
   [$root findITerm A] connect $root_net
   set depth [expr {$depth + 1 + $repeaters}]
-  tree_log [format "%s: %d register and macro pins, %d gates with %d pins, %d stages from the port" \
-    $clock [llength $direct] [llength $gates] $gate_sinks $depth]
+  tree_log [format "%s: %d register pins, %d SRAM clock pins, %d gates with %d pins, %d stages from the port" \
+    $clock [llength $direct] [llength $macro_nodes] [llength $gates] $gate_sinks $depth]
   foreach line $levels {
     tree_log "$clock: $line"
   }
@@ -316,6 +337,9 @@ proc latest_below {inst} {
     set master [[$child getMaster] getName]
     if {[is_gate $child] || [string match sg13g2_buf* $master]} {
       set arrival [latest_below $child]
+    } elseif {[[$child getMaster] isBlock]} {
+      set arrival [expr {[pin_arrival $child [[$iterm getMTerm] getName]] + $::macro_offset}]
+      lappend ::macro_arrivals [list [$child getName] [expr {$arrival - $::macro_offset}]]
     } else {
       set arrival [pin_arrival $child [[$iterm getMTerm] getName]]
       set ::earliest [expr {min($::earliest, $arrival)}]
@@ -363,6 +387,7 @@ proc balance_pass {tag pad} {
     set ::latest [dict create]
     set ::sinks_read 0
     set ::earliest 1e9
+    set ::macro_arrivals {}
     set target [latest_below $root]
     set ::pads 0
     if {$pad} {
@@ -370,6 +395,9 @@ proc balance_pass {tag pad} {
     }
     tree_log [format "%s %s: %d sinks from %.3f to %.3f ns, %d pads" \
       $clock $tag $::sinks_read $::earliest $target $::pads]
+    foreach macro $::macro_arrivals {
+      tree_log [format "%s %s: %s at %.3f ns" $clock $tag {*}$macro]
+    }
   }
 }
 
