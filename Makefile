@@ -44,7 +44,7 @@ CTS_HASH       := $(shell echo $(PLACE_HASH) $(call hash,$(CTS_INPUTS)) | sha256
 GRT_INPUTS     := flow/fastroute.tcl flow/antenna.tcl
 GRT_HASH       := $(shell echo $(CTS_HASH) $(call hash,$(GRT_INPUTS)) | sha256sum | cut -c1-16)
 ROUTE_HASH     := $(shell echo $(GRT_HASH) | sha256sum | cut -c1-16)
-REPAIR_INPUTS  := flow/route_repair.tcl flow/merge_spef.py
+REPAIR_INPUTS  := flow/route_repair.tcl flow/kept_wires.tcl flow/merge_spef.py
 REPAIR_HASH    := $(shell echo $(ROUTE_HASH) $(call hash,$(REPAIR_INPUTS)) | sha256sum | cut -c1-16)
 FINISH_HASH    := $(shell echo $(REPAIR_HASH) | sha256sum | cut -c1-16)
 
@@ -107,17 +107,20 @@ $(ROUTE_STAMP): | $(GRT_STAMP)
 	touch $@
 
 # The route repair reads the routed and filled database (5_3_fillcell.odb),
-# repairs it, and hands it to the flow's own detailed routing and fill as
-# FLOW_VARIANT repair. The result replaces 5_route.odb, so that the repair
+# extracts it in one session and repairs it in another, and hands it to the
+# flow's own detailed routing and fill as FLOW_VARIANT repair. Its antenna
+# repair gets four rounds, since run H ended two with one net at a ratio of
+# 221.7 against 200 (bb_din[124]). The result replaces 5_route.odb, so that the repair
 # can be redone alone.
 REPAIR_RESULT := $(WORK)/results/ihp-sg13g2/vdl2_demod/repair
 
 $(REPAIR_STAMP): | $(ROUTE_STAMP)
 	rm -f $(STAMPS)/repair-* $(STAMPS)/finish-*
 	rm -rf $(REPAIR_RESULT)
+	REPAIR_EXTRACT=1 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_4_extract
 	REPAIR_OUT_DIR=$(abspath $(REPAIR_RESULT)) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair
 	grep -q "repair: .*5_1_grt.odb written for detailed routing" $(LOGS)/5_4_repair.log
-	$(ORFS) FLOW_VARIANT=repair do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) FLOW_VARIANT=repair MAX_REPAIR_ANTENNAS_ITER_DRT=4 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(REPAIR_RESULT)/5_route.odb $(RESULT)/5_route.odb
 	cp $(REPAIR_RESULT)/5_route.sdc $(RESULT)/5_route.sdc
 	touch $@

@@ -8,14 +8,15 @@
 # estimates that placement and global routing repaired against (run C: setup
 # -0.007 ns at global route, -1.24 ns at sign-off, on nets of up to 290 fF
 # behind drive-1 cells). The round here:
-#   1. extract, and read the parasitics for both corners;
-#   2. split clock nets whose sink slew is over the target, by a copy of the
-#      driving buffer on the same input, so that the latency stays;
-#   3. repair_design, repair_timing for setup, then for hold;
-#   4. legalize the new and resized cells only, update the global routes of
-#      the touched nets, and destroy every signal wire;
-#   5. hand the database to the flow's detailed routing step (antenna
-#      repair and fill included), which 'make repair' runs as FLOW_VARIANT repair.
+#   1. extract in a session of its own (REPAIR_EXTRACT), which writes the
+#      parasitics of both corners and leaves the wires as the router wrote them;
+#   2. read them, then repair_design, repair_timing for setup, then for hold,
+#      with the clock tree left as it is;
+#   3. legalize the new and resized cells only, update the global routes of
+#      the touched nets, and destroy their wires;
+#   4. hand the database to the flow's detailed routing step (antenna
+#      repair and fill included), which 'make repair' runs as FLOW_VARIANT
+#      repair, and which routes only the nets without wires.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -26,19 +27,15 @@ proc repair_log {message} {
   puts "repair: \[[expr {[clock seconds] - $::repair_start}] s\] $message"
 }
 
-# Sink slew target on clock nets at the slow corner. Sign-off holds clock
-# pins to 150 ps at the typical corner; the slow corner's slews are about
-# 1.3 times the typical ones on these trees (run C: 485 and 372 ps on one
-# pin), so 180 ps at the slow corner keeps about 10 ps in hand.
-set clock_slew_slow [expr {[info exists ::env(REPAIR_CLOCK_SLEW)] ? $::env(REPAIR_CLOCK_SLEW) : 0.18}]
-set fanout_limit 8
-
 # PARASITICS
 # The platform's rules carry one process corner. As sign-off does, the slow
 # corner reads the extraction with its capacitance scaled by 1.12 and the
 # fast corner by 0.88 (the SPEF's C_UNIT), resistance as extracted.
 define_process_corner -ext_model_index 0 X
 set ::repair_c_scale [dict create slow 1.12 fast 0.88 typ 1.0]
+# extract_parasitics rewrites the block's wires as continuous paths and
+# drops the router's minimum-area patches, which the kept wires need, so it
+# runs in a session of its own that writes nothing but the parasitics.
 proc repair_parasitics {tag} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   set spef $::env(RESULTS_DIR)/5_repair_$tag.spef
@@ -63,7 +60,6 @@ proc repair_parasitics {tag} {
     }
   }
   file delete $spef
-  repair_read_parasitics $tag
 }
 proc repair_read_parasitics {tag} {
   foreach corner $::env(CORNERS) {
@@ -73,10 +69,9 @@ proc repair_read_parasitics {tag} {
 
 # After the round's edits, the extraction no longer fits the nets whose
 # pins changed, and a new net has none. Read back as it stands, it left
-# the split clock nets with the old wire and their copies with no wire at
-# all (1,001 STA-1651 warnings and a hold figure of -0.278 ns in run F's
-# first round). Those nets take placement estimates instead, merged into
-# the extraction.
+# split nets with the old wire and new ones with no wire at all (1,001
+# STA-1651 warnings and a hold figure of -0.278 ns in run F's first round).
+# Those nets take placement estimates instead, merged into the extraction.
 set ::repair_dir [file dirname [file normalize [info script]]]
 proc repair_changed_nets {} {
   set changed {}
@@ -129,7 +124,12 @@ proc repair_figures {tag} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-repair_parasitics before
+if {[info exists ::env(REPAIR_EXTRACT)]} {
+  repair_parasitics before
+  repair_log "extraction of 5_3_fillcell.odb written"
+  exit
+}
+repair_read_parasitics before
 repair_figures "before"
 
 # CHANGE RECORD
@@ -249,116 +249,6 @@ foreach entry $macro_pins {
 }
 repair_log "$macro_buffers SRAM inputs over $macro_slew_limit ns buffered at the macro edge"
 
-# CLOCK NETS OVER THE SLEW TARGET
-# The worst sink slew of every clock net, from the extracted parasitics.
-set split_nets [dict create]
-set clock_sinks 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
-    if {[$iterm isOutputSignal]} continue
-    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    if {$pin eq "NULL" || $pin eq ""} continue
-    incr clock_sinks
-    set slew [get_property $pin slew_max]
-    if {$slew > $worst} { set worst $slew }
-  }
-  if {$worst > $clock_slew_slow} {
-    dict set split_nets [$net getName] $net
-  }
-}
-repair_log "$clock_sinks clock sinks read; [dict size $split_nets] clock nets have a sink over $clock_slew_slow ns"
-
-# A weaker buffer is made drive 8, a drive-8 buffer gets a copy on the same
-# input for the far half of its sinks, and any other driver (a clock gate)
-# gets a drive-8 buffer beside it.
-set clone_count 0
-set upsized 0
-set gate_buffers 0
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
-dict for {name net} $split_nets {
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver $iterm }
-  }
-  if {$driver eq ""} continue
-  set driver_inst [$driver getInst]
-  set driver_master [[$driver_inst getMaster] getName]
-  if {[string match sg13g2_buf_* $driver_master] && $driver_master ne "sg13g2_buf_8"} {
-    $driver_inst swapMaster $buffer_master
-    incr upsized
-    continue
-  }
-  if {$driver_master ne "sg13g2_buf_8"} {
-    lassign [$driver getAvgXY] found x y
-    insert_buffer -buffer_cell sg13g2_buf_8 -net $name \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name repair_clkdrive_$gate_buffers -net_name repair_clkdrive_${gate_buffers}_net
-    incr gate_buffers
-    continue
-  }
-  set input_net [[$driver_inst findITerm A] getNet]
-  if {[llength [$input_net getITerms]] >= $fanout_limit + 1} {
-    repair_log "clock net $name: its driver's input net has no load to spare, not split"
-    continue
-  }
-  # Loads sorted along the longer side of their bounding box; the far half
-  # moves to the copy.
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {$iterm eq $driver} continue
-    lassign [$iterm getAvgXY] found x y
-    lappend loads [list $iterm $x $y]
-  }
-  if {[llength $loads] < 2} {
-    repair_log "clock net $name: one load, not split"
-    continue
-  }
-  set xs [lmap load $loads {lindex $load 1}]
-  set ys [lmap load $loads {lindex $load 2}]
-  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
-  set loads [lsort -integer -index $axis $loads]
-  lassign [$driver_inst getLocation] driver_x driver_y
-  set first [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]]
-  set second [lrange $loads [expr {[llength $loads] / 2}] end]
-  # The half whose centre is further from the driver moves.
-  set centre {}
-  foreach half [list $first $second] {
-    set cx [expr {[tcl::mathop::+ {*}[lmap load $half {lindex $load 1}]] / [llength $half]}]
-    set cy [expr {[tcl::mathop::+ {*}[lmap load $half {lindex $load 2}]] / [llength $half]}]
-    lappend centre [list $cx $cy [expr {abs($cx - $driver_x) + abs($cy - $driver_y)}]]
-  }
-  if {[lindex $centre 0 2] > [lindex $centre 1 2]} {
-    set moved $first
-    lassign [lindex $centre 0] cx cy
-  } else {
-    set moved $second
-    lassign [lindex $centre 1] cx cy
-  }
-  # Halfway to the far half, so that the shared input net stays short
-  # (run D: 273 ps at a copy's input placed at the far half's centre).
-  set cx [expr {($cx + $driver_x) / 2}]
-  set cy [expr {($cy + $driver_y) / 2}]
-  set copy_name "repair_clkcopy_$clone_count"
-  set copy [odb::dbInst_create $block $buffer_master $copy_name]
-  $copy setLocation [expr {int($cx)}] [expr {int($cy)}]
-  $copy setPlacementStatus PLACED
-  [$copy findITerm A] connect $input_net
-  set copy_net [odb::dbNet_create $block "${copy_name}_net"]
-  $copy_net setSigType CLOCK
-  [$copy findITerm X] connect $copy_net
-  foreach load $moved {
-    set iterm [lindex $load 0]
-    $iterm disconnect
-    $iterm connect $copy_net
-  }
-  # The copy drives as the original does.
-  $driver_inst swapMaster $buffer_master
-  incr clone_count
-}
-repair_log "clock nets: $upsized drivers made drive 8, $clone_count drive-8 buffers copied, $gate_buffers buffers added behind other drivers"
 # REPAIRS
 # repair_design buffers by its own wire estimates: with the extraction
 # alone it takes new wires as free, and on run C's database it left the
@@ -445,30 +335,22 @@ repair_log "[dict size $changed_cells] cells added, resized or moved; $rerouted 
 # ROUTING
 global_route -end_incremental
 
-# Which wires go. Routed in this session, the touched nets alone stopped
-# on run C's database with diagonal wire steps that the router made itself
-# at pin access points (DRT-1010, on about 40 nets, none of them diagonal
-# before it started), so 'all' destroys every wire and routes every net
-# again on its global route. Hold then moved by up to 75 ps between this
-# round's figures and sign-off's (run E), also on paths the round did not
-# touch, so 'signal' keeps the clock wires and 'touched' every wire the
-# round did not touch. The flow's router stopped on both with the same
-# error (run F: output port nets with 'touched', a clock leaf net with
-# 'signal'), so 'all' stays the default.
-set reroute [expr {[info exists ::env(REPAIR_REROUTE)] ? $::env(REPAIR_REROUTE) : "all"}]
-if {$reroute ni {all signal touched}} {
-  error "repair: REPAIR_REROUTE is $reroute, not all, signal or touched"
+# Which wires go. Every wire that the round did not touch is kept, so
+# that the clock tree and the untouched paths reach sign-off as this
+# round timed them (run H, which routed every net again: core_clk skew
+# 0.704 ns at slow before, 0.933 after). A kept wire that the router would
+# misread goes as well. 'all' destroys every wire, as runs E to H did.
+source $::repair_dir/kept_wires.tcl
+set reroute [expr {[info exists ::env(REPAIR_REROUTE)] ? $::env(REPAIR_REROUTE) : "touched"}]
+if {$reroute ni {all touched}} {
+  error "repair: REPAIR_REROUTE is $reroute, not all or touched"
 }
 set destroyed 0
-if {$reroute ne "touched"} {
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    if {$reroute eq "signal" && [$net getSigType] eq "CLOCK"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  if {$reroute eq "all" || [wire_unreadable $net]} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
   }
 }
 repair_log "reroute $reroute: $destroyed more wires destroyed for detailed routing"
