@@ -262,8 +262,17 @@ set slew_margin [expr {[info exists ::env(REPAIR_SLEW_MARGIN)] ? $::env(REPAIR_S
 # the repairs aim well clear of zero.
 set setup_margin [expr {[info exists ::env(REPAIR_SETUP_MARGIN)] ? $::env(REPAIR_SETUP_MARGIN) : 0.3}]
 set hold_margin [expr {[info exists ::env(REPAIR_HOLD_MARGIN)] ? $::env(REPAIR_HOLD_MARGIN) : 0.1}]
+# repair_design passes over nets that case analysis holds constant, such as
+# scan_mode's nets to the reset synchronizers' bypass gates, and run I's
+# routed database had one of 3.5 mm at 3.63 ns of slew. The constant is
+# lifted while it runs.
+proc repair_design_all {margin} {
+  unset_case_analysis [get_ports scan_mode]
+  repair_design -slew_margin $margin -cap_margin $margin
+  set_case_analysis 0 [get_ports scan_mode]
+}
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_design_all $slew_margin
 repair_figures "after repair_design, placement estimates"
 repair_merged_parasitics
 repair_figures "after repair_design"
@@ -273,7 +282,7 @@ repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 repair_figures "after hold repair"
 # A second pass takes up what the hold buffers cost (a few seconds here).
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_design_all $slew_margin
 repair_merged_parasitics
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
