@@ -109,24 +109,31 @@ proc eco_banned_count {} {
 # PARASITICS
 # Routed nets take the updated extraction rules. As in the route repair,
 # the slow corner reads it with capacitance scaled by 1.12 and the fast
-# corner by 0.88. Nets without a wire take placement estimates on the
-# updated layer RC, merged into the extraction.
+# corner by 0.88.
 #
 # The extraction rewrites every wire it reads as one continuous path and
 # drops the router's minimum-area patches. Kept that way, the first trial's
 # wires gave 130,300 violations by 30% of the router's first pass (run G's
-# full route: 3,055). A step that writes a database therefore reads an
-# extraction made in a session of its own (ECO_EXTRACT), which writes none.
+# full route: 3,055). The extraction is therefore made in a session of its
+# own (ECO_EXTRACT), which writes no database.
+#
+# Steps 1 and 2 read the frozen database's extraction for every net that
+# keeps its wire. Extracted again after the replacement, the kept wires lose
+# the coupling to the 6,800 nets that lost theirs. On the trial, kept wires
+# read 4.5% less capacitance than once the ECO was routed (one net in ten
+# over 14% less, 0.093 against 0.128 pF on a net of the worst path), where
+# the frozen extraction came within 0.2% (one in ten beyond -2.7% or +4.4%).
 set c_scale [dict create slow 1.12 fast 0.88 typ 1.0]
 set flow_dir [file dirname [file normalize [info script]]]
+set extraction [expr {$step == 4 ? "eco_extracted" : "eco_frozen"}]
 
-proc eco_extract {} {
+proc eco_extract {name} {
   extract_parasitics -ext_model_file $::kit/rcx_patterns.rules
-  set spef $::results/eco_extracted.spef
+  set spef $::results/$name.spef
   write_spef $spef
   foreach corner $::env(CORNERS) {
     set in [open $spef]
-    set out [open $::results/eco_extracted_$corner.spef w]
+    set out [open $::results/${name}_$corner.spef w]
     set scaled 0
     while {[gets $in line] >= 0} {
       if {!$scaled && [regexp {^\*C_UNIT\s+1\s+PF} $line]} {
@@ -156,11 +163,20 @@ proc eco_unrouted_nets {} {
   return $nets
 }
 
+# NETS WITHOUT WIRES
+# Placement estimates on the updated layer RC, merged into the extraction.
+# Against the trial's routed nets they read 1.02 to 1.11 times the routed
+# capacitance (median) in every size class. Global-route estimates read
+# nets under 5 fF 2.2 times high and those over 40 fF no better, and repair
+# re-estimates the nets it changes by placement anyway. Run H's repair on
+# the larger of the two ended three rounds at -1.107 ns within reach
+# (-0.476 ns before), behind eight new buffers in series on u_sync_corr's
+# product path whose nets read 1.1 to 1.7 times their placement estimates.
 proc eco_parasitics {} {
   set unrouted [eco_unrouted_nets]
   if {![llength $unrouted]} {
     foreach corner $::env(CORNERS) {
-      read_spef -corner $corner $::results/eco_extracted_$corner.spef
+      read_spef -corner $corner $::results/${::extraction}_$corner.spef
     }
     return
   }
@@ -171,7 +187,7 @@ proc eco_parasitics {} {
   estimate_parasitics -placement -spef_file $::results/eco_estimate.spef
   foreach corner $::env(CORNERS) {
     set merged $::results/eco_merged_$corner.spef
-    exec python3 $::flow_dir/merge_spef.py $::results/eco_extracted_$corner.spef \
+    exec python3 $::flow_dir/merge_spef.py $::results/${::extraction}_$corner.spef \
       $::results/eco_estimate_$corner.spef $list_file $merged
     read_spef -corner $corner $merged
   }
@@ -190,14 +206,44 @@ proc eco_violations {check corner} {
   return $count
 }
 
+# Setup is given twice, the second time without the paths that no change
+# of cells can bring to the margin. On those, the start point's own arrival
+# (clock and input delay) leaves less than the margin to the required time
+# (scan_in[0] into u_smp_if.in_i[5] in run H, -0.325 ns).
+set setup_margin 0.3
+set hold_margin 0.1
+
+proc eco_reach {scene} {
+  set worst ""
+  set beyond 0
+  foreach end [find_timing_paths -path_delay max -scenes $scene -group_path_count 100000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack -slack_max $::setup_margin] {
+    set room [expr {([$end data_required_time] - [[[$end path] start_path] arrival]) * 1e9}]
+    if {$room < $::setup_margin} {
+      incr beyond
+    } elseif {$worst eq ""} {
+      set worst [expr {[$end slack] * 1e9}]
+    }
+  }
+  return [list $worst $beyond]
+}
+
 proc eco_figures {tag} {
+  set ::figures [dict create]
   foreach corner $::env(CORNERS) {
     set scene [sta::find_scene $corner]
     # The timer's own unit is the second.
     set setup [expr {[sta::worst_slack_scene $scene max] * 1e9}]
     set hold [expr {[sta::worst_slack_scene $scene min] * 1e9}]
-    eco_log [format "%s, %s: setup %.3f ns, hold %.3f ns, slew %d, capacitance %d" $tag $corner \
-      $setup $hold [eco_violations max_slew $corner] [eco_violations max_capacitance $corner]]
+    lassign [eco_reach $corner] reach beyond
+    dict set ::figures $corner [list $reach $hold]
+    set reach_text "over $::setup_margin"
+    if {$reach ne ""} {
+      set reach_text [format %.3f $reach]
+    }
+    eco_log [format "%s, %s: setup %.3f ns, %s ns without the %d endpoints out of reach, hold %.3f ns, slew %d, capacitance %d" \
+      $tag $corner $setup $reach_text $beyond $hold \
+      [eco_violations max_slew $corner] [eco_violations max_capacitance $corner]]
   }
 }
 
@@ -279,7 +325,7 @@ proc eco_write {} {
 }
 
 if {[info exists ::env(ECO_EXTRACT)]} {
-  eco_extract
+  eco_extract $extraction
   eco_log "extraction of $input.odb written"
   exit
 }
@@ -406,8 +452,6 @@ if {$step == 1} {
 # the budget, less a reserve for the antenna diodes of detailed routing.
 if {$step == 2} {
   set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
-  set setup_margin 0.3
-  set hold_margin 0.1
   set antenna_reserve 200
 
   proc eco_settle {tag} {
@@ -427,7 +471,19 @@ if {$step == 2} {
       error "eco: no budget left for hold repair ($changes changes of $::budget)"
     }
     set buffer_percent [expr {100.0 * $left / [llength [$::block getInsts]]}]
-    repair_timing -hold -hold_margin $::hold_margin -allow_setup_violations -max_buffer_percent $buffer_percent
+    # Hold repair must not spend setup slack.
+    repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $buffer_percent
+  }
+
+  # Hold is read to the picosecond, as repair_timing stops at the margin.
+  proc eco_closed {} {
+    dict for {corner figures} $::figures {
+      lassign $figures reach hold
+      if {($reach ne "" && $reach < $::setup_margin) || $hold < $::hold_margin - 0.001} {
+        return 0
+      }
+    }
+    return 1
   }
 
   eco_parasitics
@@ -506,33 +562,29 @@ if {$step == 2} {
   eco_hold $changes
 
   # Legalization moves the upsized cells and the new buffers, so setup and
-  # hold are repaired once more on legal places.
-  eco_legalize
-  set changes [eco_settle "after legalization"]
-  repair_timing -setup -setup_margin $setup_margin
-  eco_hold [eco_count "after the second setup repair"]
-  eco_legalize
-  eco_settle "after repair"
+  # hold are repaired again on legal places, for at most three rounds. In
+  # run H fast hold fell back from 0.100 to 0.068 ns (u_dl.u_macro/A_DIN[26])
+  # after each of the two legalizations. Two more rounds took setup within
+  # reach from -0.255 to -0.447 ns there.
+  set round 1
+  while {1} {
+    eco_legalize
+    eco_settle "after legalization $round"
+    if {[eco_closed] || $round == 3} break
+    repair_timing -setup -setup_margin $setup_margin
+    eco_hold [eco_count "after setup repair $round"]
+    incr round
+  }
 
   global_route -end_incremental
   eco_write
 }
 
 # 3 ROUTE
-# Wires of untouched nets are kept, except where the router cannot read
-# them back. It joins a point with an extension (the end on an off-grid
-# port or SRAM pin) to the point two before it, and where the wire turns in
-# between, the result is a diagonal segment and the router stops with
-# DRT-1010 (cap_out_data[95]: 2556,253.68 up to 2556,254.1 and on to
-# 2634.72,254.1, read as one wire). Such nets are routed again as well.
-proc eco_turn {first middle last} {
-  lassign $first x1 y1
-  lassign $middle x2 y2
-  lassign $last x3 y3
-  expr {!(($x1 == $x2 && $x2 == $x3) || ($y1 == $y2 && $y2 == $y3))}
-}
-
+# Wires of untouched nets are kept, except those that the router would
+# misread (flow/kept_wires.tcl), which are routed again as well.
 if {$step == 3} {
+  source $flow_dir/kept_wires.tcl
   set handle [open $results/eco_rerouted_nets.txt w]
   set touched [eco_unrouted_nets]
   foreach name $touched {
@@ -541,61 +593,7 @@ if {$step == 3} {
   set extension_nets 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    set decoder [odb::dbWireDecoder]
-    $decoder begin [$net getWire]
-    # Opcodes of dbWireDecoder: 0 to 3 start a path, 4 is a point, 5 a
-    # point with extension, 6 and 7 vias, 12 the end. A run of points on
-    # one layer goes on across a via, and into a new path on the same layer
-    # that starts where the run ends. The router's own segments are single
-    # paths, so an extended one that meets another on its layer counts too.
-    set paths {}
-    set run {}
-    set layer ""
-    set fresh 0
-    set unreadable 0
-    while {[set opcode [$decoder next]] != 12} {
-      if {$opcode <= 3} {
-        set path_layer [[$decoder getLayer] getName]
-        set fresh 1
-        lappend paths [list $path_layer {} 0]
-      } elseif {$opcode == 6 || $opcode == 7} {
-        set run [lrange $run end end]
-        set layer ""
-      } elseif {$opcode == 4 || $opcode == 5} {
-        set point [expr {$opcode == 4 ? [$decoder getPoint] : [lrange [$decoder getPoint_ext] 0 1]}]
-        lset paths end 1 [concat [lindex $paths end 1] [list $point]]
-        if {$opcode == 5} {
-          lset paths end 2 1
-        }
-        if {$fresh} {
-          set fresh 0
-          if {$path_layer eq $layer && [lrange [lindex $run end] 0 1] eq $point} {
-            lset run end 2 [expr {[lindex $run end 2] || $opcode == 5}]
-            continue
-          }
-          set run {}
-          set layer $path_layer
-        }
-        lappend run [list {*}$point [expr {$opcode == 5}]]
-        if {[llength $run] < 3} continue
-        lassign [lrange $run end-2 end] first middle last
-        if {([lindex $first 2] || [lindex $last 2]) && [eco_turn $first $middle $last]} {
-          set unreadable 1
-        }
-      }
-    }
-    foreach first $paths {
-      if {![lindex $first 2]} continue
-      foreach second $paths {
-        if {$second eq $first || [lindex $second 0] ne [lindex $first 0]} continue
-        foreach point [lindex $first 1] {
-          if {$point in [lindex $second 1]} {
-            set unreadable 1
-          }
-        }
-      }
-    }
-    if {$unreadable} {
+    if {[wire_unreadable $net]} {
       puts $handle "[$net getName] extension"
       odb::dbWire_destroy [$net getWire]
       incr extension_nets
@@ -608,7 +606,7 @@ if {$step == 3} {
 
 # 4 CHECK
 if {$step == 4} {
-  eco_extract
+  eco_extract $extraction
   eco_parasitics
   eco_figures "routed ECO"
   set remaining [eco_banned_count]

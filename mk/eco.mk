@@ -29,7 +29,7 @@ eco_part = $(shell awk '/^\# [0-9] [A-Z]/ {part = $$2} part == "$(1)"' flow/eco.
 ECO_KIT_HASH := $(shell echo $(FINISH_HASH) $(call hash,scripts/kit_update.py scripts/banned_cells.py flow/eco_gates.py) | sha256sum | cut -c1-16)
 ECO_1_HASH   := $(shell echo $(ECO_KIT_HASH) $(ECO_LIB_DIR) $(call eco_part,) $(call hash,flow/merge_spef.py) $(call eco_part,1) | sha256sum | cut -c1-16)
 ECO_2_HASH   := $(shell echo $(ECO_1_HASH) $(call eco_part,2) | sha256sum | cut -c1-16)
-ECO_3_HASH   := $(shell echo $(ECO_2_HASH) $(call eco_part,3) | sha256sum | cut -c1-16)
+ECO_3_HASH   := $(shell echo $(ECO_2_HASH) $(call eco_part,3) $(call hash,flow/kept_wires.tcl) | sha256sum | cut -c1-16)
 ECO_4_HASH   := $(shell echo $(ECO_3_HASH) $(call eco_part,4) | sha256sum | cut -c1-16)
 
 ECO_KIT_STAMP := $(STAMPS)/eco_kit-$(ECO_KIT_HASH)
@@ -51,8 +51,9 @@ $(ECO_KIT_STAMP): | $(FINISH_STAMP)
 
 # STEPS
 # The ORFS run target pipes the log through tee, so each step is judged by
-# the database it leaves. Steps 1 and 2 read an extraction made in a
-# session of its own, which leaves the router's wires as they are.
+# the database it leaves. Step 1 extracts the frozen database in a session
+# of its own, which leaves the router's wires as they are, and step 2 reads
+# the same extraction.
 $(ECO_1_STAMP): | $(ECO_KIT_STAMP)
 	rm -f $(STAMPS)/eco_1-* $(STAMPS)/eco_2-* $(STAMPS)/eco_3-* $(STAMPS)/eco_4-*
 	rm -rf $(ECO_RESULT)
@@ -67,7 +68,6 @@ $(ECO_1_STAMP): | $(ECO_KIT_STAMP)
 $(ECO_2_STAMP): | $(ECO_1_STAMP)
 	rm -f $(STAMPS)/eco_2-* $(STAMPS)/eco_3-* $(STAMPS)/eco_4-*
 	rm -f $(ECO_RESULT)/eco_2_repair.odb
-	ECO_STEP=2 ECO_EXTRACT=1 $(ECO_RUN) RUN_LOG_NAME_STEM=eco_2_extract
 	ECO_STEP=2 $(ECO_RUN) RUN_LOG_NAME_STEM=eco_2_repair
 	test -s $(ECO_RESULT)/eco_2_repair.odb
 	touch $@
