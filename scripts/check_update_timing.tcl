@@ -16,11 +16,22 @@ proc give_up {what} {
 }
 
 # OpenSTA sees extracted parasitics only once they are read back as SPEF.
-proc load_extraction {rules} {
+# As in sign-off, the slow corner reads the nominal extraction with its
+# capacitance scaled by 1.12 and the fast corner by 0.88.
+proc load_extraction {rules scale} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rules
   close [file tempfile spef /tmp/check_parasitics.spef]
   write_spef $spef
+  set handle [open $spef]
+  set text [read $handle]
+  close $handle
+  if {![regsub -line {^\*C_UNIT\s+1\s+PF} $text "*C_UNIT $scale PF" text]} {
+    give_up "check_update_timing: no '*C_UNIT 1 PF' line in the extraction"
+  }
+  set handle [open $spef w]
+  puts -nonewline $handle $text
+  close $handle
   read_spef $spef
   file delete $spef
 }
@@ -87,8 +98,9 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  load_extraction $kit/rcx_patterns.rules
-  set parasitics "extracted with the updated rules"
+  set scale [dict get {slow 1.12 fast 0.88} $corner]
+  load_extraction $kit/rcx_patterns.rules $scale
+  set parasitics "extracted with the updated rules, capacitance times $scale"
 } elseif {[info exists ::env(CHECK_ESTIMATE)]} {
   estimate_parasitics -global_routing
   set parasitics "estimated from global routes with the updated setRC (no detailed routes)"
