@@ -30,11 +30,10 @@ Serious findings
        with no read multiplexer. The frozen netlist is budgeted at 600
        banned instances.
      - ``make banned`` after every synthesis, figure in runs/
-     - open: 2,453 at synthesis (runs D, F and H), 2,326 in run G's
-       final database. The kit-update ECO's trial on run G replaced all
-       of them with 7,461 changes of the 9,050 allowed (9.9% of 75,420
-       cells), so the budget that decides holds there; the ECO has not
-       run on the closing database
+     - open: 2,453 at synthesis (runs D, F and H), 2,328 in run I's
+       final database. The kit-update ECO on run I replaced all of them
+       with 7,430 changes of the 9,600 allowed (9.29%, counted by
+       ``make eco-count``), so the budget that decides holds there
    * - R-02
      - A 25-stage multiplier path closed at zero slack loses 0.13 to
        0.27 ns with 15% more wire capacitance.
@@ -42,13 +41,13 @@ Serious findings
        long crossings), and the frozen database is timed with the
        updated RC from the first routed run.
      - timing with the updated RC, in runs/
-     - open: the closing run H misses setup at sign-off with the
-       original RC (-0.070 ns on core paths at slow, -0.702 ns on the
-       scan input path), so the 0.3 ns margin is not met.
-       ``scripts/check_update_timing.tcl`` on run H's final database with
-       the updated RC gives setup WNS -0.754 ns and TNS -1.026 ns at slow,
-       hold -0.148 ns at slow and -0.111 ns at fast (run G: +0.062 ns
-       setup at slow). The ECO's trial on run G ended at -0.447 ns routed
+     - open: the closing run I passes setup at sign-off with the
+       original RC (+0.247 ns at slow), short of the 0.3 ns margin.
+       ``scripts/check_update_timing.tcl`` on run I's final database with
+       the updated rules and sign-off's corner scale gives setup -0.299 ns
+       (TNS -4.834 ns) at slow, hold +0.129 ns at slow and +0.070 ns at
+       fast. The ECO on run I ended routed at -0.190 ns setup at slow
+       with the updated rules, so the margin decides the kit update.
    * - R-03
      - With 40 um halos on every side the north strip needs 2,146 um,
        more than a 1.6:1 core at 50% gives below 0.663 mm2 of cells.
@@ -56,8 +55,8 @@ Serious findings
        2,026 um needed. The floorplan script derives the minimum and
        stops if the outline is narrower.
      - floorplan width check, seen to fail on a narrow outline
-     - passed (every floorplan of runs A to H; run H's fixed core is
-       2,693.28 um wide against 2,025.6 um needed), and seen to stop an
+     - passed (every floorplan of runs A to I; the fixed core of runs H
+       and I is 2,693.28 um wide against 2,025.6 um needed), and seen to stop an
        outline 1,984 um wide
    * - R-04
      - After one completed APB write both toggles are 1. A core reset

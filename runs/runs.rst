@@ -18,7 +18,11 @@ updated kit (``eco_trial.rst``). Run H is the rebuild of ``pass_4.rst``
 with the fixed outline, the port bands and the scripted clock tree; its
 global-route row is the flow's report, in which the scan input path from
 ``scan_in[0]`` is the worst, and its last row is sign-off's slack check
-(setup at slow, hold at slow). Runs 1 to 6
+(setup at slow, hold at slow). Run I is the rebuild of ``pass_5.rst``
+from placement with the new scan order, SRAM clocks and route repair. I1
+is its first tree, stopped in the routing stage's hold repair, whose
+figures (marked h) are the hold repair's own at that point. Run I's last
+row is sign-off's ``--record`` (setup at slow, hold at fast). Runs 1 to 6
 left the banned cells out of synthesis; from run 7 on the full library is
 used.
 
@@ -54,6 +58,9 @@ G           ebad7c1   F's DB, ECO, whole sign-off       +0.161     0.000      +0
 GE          ebad7c1   G's DB, kit-update ECO (4 th)     -0.447                +0.045                        0 router
 H           ebad7c1   global route (12 threads)         -0.821     -0.85      +0.012     0 (GRT)   73,339
 H           ebad7c1   GDS, sign-off in groups           -0.702     -0.791     -0.131     0 (GRT)   80,920   0 router   1.522 mm2
+I1          ebad7c1   global route, stopped (hold)      -0.493 h   -14.3 h               0 (GRT)
+I           ebad7c1   global route (8 threads)          -0.09      -0.40      0.000      0 (GRT)
+I           ebad7c1   GDS, whole sign-off (10 cores)    +0.247     0.000      +0.088     0 (GRT)   80,220   0 router   1.511 mm2
 ==========  ========  ================================  =========  =========  =========  ========  =======  =========  ==========
 
 Cells are the placed standard cells without the seven macros, and the cell
@@ -83,11 +90,15 @@ Records:
 * ``pass_2.rst``: run D, the ECO round and the whole sign-off with
   ``--record``; run E, the round as it now stands on run D's database,
   with a partial sign-off.
-* ``signoff.csv``: the figures of run D's whole sign-off, written by
+* ``signoff.csv``: the figures of run I's whole sign-off, written by
   ``signoff run --record``.
 * ``pass_3.rst``: runs F and G, the rebuild from synthesis on a new
   machine, the changed ECO round and its whole sign-off with ``--record``.
 * ``pass_4.rst``: run H, the fixed outline, the port bands, the scripted
   clock tree and its sign-off in groups.
 * ``eco_trial.rst``: the kit-update ECO on run G's database.
-* ``routed.png``: run H's routed design, from the flow's final report.
+* ``pass_5.rst``: run I, the new scan order, the SRAM clocks left early,
+  the route repair that keeps its untouched wires, and the whole sign-off
+  with ``--record``.
+* ``eco.rst``: the kit-update ECO on run I's final database.
+* ``routed.png``: run I's routed design, from the flow's final report.

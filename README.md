@@ -10,62 +10,69 @@ cycles. The block is flat, with seven single-port SRAMs.
 
 ![routed design](runs/routed.png)
 
-The block is **not signed off**, on the original kit or on the updated
-one. The **RTL is frozen** at commit ebad7c1. The frozen database is run H
-(`runs/pass_4.rst`): synthesis to GDS by `make finish` with the flow of
-commit 440b787, a fixed outline, port registers in bands beside their pins
-and the scripted clock tree. Its sign-off ran as separate `signoff run
---only` groups, and DRC had not finished when this was written, so run H
-has no `--record` yet (`runs/signoff.csv` is still run D's). The ECO column
-is a trial of `make eco` on run G's database (`runs/eco_trial.rst`), not on
-run H.
+The block is **not signed off**. On the original kit the frozen database
+reaches `SIGNOFF OPEN`: 28 checks pass, DRC and LVS among them, and the
+electrical check is open on two SRAM output pins. The kit-update ECO is
+not closed. The **RTL is frozen** at commit ebad7c1. The frozen database is run I
+(`runs/pass_5.rst`): run H's synthesis and floorplan, then placement to
+GDS by `make finish` with the flow of commit 364c52d, with the new scan
+order, the SRAM clocks left early on purpose and a route repair that keeps
+the wires it does not touch. The frozen column is the whole `signoff run
+--record` of run I (`runs/signoff.csv`) and the own checks on its final
+database. The ECO column is `make eco` on run I's final database
+(`runs/eco.rst`).
 
-| Target | Specification | Frozen database, run H | ECO database, trial on run G |
+| Target | Specification | Frozen database, run I | ECO database, run I |
 |---|---|---|---|
-| Setup at the slow corner, 115 MHz, OCV | no miss; 0.3 ns margin for the kit update | core paths -0.070 ns (`u_sync_corr.y_re[5]` to `prod_rr[31]`); `scan_in[0]` to the first flop's scan input -0.702 ns; 3 endpoints miss | -0.447 ns, updated RC (ECO's own extraction) |
-| Hold | no miss at any corner | -0.131 ns at slow (`u_pfb_fft.write_data[41]` to `u_fft` A_DIN), -0.083 typ, -0.038 fast; 14, 17 and 8 endpoints | +0.045 ns at fast |
-| Cells | about 32,000 placed (ceiling 64,000) | 80,920 standard cells, 1.522 mm2; the size check on the synthesized logic passes | 75,420 + 5,092 - 2,300 |
-| Outline | 1.6:1, die 4,450,000 to 4,810,000 um2, 50% | core 2,693.28 x 1,682.10 um (1.601:1), die 4,625,800 um2, 50.7% | unchanged (counting script) |
-| Port registers | beside their pins | longest pin to register 67.0 (smp), 62.8 (cap_in), 111.2 (cap_out), 112.4 (sym), 118.7 um (apb), own limit 150 um | not measured |
-| Clock tree | register and macro skew at most 0.6 ns (aim 0.3); tree pins at most 150 ps at typical | own check on the final database: 0.933 ns slow (0.704 before the route repair), 0.569 typ, 0.371 fast; 7 tree pins over 150 ps at typical; sign-off's clock check passes but for the stale pending row | not measured |
-| Electrical | Liberty's slew, capacitance, fanout | 3 slew pins (2.75 ns on a drive-1 gate's net beside `u_fft`), 1 capacitance pin (`u_bb2` A_DOUT[7], 66.4 fF against 64) | 6 capacitance pins at slow |
-| Banned cells | none after the ECO | 2,453 at synthesis | 0 |
-| ECO changes | at most 12% of cell instances | no ECO on run H | 7,461 of 75,420 (9.9%) |
-| Routing | no overflow, no DRC | 0 router violations; 1 antenna net (`bb_din[124]`, ratio 221.7 against 200) | 0 router violations |
-| DRC, LVS | clean | LVS passes; DRC: two of nine decks ended clean, seven still running at landing | not run |
-| Crossings | every crossing has its scheme | fails: a lockup latch follows `u_apb_rst_sync.chain[0]` in the scan chain | not run |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% of 30 and 70% of 20 | 17 of 17 (167 s); coverage passes; mutants 29 of 30 and 18 of 20 (commit 3d53249, testbench only) | not run |
-| Equivalence | final netlist equal to the synthesized one | equiv passes | not run |
-| Scan | eight chains within 5%, shift through every chain | 8 x 1,578 flops, every chain shifts | not run |
+| Setup at the slow corner, 115 MHz, OCV | no miss; 0.3 ns margin for the kit update | +0.247 ns (`u_demod_dp.lane1_b[2]` to `lane1_lo[27]`); with the updated RC -0.299 ns (own check) | sign-off +0.034 ns, which reads the updated rules as given at every corner; -0.190 ns in the ECO's own extraction with the slow corner's 1.12 |
+| Hold | no miss at any corner | +0.203 ns at slow, +0.130 typ, +0.088 fast (`u_chan_state` state ring); +0.129 at slow and +0.070 at fast with the updated RC | +0.081 ns at fast (sign-off); +0.168 at slow and +0.086 at fast (ECO's own) |
+| Cells | about 32,000 placed (ceiling 64,000) | 80,220 standard cells, 1.511 mm2; the size check on the synthesized logic passes | 80,000 counted frozen instances and 7,430 changes |
+| Outline | 1.6:1, die 4,450,000 to 4,810,000 um2, 50% | core 2,693.28 x 1,682.10 um (1.601:1), die 4,625,800 um2, 50.5% | unchanged (counting script) |
+| Port registers | beside their pins | longest pin to register 71.3 (smp), 58.5 (cap_in), 210.3 (cap_out), 159.9 (sym), 61.5 um (apb); own limit 150 um, two interfaces over | not measured |
+| Clock tree | register skew at most 0.6 ns (aim 0.3); tree pins at most 150 ps at typical; SRAM clocks early on purpose | own check: 0.747 ns slow, 0.463 typ, 0.306 fast; 18 tree pins over 150 ps at typical; SRAM clocks 0.91 to 1.20 ns ahead at slow; sign-off's clock check passes | not measured |
+| Electrical | Liberty's slew, capacitance, fanout | 2 SRAM output pins over 64 fF (`u_bb3` A_DOUT[57] 75.7 fF, `u_bb2` A_DOUT[22] 65.7 fF at slow) | passes at sign-off (19 of 19); 2 capacitance pins in the ECO's own scaled extraction |
+| Banned cells | none after the ECO | 2,328 in the final database | 0 |
+| ECO changes | at most 12% of cell instances | no ECO on the frozen database | 7,430 of 80,000 (9.29%), counting script |
+| Routing | no overflow, no DRC | 0 router violations, antennas pass | 0 router violations; 1 antenna net (`net30736` into `u_smp_rst_sync.chain[0]` SCD, ratio 759 against 200) |
+| DRC, LVS | clean | DRC clean on every deck, LVS passes | not run |
+| Crossings | every crossing has its scheme | passes | passes |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% of 30 and 70% of 20 | 17 of 17 (148 s); coverage passes; mutants pass, survivors 3, 90 and 100 proved equivalent by `make proofs` | not run |
+| Equivalence | final netlist equal to the synthesized one | passes | passes (the ECO's netlist stands as the synthesized one) |
+| Scan | eight chains within 5%, shift through every chain | 8 x 1,578 flops, every chain shifts (own check) | not run |
 
-Closed in this round: the fixed outline, the port bands, the scripted clock
-tree (skew at typical from 0.798 ns in run G to 0.569 ns, at slow from
-1.258 to 0.933 ns), the route repair's new name and its end-to-end run,
-the kit-update ECO script, counting script and sign-off configuration, the
-hand-off views and their check, and tests for the four surviving mutants (mutant 15 caught,
-mutants 3, 90 and 100 proved equivalent by `make proofs`).
+Closed in this round: setup and hold at every corner in both modes, the
+crossings (first stages now sit right before their second stages in the
+scan chains), the antenna net, the route repair's edits to the clock tree
+(it now routes again only the nets it touches), and the scan input path
+(every chain starts on a core flop beside the scan ports).
 
-Open, with the cause in `runs/pass_4.rst` and `signoff/pending`:
+Open, with the cause in `runs/pass_5.rst` and `signoff/pending`:
 
-* Setup: the scan input reaches the first flop of each chain, which the
-  scan order now puts in the sample band at the west edge, 2.5 mm from
-  `scan_in` on the north edge. Sign-off times that scan input in mode func
-  against 40% of the core period.
-* Hold: `u_fft`'s data inputs at slow and typical, and at fast eight
-  endpoints, scan paths in `u_bb_ctrl` and `u_fft`'s data inputs. The route repair held 0.1 ns on estimates, which the final routes
-  did not keep.
-* Crossings: the scan order put a lockup latch after a reset
-  synchronizer's first stage. The stitching keeps such a stage only off
-  the end of a chain.
-* Clock tree: 0.933 ns of skew at slow against 0.6 (0.704 before the
-  route repair), because the tree is balanced on global routes and the
-  route repair still split 44 clock nets over its slew target.
-* Electrical and antenna as in the table. DRC not finished, and no
-  `--record` of run H.
-* The ECO misses setup by 0.447 ns after routing on run G and has not run
-  on run H. The banned-instance count of 2,453 stays in `signoff/pending`
-  until the ECO counts its changes on the closing database.
-* The bench takes 167 s against the aim of 40 s.
+* Electrical: two SRAM outputs over their 64 fF limit at slow (75.7 and
+  65.7 fF). Both were under it before the route repair and went over once
+  its changed nets were routed, and the repair buffers an SRAM output only
+  when its extraction shows it over.
+* Setup margin for the kit update: +0.247 ns at slow against the plan's
+  0.3 ns, and -0.299 ns with the updated rules on the frozen database.
+* The ECO: one antenna net after its two antenna rounds, and setup
+  -0.190 ns at slow in its own extraction with the 1.12 corner scale.
+  Sign-off's ECO configuration passes slack (+0.034 ns) because it reads
+  the updated rules unscaled at every corner, which is not how the frozen
+  configuration reads the original rules. The ECO's sign-off ran as one
+  `--only` group (frozen, size, structure, placement, routing, antenna,
+  slack, electrical, clocks, equiv, crossings, grid, parasitics and
+  corners), without DRC, LVS, bench, gate simulation, power and IR.
+* Clock tree (own check): register skew 0.747 ns at slow against 0.6 (typ
+  and fast pass), and 18 tree pins over 150 ps at typical, among them two
+  clock gates' outputs. The tree is balanced to 0.16 ns on global routes,
+  and the routed arrivals differ from them by region. Sign-off's own clock
+  check passes.
+* Port wires (own check): cap_out 210.3 um and sym 159.9 um against the
+  150 um limit. The pins are placed after the register bands, and the pin
+  placer did not keep each pin beside its register.
+* The hand-off views and `signoff run --release` of both configurations
+  were not rerun on run I.
+* The bench takes 148 s against the aim of 40 s.
 * The sync sequence and Gray map agree with the tables of the dumpvdl2
   demodulator source (specification, Sync sequence and Gray map). The
   standard's own text has not been read.
