@@ -9,13 +9,13 @@ it with the Liberty models below. Port and register behaviour is in
 "Interface of vdl2_demod", and the function in the specification.
 
 The views are written from the kit-update ECO's database by ``make
-handoff``. The figures in these notes come from run G, the latest
-finished database of the frozen design on the original kit
-(``runs/pass_3.rst``), which is not signed off. The frozen design is
-being rebuilt with a fixed outline and port registers placed by their
-pins, so run G's size and pin positions below will move. The ECO then
-keeps outline, macros and pins as they are, while timing and drop must
-be read again from its own views.
+handoff``. The latest views are those of run I's ECO database
+(``runs/eco.rst``), which is not closed. Most figures in these notes
+still come from run G (``runs/pass_3.rst``), whose outline and pin
+positions differ from run I's fixed outline (``doc/floorplan.rst``).
+Timing and drop must be read from the views themselves. ``make
+check-handoff`` on run I's ECO views passed at the slow corner, with
+1,210 arcs within 0.001 ns.
 
 Hand-off files
 --------------

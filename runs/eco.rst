@@ -58,7 +58,25 @@ The step's own count (7,483 of 80,220) also counts the antenna diodes and
 takes fill and tap cells differently; the script's figure is the one the
 budget is judged by.
 
-@ECO_SIGNOFF@
+Sign-off
+--------
+
+``signoff run signoff/vdl2_demod_eco.toml --only`` with the groups frozen,
+size, structure, placement, routing, antenna, slack, electrical, clocks,
+equiv, crossings, grid, parasitics and corners, at six cores::
+
+    SIGNOFF FAIL vdl2_demod_eco (not signed off): 13 passed; failed: antenna; not run: lock, design, bench, ...
+
+The antenna check fails on one net, ``net30736`` on Metal2 into
+``u_smp_rst_sync.chain[0]$_DFF_PN0_/SCD``, at a ratio of 759.3 against
+200. Slack passes 36 of 36 (setup +0.034 ns at slow, hold +0.081 ns at
+fast), electrical 19 of 19, and the frozen check confirms outline, ports,
+pins and pin order. Note that this configuration reads the updated rules
+as given at every corner, while the frozen configuration scales the
+original rules by 1.12 and 0.88. The ECO's own extraction with that scale
+gives -0.190 ns at slow and two capacitance pins, so the pass of slack
+and electrical here rests on the unscaled rules. DRC, LVS, bench, gate
+simulation, power and IR were not run on the ECO database.
 
 What stands between the ECO and closure:
 
@@ -69,3 +87,16 @@ What stands between the ECO and closure:
 * Capacitance: two pins at slow.
 * One antenna net, by the flow's own check.
 
+
+Hand-off
+--------
+
+``make handoff`` wrote the views from the ECO database (GDS, LEF,
+netlist, SPEF and Liberty of each corner, each corner's Liberty in a
+session of its own), and ``make check-handoff`` passed at the slow
+corner::
+
+    PASS cap_in_*: 516 arcs compared, 0 misses over 0.001 ns, worst -0.00001 ns (cap_in_data[62] setup_rising rise core_clk)
+    check_handoff: 0 failed
+
+The typical and fast corners were not compared in this run.

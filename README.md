@@ -58,7 +58,9 @@ Open, with the cause in `runs/pass_5.rst` and `signoff/pending`:
   -0.190 ns at slow in its own extraction with the 1.12 corner scale.
   Sign-off's ECO configuration passes slack (+0.034 ns) because it reads
   the updated rules unscaled at every corner, which is not how the frozen
-  configuration reads the original rules. The ECO's sign-off ran as one
+  configuration reads the original rules; the kit update should write
+  rules for each corner with that scale, and the ECO configuration name
+  them. The ECO's sign-off ran as one
   `--only` group (frozen, size, structure, placement, routing, antenna,
   slack, electrical, clocks, equiv, crossings, grid, parasitics and
   corners), without DRC, LVS, bench, gate simulation, power and IR.
