@@ -100,3 +100,24 @@ corner::
     check_handoff: 0 failed
 
 The typical and fast corners were not compared in this run.
+
+Own checks on the ECO database
+------------------------------
+
+``OWN_DATABASE=eco scripts/own_checks.sh`` (commit b55a5ca's timing check,
+with sign-off's corner scale): 8 passed, 5 failed.
+
+===========================  ==========================================
+Check                        Result
+===========================  ==========================================
+scan shift, four-state       PASS
+layout                       FAIL, port wires of cap_out (210.3 um) and
+                             sym (159.9 um), as on the frozen database;
+                             utilization 51.0%
+clocks                       FAIL at slow (skew 0.761 ns) and typical
+                             (20 tree pins over 150 ps); fast and shift
+                             slow and fast pass
+updated-RC timing, slow      FAIL, setup -0.190 ns (TNS -0.490 ns)
+updated-RC timing, fast      PASS
+ECO count                    PASS, 7,430 changes (9.29%), no banned cell
+===========================  ==========================================
