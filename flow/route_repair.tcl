@@ -179,6 +179,46 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SRAM OUTPUTS
+# The macros' outputs allow 64 fF (all four Liberty views), and their
+# wires leave pins at the macro edge, where the router's access is crowded
+# and which lie off the routing grid, so the round routes most of them
+# again (flow/kept_wires.tcl). Routed again, a wire can come back much
+# longer: in run I, u_bb3's A_DOUT[57] went from 45.3 fF before the round
+# to 75.7 fF after it at slow, with its pins and cells unchanged, and 15 of
+# the 368 outputs grew by more than 5 fF. Extracted loads run up to 0.24
+# fF per um of pin-to-load distance. Each output whose load is over half
+# the limit, or whose farthest load is over 150 um away, gets a buffer of
+# drive 4 just outside the macro edge, which leaves the long wire on the
+# buffer (133 of the 368 outputs on run I's routed database).
+set macro_load_limit [expr {[info exists ::env(REPAIR_MACRO_LOAD)] ? $::env(REPAIR_MACRO_LOAD) : 32.0}]
+set macro_reach_limit [expr {[info exists ::env(REPAIR_MACRO_REACH)] ? $::env(REPAIR_MACRO_REACH) : 150.0}]
+set macro_outputs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  lassign [list [[$inst getBBox] yMin] [[$inst getBBox] yMax]] macro_bottom macro_top
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} continue
+    set reach 0
+    foreach other [$net getITerms] {
+      if {$other eq $iterm} continue
+      lassign [$other getAvgXY] other_found other_x other_y
+      if {!$other_found} continue
+      set reach [expr {max($reach, abs($other_x - $x) + abs($other_y - $y))}]
+    }
+    set reach [ord::dbu_to_microns $reach]
+    set load [expr {[[sta::find_net [$net getName]] capacitance [sta::find_scene slow] max] * 1e15}]
+    if {$load <= $macro_load_limit && $reach <= $macro_reach_limit} continue
+    set gap [ord::microns_to_dbu 4]
+    set y [expr {$y - $macro_bottom < $macro_top - $y ? $macro_bottom - $gap : $macro_top + $gap}]
+    lappend macro_outputs [list [$net getName] $x $y]
+  }
+}
+
 remove_fillers
 global_route -start_incremental
 
@@ -248,6 +288,19 @@ foreach entry $macro_pins {
   incr macro_buffers
 }
 repair_log "$macro_buffers SRAM inputs over $macro_slew_limit ns buffered at the macro edge"
+
+# An output that the step above already buffered, over its limit, keeps
+# that buffer alone.
+set output_buffers 0
+foreach entry $macro_outputs {
+  lassign $entry name x y
+  if {[dict exists $weak_nets $name]} continue
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $name \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name repair_macro_out_$output_buffers -net_name repair_macro_out_${output_buffers}_net
+  incr output_buffers
+}
+repair_log "$output_buffers SRAM outputs over $macro_load_limit fF or with a load over $macro_reach_limit um away buffered at the macro edge"
 
 # REPAIRS
 # repair_design buffers by its own wire estimates: with the extraction
