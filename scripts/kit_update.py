@@ -13,6 +13,7 @@ BANNED_DRIVE = 16
 BANNED_INPUTS = 4
 CAP_SCALE = 1.15
 CAP_LAYERS = (1, 2, 3, 4, 5)  # Metal1 to Metal5
+CORNER_RC_SCALE = {"slow": 1.12, "fast": 0.88}  # sign-off's max and min RC
 
 
 def fail(message):
@@ -287,7 +288,9 @@ def scale_set_rc(source, target):
 # context ("Metal 2 OVER 1 UNDER 3"), and each row of a DIST table holds
 # spacing, coupling, fringe and resistance. RESOVER tables carry resistance
 # only, with a second spacing in the coupling column, so they are copied.
-def scale_rcx_rules(source, target):
+# Metal1 to Metal5 take the update's 15%, and every layer takes the corner's
+# own factor (corner_scale).
+def scale_rcx_rules(source, target, corner_scale=1.0):
     counts = {}
     layer = None
     kind = None
@@ -305,10 +308,11 @@ def scale_rcx_rules(source, target):
             inside = False
         elif inside and len(fields) != 4:
             fail("%s line %d: expected four numbers in a DIST row, got %r" % (source, number, line.strip()))
-        elif inside and layer in CAP_LAYERS and kind != "RESOVER":
+        elif inside and kind != "RESOVER" and (layer in CAP_LAYERS or corner_scale != 1.0):
             spacing, coupling, fringe, resistance = fields
+            scale = (CAP_SCALE if layer in CAP_LAYERS else 1.0) * corner_scale
             try:
-                line = "%s %g %g %s\n" % (spacing, float(coupling) * CAP_SCALE, float(fringe) * CAP_SCALE, resistance)
+                line = "%s %g %g %s\n" % (spacing, float(coupling) * scale, float(fringe) * scale, resistance)
             except ValueError:
                 fail("%s line %d: cannot scale %r" % (source, number, line.strip()))
             counts[(layer, kind)] = counts.get((layer, kind), 0) + 1
@@ -410,6 +414,21 @@ def main():
         print("rcx_patterns.rules: Metal%d coupling and fringe x %.2f in %d rows (%s)" % (layer, CAP_SCALE, rows, " ".join(kinds)))
         if not rows:
             print("FAIL no capacitance rows for Metal%d" % layer)
+            failures += 1
+
+    # Sign-off takes given rules as they are at every corner, while it reads
+    # the kit's own nominal rules with the capacitance times 1.12 at the slow
+    # corner and 0.88 at the fast one. The updated rules of those corners
+    # carry the same factor on every layer, on top of the update's 15%.
+    for corner, corner_scale in CORNER_RC_SCALE.items():
+        name = "rcx_patterns_%s.rules" % corner
+        corner_counts = scale_rcx_rules(args.rcx_rules, os.path.join(args.outdir, name), corner_scale)
+        layers = sorted({each for (each, kind) in corner_counts})
+        rows = sum(corner_counts.values())
+        print("%s: coupling and fringe x %.2f on every layer, x %.2f more on Metal1 to Metal5, in %d rows (layers %s)"
+              % (name, corner_scale, CAP_SCALE, rows, " ".join(str(each) for each in layers)))
+        if rows <= sum(counts.values()) or any(layer not in layers for layer in CAP_LAYERS):
+            print("FAIL %s scaled %d rows, no more than the %d of Metal1 to Metal5" % (name, rows, sum(counts.values())))
             failures += 1
 
     print("kit_update: %d failed, views in %s" % (failures, args.outdir))

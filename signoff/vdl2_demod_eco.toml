@@ -18,10 +18,14 @@ odb = "$eco/6_final.odb"
 gds = "$eco/6_final.gds"
 
 # UPDATED KIT
+# Rules given here are read as they are, so each corner names its own:
+# the update's 15% on Metal1 to Metal5, and at the slow and fast corners
+# the 1.12 and 0.88 on every layer that sign-off applies to the kit's
+# nominal rules (scripts/kit_update.py).
 [[corner]]
 name = "slow_1p08V_125C"
 lib = ["$kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
-rcx = "$kit/rcx_patterns.rules"
+rcx = "$kit/rcx_patterns_slow.rules"
 
 [[corner]]
 name = "typ_1p20V_25C"
@@ -31,7 +35,7 @@ rcx = "$kit/rcx_patterns.rules"
 [[corner]]
 name = "fast_1p32V_m40C"
 lib = ["$kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
-rcx = "$kit/rcx_patterns.rules"
+rcx = "$kit/rcx_patterns_fast.rules"
 
 # FROZEN
 [frozen]

@@ -88,5 +88,12 @@ awk '/^Metal 2 OVER/ { metal2 = 1 } metal2 && seen == 1 && !done { NF = 3; done 
   "$PLATFORM/rcx_patterns.rules" > "$TEST_DIR/short_row/rcx_patterns.rules"
 expect_failure short_row "expected four numbers" --rcx-rules "$TEST_DIR/short_row/rcx_patterns.rules"
 
+# The first row of the first DIST table of Metal6 gets a word for its
+# fringe. Only the slow and fast corners' rules scale Metal6.
+mkdir -p "$TEST_DIR/bad_top_row"
+awk '/^Metal 6 OVER/ { top = 1 } top && seen == 1 && !done { $3 = "x"; done = 1 } $1 == "DIST" && top { seen = 1 } { print }' \
+  "$PLATFORM/rcx_patterns.rules" > "$TEST_DIR/bad_top_row/rcx_patterns.rules"
+expect_failure bad_top_row "cannot scale" --rcx-rules "$TEST_DIR/bad_top_row/rcx_patterns.rules"
+
 echo "kit_update tests: $failed failed"
 [ $failed -eq 0 ]
