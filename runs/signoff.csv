@@ -1,15 +1,15 @@
 name,figure,value
 vdl2_demod,bench_frame_cycles,2172
-vdl2_demod,cell_area_um2,1.51097e+06
+vdl2_demod,cell_area_um2,1.51259e+06
 vdl2_demod,core_area_um2,4.53037e+06
 vdl2_demod,die_area_um2,4.62582e+06
 vdl2_demod,excepted_endpoints,386
 vdl2_demod,exceptions,16
-vdl2_demod,hold_slack_ns,0.088266
+vdl2_demod,hold_slack_ns,0.085018
 vdl2_demod,max_delays_ns,12.995
 vdl2_demod,period_ns,8.695
-vdl2_demod,power_mw,42.5574
-vdl2_demod,setup_slack_ns,0.247267
+vdl2_demod,power_mw,42.5793
+vdl2_demod,setup_slack_ns,0.258113
 vdl2_demod,synth_cells,92192
 vdl2_demod,timed_endpoints,61056
-vdl2_demod,wire_length_um,4.66052e+06
+vdl2_demod,wire_length_um,4.66106e+06
