@@ -12,7 +12,8 @@ lassign [dict get {
   1 {eco_0_frozen eco_1_replace}
   2 {eco_1_replace eco_2_repair}
   3 {eco_2_repair 5_1_grt}
-  4 {6_final {}}
+  4 {eco_3_routed 5_1_grt}
+  5 {6_final {}}
 } $step] input output
 load_design $input.odb $input.sdc
 set_propagated_clock [all_clocks]
@@ -125,7 +126,9 @@ proc eco_banned_count {} {
 # the frozen extraction came within 0.2% (one in ten beyond -2.7% or +4.4%).
 set c_scale [dict create slow 1.12 fast 0.88 typ 1.0]
 set flow_dir [file dirname [file normalize [info script]]]
-set extraction [expr {$step == 4 ? "eco_extracted" : "eco_frozen"}]
+# Step 4 reads the extraction of the routed ECO, and step 5 that of the
+# final database.
+set extraction [dict get {1 eco_frozen 2 eco_frozen 3 eco_frozen 4 eco_routed 5 eco_extracted} $step]
 
 proc eco_extract {name} {
   extract_parasitics -ext_model_file $::kit/rcx_patterns.rules
@@ -331,6 +334,187 @@ if {[info exists ::env(ECO_EXTRACT)]} {
 }
 
 
+# REPAIR PROCEDURES
+# Margins as in the route repair. Hold repair may use only what is left of
+# the budget, less a reserve for the antenna diodes of detailed routing.
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
+set antenna_reserve 200
+
+proc eco_settle {tag} {
+  eco_log "[eco_unwire_touched] nets lost their wires"
+  eco_parasitics
+  eco_figures $tag
+  set changes [eco_count $tag]
+  if {$changes > $::budget} {
+    error "eco: over the change budget $tag"
+  }
+  return $changes
+}
+
+proc eco_hold {changes} {
+  set left [expr {$::budget - $changes - $::antenna_reserve}]
+  if {$left <= 0} {
+    error "eco: no budget left for hold repair ($changes changes of $::budget)"
+  }
+  set buffer_percent [expr {100.0 * $left / [llength [$::block getInsts]]}]
+  # Hold repair must not spend setup slack.
+  repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $buffer_percent
+}
+
+# Hold is read to the picosecond, as repair_timing stops at the margin.
+proc eco_closed {} {
+  dict for {corner figures} $::figures {
+    lassign $figures reach hold
+    if {($reach ne "" && $reach < $::setup_margin) || $hold < $::hold_margin - 0.001} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# WEAK DRIVERS
+# repair_design misses nets whose kept wire alone breaks the limit (2.8 ns
+# of slew behind a drive-1 gate in the first trial). The driver of each
+# net that the extraction shows over its slew or capacitance limit takes
+# the strongest allowed drive of its own cell, or else a drive-8 buffer
+# beside it.
+proc eco_weak_drivers {} {
+  set weak_nets [dict create]
+  foreach corner $::env(CORNERS) {
+    foreach check {max_slew max_capacitance} {
+      foreach line [read_lines $::env(REPORTS_DIR)/eco_${check}_$corner.rpt] {
+        if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name]} continue
+        set slash [string last "/" $name]
+        if {$slash < 0} {
+          set term [$::block findBTerm $name]
+        } else {
+          set inst [$::block findInst [string range $name 0 [expr {$slash - 1}]]]
+          set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$slash + 1}] end]]}]
+        }
+        if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+        dict set weak_nets [[$term getNet] getName] [$term getNet]
+      }
+    }
+  }
+  set resized 0
+  set buffered 0
+  dict for {name net} $weak_nets {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} continue
+    set driver_inst [$driver getInst]
+    set master [[$driver_inst getMaster] getName]
+    set stronger ""
+    if {[regexp {^(.*)_(\d+)$} $master -> stem drive]} {
+      foreach candidate [dict keys $::classes ${stem}_*] {
+        if {![regexp {_(\d+)$} $candidate -> candidate_drive] || $candidate in $::banned || $candidate in $::env(DONT_USE_CELLS)} continue
+        if {$candidate_drive > $drive && [dict get $::classes $candidate] eq [dict get $::classes $master]} {
+          set stronger $candidate
+          set drive $candidate_drive
+        }
+      }
+    }
+    if {$stronger ne ""} {
+      $driver_inst swapMaster [$::db findMaster $stronger]
+      incr resized
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    if {!$found} {
+      lassign [$driver_inst getLocation] x y
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $name \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_drive_$buffered -net_name eco_drive_${buffered}_net
+    incr buffered
+  }
+  eco_log "[dict size $weak_nets] nets over their slew or capacitance limit: $resized drivers resized, $buffered buffers of drive 8 added"
+}
+
+# NETS TO ROUTE
+# Wires of untouched nets are kept, except those that the router would
+# misread (flow/kept_wires.tcl), which are routed again as well. The nets
+# are listed in the file named.
+source $flow_dir/kept_wires.tcl
+proc eco_route_prepare {list_file} {
+  set handle [open $list_file w]
+  set touched [eco_unrouted_nets]
+  foreach name $touched {
+    puts $handle "$name touched"
+  }
+  set extension_nets 0
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {[wire_unreadable $net]} {
+      puts $handle "[$net getName] extension"
+      odb::dbWire_destroy [$net getWire]
+      incr extension_nets
+    }
+  }
+  close $handle
+  eco_log "nets to route: [llength $touched] touched by the ECO, $extension_nets kept wires with an extension point that the router would misread"
+}
+
+# ANTENNAS
+# As after the frozen design's global route (flow/antenna.tcl): diodes and
+# layer hops where a net's ratio is within 30% of the limit. Run I's ECO
+# routed a 1 mm scan net on Metal2 (ratio 759 against 200 at
+# u_smp_rst_sync.chain[0]), where the frozen database has it on Metal4, and
+# the two diodes of detailed routing's antenna rounds reached the wire only
+# through Metal3, so they did not count.
+#
+# Here, in an incremental global route, the repair leaves wires built from
+# the global routes on the nets that had none (8,239 of the 10,180 in a
+# trial on run I), which detailed routing would take as routed. Every net
+# that had no wire before it, or whose wire changed, loses its wire again,
+# and so does every net that gained a diode.
+proc eco_wire_signature {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return ""
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set points {}
+  while {[set opcode [$decoder next]] != 12} {
+    if {$opcode <= 3} {
+      lappend points [[$decoder getLayer] getName]
+    } elseif {$opcode == 4} {
+      lappend points [$decoder getPoint]
+    } elseif {$opcode == 5} {
+      lappend points [$decoder getPoint_ext]
+    } else {
+      lappend points $opcode
+    }
+  }
+  return $points
+}
+
+proc eco_antennas {tag} {
+  set before [dict create]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} continue
+    dict set before [$net getName] [eco_wire_signature $net]
+  }
+  repair_antennas -iterations 3 -ratio_margin 30
+  check_placement -verbose
+  set cleared 0
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [eco_wire_signature $net]} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  eco_log "$tag: $cleared wires that the antenna repair built from global routes removed, [eco_unwire_touched] nets with new diodes lost their wires"
+  eco_count $tag
+}
+
 # 1 REPLACE BANNED CELLS
 if {$step == 1} {
   eco_parasitics
@@ -448,44 +632,7 @@ if {$step == 1} {
 }
 
 # 2 REPAIR
-# Margins as in the route repair. Hold repair may use only what is left of
-# the budget, less a reserve for the antenna diodes of detailed routing.
 if {$step == 2} {
-  set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
-  set antenna_reserve 200
-
-  proc eco_settle {tag} {
-    eco_log "[eco_unwire_touched] nets lost their wires"
-    eco_parasitics
-    eco_figures $tag
-    set changes [eco_count $tag]
-    if {$changes > $::budget} {
-      error "eco: over the change budget $tag"
-    }
-    return $changes
-  }
-
-  proc eco_hold {changes} {
-    set left [expr {$::budget - $changes - $::antenna_reserve}]
-    if {$left <= 0} {
-      error "eco: no budget left for hold repair ($changes changes of $::budget)"
-    }
-    set buffer_percent [expr {100.0 * $left / [llength [$::block getInsts]]}]
-    # Hold repair must not spend setup slack.
-    repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $buffer_percent
-  }
-
-  # Hold is read to the picosecond, as repair_timing stops at the margin.
-  proc eco_closed {} {
-    dict for {corner figures} $::figures {
-      lassign $figures reach hold
-      if {($reach ne "" && $reach < $::setup_margin) || $hold < $::hold_margin - 0.001} {
-        return 0
-      }
-    }
-    return 1
-  }
-
   eco_parasitics
   eco_figures "before repair"
   eco_count "before repair"
@@ -495,66 +642,7 @@ if {$step == 2} {
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   eco_settle "after repair_design"
 
-  # WEAK DRIVERS
-  # repair_design misses nets whose kept wire alone breaks the limit (2.8 ns
-  # of slew behind a drive-1 gate in the first trial). The driver of each
-  # net that the extraction shows over its slew or capacitance limit takes
-  # the strongest allowed drive of its own cell, or else a drive-8 buffer
-  # beside it.
-  set weak_nets [dict create]
-  foreach corner $::env(CORNERS) {
-    foreach check {max_slew max_capacitance} {
-      foreach line [read_lines $::env(REPORTS_DIR)/eco_${check}_$corner.rpt] {
-        if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name]} continue
-        set slash [string last "/" $name]
-        if {$slash < 0} {
-          set term [$block findBTerm $name]
-        } else {
-          set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-          set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$slash + 1}] end]]}]
-        }
-        if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
-        dict set weak_nets [[$term getNet] getName] [$term getNet]
-      }
-    }
-  }
-  set resized 0
-  set buffered 0
-  dict for {name net} $weak_nets {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} continue
-    set driver_inst [$driver getInst]
-    set master [[$driver_inst getMaster] getName]
-    set stronger ""
-    if {[regexp {^(.*)_(\d+)$} $master -> stem drive]} {
-      foreach candidate [dict keys $classes ${stem}_*] {
-        if {![regexp {_(\d+)$} $candidate -> candidate_drive] || $candidate in $banned || $candidate in $::env(DONT_USE_CELLS)} continue
-        if {$candidate_drive > $drive && [dict get $classes $candidate] eq [dict get $classes $master]} {
-          set stronger $candidate
-          set drive $candidate_drive
-        }
-      }
-    }
-    if {$stronger ne ""} {
-      $driver_inst swapMaster [$db findMaster $stronger]
-      incr resized
-      continue
-    }
-    lassign [$driver getAvgXY] found x y
-    if {!$found} {
-      lassign [$driver_inst getLocation] x y
-    }
-    insert_buffer -buffer_cell sg13g2_buf_8 -net $name \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name eco_drive_$buffered -net_name eco_drive_${buffered}_net
-    incr buffered
-  }
-  eco_log "[dict size $weak_nets] nets over their slew or capacitance limit: $resized drivers resized, $buffered buffers of drive 8 added"
+  eco_weak_drivers
   set changes [eco_settle "after the weak drivers"]
 
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
@@ -573,42 +661,71 @@ if {$step == 2} {
     if {[eco_closed] || $round == 3} break
     repair_timing -setup -setup_margin $setup_margin
     eco_hold [eco_count "after setup repair $round"]
+    eco_settle "after setup and hold repair $round, before legalization"
     incr round
   }
 
   global_route -end_incremental
+  eco_antennas "after the antenna repair"
   eco_write
 }
 
 # 3 ROUTE
-# Wires of untouched nets are kept, except those that the router would
-# misread (flow/kept_wires.tcl), which are routed again as well.
 if {$step == 3} {
-  source $flow_dir/kept_wires.tcl
-  set handle [open $results/eco_rerouted_nets.txt w]
-  set touched [eco_unrouted_nets]
-  foreach name $touched {
-    puts $handle "$name touched"
-  }
-  set extension_nets 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    if {[wire_unreadable $net]} {
-      puts $handle "[$net getName] extension"
-      odb::dbWire_destroy [$net getWire]
-      incr extension_nets
-    }
-  }
-  close $handle
-  eco_log "nets to route: [llength $touched] touched by the ECO, $extension_nets kept wires with an extension point that the router would misread"
+  eco_route_prepare $results/eco_rerouted_nets.txt
   eco_write
 }
 
-# 4 CHECK
+# 4 ROUTE REPAIR
+# Run I's ECO ended step 2 at -0.072 ns within reach at slow, on placement
+# estimates for the 10,180 nets that had lost their wires, and came out of
+# routing at -0.190 ns (TNS -0.490 ns) in its own extraction. As the frozen
+# design's route repair does, this step times the routed ECO on its own
+# extraction with the updated rules, repairs it with the same margins and
+# the budget that is left, and routes only the nets that it touches (and
+# kept wires that the router would misread) in a second detailed routing.
 if {$step == 4} {
+  eco_parasitics
+  eco_figures "routed, before the route repair"
+  eco_count "routed, before the route repair"
+  eco_snapshot
+  remove_fillers
+  global_route -start_incremental
+
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+  eco_settle "after the routed repair_design"
+  eco_weak_drivers
+  set changes [eco_settle "after the routed weak drivers"]
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+  set changes [eco_settle "after the routed setup repair"]
+  eco_hold $changes
+
+  # One legalization only. Run J's ECO stood at -0.102 ns after it, and a
+  # second round of setup and hold repair and legalization took it to
+  # -0.774 ns on the same estimates.
+  eco_legalize
+  eco_settle "after the routed legalization"
+
+  global_route -end_incremental
+  eco_antennas "after the routed antenna repair"
+  eco_route_prepare $results/eco_rerouted_nets_4.txt
+  eco_write
+}
+
+# 5 CHECK
+if {$step == 5} {
   eco_extract $extraction
   eco_parasitics
   eco_figures "routed ECO"
+  # The worst paths of each corner, for the ECO's record.
+  foreach corner $::env(CORNERS) {
+    report_checks -path_delay max -scenes $corner -group_path_count 20 -format end \
+      > $::env(REPORTS_DIR)/eco_setup_$corner.rpt
+    report_checks -path_delay max -scenes $corner -fields {capacitance slew fanout} \
+      >> $::env(REPORTS_DIR)/eco_setup_$corner.rpt
+    report_checks -path_delay min -scenes $corner -group_path_count 20 -format end \
+      > $::env(REPORTS_DIR)/eco_hold_$corner.rpt
+  }
   set remaining [eco_banned_count]
   set changes [eco_count "routed ECO"]
   eco_log "$remaining banned instances"

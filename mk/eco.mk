@@ -1,7 +1,8 @@
 # KIT-UPDATE ECO
-# The ECO starts from the frozen design's final database and runs in four
-# steps, each in a session of its own that writes a database, so that a
-# changed step starts again from the one before it.
+# The ECO starts from the frozen design's final database and runs in five
+# steps (replacement, repair, routing, route repair with a second routing,
+# and the check), each in a session of its own that writes a database, so
+# that a changed step starts again from the one before it.
 ECO_RESULT := $(WORK)/results/ihp-sg13g2/vdl2_demod/eco
 ECO_LOGS   := $(WORK)/logs/ihp-sg13g2/vdl2_demod/eco
 ECO_KIT    := $(WORK)/kit_update
@@ -31,15 +32,17 @@ ECO_1_HASH   := $(shell echo $(ECO_KIT_HASH) $(ECO_LIB_DIR) $(call eco_part,) $(
 ECO_2_HASH   := $(shell echo $(ECO_1_HASH) $(call eco_part,2) | sha256sum | cut -c1-16)
 ECO_3_HASH   := $(shell echo $(ECO_2_HASH) $(call eco_part,3) $(call hash,flow/kept_wires.tcl) | sha256sum | cut -c1-16)
 ECO_4_HASH   := $(shell echo $(ECO_3_HASH) $(call eco_part,4) | sha256sum | cut -c1-16)
+ECO_5_HASH   := $(shell echo $(ECO_4_HASH) $(call eco_part,5) | sha256sum | cut -c1-16)
 
 ECO_KIT_STAMP := $(STAMPS)/eco_kit-$(ECO_KIT_HASH)
 ECO_1_STAMP   := $(STAMPS)/eco_1-$(ECO_1_HASH)
 ECO_2_STAMP   := $(STAMPS)/eco_2-$(ECO_2_HASH)
 ECO_3_STAMP   := $(STAMPS)/eco_3-$(ECO_3_HASH)
 ECO_4_STAMP   := $(STAMPS)/eco_4-$(ECO_4_HASH)
+ECO_5_STAMP   := $(STAMPS)/eco_5-$(ECO_5_HASH)
 
 .PHONY: eco
-eco: $(ECO_4_STAMP)
+eco: $(ECO_5_STAMP)
 
 # UPDATED KIT
 $(ECO_KIT_STAMP): | $(FINISH_STAMP)
@@ -55,7 +58,7 @@ $(ECO_KIT_STAMP): | $(FINISH_STAMP)
 # of its own, which leaves the router's wires as they are, and step 2 reads
 # the same extraction.
 $(ECO_1_STAMP): | $(ECO_KIT_STAMP)
-	rm -f $(STAMPS)/eco_1-* $(STAMPS)/eco_2-* $(STAMPS)/eco_3-* $(STAMPS)/eco_4-*
+	rm -f $(STAMPS)/eco_1-* $(STAMPS)/eco_2-* $(STAMPS)/eco_3-* $(STAMPS)/eco_4-* $(STAMPS)/eco_5-*
 	rm -rf $(ECO_RESULT)
 	mkdir -p $(ECO_RESULT)
 	cp $(ECO_ODB) $(ECO_RESULT)/eco_0_frozen.odb
@@ -66,7 +69,7 @@ $(ECO_1_STAMP): | $(ECO_KIT_STAMP)
 	touch $@
 
 $(ECO_2_STAMP): | $(ECO_1_STAMP)
-	rm -f $(STAMPS)/eco_2-* $(STAMPS)/eco_3-* $(STAMPS)/eco_4-*
+	rm -f $(STAMPS)/eco_2-* $(STAMPS)/eco_3-* $(STAMPS)/eco_4-* $(STAMPS)/eco_5-*
 	rm -f $(ECO_RESULT)/eco_2_repair.odb
 	ECO_STEP=2 $(ECO_RUN) RUN_LOG_NAME_STEM=eco_2_repair
 	test -s $(ECO_RESULT)/eco_2_repair.odb
@@ -75,19 +78,35 @@ $(ECO_2_STAMP): | $(ECO_1_STAMP)
 # Detailed routing, its antenna repair and the fill are the flow's own
 # steps on the ECO's variant.
 $(ECO_3_STAMP): | $(ECO_2_STAMP)
-	rm -f $(STAMPS)/eco_3-* $(STAMPS)/eco_4-*
+	rm -f $(STAMPS)/eco_3-* $(STAMPS)/eco_4-* $(STAMPS)/eco_5-*
 	rm -f $(ECO_RESULT)/5_*
 	ECO_STEP=3 $(ECO_RUN) RUN_LOG_NAME_STEM=eco_3_route
 	test -s $(ECO_RESULT)/5_1_grt.odb
-	$(ECO_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ECO_ORFS) MAX_REPAIR_ANTENNAS_ITER_DRT=4 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(ECO_RESULT)/5_route.odb $(ECO_RESULT)/eco_3_routed.odb
+	cp $(ECO_RESULT)/5_route.sdc $(ECO_RESULT)/eco_3_routed.sdc
 	touch $@
 
+# Step 3's routed database is kept as eco_3_routed.odb. The route repair
+# extracts it in a session of its own, repairs it and hands the touched
+# nets to the flow's detailed routing and fill once more, which write the
+# variant's 5_route.odb again.
 $(ECO_4_STAMP): | $(ECO_3_STAMP)
-	rm -f $(STAMPS)/eco_4-*
+	rm -f $(STAMPS)/eco_4-* $(STAMPS)/eco_5-*
+	test -s $(ECO_RESULT)/eco_3_routed.odb
+	rm -f $(ECO_RESULT)/5_* $(ECO_RESULT)/6_*
+	ECO_STEP=4 ECO_EXTRACT=1 $(ECO_RUN) RUN_LOG_NAME_STEM=eco_4_extract
+	ECO_STEP=4 $(ECO_RUN) RUN_LOG_NAME_STEM=eco_4_repair
+	test -s $(ECO_RESULT)/5_1_grt.odb
+	$(ECO_ORFS) MAX_REPAIR_ANTENNAS_ITER_DRT=4 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(ECO_5_STAMP): | $(ECO_4_STAMP)
+	rm -f $(STAMPS)/eco_5-*
 	rm -f $(ECO_RESULT)/6_*
 	$(ECO_ORFS) do-finish do-gds
-	ECO_STEP=4 $(ECO_RUN) RUN_LOG_NAME_STEM=eco_4_check
-	grep -q "eco: .* check passed" $(ECO_LOGS)/eco_4_check.log
+	ECO_STEP=5 $(ECO_RUN) RUN_LOG_NAME_STEM=eco_5_check
+	grep -q "eco: .* check passed" $(ECO_LOGS)/eco_5_check.log
 	ls -l $(ECO_RESULT)/6_final.odb $(ECO_RESULT)/6_final.v $(ECO_RESULT)/6_final.gds $(ECO_RESULT)/6_final.sdc
 	touch $@
 
