@@ -30,9 +30,9 @@ Serious findings
        with no read multiplexer. The frozen netlist is budgeted at 600
        banned instances.
      - ``make banned`` after every synthesis, figure in runs/
-     - open: 2,453 at synthesis (runs D, F and H), 2,328 in run I's
-       final database. The kit-update ECO on run I replaced all of them
-       with 7,430 changes of the 9,600 allowed (9.29%, counted by
+     - open: 2,453 at synthesis (runs D, F and H), 2,328 in run J's
+       final database. The kit-update ECO on run J replaced all of them
+       with 7,548 changes of the 9,613 allowed (9.42%, counted by
        ``make eco-count``), so the budget that decides holds there
    * - R-02
      - A 25-stage multiplier path closed at zero slack loses 0.13 to
@@ -41,13 +41,15 @@ Serious findings
        long crossings), and the frozen database is timed with the
        updated RC from the first routed run.
      - timing with the updated RC, in runs/
-     - open: the closing run I passes setup at sign-off with the
-       original RC (+0.247 ns at slow), short of the 0.3 ns margin.
-       ``scripts/check_update_timing.tcl`` on run I's final database with
-       the updated rules and sign-off's corner scale gives setup -0.299 ns
-       (TNS -4.834 ns) at slow, hold +0.129 ns at slow and +0.070 ns at
-       fast. The ECO on run I ended routed at -0.190 ns setup at slow
-       with the updated rules, so the margin decides the kit update.
+     - open: the closing run J passes setup at sign-off with the
+       original RC (+0.258 ns at slow), short of the 0.3 ns margin.
+       ``scripts/check_update_timing.tcl`` on run J's final database with
+       the updated rules and sign-off's corner scale gives setup -0.312 ns
+       (TNS -4.797 ns) at slow, hold +0.129 ns at slow and +0.072 ns at
+       fast. The ECO on run J ended routed at -0.136 ns setup at slow
+       with the updated rules, on two endpoints whose launching clock
+       arrives 0.70 ns after the capturing one, so the margin and the
+       tree's skew decide the kit update
    * - R-03
      - With 40 um halos on every side the north strip needs 2,146 um,
        more than a 1.6:1 core at 50% gives below 0.663 mm2 of cells.
@@ -55,8 +57,8 @@ Serious findings
        2,026 um needed. The floorplan script derives the minimum and
        stops if the outline is narrower.
      - floorplan width check, seen to fail on a narrow outline
-     - passed (every floorplan of runs A to I; the fixed core of runs H
-       and I is 2,693.28 um wide against 2,025.6 um needed), and seen to stop an
+     - passed (every floorplan of runs A to J; the fixed core of runs H
+       to J is 2,693.28 um wide against 2,025.6 um needed), and seen to stop an
        outline 1,984 um wide
    * - R-04
      - After one completed APB write both toggles are 1. A core reset

@@ -22,7 +22,13 @@ global-route row is the flow's report, in which the scan input path from
 from placement with the new scan order, SRAM clocks and route repair. I1
 is its first tree, stopped in the routing stage's hold repair, whose
 figures (marked h) are the hold repair's own at that point. Run I's last
-row is sign-off's ``--record`` (setup at slow, hold at fast). Runs 1 to 6
+row is sign-off's ``--record`` (setup at slow, hold at fast). IE is the
+kit-update ECO on run I (``eco.rst``), IE4 the trial of the ECO's route
+repair on IE's routed database, and JE the ECO on run J
+(``eco_2.rst``); their figures are the ECO's own extraction with the
+updated rules at the corner's scale (setup at slow, hold at fast). Run J
+is run I's routed database with the route repair of ``pass_6.rst`` and
+its whole sign-off with ``--record``. Runs 1 to 6
 left the banned cells out of synthesis; from run 7 on the full library is
 used.
 
@@ -61,6 +67,10 @@ H           ebad7c1   GDS, sign-off in groups           -0.702     -0.791     -0
 I1          ebad7c1   global route, stopped (hold)      -0.493 h   -14.3 h               0 (GRT)
 I           ebad7c1   global route (8 threads)          -0.09      -0.40      0.000      0 (GRT)
 I           ebad7c1   GDS, whole sign-off (10 cores)    +0.247     0.000      +0.088     0 (GRT)   80,220   0 router   1.511 mm2
+IE          ebad7c1   I's DB, kit-update ECO (4 th)     -0.190     -0.490     +0.086                        0 router
+IE4         ebad7c1   IE's DB, ECO route repair trial   -0.168                +0.096                        0 router
+J           ebad7c1   I's route, new repair, sign-off   +0.258     0.000      +0.085     0 (GRT)   80,332   0 router   1.513 mm2
+JE          ebad7c1   J's DB, kit-update ECO (4/8 th)   -0.136                +0.097                        0 router
 ==========  ========  ================================  =========  =========  =========  ========  =======  =========  ==========
 
 Cells are the placed standard cells without the seven macros, and the cell
@@ -90,8 +100,8 @@ Records:
 * ``pass_2.rst``: run D, the ECO round and the whole sign-off with
   ``--record``; run E, the round as it now stands on run D's database,
   with a partial sign-off.
-* ``signoff.csv``: the figures of run I's whole sign-off, written by
-  ``signoff run --record``.
+* ``signoff.csv``: the figures of the whole sign-offs of run J and of its
+  ECO database, written by ``signoff run --record``.
 * ``pass_3.rst``: runs F and G, the rebuild from synthesis on a new
   machine, the changed ECO round and its whole sign-off with ``--record``.
 * ``pass_4.rst``: run H, the fixed outline, the port bands, the scripted
@@ -101,4 +111,8 @@ Records:
   the route repair that keeps its untouched wires, and the whole sign-off
   with ``--record``.
 * ``eco.rst``: the kit-update ECO on run I's final database.
-* ``routed.png``: run I's routed design, from the flow's final report.
+* ``pass_6.rst``: run J, the route repair that buffers SRAM outputs, and
+  its whole sign-off with ``--record`` and ``--release``.
+* ``eco_2.rst``: the kit-update ECO on run J, the trial of its route
+  repair on run I's ECO, its sign-off and hand-off.
+* ``routed.png``: run J's routed design, from the flow's final report.
