@@ -16,13 +16,17 @@ flow's own extraction of run I's final database, read with the slow
 corner's 1.12, gives the same two figures. Both nets have the same two
 pins and the same cells at the same places before and after the route
 repair, so the repair did not touch them. Their wires changed all the
-same: SRAM pins lie off the routing grid, so most SRAM output wires are
-among the kept wires that the router would misread
-(``flow/kept_wires.tcl``, 1,718 such wires in run I's repair), and they
-are routed again.
+same. SRAM pins lie off the routing grid, and a kept wire whose end on
+such a pin sits next to a turn is one that the router would misread;
+the repair routes those again (``flow/kept_wires.tcl``, 1,718 wires in
+run I's repair, besides the nets it touched). On the routed database
+before the repair, ``wire_unreadable`` holds for all 356 SRAM output
+nets that have a wire and for 1,650 of the 1,655 SRAM input nets, so
+every SRAM output is routed again in each round.
 
-We extracted every SRAM output (368 of them) before the repair (its own
-extraction of ``5_3_fillcell.odb``) and after it (the final database):
+Every SRAM output (368 of them) was extracted before the repair (the
+repair's own extraction of ``5_3_fillcell.odb``) and after it (the final
+database):
 
 ==========================  ===========  ==========  =====================
 Output (run I)              Before (fF)  After (fF)  Farthest load (um)
@@ -38,8 +42,9 @@ Fifteen outputs grew by more than 5 fF and six by more than 10 fF; 29
 shrank by more than 5 fF. Before the repair the loads ran up to 0.24 fF
 per um of distance from pin to farthest load, and 11 outputs were over
 the limit; the repair buffered those that its report of the extraction
-showed over (10 capacitance pins). The repair buffered nothing that was under the limit, whatever its
-length, and a wire routed again can come back 30 fF longer.
+showed over (10 capacitance pins). It buffered nothing that was under
+the limit, whatever its length, and a wire routed again can come back
+30 fF longer.
 
 The route repair now gives every SRAM output whose load is over half the
 limit (32 fF), or whose farthest load is more than 150 um away, a buffer
