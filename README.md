@@ -10,71 +10,78 @@ cycles. The block is flat, with seven single-port SRAMs.
 
 ![routed design](runs/routed.png)
 
-The block is **not signed off**. On the original kit the frozen database
-reaches `SIGNOFF OPEN`: 28 checks pass, DRC and LVS among them, and the
-electrical check is open on two SRAM output pins. The kit-update ECO is
-not closed. The **RTL is frozen** at commit ebad7c1. The frozen database is run I
-(`runs/pass_5.rst`): run H's synthesis and floorplan, then placement to
-GDS by `make finish` with the flow of commit 364c52d, with the new scan
-order, the SRAM clocks left early on purpose and a route repair that keeps
-the wires it does not touch. The frozen column is the whole `signoff run
---record` of run I (`runs/signoff.csv`) and the own checks on its final
-database. The ECO column is `make eco` on run I's final database
-(`runs/eco.rst`).
+The frozen database is **signed off on the original kit**: the whole
+`signoff run --record` of run J gives `SIGNOFF PASS` with 29 checks
+passing, every DRC deck among them, and `signoff run --release` gives
+`SIGNOFF PASS` with 30. The **kit-update ECO is not closed** and its
+database is **not signed off**: its whole `signoff run --record` gives
+`SIGNOFF OPEN` with 28 checks passing, DRC and LVS among them, and setup
+(-0.136 ns at slow on two endpoints) and one capacitance pin open, with
+the updated rules. Its `signoff run --release` gives `SIGNOFF FAIL` on
+those two and on the record check, which it reached before the
+`--record` run had written the ECO's figures (`runs/eco_2.rst`). The **RTL is
+frozen** at commit ebad7c1. The frozen database is run J
+(`runs/pass_6.rst`): run I's synthesis, floorplan, placement, clock tree
+and routes (`runs/pass_5.rst`), then the route repair and finishing
+stage of commit 870a314, which buffers the SRAM outputs at the macro
+edge. The ECO database is `make eco` on run J's final database with the
+ECO script of commit 080d2f8 (`runs/eco_2.rst`). The frozen column is
+run J's `--record` (`runs/signoff.csv`) and the own checks on its final
+database; the ECO column is the ECO's own figures, its `--record` and
+the own checks on its database.
 
-| Target | Specification | Frozen database, run I | ECO database, run I |
+| Target | Specification | Frozen database, run J | ECO database, run J |
 |---|---|---|---|
-| Setup at the slow corner, 115 MHz, OCV | no miss; 0.3 ns margin for the kit update | +0.247 ns (`u_demod_dp.lane1_b[2]` to `lane1_lo[27]`); with the updated RC -0.299 ns (own check) | sign-off +0.034 ns, which reads the updated rules as given at every corner; -0.190 ns in the ECO's own extraction with the slow corner's 1.12 |
-| Hold | no miss at any corner | +0.203 ns at slow, +0.130 typ, +0.088 fast (`u_chan_state` state ring); +0.129 at slow and +0.070 at fast with the updated RC | +0.081 ns at fast (sign-off); +0.168 at slow and +0.086 at fast (ECO's own) |
-| Cells | about 32,000 placed (ceiling 64,000) | 80,220 standard cells, 1.511 mm2; the size check on the synthesized logic passes | 80,000 counted frozen instances and 7,430 changes |
-| Outline | 1.6:1, die 4,450,000 to 4,810,000 um2, 50% | core 2,693.28 x 1,682.10 um (1.601:1), die 4,625,800 um2, 50.5% | unchanged (counting script) |
-| Port registers | beside their pins | longest pin to register 71.3 (smp), 58.5 (cap_in), 210.3 (cap_out), 159.9 (sym), 61.5 um (apb); own limit 150 um, two interfaces over | not measured |
-| Clock tree | register skew at most 0.6 ns (aim 0.3); tree pins at most 150 ps at typical; SRAM clocks early on purpose | own check: 0.747 ns slow, 0.463 typ, 0.306 fast; 18 tree pins over 150 ps at typical; SRAM clocks 0.91 to 1.20 ns ahead at slow; sign-off's clock check passes | not measured |
-| Electrical | Liberty's slew, capacitance, fanout | 2 SRAM output pins over 64 fF (`u_bb3` A_DOUT[57] 75.7 fF, `u_bb2` A_DOUT[22] 65.7 fF at slow) | passes at sign-off (19 of 19); 2 capacitance pins in the ECO's own scaled extraction |
+| Setup at the slow corner, 115 MHz, OCV | no miss; 0.3 ns margin for the kit update | +0.258 ns (`u_demod_dp.lane0_a[8]` to `lane0_lo[24]`); with the updated rules -0.312 ns (TNS -4.797 ns, own check) | -0.136 ns at slow on two endpoints (`u_demod_dp.lane1_b[2]` to `lane1_lo[21]`, and `lane1_lo[27]`), TNS -0.213 ns; sign-off and the ECO's own extraction agree (open) |
+| Hold | no miss at any corner | +0.207 ns at slow, +0.133 typ, +0.085 fast; +0.129 at slow and +0.072 at fast with the updated rules | +0.163 ns at slow, +0.122 typ, +0.097 fast |
+| Cells | about 32,000 placed (ceiling 64,000) | 80,332 standard cells, 1.513 mm2; the size check on the synthesized logic passes | 80,111 counted frozen instances and 7,548 changes |
+| Outline | 1.6:1, die 4,450,000 to 4,810,000 um2, 50% | core 2,693.28 x 1,682.10 um (1.601:1), die 4,625,818 um2, 50.5% | unchanged (counting script and sign-off's frozen check) |
+| Port registers | beside their pins | longest pin to register 210.3 um (cap_out) and 159.9 um (sym), own limit 150 um; the other three interfaces within it | as on the frozen database (own check) |
+| Clock tree | register skew at most 0.6 ns (aim 0.3); tree pins at most 150 ps at typical; SRAM clocks early on purpose | own check: 0.747 ns at slow, 18 tree pins over 150 ps at typical (worst 0.310 ns); sign-off's clock check passes (register clock pins 120.2 ps at typical) | own check: 0.758 ns at slow, 20 tree pins over 150 ps at typical; sign-off's clock check passes |
+| Electrical | Liberty's slew, capacitance, fanout | passes; worst SRAM output 31.5 fF of 64 at typical, worst capacitance 270.7 fF of 300 at slow | one capacitance pin at slow, `u_reg_bank.bin_shift[2]` Q at 307.1 fF against 300 (open) |
 | Banned cells | none after the ECO | 2,328 in the final database | 0 |
-| ECO changes | at most 12% of cell instances | no ECO on the frozen database | 7,430 of 80,000 (9.29%), counting script |
-| Routing | no overflow, no DRC | 0 router violations, antennas pass | 0 router violations; 1 antenna net (`net30736` into `u_smp_rst_sync.chain[0]` SCD, ratio 759 against 200) |
-| DRC, LVS | clean | DRC clean on every deck, LVS passes | not run |
+| ECO changes | at most 12% of cell instances | no ECO on the frozen database | 7,548 of 80,111 (9.42%), counting script |
+| Routing | no overflow, no DRC | 0 router violations, antennas pass | 0 router violations, antennas pass |
+| DRC, LVS | clean | DRC clean on every deck with the extra rules (5,705 s), LVS passes | DRC clean on every deck with the extra rules (5,981 s), LVS passes |
 | Crossings | every crossing has its scheme | passes | passes |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% of 30 and 70% of 20 | 17 of 17 (148 s); coverage passes; mutants pass, survivors 3, 90 and 100 proved equivalent by `make proofs` | not run |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% of 30 and 70% of 20 | 17 of 17 (166 s); lines 99.9%, branches 99.7%; mutants 96.7% and 90.0%, survivors 3, 90 and 100 proved equivalent by `make proofs` | 17 of 17; coverage and mutants pass on the same RTL |
 | Equivalence | final netlist equal to the synthesized one | passes | passes (the ECO's netlist stands as the synthesized one) |
-| Scan | eight chains within 5%, shift through every chain | 8 x 1,578 flops, every chain shifts (own check) | not run |
+| Scan | eight chains within 5%, shift through every chain | 8 x 1,578 flops, every chain shifts (own check) | every chain shifts (own check) |
+| Power, IR | static IR drop at most 3% per rail; power measured on the workload | 42.58 mW at typical on the workload, IR drop 0.05% | 43.71 mW at typical on the workload, IR drop 0.05% |
 
-Closed in this round: setup and hold at every corner in both modes, the
-crossings (first stages now sit right before their second stages in the
-scan chains), the antenna net, the route repair's edits to the clock tree
-(it now routes again only the nets it touches), and the scan input path
-(every chain starts on a core flop beside the scan ports).
+Closed in this round: the electrical check of the frozen database (the
+route repair buffers every SRAM output that is long or heavily loaded,
+because wires routed again came back up to 30 fF longer), and with it
+`SIGNOFF PASS` at both `--record` and `--release`. The ECO's sign-off
+now reads extraction rules scaled for each corner, as the frozen
+configuration does, its antenna net is gone, and a route repair of its
+own brought its routed setup from -0.343 to -0.136 ns. The hand-off
+views of the ECO database agree with its own timing at all three
+corners (`make check-handoff`, 1,210 arcs within 0.001 ns at each).
 
-Open, with the cause in `runs/pass_5.rst` and `signoff/pending`:
+Open, with the cause in `runs/pass_6.rst`, `runs/eco_2.rst` and
+`signoff/pending`:
 
-* Electrical: two SRAM outputs over their 64 fF limit at slow (75.7 and
-  65.7 fF). Both were under it before the route repair and went over once
-  its changed nets were routed, and the repair buffers an SRAM output only
-  when its extraction shows it over.
-* Setup margin for the kit update: +0.247 ns at slow against the plan's
-  0.3 ns, and -0.299 ns with the updated rules on the frozen database.
-* The ECO: one antenna net after its two antenna rounds, and setup
-  -0.190 ns at slow in its own extraction with the 1.12 corner scale.
-  Sign-off's ECO configuration passes slack (+0.034 ns) because it reads
-  the updated rules unscaled at every corner, which is not how the frozen
-  configuration reads the original rules; the kit update should write
-  rules for each corner with that scale, and the ECO configuration name
-  them. The ECO's sign-off ran as one
-  `--only` group (frozen, size, structure, placement, routing, antenna,
-  slack, electrical, clocks, equiv, crossings, grid, parasitics and
-  corners), without DRC, LVS, bench, gate simulation, power and IR.
-* Clock tree (own check): register skew 0.747 ns at slow against 0.6 (typ
-  and fast pass), and 18 tree pins over 150 ps at typical, among them two
-  clock gates' outputs. The tree is balanced to 0.16 ns on global routes,
-  and the routed arrivals differ from them by region. Sign-off's own clock
-  check passes.
+* The ECO's setup at slow: -0.136 ns on `u_demod_dp.lane1_lo[21]` and
+  -0.08 ns on `lane1_lo[27]`. The launching register's clock arrives
+  0.70 ns after the capturing one's there, and the frozen database's own
+  margin is +0.258 ns against the plan's 0.3 ns. The ECOs on runs G, I
+  and J and the trial of the route repair missed (-0.447, -0.190, -0.136
+  and -0.168 ns). On the last three the worst paths launch 0.58 to
+  0.72 ns after they capture, from the frozen tree's skew at slow, and
+  carry chains of drive-1 buffers. Closing the kit update needs a tree
+  with less skew (a run from the clock tree stage) or more setup margin
+  on the frozen design, not a later repair.
+* One capacitance pin on the ECO database at slow
+  (`u_reg_bank.bin_shift[2]` Q, 0.31 pF against 0.30).
+* Clock tree (own check): register skew 0.747 ns at slow against 0.6,
+  and 18 tree pins over 150 ps at typical, among them two clock gates'
+  outputs. The tree is balanced to 0.16 ns on global routes, and the
+  routed arrivals differ from them by region.
 * Port wires (own check): cap_out 210.3 um and sym 159.9 um against the
-  150 um limit. The pins are placed after the register bands, and the pin
-  placer did not keep each pin beside its register.
-* The hand-off views and `signoff run --release` of both configurations
-  were not rerun on run I.
-* The bench takes 148 s against the aim of 40 s.
+  150 um limit. The pins are placed after the register bands, and the
+  pin placer did not keep each pin beside its register.
+* The bench takes 166 s of simulation against the aim of 40 s.
 * The sync sequence and Gray map agree with the tables of the dumpvdl2
   demodulator source (specification, Sync sequence and Gray map). The
   standard's own text has not been read.
@@ -92,10 +99,10 @@ Icarus Verilog and Python 3 are required as well.
 | Target | What it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make repair`, `make finish` | the flow stages, each redone when its inputs' content changes, results in `build/flow/`; `make repair` is the route repair on the routed database (`flow/route_repair.tcl`) |
-| `make eco` | the kit-update ECO on the frozen final database (`flow/eco.tcl`), results in `build/flow/results/ihp-sg13g2/vdl2_demod/eco/` |
+| `make eco` | the kit-update ECO on the frozen final database (`flow/eco.tcl`: replacement, repair, routing, route repair with a second routing, check), results in `build/flow/results/ihp-sg13g2/vdl2_demod/eco/` |
 | `make eco-count` | the ECO's changes, banned instances, macros, pins and outline against the frozen database (`scripts/eco_count.py`) |
 | `make handoff` | GDS, LEF, Liberty at each corner, SPEF, netlist, both SDCs and the ECO script from the ECO database in `build/flow/handoff/` |
-| `make check-handoff` | the Liberty model's port arcs against the block's own timing |
+| `make check-handoff` | the Liberty model's port arcs against the block's own timing, at `CHECK_HANDOFF_CORNER` (slow by default, typ or fast) |
 | `make signoff` | everything above, the whole `signoff run` of both configurations (`signoff/vdl2_demod.toml`, `signoff/vdl2_demod_eco.toml`), then the project's own scripts on both databases |
 | `make own-checks` | the project's own scripts on the final database |
 | `make proofs` | equivalence proofs of mutants 3, 90 and 100 (outside CI, about 25 minutes) |
