@@ -198,7 +198,12 @@ Under ``--release`` an open item fails, so slack and electrical fail on
 the two items above. The record check failed because the release run
 reached it before the ``--record`` run had written the ECO's rows into
 ``runs/signoff.csv`` ("runs/signoff.csv has no row for
-vdl2_demod_eco"); the release was not run again.
+vdl2_demod_eco"). The release ran again at fourteen cores once they were
+written::
+
+    SIGNOFF FAIL vdl2_demod_eco (not signed off): 29 passed; failed: slack, electrical; not applicable: rebuilt, levels, faults
+
+with the record check passing 17 of 17 against the ``--record`` run.
 
 Hand-off
 --------

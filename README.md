@@ -17,9 +17,8 @@ passing, every DRC deck among them, and `signoff run --release` gives
 database is **not signed off**: its whole `signoff run --record` gives
 `SIGNOFF OPEN` with 28 checks passing, DRC and LVS among them, and setup
 (-0.136 ns at slow on two endpoints) and one capacitance pin open, with
-the updated rules. Its `signoff run --release` gives `SIGNOFF FAIL` on
-those two and on the record check, which it reached before the
-`--record` run had written the ECO's figures (`runs/eco_2.rst`). The **RTL is
+the updated rules, and its `signoff run --release` gives `SIGNOFF FAIL`
+with 29 checks passing and those two failing (`runs/eco_2.rst`). The **RTL is
 frozen** at commit ebad7c1. The frozen database is run J
 (`runs/pass_6.rst`): run I's synthesis, floorplan, placement, clock tree
 and routes (`runs/pass_5.rst`), then the route repair and finishing
