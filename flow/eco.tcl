@@ -684,6 +684,157 @@ if {$step == 3} {
 # extraction with the updated rules, repairs it with the same margins and
 # the budget that is left, and routes only the nets that it touches (and
 # kept wires that the router would misread) in a second detailed routing.
+
+# SLOW STAGES
+# Run J's ECO came out of the route repair at -0.136 ns at slow on two
+# endpoints, u_demod_dp.lane1_lo[21] and [27], whose last gates, an
+# sg13g2_xnor2_1 and an sg13g2_xor2_1 (the kit has no stronger drive of
+# either), drove 49 and 78 fF of wire to the capturing register: 0.66 and
+# 1.02 ns of slew at D, 0.56 and 0.88 ns of delay, and 0.50 and 0.56 ns of
+# setup time. The setup repair left both; why its buffering passed them
+# over was not traced. In that final database six more outputs over
+# 0.4 ns stood on the worst paths of the 17 endpoints within the margin,
+# among them an o21ai_1 at 2.35 ns. On the five worst paths at slow of
+# each endpoint within the setup margin, every output with more than
+# 0.4 ns of slew takes the strongest allowed drive of its own cell, or else
+# a buffer beside it, of drive 8 above 0.1 pF and of drive 4 below. This
+# is done in rounds, at most three, until the paths show no such output.
+#
+# A net that has lost its wire reads a placement estimate, and a long one
+# can come back from the router much slower. A first version of this step
+# buffered _086021_ (a nand2_2 at 1.16 ns of slew behind 0.24 pF of wire
+# to its one load, 517 um away) and left its neighbour _085988_, whose
+# 450 um net to its one load had lost its wire to a pin swap of the setup
+# repair and read a placement estimate that kept its paths out of the
+# margin. Routed again, that net read 0.25 pF and 1.21 ns of slew, and
+# u_pfb_filter.product_im[28] went from within the margin to -0.210 ns.
+# A window 0.3 ns wider than the margin for such nets did not take it in
+# either. So every net without a wire whose pins span more than 300 um
+# takes the same cure first, unless its driver is a buffer or inverter
+# of drive 4 or 8.
+#
+# The same cure serves the pins that the extraction still shows over their
+# slew or capacitance limit once the setup repair is done. The weak-driver
+# procedure above looks a pin up by the database's name, in which the
+# brackets of a bus bit are escaped, so it passes over every such pin: in
+# run J's ECO, u_reg_bank.bin_shift[2] Q kept 0.31 pF against 0.30 at slow
+# to the end. Here pins are found through the timer. Step 2 keeps the
+# procedure as it is, so that its database stays as made.
+set slow_slew 0.4
+set unwired_span 300
+proc eco_strengthen {pins tag} {
+  set scene [sta::find_scene slow]
+  set resized 0
+  set buffered 0
+  dict for {name why} $pins {
+    set driver [sta::sta_to_db_pin [get_pins $name]]
+    if {$driver eq "NULL"} {
+      error "eco: $tag: no pin $name in the database"
+    }
+    set inst [$driver getInst]
+    set net [$driver getNet]
+    set load [expr {[[get_nets -of_objects [get_pins $name]] capacitance $scene max] * 1e12}]
+    set master [[$inst getMaster] getName]
+    set stronger ""
+    if {[regexp {^(.*)_(\d+)$} $master -> stem drive]} {
+      foreach candidate [dict keys $::classes ${stem}_*] {
+        if {![regexp {_(\d+)$} $candidate -> candidate_drive] || $candidate in $::banned || $candidate in $::env(DONT_USE_CELLS)} continue
+        if {$candidate_drive > $drive && [dict get $::classes $candidate] eq [dict get $::classes $master]} {
+          set stronger $candidate
+          set drive $candidate_drive
+        }
+      }
+    }
+    if {$stronger ne ""} {
+      $inst swapMaster [$::db findMaster $stronger]
+      incr resized
+      eco_log [format "%s: %s (%s, %s, %.3f pF): resized to %s" $tag $name $master $why $load $stronger]
+      continue
+    }
+    set cell [expr {$load > 0.1 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+    lassign [$driver getAvgXY] found x y
+    if {!$found} {
+      lassign [$inst getLocation] x y
+    }
+    set index [incr ::stage_buffers]
+    insert_buffer -buffer_cell $cell -net [$net getName] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_stage_$index -net_name eco_stage_${index}_net
+    eco_log [format "%s: %s (%s, %s, %.3f pF): %s beside it" $tag $name $master $why $load $cell]
+    incr buffered
+  }
+  eco_log "$tag: [dict size $pins] outputs, $resized drivers resized, $buffered buffers added"
+}
+set stage_buffers 0
+
+proc eco_slow_stages {} {
+  set done [dict create]
+  for {set round 1} {$round <= 3} {incr round} {
+    set pins [dict create]
+    foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
+        -endpoint_path_count 5 -unique_paths_to_endpoint -sort_by_slack -slack_max $::setup_margin] {
+      set path [$end path]
+      set start_pin [[$path start_path] pin]
+      foreach pin [$path pins] {
+        set name [get_full_name $pin]
+        if {[sta::pin_direction $pin] eq "output" && [get_property $pin slew_max] > $::slow_slew \
+            && ![dict exists $done $name]} {
+          dict set pins $name [format "%.3f ns of slew" [get_property $pin slew_max]]
+          dict set done $name 1
+        }
+        if {$pin eq $start_pin} break
+      }
+    }
+    if {![dict size $pins]} break
+    eco_strengthen $pins "slow stage, round $round"
+    eco_settle "after the slow stages, round $round"
+  }
+}
+
+# Every net without a wire whose pins span more than 300 um, unless its
+# driver is a buffer or inverter of drive 4 or 8.
+proc eco_long_unwired {} {
+  set pins [dict create]
+  foreach net [get_nets *] {
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net isSpecial] || [$db_net getSigType] ne "SIGNAL" || [$db_net getWire] ne "NULL"} continue
+    set box [$db_net getTermBBox]
+    set span [ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]]
+    if {$span <= $::unwired_span} continue
+    foreach pin [get_pins -of_objects $net] {
+      if {[sta::pin_direction $pin] ne "output"} continue
+      if {[regexp {^sg13g2_(buf|inv)_[48]$} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+      dict set pins [get_full_name $pin] [format "%.0f um without a wire" $span]
+    }
+  }
+  eco_strengthen $pins "long net without a wire"
+}
+
+proc eco_limit_pins {} {
+  set pins [dict create]
+  foreach corner $::env(CORNERS) {
+    foreach check {max_slew max_capacitance} {
+      foreach line [read_lines $::env(REPORTS_DIR)/eco_${check}_$corner.rpt] {
+        if {![string match "*(VIOLATED)*" $line]} continue
+        if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name] || [string first "/" $name] < 0} {
+          error "eco: unread line in eco_${check}_$corner.rpt: $line"
+        }
+        set driven 0
+        foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name]]] {
+          if {[sta::pin_direction $pin] eq "output"} {
+            dict set pins [get_full_name $pin] "$check at $corner"
+            set driven 1
+          }
+        }
+        if {!$driven} {
+          error "eco: no cell drives the net of $name, over its limit in eco_${check}_$corner.rpt"
+        }
+      }
+    }
+  }
+  eco_strengthen $pins "over its limit"
+}
+
 if {$step == 4} {
   eco_parasitics
   eco_figures "routed, before the route repair"
@@ -697,7 +848,12 @@ if {$step == 4} {
   eco_weak_drivers
   set changes [eco_settle "after the routed weak drivers"]
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-  set changes [eco_settle "after the routed setup repair"]
+  eco_settle "after the routed setup repair"
+  eco_long_unwired
+  eco_settle "after the long nets without wires"
+  eco_slow_stages
+  eco_limit_pins
+  set changes [eco_settle "after the pins over their limits"]
   eco_hold $changes
 
   # One legalization only. Run J's ECO stood at -0.102 ns after it, and a
@@ -705,6 +861,7 @@ if {$step == 4} {
   # -0.774 ns on the same estimates.
   eco_legalize
   eco_settle "after the routed legalization"
+  report_checks -path_delay max -scenes slow -fields {capacitance slew fanout}
 
   global_route -end_incremental
   eco_antennas "after the routed antenna repair"
