@@ -31,8 +31,8 @@ Serious findings
        banned instances.
      - ``make banned`` after every synthesis, figure in runs/
      - open: 2,453 at synthesis (runs D, F and H), 2,328 in run J's
-       final database. The kit-update ECO on run J replaced all of them
-       with 7,548 changes of the 9,613 allowed (9.42%, counted by
+       final database. The kit-update ECO on run J (JE2) replaced all of
+       them with 7,564 changes of the 9,613 allowed (9.44%, counted by
        ``make eco-count``), so the budget that decides holds there
    * - R-02
      - A 25-stage multiplier path closed at zero slack loses 0.13 to
@@ -46,10 +46,15 @@ Serious findings
        ``scripts/check_update_timing.tcl`` on run J's final database with
        the updated rules and sign-off's corner scale gives setup -0.312 ns
        (TNS -4.797 ns) at slow, hold +0.129 ns at slow and +0.072 ns at
-       fast. The ECO on run J ended routed at -0.136 ns setup at slow
-       with the updated rules, on two endpoints whose launching clock
-       arrives 0.70 ns after the capturing one, so the margin and the
-       tree's skew decide the kit update
+       fast. The first ECO on run J (JE) ended routed at -0.136 ns
+       setup at slow with the updated rules, on two endpoints whose
+       launching clock arrives 0.70 ns after the capturing one and
+       whose last gate, an xnor2_1 or xor2_1, drove a long wire to the
+       register. The second (JE2), whose route repair buffers such
+       outputs and every long net that has lost its wire, ends routed
+       at +0.159 ns at slow, hold +0.163 ns at slow and +0.095 ns at
+       fast (``runs/eco_3.rst``), so the kit update closes without the
+       margin; the margin itself stays unmet on the frozen design
    * - R-03
      - With 40 um halos on every side the north strip needs 2,146 um,
        more than a 1.6:1 core at 50% gives below 0.663 mm2 of cells.

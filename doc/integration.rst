@@ -9,15 +9,14 @@ it with the Liberty models below. Port and register behaviour is in
 "Interface of vdl2_demod", and the function in the specification.
 
 The views are written from the kit-update ECO's database by ``make
-handoff``. The latest views are those of run J's ECO database
-(``runs/eco_2.rst``), which is not closed: it misses setup by 0.136 ns
-at slow on two internal endpoints of the demodulator datapath, with the
-updated rules. Most figures in these notes still come from run G
-(``runs/pass_3.rst``), whose outline and pin positions differ from the
-fixed outline of runs H to J (``doc/floorplan.rst``). Timing and drop
-must be read from the views themselves. ``make check-handoff`` on run
-J's ECO views passed at the slow, typical and fast corners, with 1,210
-arcs within 0.001 ns at each.
+handoff``. The latest views are those of run J's second ECO database,
+JE2 (``runs/eco_3.rst``), which holds setup at +0.159 ns and hold at
++0.095 ns (fast) with the updated rules. Most figures in these notes
+still come from run G (``runs/pass_3.rst``), whose outline and pin
+positions differ from the fixed outline of runs H to J
+(``doc/floorplan.rst``). Timing and drop must be read from the views
+themselves. ``make check-handoff`` on JE2's views passed at the slow,
+typical and fast corners, with 1,210 arcs within 0.001 ns at each.
 
 Hand-off files
 --------------
@@ -243,5 +242,5 @@ What rests on an estimate
   estimate, above.
 * The chip-level use of the clock-to-output tables has not been timed.
 * Most figures of this page are of run G. The views of run J's ECO
-  database come from ``make handoff``, and its drop and timing must be
-  read from the views and its own sign-off (``runs/eco_2.rst``).
+  database JE2 come from ``make handoff``, and its drop and timing must
+  be read from the views and its own sign-off (``runs/eco_3.rst``).

@@ -24,8 +24,11 @@ is its first tree, stopped in the routing stage's hold repair, whose
 figures (marked h) are the hold repair's own at that point. Run I's last
 row is sign-off's ``--record`` (setup at slow, hold at fast). IE is the
 kit-update ECO on run I (``eco.rst``), IE4 the trial of the ECO's route
-repair on IE's routed database, and JE the ECO on run J
-(``eco_2.rst``); their figures are the ECO's own extraction with the
+repair on IE's routed database, JE the ECO on run J
+(``eco_2.rst``), JT2 to JT4 trials of a new route repair on JE's routed
+database, and JE2 the ECO on run J with that repair (``eco_3.rst``;
+figures marked e are the step's estimates after its legalization, where
+the trial was stopped); their figures are the ECO's own extraction with the
 updated rules at the corner's scale (setup at slow, hold at fast). Run J
 is run I's routed database with the route repair of ``pass_6.rst`` and
 its whole sign-off with ``--record``. Runs 1 to 6
@@ -71,6 +74,10 @@ IE          ebad7c1   I's DB, kit-update ECO (4 th)     -0.190     -0.490     +0
 IE4         ebad7c1   IE's DB, ECO route repair trial   -0.168                +0.096                        0 router
 J           ebad7c1   I's route, new repair, sign-off   +0.258     0.000      +0.085     0 (GRT)   80,332   0 router   1.513 mm2
 JE          ebad7c1   J's DB, kit-update ECO (4/8 th)   -0.136                +0.097                        0 router
+JT2         ebad7c1   JE's route, route repair trial    -0.210                +0.093                        0 router
+JT3         ebad7c1   route repair trial, legalized     -0.903 e              +0.096 e
+JT4         ebad7c1   route repair trial, legalized     -0.947 e              +0.091 e
+JE2         ebad7c1   J's DB, kit-update ECO (8 th)     +0.159     0.000      +0.095                        0 router
 ==========  ========  ================================  =========  =========  =========  ========  =======  =========  ==========
 
 Cells are the placed standard cells without the seven macros, and the cell
@@ -116,3 +123,6 @@ Records:
 * ``eco_2.rst``: the kit-update ECO on run J, the trial of its route
   repair on run I's ECO, its sign-off and hand-off.
 * ``routed.png``: run J's routed design, from the flow's final report.
+* ``eco_3.rst``: the kit-update ECO on run J with the route repair that
+  buffers slow stages and long nets without wires (JE2), its trials,
+  sign-off and hand-off.
