@@ -17,15 +17,14 @@ proc tree_log {message} {
 # came out up to 0.17 ns shorter routed than on global routes.
 set fanout 8
 set gate_fanout 1
+set gate_group 56
 set leaf_buffer [[ord::get_db] findMaster sg13g2_buf_4]
 set tree_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 set gate_master sg13g2_slgcp_1
 
 # Loads per driver, from the kit's clock wire (0.145 fF/um) and buffer
 # inputs. A star from the group's centre is counted, which is more than the
-# router's tree. Edges longer than the limit get repeaters. Run H's limit
-# of 500 um left nets whose routed delay was up to 0.15 ns over their
-# global-route figure, against a few ps on short nets.
+# router's tree. Edges longer than the limit get repeaters.
 set wire_cap 0.145
 set pin_cap 4.0
 set leaf_load 80.0
@@ -33,16 +32,26 @@ set buffer_load 150.0
 set gate_load 20.0
 set max_edge [expr {round(300 * $dbu)}]
 
+# TRUNK
+# core_clk is built from the top down. An H-tree over the whole core splits
+# it across its longer side five times, into 32 regions of about 330 x 413
+# um; the branches of one level have one length and one buffer type
+# (sg13g2_buf_8), and a branch over 450 um gets repeaters in the same
+# places on both sides. The leaf nodes are the taps. The north pin reaches
+# the centre through a root buffer in the channel below the pin's gap.
+set trunk_levels 5
+set trunk_edge [expr {round(450 * $dbu)}]
+
 # SRAM CLOCKS
 # The SRAMs hold their inputs 0.41 ns after the clock at the fast corner,
 # and their read data binds setup, while their inputs have over 8 ns to
-# spare at slow. Each SRAM clock pin therefore gets a buffer of its own and
-# joins the tree six levels up, and the balancing leaves it 1.0 ns early at
-# slow (about 0.4 ns at fast). Run I's first tree, which clocked u_fft with
-# its registers, left hold at its data inputs at -0.47 ns at fast on global
-# routes, and the routing stage's hold repair did not converge.
-set macro_level 6
-set macro_offset 1.0
+# spare at slow. Each SRAM clock pin therefore gets a buffer of its own,
+# driven from the nearest tap (trunk level 5, of 0 at the centre), which
+# leaves it early by the delay of the local levels below the taps, without
+# delaying any register. From level 3 (run K) the SRAMs came out 0.84 to
+# 1.05 ns ahead of the register mean at slow, over the clock check's 30% of
+# the mean (0.73 ns).
+set macro_trunk_level 5
 
 # NODES
 # A node is a pin that a tree net drives (a register or macro clock pin, a
@@ -188,13 +197,112 @@ proc build_up {nodes top top_limit clock {extra {}}} {
   return [list $nodes $levels]
 }
 
-# CLOCK TREES
-# Each clock's port net is taken apart: its sinks are registers, SRAM
-# clock pins and clock gates. A gate's registers get a tree of their own,
-# the gate is moved to their centre, and it joins the clock's tree at the
-# level that matches the stages below it.
+# LEGAL POINTS
+# A tree buffer's ideal point may fall on a macro or a halo (u_fft lies
+# across the centre of the west half). It is moved to the nearest point
+# outside every such box, 2 um clear, so that legalization moves it little.
+set ::hard_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::hard_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend ::hard_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc point_free {x y} {
+  set clear [expr {round(2 * $::dbu)}]
+  set core [[ord::get_db_block] getCoreArea]
+  if {$x < [$core xMin] + 5 * $::dbu || $x > [$core xMax] - 5 * $::dbu ||
+      $y < [$core yMin] + 5 * $::dbu || $y > [$core yMax] - 5 * $::dbu} {
+    return 0
+  }
+  foreach box $::hard_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x > $x1 - $clear && $x < $x2 + $clear && $y > $y1 - $clear && $y < $y2 + $clear} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The nearest free point, searched on rings of growing Manhattan radius in
+# steps of 2 um.
+proc legal_point {x y} {
+  if {[point_free $x $y]} {
+    return [list $x $y]
+  }
+  set step [expr {round(2 * $::dbu)}]
+  for {set radius 1} {$radius <= 600} {incr radius} {
+    set best {}
+    for {set k 0} {$k < $radius} {incr k} {
+      set dx [expr {($radius - $k) * $step}]
+      set dy [expr {$k * $step}]
+      foreach point [list [list [expr {$x + $dx}] [expr {$y + $dy}]] [list [expr {$x - $dy}] [expr {$y + $dx}]] \
+                          [list [expr {$x - $dx}] [expr {$y - $dy}]] [list [expr {$x + $dy}] [expr {$y - $dx}]]] {
+        if {[point_free {*}$point]} {
+          return $point
+        }
+      }
+    }
+  }
+  error "clock_tree: no free point within 1,200 um of ($x, $y)"
+}
+
+proc legal_buffer {master x y clock} {
+  lassign [legal_point $x $y] x y
+  return [new_buffer $master $x $y $clock]
+}
+
+# A chain of repeaters from a driver's net towards a point; returns the net
+# that reaches the point.
+proc repeat_towards {feed x1 y1 x2 y2 count clock} {
+  for {set step 1} {$step <= $count} {incr step} {
+    set fraction [expr {double($step) / ($count + 1)}]
+    set repeater [legal_buffer $::tree_buffer \
+      [expr {round($x1 + ($x2 - $x1) * $fraction)}] [expr {round($y1 + ($y2 - $y1) * $fraction)}] $clock]
+    [$repeater findITerm A] connect $feed
+    set feed [[$repeater findITerm X] getNet]
+    incr ::trunk_repeaters
+    lappend ::trunk_insts $repeater
+  }
+  return $feed
+}
+
 proc is_gate {inst} {
   return [expr {[[$inst getMaster] getName] eq $::gate_master}]
+}
+
+# The net that a gate's enable comes from before the placement's buffers:
+# a copy joins it there, so that repair buffers the enable afresh for all
+# the copies. Joined to the last buffer of the original's own fanout tree,
+# a first trial's copies left a drive-1 buffer driving loads all over the
+# channel, and the routed enable of the state ring's gates missed setup by
+# 0.99 ns.
+proc source_net {net} {
+  for {set step 0} {$step < 50} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    # A port's own buffer stays in front of every load (sign-off's port
+    # buffer check): in run K the copies of cap_in_valid's gate went on the
+    # port's net.
+    set input [[$driver findITerm A] getNet]
+    if {[llength [$input getBTerms]]} {
+      return $net
+    }
+    set net $input
+  }
+  return $net
 }
 
 proc sink_nodes {net} {
@@ -207,79 +315,398 @@ proc sink_nodes {net} {
   return $nodes
 }
 
-foreach clock {core_clk smp_clk apb_clk} {
+# REGIONS OF THE H-TREE
+# rect: x1 y1 x2 y2 (database units). Level 0 is the whole core; each level
+# halves every rectangle of the one above across its longer side.
+set core [$block getCoreArea]
+set trunk_rects [dict create 0 [list [list [$core xMin] [$core yMin] [$core xMax] [$core yMax] -1]]]
+for {set level 1} {$level <= $trunk_levels} {incr level} {
+  set rects {}
+  set index 0
+  foreach rect [dict get $trunk_rects [expr {$level - 1}]] {
+    lassign $rect x1 y1 x2 y2
+    if {$x2 - $x1 >= $y2 - $y1} {
+      set xm [expr {($x1 + $x2) / 2}]
+      lappend rects [list $x1 $y1 $xm $y2 $index] [list $xm $y1 $x2 $y2 $index]
+    } else {
+      set ym [expr {($y1 + $y2) / 2}]
+      lappend rects [list $x1 $y1 $x2 $ym $index] [list $x1 $ym $x2 $y2 $index]
+    }
+    incr index
+  }
+  dict set trunk_rects $level $rects
+}
+set leaves [dict get $trunk_rects $trunk_levels]
+
+proc region_of {x y} {
+  set best 0
+  set best_distance 1e18
+  set index 0
+  foreach rect $::leaves {
+    lassign $rect x1 y1 x2 y2
+    set dx [expr {$x < $x1 ? $x1 - $x : ($x > $x2 ? $x - $x2 : 0)}]
+    set dy [expr {$y < $y1 ? $y1 - $y : ($y > $y2 ? $y - $y2 : 0)}]
+    if {$dx + $dy < $best_distance} {
+      set best $index
+      set best_distance [expr {$dx + $dy}]
+      if {$best_distance == 0} break
+    }
+    incr index
+  }
+  return $best
+}
+
+proc rect_centre {rect} {
+  lassign $rect x1 y1 x2 y2
+  return [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+}
+
+# LOCAL TREES
+# Dry run of a region's levels: how many levels of groups of at most 8 the
+# region needs before its top nodes fit on its tap, with the gates joining
+# at their own level.
+proc fake_parents {nodes size limit level} {
+  set parents {}
+  foreach group [split_groups $nodes $size $limit] {
+    lassign [centroid $group] x y
+    lappend parents [list {} $x $y $level]
+  }
+  return $parents
+}
+
+proc region_depth {nodes gates} {
+  set level 0
+  while {1} {
+    set waiting {}
+    foreach gate $gates {
+      if {[lindex $gate 3] <= $level} {
+        lappend nodes $gate
+      } else {
+        lappend waiting $gate
+      }
+    }
+    set gates $waiting
+    if {[llength $nodes] <= $::fanout && ![llength $gates]} {
+      return $level
+    }
+    if {[llength $nodes]} {
+      set limit [expr {$level == 0 ? $::leaf_load : $::buffer_load}]
+      set nodes [fake_parents $nodes $::fanout $limit [expr {$level + 1}]]
+    }
+    incr level
+  }
+}
+
+# Builds a region's tree with exactly 'depth' levels. The leaf level groups
+# by 8; the levels above take the group size that reaches at most 8 top
+# nodes in the levels left, so that every region has the same number of
+# stages from its tap to its registers.
+proc build_region {nodes gates depth clock} {
+  set built 0
+  for {set level 0} {$level < $depth} {incr level} {
+    set waiting {}
+    foreach gate $gates {
+      if {[lindex $gate 3] <= $level} {
+        lappend nodes $gate
+      } else {
+        lappend waiting $gate
+      }
+    }
+    set gates $waiting
+    if {![llength $nodes]} continue
+    set left [expr {$depth - $level}]
+    if {$level == 0} {
+      set size $::fanout
+    } else {
+      set size [expr {int(ceil(pow(double([llength $nodes]) / $::fanout, 1.0 / $left)))}]
+      set size [expr {max(2, min($::fanout, $size))}]
+    }
+    set master [expr {$level == 0 ? $::leaf_buffer : $::tree_buffer}]
+    set limit [expr {$level == 0 ? $::leaf_load : $::buffer_load}]
+    lassign [build_level $nodes $size $limit $master $clock] nodes repeaters longest groups
+    incr built $groups
+    incr ::local_repeaters $repeaters
+  }
+  foreach gate $gates {
+    lappend nodes $gate
+  }
+  if {[llength $nodes] > $::fanout} {
+    error "clock_tree: a region ends with [llength $nodes] top nodes after $depth levels"
+  }
+  return [list $nodes $built]
+}
+
+# CORE CLOCK
+set clock core_clk
+set port [$block findBTerm $clock]
+set root_net [$port getNet]
+$root_net setSigType CLOCK
+set direct {}
+set gates {}
+set macro_pins {}
+foreach iterm [$root_net getITerms] {
+  set inst [$iterm getInst]
+  if {[is_gate $inst]} {
+    if {[[$iterm getMTerm] getName] ne "CLK"} {
+      error "clock_tree: $clock reaches [$inst getName] on [[$iterm getMTerm] getName]"
+    }
+    lappend gates $inst
+  } elseif {[string match sg13g2_buf* [[$inst getMaster] getName]] || [string match sg13g2_inv* [[$inst getMaster] getName]]} {
+    error "clock_tree: $clock already has a buffer, [$inst getName]"
+  } elseif {[[$inst getMaster] isBlock]} {
+    lappend macro_pins $iterm
+  } else {
+    lappend direct [node_of $iterm 0]
+  }
+}
+set region_nodes [dict create]
+set region_gates [dict create]
+foreach node $direct {
+  dict lappend region_nodes [region_of [lindex $node 1] [lindex $node 2]] $node
+}
+
+# GATE CLONES
+# A gate whose registers lie in more than one region, or more than 56 in
+# one, gets a copy for each further group, with the same enable and
+# test-enable nets: the registers of a region are split by bisection into
+# groups of at most 56, which a gate reaches through one buffer and one
+# leaf level. In a first trial with one gate per region, gates of up to 900
+# registers needed four levels below them and set every region to five. Each gate or copy is then moved to the centre of its
+# registers, gets its own tree (one buffer beside the gate) and joins its
+# region's tree at the level of the stages below it.
+set clones 0
+set gate_sinks 0
+set gate_list {}
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  $gated_net setSigType CLOCK
+  set by_region [dict create]
+  foreach node [sink_nodes $gated_net] {
+    if {[is_gate [[lindex $node 0] getInst]]} {
+      error "clock_tree: gate [$gate getName] drives another gate"
+    }
+    dict lappend by_region [region_of [lindex $node 1] [lindex $node 2]] $node
+    incr gate_sinks
+  }
+  set groups {}
+  dict for {region nodes} $by_region {
+    foreach group [split_groups $nodes $gate_group 1e9] {
+      lappend groups [list $region $group]
+    }
+  }
+  set groups [lsort -decreasing -command {apply {{a b} {expr {[llength [lindex $a 1]] - [llength [lindex $b 1]]}}}} $groups]
+  set first 1
+  set part 0
+  foreach entry $groups {
+    lassign $entry region sinks
+    incr part
+    if {$first} {
+      set owner $gate
+      set first 0
+    } else {
+      set owner [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_r${region}_$part"]
+      foreach pin {GATE SCE} {
+        set net [[$gate findITerm $pin] getNet]
+        if {$net ne "NULL"} {
+          [$owner findITerm $pin] connect [source_net $net]
+        }
+      }
+      set net [odb::dbNet_create $block "[$owner getName]_gclk"]
+      $net setSigType CLOCK
+      [$owner findITerm GCLK] connect $net
+      drive $net $sinks
+      incr clones
+    }
+    lappend gate_list [list $owner $region $sinks]
+  }
+}
+foreach entry $gate_list {
+  lassign $entry gate region sinks
+  set gated_net [[$gate findITerm GCLK] getNet]
+  lassign [centroid $sinks] x y
+  lassign [legal_point $x $y] x y
+  set master [$gate getMaster]
+  $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $gate setPlacementStatus PLACED
+  lassign [build_up $sinks $::gate_fanout $::gate_load $clock] top levels
+  drive $gated_net $top
+  dict lappend region_gates $region [node_of [$gate findITerm CLK] [expr {[lindex $top 0 3] + 1}]]
+}
+tree_log [format "%s: %d gates, %d copies added, %d gated register pins" $clock [llength $gates] $clones $gate_sinks]
+
+# REGION DEPTH
+set depth 0
+for {set region 0} {$region < [llength $leaves]} {incr region} {
+  set nodes [expr {[dict exists $region_nodes $region] ? [dict get $region_nodes $region] : {}}]
+  set region_gate_nodes [expr {[dict exists $region_gates $region] ? [dict get $region_gates $region] : {}}]
+  if {![llength $nodes] && ![llength $region_gate_nodes]} continue
+  set natural [region_depth $nodes $region_gate_nodes]
+  set gate_levels [lsort -integer [lmap node $region_gate_nodes {lindex $node 3}]]
+  tree_log [format "%s: region %d: %d registers, %d gates at levels %s, %d levels" $clock $region \
+    [llength $nodes] [llength $region_gate_nodes] [lsort -unique -integer $gate_levels] $natural]
+  set depth [expr {max($depth, $natural)}]
+}
+tree_log "$clock: every region gets $depth levels below its tap"
+
+# TRUNK NODES
+# Only nodes with sinks below them are built.
+set used [dict create]
+for {set region 0} {$region < [llength $leaves]} {incr region} {
+  if {[dict exists $region_nodes $region] || [dict exists $region_gates $region]} {
+    set index $region
+    for {set level $trunk_levels} {$level >= 0} {incr level -1} {
+      dict set used "$level,$index" 1
+      set index [lindex [dict get $trunk_rects $level] $index 4]
+    }
+  }
+}
+
+set ::trunk_repeaters 0
+set ::trunk_insts {}
+set ::local_repeaters 0
+# Root buffer in the channel straight below the pin, then repeaters to the
+# centre.
+set pin_box [[lindex [$port getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+lassign [legal_point $pin_x [expr {[$core yMax] - 5 * $dbu}]] root_x root_y
+set root [new_buffer $tree_buffer $root_x $root_y $clock]
+[$root findITerm A] connect $root_net
+lassign [rect_centre [lindex [dict get $trunk_rects 0] 0]] centre_x centre_y
+lassign [legal_point $centre_x $centre_y] centre_x centre_y
+set length [expr {abs($centre_x - $root_x) + abs($centre_y - $root_y)}]
+set feed [repeat_towards [[$root findITerm X] getNet] $root_x $root_y $centre_x $centre_y \
+  [expr {max(0, int(ceil(double($length) / $max_edge)) - 1)}] $clock]
+set centre [new_buffer $tree_buffer $centre_x $centre_y $clock]
+[$centre findITerm A] connect $feed
+dict set trunk_buffers "0,0" $centre
+set pin_repeaters $::trunk_repeaters
+tree_log [format "%s: root at (%.0f, %.0f) um, %d repeaters to the centre at (%.0f, %.0f) um, %.0f um" \
+  $clock [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}] $pin_repeaters \
+  [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}] [expr {$length / double($dbu)}]]
+
+for {set level 1} {$level <= $trunk_levels} {incr level} {
+  set index 0
+  set built 0
+  set level_repeaters $::trunk_repeaters
+  foreach rect [dict get $trunk_rects $level] {
+    if {[dict exists $used "$level,$index"]} {
+      set parent_index [lindex $rect 4]
+      set parent_rect [lindex [dict get $trunk_rects [expr {$level - 1}]] $parent_index]
+      lassign [rect_centre $parent_rect] px py
+      lassign [rect_centre $rect] cx cy
+      set nominal [expr {abs($cx - $px) + abs($cy - $py)}]
+      set count [expr {max(0, int(ceil(double($nominal) / $trunk_edge)) - 1)}]
+      set parent [dict get $trunk_buffers "[expr {$level - 1}],$parent_index"]
+      lassign [$parent getLocation] ax ay
+      set ax [expr {$ax + [[$parent getMaster] getWidth] / 2}]
+      set ay [expr {$ay + [[$parent getMaster] getHeight] / 2}]
+      lassign [legal_point $cx $cy] bx by
+      set feed [repeat_towards [[$parent findITerm X] getNet] $ax $ay $bx $by $count $clock]
+      set node [new_buffer $tree_buffer $bx $by $clock]
+      [$node findITerm A] connect $feed
+      dict set trunk_buffers "$level,$index" $node
+      incr built
+    }
+    incr index
+  }
+  tree_log [format "%s: trunk level %d: %d buffers, branch %.0f um, %d repeaters" $clock $level $built \
+    [expr {$nominal / double($dbu)}] [expr {$::trunk_repeaters - $level_repeaters}]]
+}
+
+# REGIONS
+set local_buffers 0
+for {set region 0} {$region < [llength $leaves]} {incr region} {
+  if {![dict exists $used "$trunk_levels,$region"]} continue
+  set nodes [expr {[dict exists $region_nodes $region] ? [dict get $region_nodes $region] : {}}]
+  set region_gate_nodes [expr {[dict exists $region_gates $region] ? [dict get $region_gates $region] : {}}]
+  lassign [build_region $nodes $region_gate_nodes $depth $clock] top built
+  incr local_buffers $built
+  drive [[[dict get $trunk_buffers "$trunk_levels,$region"] findITerm X] getNet] $top
+}
+tree_log "$clock: $local_buffers local buffers, $::local_repeaters repeaters among them"
+
+# SRAM CLOCK PINS
+foreach iterm $macro_pins {
+  lassign [node_of $iterm 0] pin_iterm mx my
+  set buffer [legal_buffer $tree_buffer $mx $my $clock]
+  drive [[$buffer findITerm X] getNet] [list [node_of $iterm 0]]
+  lassign [$buffer getLocation] bx by
+  set best {}
+  set best_distance 1e18
+  dict for {key node} $trunk_buffers {
+    lassign [split $key ,] level index
+    if {$level != $macro_trunk_level} continue
+    lassign [$node getLocation] nx ny
+    set distance [expr {abs($nx - $bx) + abs($ny - $by)}]
+    if {$distance < $best_distance} {
+      set best $node
+      set best_distance $distance
+    }
+  }
+  lassign [$best getLocation] nx ny
+  set feed [repeat_towards [[$best findITerm X] getNet] $nx $ny $bx $by \
+    [expr {max(0, int(ceil(double($best_distance) / $max_edge)) - 1)}] $clock]
+  [$buffer findITerm A] connect $feed
+  tree_log [format "%s: %s from %s, %.0f um" $clock [[$iterm getInst] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+set core_buffers $::buffer_count
+tree_log [format "%s: %d register pins, %d SRAM clock pins, %d gates (with copies), %d tree buffers, %d trunk repeaters" \
+  $clock [llength $direct] [llength $macro_pins] [llength $gate_list] $core_buffers $::trunk_repeaters]
+
+# TREE NETS
+# The trunk (root to taps) gets a rule of double spacing; every tree net of
+# every clock is routed on Metal3 to Metal5 (flow/fastroute.tcl).
+create_ndr -name clock_trunk -spacing {Metal3 0.42 Metal4 0.42 Metal5 0.42}
+set trunk_nets 0
+foreach inst [concat [list $root] [dict values $trunk_buffers] $::trunk_insts] {
+  assign_ndr -ndr clock_trunk -net [[[$inst findITerm A] getNet] getName]
+  incr trunk_nets
+}
+tree_log "$clock: $trunk_nets trunk nets with the double-spacing rule"
+
+# SAMPLE AND APB CLOCKS
+# Small trees within their interface bands, built upwards from the sinks.
+foreach clock {smp_clk apb_clk} {
   set port [$block findBTerm $clock]
   set root_net [$port getNet]
   $root_net setSigType CLOCK
   set direct {}
-  set gates {}
-  set macro_nodes {}
+  set gate_nodes {}
   foreach iterm [$root_net getITerms] {
     set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] ||
+        [string match sg13g2_buf* [[$inst getMaster] getName]] || [string match sg13g2_inv* [[$inst getMaster] getName]]} {
+      error "clock_tree: $clock reaches [$inst getName], which only core_clk may"
+    }
     if {[is_gate $inst]} {
-      if {[[$iterm getMTerm] getName] ne "CLK"} {
-        error "clock_tree: $clock reaches [$inst getName] on [[$iterm getMTerm] getName]"
-      }
-      lappend gates $inst
-    } elseif {[string match sg13g2_buf* [[$inst getMaster] getName]] || [string match sg13g2_inv* [[$inst getMaster] getName]]} {
-      error "clock_tree: $clock already has a buffer, [$inst getName]"
-    } elseif {[[$inst getMaster] isBlock]} {
-      lassign [node_of $iterm 0] pin_iterm pin_x pin_y
-      set buffer [new_buffer $tree_buffer $pin_x $pin_y $clock]
-      drive [[$buffer findITerm X] getNet] [list [node_of $iterm 0]]
-      lappend macro_nodes [node_of [$buffer findITerm A] $macro_level]
-    } else {
-      lappend direct [node_of $iterm 0]
+      # A gate's registers get a tree of their own, and the gate joins at
+      # the level of the stages below it.
+      set gated_net [[$inst findITerm GCLK] getNet]
+      $gated_net setSigType CLOCK
+      set sinks [sink_nodes $gated_net]
+      lassign [centroid $sinks] x y
+      lassign [legal_point $x $y] x y
+      set master [$inst getMaster]
+      $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      lassign [build_up $sinks $::gate_fanout $::gate_load $clock] top levels
+      drive $gated_net $top
+      lappend gate_nodes [node_of [$inst findITerm CLK] [expr {[lindex $top 0 3] + 1}]]
+      continue
     }
+    lappend direct [node_of $iterm 0]
   }
-
-  # Gated groups
-  set gate_nodes {}
-  set gate_sinks 0
-  foreach gate $gates {
-    set gated_net [[$gate findITerm GCLK] getNet]
-    $gated_net setSigType CLOCK
-    set sinks [sink_nodes $gated_net]
-    foreach node $sinks {
-      if {[is_gate [[lindex $node 0] getInst]]} {
-        error "clock_tree: gate [$gate getName] drives another gate"
-      }
-    }
-    incr gate_sinks [llength $sinks]
-    lassign [centroid $sinks] x y
-    set master [$gate getMaster]
-    $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-    lassign [build_up $sinks $::gate_fanout $::gate_load $clock] top levels
-    drive $gated_net $top
-    lappend gate_nodes [node_of [$gate findITerm CLK] [expr {[lindex $top 0 3] + 1}]]
-  }
-
-  # Clock's own tree
-  lassign [build_up $direct 1 1e9 $clock [concat $gate_nodes $macro_nodes]] top levels
-  # Root buffer beside the pin, so that the port drives a short wire
+  lassign [build_up $direct 1 1e9 $clock $gate_nodes] top levels
   set pin_box [[lindex [$port getBPins] 0] getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set core [$block getCoreArea]
-  set pin_x [expr {min(max($pin_x, [$core xMin] + 5 * $dbu), [$core xMax] - 5 * $dbu)}]
-  set pin_y [expr {min(max($pin_y, [$core yMin] + 5 * $dbu), [$core yMax] - 5 * $dbu)}]
+  lassign [legal_point [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]] pin_x pin_y
   set root [new_buffer $tree_buffer $pin_x $pin_y $clock]
-  set feed [[$root findITerm X] getNet]
   lassign [lindex $top 0] iterm top_x top_y depth
   set length [expr {abs($top_x - $pin_x) + abs($top_y - $pin_y)}]
-  set repeaters [expr {max(0, int(ceil(double($length) / $max_edge)) - 1)}]
-  for {set step 1} {$step <= $repeaters} {incr step} {
-    set fraction [expr {double($step) / ($repeaters + 1)}]
-    set repeater [new_buffer $tree_buffer \
-      [expr {round($pin_x + ($top_x - $pin_x) * $fraction)}] [expr {round($pin_y + ($top_y - $pin_y) * $fraction)}] $clock]
-    [$repeater findITerm A] connect $feed
-    set feed [[$repeater findITerm X] getNet]
-  }
+  set feed [repeat_towards [[$root findITerm X] getNet] $pin_x $pin_y $top_x $top_y \
+    [expr {max(0, int(ceil(double($length) / $max_edge)) - 1)}] $clock]
   drive $feed $top
   [$root findITerm A] connect $root_net
-  set depth [expr {$depth + 1 + $repeaters}]
-  tree_log [format "%s: %d register pins, %d SRAM clock pins, %d gates with %d pins, %d stages from the port" \
-    $clock [llength $direct] [llength $macro_nodes] [llength $gates] $gate_sinks $depth]
+  tree_log [format "%s: %d register pins, %d stages from the port" $clock [llength $direct] [expr {$depth + 1}]]
   foreach line $levels {
     tree_log "$clock: $line"
   }
@@ -300,25 +727,9 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-# BALANCING
-# The stage counts are even, but the wires and the clock gates are not: the
-# state ring's entries spread their registers over much of the channel and
-# get deeper trees under their gates. Each tree node whose registers all
-# arrive early (slow corner, placement estimates) gets buffers in front of
-# it, as high in the tree as the margin allows. Three passes, because a
-# pad's delay depends on where it lands, and a fourth that only measures.
+# MEASURE
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
-set pad_buffer [[ord::get_db] findMaster sg13g2_buf_2]
-
-proc pin_arrival {inst pin} {
-  set vertex [lindex [[sta::find_pin "[$inst getName]/$pin"] vertices] 0]
-  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
-  if {$path eq "NULL"} {
-    error "clock_tree: no clock arrival at [$inst getName]/$pin"
-  }
-  return [expr {[$path arrival] * 1e9}]
-}
 
 proc tree_output {inst} {
   return [$inst findITerm [expr {[is_gate $inst] ? "GCLK" : "X"}]]
@@ -328,110 +739,130 @@ proc tree_input {inst} {
   return [$inst findITerm [expr {[is_gate $inst] ? "CLK" : "A"}]]
 }
 
-# Latest register arrival below each tree node.
-proc latest_below {inst} {
-  set latest -1e9
-  foreach iterm [[[tree_output $inst] getNet] getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} continue
-    set child [$iterm getInst]
-    set master [[$child getMaster] getName]
-    if {[is_gate $child] || [string match sg13g2_buf* $master]} {
-      set arrival [latest_below $child]
-    } elseif {[[$child getMaster] isBlock]} {
-      set arrival [expr {[pin_arrival $child [[$iterm getMTerm] getName]] + $::macro_offset}]
-      lappend ::macro_arrivals [list [$child getName] [expr {$arrival - $::macro_offset}]]
-    } else {
-      set arrival [pin_arrival $child [[$iterm getMTerm] getName]]
-      set ::earliest [expr {min($::earliest, $arrival)}]
-      incr ::sinks_read
-    }
-    set latest [expr {max($latest, $arrival)}]
+proc pin_arrival {pin} {
+  set vertex [lindex [[sta::find_pin $pin] vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  if {$path eq "NULL"} {
+    error "clock_tree: no clock arrival at $pin"
   }
-  dict set ::latest $inst $latest
-  return $latest
+  return [expr {[$path arrival] * 1e9}]
 }
 
-proc pad_below {inst target applied} {
-  set count [expr {int(floor(($target - [dict get $::latest $inst] - $applied) / $::pad_delay))}]
-  if {$count > 0} {
-    set input [tree_input $inst]
-    set feed [$input getNet]
-    lassign [$inst getLocation] x y
-    for {set step 0} {$step < $count} {incr step} {
-      set pad [new_buffer $::pad_buffer $x $y pad]
-      [$pad findITerm A] connect $feed
-      set feed [[$pad findITerm X] getNet]
-    }
-    $input disconnect
-    $input connect $feed
-    incr ::pads $count
-    set applied [expr {$applied + $count * $::pad_delay}]
-  }
-  foreach iterm [[[tree_output $inst] getNet] getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} continue
-    set child [$iterm getInst]
-    if {[is_gate $child] || [string match sg13g2_buf* [[$child getMaster] getName]]} {
-      pad_below $child $target $applied
-    }
-  }
-}
-
-# The timing report brings the timer's arrivals up to date. The skew
-# report would too, but it aborted in this flow after parasitics changed.
-proc balance_pass {tag pad} {
+# Register arrivals of each clock and the SRAM clock arrivals.
+proc measure {tag} {
   sta::redirect_string_begin
   report_checks -path_delay max
   sta::redirect_string_end
+  set block [ord::get_db_block]
   foreach clock {core_clk smp_clk apb_clk} {
-    set root [[lindex [[[[ord::get_db_block] findBTerm $clock] getNet] getITerms] 0] getInst]
-    set ::latest [dict create]
-    set ::sinks_read 0
-    set ::earliest 1e9
-    set ::macro_arrivals {}
-    set target [latest_below $root]
-    set ::pads 0
-    if {$pad} {
-      pad_below $root $target 0.0
+    set earliest 1e9
+    set latest -1e9
+    set sum 0.0
+    set count 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [is_gate $inst] || [string match sg13g2_buf* [$master getName]]} continue
+        set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+        set clocks [get_property [get_pins $pin] clocks]
+        if {[lsearch -exact [lmap c $clocks {get_property $c name}] $clock] < 0} continue
+        set arrival [pin_arrival $pin]
+        set earliest [expr {min($earliest, $arrival)}]
+        set latest [expr {max($latest, $arrival)}]
+        set sum [expr {$sum + $arrival}]
+        incr count
+      }
     }
-    tree_log [format "%s %s: %d sinks from %.3f to %.3f ns, %d pads" \
-      $clock $tag $::sinks_read $::earliest $target $::pads]
-    foreach macro $::macro_arrivals {
-      tree_log [format "%s %s: %s at %.3f ns" $clock $tag {*}$macro]
+    tree_log [format "%s %s: %d register pins from %.3f to %.3f ns (spread %.3f), mean %.3f" \
+      $clock $tag $count $earliest $latest [expr {$latest - $earliest}] [expr {$sum / max(1, $count)}]]
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          tree_log [format "core_clk %s: %s at %.3f ns" $tag [$inst getName] \
+            [pin_arrival "[$inst getName]/[[$iterm getMTerm] getName]"]]
+        }
+      }
     }
   }
 }
 
-set pad_delay 0.10
-foreach pass {1 2 3 4} {
-  estimate_parasitics -placement
-  balance_pass "placement pass $pass" [expr {$pass < 4}]
-  if {$pass < 4} {
-    global_connect
-    detailed_placement
-  }
-}
+measure placement
 
-# BALANCING ON GLOBAL ROUTES
-# Global routes of the tree differ from placement's straight wires where
-# they go round a macro: the first global route of run H put about 120
-# registers by u_fft 0.6 to 1.0 ns late and spread the rest from 3.2 to
-# 3.9 ns. Three more passes pad against global-route parasitics, and a
-# fourth measures.
+# GLOBAL ROUTES
+# The tree is measured again on global routes of the tree's layers.
 source $::env(FASTROUTE_TCL)
 global_route -congestion_iterations 30 -allow_congestion
-foreach pass {1 2 3 4} {
-  estimate_parasitics -global_routing
-  if {$pass < 4} {
-    global_route -start_incremental
-  }
-  balance_pass "global-route pass $pass" [expr {$pass < 4}]
-  if {$pass < 4} {
-    global_connect
-    detailed_placement
-    global_route -end_incremental -allow_congestion
-  }
-}
+estimate_parasitics -global_routing
+global_route -start_incremental
+measure "global routes"
 
+# LEAF TRIM
+# The structure leaves the leaves of core_clk spread over about 0.5 ns on
+# global routes (0.2 ns on placement estimates), growing level by level.
+# Each leaf driver (a tree buffer or clock gate that drives registers;
+# gates with a single register drive it directly) whose latest register
+# arrives more than 0.15 ns before the latest of all gets pads of
+# sg13g2_buf_2 (about 0.1 ns each at slow) in front of its input, beside
+# it, for the difference less 0.15 ns. No pad goes above the leaves. In a
+# trial with 0.1 ns, 2,446 pads took the spread from 0.56 to 0.18 ns; 98%
+# of the registers lay within 0.15 ns before it, and the earliest were
+# registers that a gate drives alone.
+set pad_buffer [[ord::get_db] findMaster sg13g2_buf_2]
+set pad_delay 0.10
+set trim_margin 0.15
+proc leaf_arrivals {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ctree_core_clk_* [$inst getName]] && ![is_gate $inst]} continue
+    set output [tree_output $inst]
+    if {[$output getNet] eq "NULL"} continue
+    set latest -1e9
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set sink [$iterm getInst]
+      set master [$sink getMaster]
+      if {[$master isBlock] || [is_gate $sink] || [string match sg13g2_buf* [$master getName]]} continue
+      set latest [expr {max($latest, [pin_arrival "[$sink getName]/[[$iterm getMTerm] getName]"])}]
+    }
+    if {$latest > -1e9} {
+      lappend leaves [list $inst $latest]
+    }
+  }
+  return $leaves
+}
+set leaves_timed [leaf_arrivals]
+set target [tcl::mathfunc::max {*}[lmap leaf $leaves_timed {lindex $leaf 1}]]
+set pads 0
+set padded 0
+foreach leaf $leaves_timed {
+  lassign $leaf inst arrival
+  set count [expr {int(floor(($target - $trim_margin - $arrival) / $pad_delay + 0.5))}]
+  if {$target - $arrival <= $trim_margin || $count <= 0} continue
+  set input [tree_input $inst]
+  set feed [$input getNet]
+  lassign [$inst getLocation] x y
+  for {set step 0} {$step < $count} {incr step} {
+    set pad [new_buffer $pad_buffer $x $y pad]
+    [$pad findITerm A] connect $feed
+    set feed [[$pad findITerm X] getNet]
+  }
+  $input disconnect
+  $input connect $feed
+  incr pads $count
+  incr padded
+}
+tree_log [format "core_clk leaf trim: %d leaf drivers, latest at %.3f ns; %d of them padded with %d pads" \
+  [llength $leaves_timed] $target $padded $pads]
+global_connect
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+measure "global routes after the leaf trim"
 
 # PORT BUDGETS AFTER THE TREE
 # The SDC is read again with the tree built, so that port delays count from
@@ -439,13 +870,13 @@ foreach pass {1 2 3 4} {
 source $::env(FLOW_SDC_FILE)
 
 # REPAIR
+# repair_design first buffers the enables that the gate copies joined.
 # Setup is repaired to the 0.3 ns that the frozen design keeps at the slow
 # corner for the kit update. Hold waits for the routing stage's repair on
-# global routes: the tree is balanced on them, and placement estimates show
-# thousands of false hold misses (3,934 endpoints in a trial on run H's
-# placement). Here repair runs on placement estimates, because on
+# global routes. Here repair runs on placement estimates, because on
 # global-route parasitics it stopped with EST-0104 in this script.
 estimate_parasitics -placement
+repair_design
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
 detailed_placement
 check_placement -verbose

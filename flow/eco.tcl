@@ -19,6 +19,10 @@ load_design $input.odb $input.sdc
 set_propagated_clock [all_clocks]
 set db [ord::get_db]
 set block [ord::get_db_block]
+# The global router takes the layers of the flow's routing stage (the tree
+# nets on Metal3 to Metal5), so that its incremental runs read the tree's
+# guides on their own layers.
+source $::env(FASTROUTE_TCL)
 
 proc read_lines {path} {
   set handle [open $path]
@@ -377,22 +381,31 @@ proc eco_closed {} {
 # of slew behind a drive-1 gate in the first trial). The driver of each
 # net that the extraction shows over its slew or capacitance limit takes
 # the strongest allowed drive of its own cell, or else a drive-8 buffer
-# beside it.
+# beside it. The pins are found through the timer: a lookup by database
+# name passed over bus bits (u_reg_bank.bin_shift[2] in run J's ECO), and a
+# line of the report that is not read stops the step.
 proc eco_weak_drivers {} {
   set weak_nets [dict create]
   foreach corner $::env(CORNERS) {
     foreach check {max_slew max_capacitance} {
       foreach line [read_lines $::env(REPORTS_DIR)/eco_${check}_$corner.rpt] {
-        if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name]} continue
-        set slash [string last "/" $name]
-        if {$slash < 0} {
-          set term [$::block findBTerm $name]
-        } else {
-          set inst [$::block findInst [string range $name 0 [expr {$slash - 1}]]]
-          set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$slash + 1}] end]]}]
+        if {![string match "*(VIOLATED)*" $line]} continue
+        if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name]} {
+          error "eco: unread line in eco_${check}_$corner.rpt: $line"
         }
-        if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
-        dict set weak_nets [[$term getNet] getName] [$term getNet]
+        # The pin is found through the timer, which reads the report's
+        # names as written (bus bits included), and its net through the
+        # timer's link to the database.
+        if {[string first "/" $name] < 0} {
+          set net [get_nets -quiet -of_objects [get_ports $name]]
+        } else {
+          set net [get_nets -quiet -of_objects [get_pins $name]]
+        }
+        if {$net eq ""} {
+          error "eco: no net at $name, over its limit in eco_${check}_$corner.rpt"
+        }
+        set db_net [sta::sta_to_db_net $net]
+        dict set weak_nets [$db_net getName] $db_net
       }
     }
   }

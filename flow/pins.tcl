@@ -32,18 +32,155 @@ lassign [macro_box u_bb0] bb0_x1 bb0_y1 bb0_x2 bb0_y2
 lassign [macro_box u_bb1] bb1_x1 bb1_y1 bb1_x2 bb1_y2
 set halo $::plan_channel_halo
 
+# PIN PLAN
+# The interface pins are placed here, before placement, so that the port
+# registers can be put at their own pin's coordinate (flow/port_place.tcl).
+# Each edge takes its ports in the order listed, every bus in bit order,
+# at one fixed pitch on the edge's layer. The pitch is the largest multiple
+# of the track pitch at which all pins fit in the free stretches of the
+# edge: the stretch less the spans where a halo reaches into the register
+# band (40 um from the edge), so that every pin has band rows beside it.
+set ::pin_band_depth 40.0
+set ::pin_track(Metal2) 0.48
+set ::pin_track(Metal3) 0.42
+
+# Bus ports in bit order, single ports as they are.
+proc bus {name width} {
+  set names {}
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend names "${name}\[$bit\]"
+  }
+  return $names
+}
+
+# Spans of [low, high] along the edge that no halo or macro blocks within
+# the band. 'across' is the coordinate range of the band off the edge.
+proc free_stretches {low high vertical across_low across_high} {
+  set block [ord::get_db_block]
+  set cuts {}
+  set boxes {}
+  foreach blockage [$block getBlockages] {
+    lappend boxes [$blockage getBBox]
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  foreach box $boxes {
+    if {$vertical} {
+      set a1 [um [$box xMin]]; set a2 [um [$box xMax]]
+      set b1 [um [$box yMin]]; set b2 [um [$box yMax]]
+    } else {
+      set a1 [um [$box yMin]]; set a2 [um [$box yMax]]
+      set b1 [um [$box xMin]]; set b2 [um [$box xMax]]
+    }
+    if {$a2 <= $across_low || $a1 >= $across_high} continue
+    if {$b2 <= $low || $b1 >= $high} continue
+    lappend cuts [list $b1 $b2]
+  }
+  set stretches {}
+  set start $low
+  foreach cut [lsort -real -index 0 $cuts] {
+    lassign $cut b1 b2
+    if {$b1 > $start} {
+      lappend stretches [list $start $b1]
+    }
+    set start [expr {max($start, $b2)}]
+  }
+  if {$start < $high} {
+    lappend stretches [list $start $high]
+  }
+  return $stretches
+}
+
+# Places 'names' along one edge. 'vertical' edges (west, east) run in y.
+proc place_edge {names edge layer low high} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set die [$block getDieArea]
+  set track $::pin_track($layer)
+  set vertical [expr {$edge in {west east}}]
+  if {$edge eq "west"} {
+    set band [list [um [$core xMin]] [expr {[um [$core xMin]] + $::pin_band_depth}]]
+    set fixed [um [$die xMin]]
+  } elseif {$edge eq "east"} {
+    set band [list [expr {[um [$core xMax]] - $::pin_band_depth}] [um [$core xMax]]]
+    set fixed [um [$die xMax]]
+  } else {
+    set band [list [um [$core yMin]] [expr {[um [$core yMin]] + $::pin_band_depth}]]
+    set fixed [um [$die yMin]]
+  }
+  set stretches [free_stretches $low $high $vertical {*}$band]
+  set count [llength $names]
+  # Largest pitch at which every pin fits.
+  set pitch 0
+  for {set tracks 100} {$tracks >= 1} {incr tracks -1} {
+    set trial [expr {$tracks * $track}]
+    set fits 0
+    foreach stretch $stretches {
+      lassign $stretch s1 s2
+      incr fits [expr {int(floor(($s2 - $s1) / $trial))}]
+    }
+    if {$fits >= $count} {
+      set pitch $trial
+      break
+    }
+  }
+  if {$pitch == 0} {
+    error "pins: $count pins do not fit on the $edge edge"
+  }
+  set size [expr {$vertical ? [list 1.0 0.3] : [list 0.3 1.0]}]
+  set index 0
+  set positions {}
+  foreach stretch $stretches {
+    lassign $stretch s1 s2
+    set room [expr {int(floor(($s2 - $s1) / $pitch))}]
+    set here [expr {min($room, $count - $index)}]
+    if {$here <= 0} continue
+    # The pins of a stretch are centred in it, on the track grid.
+    set first [expr {($s1 + $s2) / 2.0 - ($here - 1) * $pitch / 2.0}]
+    set first [expr {round($first / $track) * $track}]
+    for {set k 0} {$k < $here} {incr k} {
+      set along [expr {$first + $k * $pitch}]
+      set name [lindex $names $index]
+      if {$vertical} {
+        set location [list $fixed $along]
+      } else {
+        set location [list $along $fixed]
+      }
+      place_pin -pin_name $name -layer $layer -pin_size $size -location $location -force_to_die_boundary
+      incr index
+    }
+  }
+  puts [format "pins: %d pins on the %s edge at a pitch of %.2f um on %s, in %d stretches" \
+    $count $edge $pitch $layer [llength $stretches]]
+}
+
 # WEST: SAMPLES AND CAPTURE INPUT
-# The west edge is used only between the strips' halos.
-set_io_pin_constraint -pin_names [ports {smp_* cap_in_*}] \
-  -region [format "left:%.2f-%.2f" [expr {$coef_y2 + $halo}] [expr {$bb0_y1 - $halo}]]
+# Within the channel height, between the strips' halos, less the span of
+# u_fft's halo, which reaches the west edge.
+set west [concat smp_clk smp_rst_n smp_valid [bus smp_i 14] [bus smp_q 14] cap_in_valid [bus cap_in_data 128]]
+place_edge $west west Metal3 [expr {$coef_y2 + $halo}] [expr {$bb0_y1 - $halo}]
 
 # EAST: CAPTURE OUTPUT AND SYMBOLS
-set_io_pin_constraint -pin_names [ports {cap_out_* sym_*}] \
-  -region [format "right:%.2f-%.2f" [expr {$coef_y2 + $halo}] [expr {$bb0_y1 - $halo}]]
+set east [concat cap_out_valid [bus cap_out_data 128] sym_valid [bus sym_data 32] sym_ready]
+place_edge $east east Metal3 [expr {$coef_y2 + $halo}] [expr {$bb0_y1 - $halo}]
 
 # SOUTH: APB
-set_io_pin_constraint -pin_names [ports {apb_*}] \
-  -region [format "bottom:%.2f-%.2f" [expr {$coef_x2 + 5}] [expr {$bb2_x1 - 5}]]
+set south [concat apb_clk apb_rst_n apb_psel apb_penable apb_pwrite [bus apb_paddr 12] \
+  [bus apb_pwdata 32] [bus apb_prdata 32] apb_pready apb_pslverr]
+place_edge $south south Metal2 [expr {$coef_x2 + 5}] [expr {$bb2_x1 - 5}]
+
+# Every interface port must be in the plan.
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  foreach prefix {smp_ cap_in_ cap_out_ sym_ apb_} {
+    if {[string match "${prefix}*" $name] && $name ni [concat $west $east $south]} {
+      error "pins: $name is not in the pin plan"
+    }
+  }
+}
 
 # NORTH: CORE CLOCK, RESET AND TEST
 # No signal layer reaches the channel from over a macro, so core_clk enters in

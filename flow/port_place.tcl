@@ -1,7 +1,8 @@
 source $::env(PROJECT_ROOT)/flow/setup.tcl
 source $::env(PROJECT_ROOT)/flow/port_trace.tcl
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+set ::dbu [$block getDbUnitsPerMicron]
+set dbu $::dbu
 
 proc macro_inside {wrapper} {
   foreach inst [[ord::get_db_block] getInsts] {
@@ -45,75 +46,122 @@ proc site_free {x y width} {
   return 1
 }
 
-# A band runs along one edge over the span of its pins. Registers are
-# spread evenly over the rows of the span, one per row or more where the
-# span has fewer rows, packed from the edge inwards with a free site between
-# neighbours. Rows that a macro halo fills are tried again at the end.
-proc place_band {registers edge low high} {
+# Each register goes to the free site nearest to its own pin: on the west
+# and east edges in the row nearest to the pin's height, packed from the
+# edge inwards with a free site between neighbours, at most the band depth
+# from the edge; on the south edge in the band's rows from the edge up, at
+# the site nearest to the pin's x. A register that several ports reach is
+# placed for the mean of their pins. The distance counted is the one the
+# layout check holds: Manhattan, from the pin to the cell's centre.
+proc pin_point {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc place_at_pins {patterns edge low high} {
   set core $::core
-  set registers [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $registers]
-  set slots {}
-  if {$edge in {west east}} {
-    for {set y [$core yMin]} {$y + $::row_height <= [$core yMax]} {incr y $::row_height} {
-      if {$y >= $low && $y + $::row_height <= $high} {
-        lappend slots $y
-      }
+  # Register -> the pins that reach it.
+  set targets [dict create]
+  set insts [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    set match 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { set match 1 }
     }
-  } else {
-    for {set y [$core yMin]} {$y < [$core yMin] + 12 * $::row_height} {incr y $::row_height} {
-      lappend slots $y
+    if {!$match || [string match *_clk $name] || [string match *_rst_n $name]} continue
+    if {![llength [$bterm getBPins]] || [[lindex [$bterm getBPins] 0] getPlacementStatus] eq "NONE"} {
+      error "port_place: $name has no pin placed by the pin plan"
+    }
+    foreach inst [port_registers $bterm] {
+      dict lappend targets [$inst getName] [pin_point $bterm]
+      dict set insts [$inst getName] $inst
     }
   }
-  if {![llength $slots]} {
+  # Rows of the band.
+  set rows {}
+  for {set y [$core yMin]} {$y + $::row_height <= [$core yMax]} {incr y $::row_height} {
+    if {$edge eq "south"} {
+      if {$y < [$core yMin] + 12 * $::row_height} {
+        lappend rows $y
+      }
+    } elseif {$y >= $low && $y + $::row_height <= $high} {
+      lappend rows $y
+    }
+  }
+  if {![llength $rows]} {
     error "port_place: no row for the $edge band"
   }
-  set per_row [expr {int(ceil(double([llength $registers]) / [llength $slots]))}]
-  set rows_used [expr {int(ceil(double([llength $registers]) / $per_row))}]
-  set stride [expr {double([llength $slots]) / $rows_used}]
-  set spread {}
-  for {set row 0} {$row < $rows_used} {incr row} {
-    lappend spread [lindex $slots [expr {int($row * $stride + $stride / 2)}]]
-  }
-  set index 0
-  foreach y [concat $spread $slots] {
-    if {$edge eq "west"} {
-      set x [$core xMin]
-      set step $::site_width
-    } elseif {$edge eq "east"} {
-      set x [$core xMax]
-      set step [expr {-$::site_width}]
-    } else {
-      set x [expr {[$core xMin] + int(ceil(double($low - [$core xMin]) / $::site_width)) * $::site_width}]
-      set step $::site_width
+  # Registers in the order of their target along the edge.
+  set order {}
+  dict for {name points} $targets {
+    set tx 0
+    set ty 0
+    foreach point $points {
+      incr tx [lindex $point 0]
+      incr ty [lindex $point 1]
     }
-    set in_row 0
-    while {$in_row < $per_row && $index < [llength $registers]} {
-      set inst [lindex $registers $index]
-      set width [[$inst getMaster] getWidth]
-      set left [expr {$edge eq "east" ? $x - $width : $x}]
-      if {$left < [$core xMin] || $left + $width > [$core xMax] || ($edge eq "south" && $left + $width > $high)} {
-        break
-      }
-      if {($edge eq "west" && $left - [$core xMin] > $::band_depth) || ($edge eq "east" && [$core xMax] - $left - $width > $::band_depth)} {
-        break
-      }
-      if {[site_free $left $y $width]} {
-        $inst setOrient [dict get $::row_orient $y]
-        $inst setLocation $left $y
-        $inst setPlacementStatus FIRM
-        lappend ::taken [list $left $y [expr {$left + $width}] [expr {$y + $::row_height}]]
-        incr index
-        incr in_row
-        set x [expr {$edge eq "east" ? $left - $::site_width : $left + $width + $::site_width}]
+    set tx [expr {$tx / [llength $points]}]
+    set ty [expr {$ty / [llength $points]}]
+    lappend order [list $name $tx $ty]
+  }
+  set order [lsort -integer -index [expr {$edge eq "south" ? 1 : 2}] [lsort -dictionary -index 0 $order]]
+  set longest 0.0
+  foreach entry $order {
+    lassign $entry name tx ty
+    set inst [dict get $insts $name]
+    set width [[$inst getMaster] getWidth]
+    set best {}
+    set best_cost 1e18
+    foreach y $rows {
+      set dy [expr {abs($y + $::row_height / 2 - $ty)}]
+      if {$dy >= $best_cost} continue
+      if {$edge eq "south"} {
+        set first [expr {[$core xMin] + int(round(double($tx - $width / 2 - [$core xMin]) / $::site_width)) * $::site_width}]
+        for {set k 0} {$k < 4000} {incr k} {
+          set offset [expr {(($k + 1) / 2) * ($k % 2 ? 1 : -1) * $::site_width}]
+          set left [expr {$first + $offset}]
+          set cost [expr {$dy + abs($left + $width / 2 - $tx)}]
+          if {$cost >= $best_cost} break
+          if {$left < $low || $left + $width > $high} continue
+          if {[site_free [expr {$left - $::site_width}] $y [expr {$width + 2 * $::site_width}]]} {
+            set best [list $left $y]
+            set best_cost $cost
+            break
+          }
+        }
       } else {
-        incr x $step
+        if {$edge eq "west"} {
+          set left [$core xMin]
+          set step $::site_width
+        } else {
+          set left [expr {[$core xMax] - $width}]
+          set step [expr {-$::site_width}]
+        }
+        while {($edge eq "west" && $left + $width - [$core xMin] <= $::band_depth) ||
+               ($edge eq "east" && [$core xMax] - $left <= $::band_depth)} {
+          set cost [expr {$dy + abs($left + $width / 2 - $tx)}]
+          if {$cost >= $best_cost} break
+          if {[site_free [expr {$left - $::site_width}] $y [expr {$width + 2 * $::site_width}]]} {
+            set best [list $left $y]
+            set best_cost $cost
+            break
+          }
+          incr left $step
+        }
       }
     }
+    if {![llength $best]} {
+      error "port_place: no free site in the $edge band for $name"
+    }
+    lassign $best left y
+    $inst setOrient [dict get $::row_orient $y]
+    $inst setLocation $left $y
+    $inst setPlacementStatus FIRM
+    lappend ::taken [list $left $y [expr {$left + $width}] [expr {$y + $::row_height}]]
+    set longest [expr {max($longest, double($best_cost) / $::dbu)}]
   }
-  if {$index < [llength $registers]} {
-    error "port_place: $edge band holds $index of [llength $registers] registers"
-  }
-  return $index
+  return [list [llength $order] $longest]
 }
 
 # Registers stand at most this far from their edge; rows that a halo
@@ -125,16 +173,13 @@ set bb0 [[macro_inside u_bb0] getBBox]
 set bb2 [[macro_inside u_bb2] getBBox]
 
 # WEST: SAMPLES AND CAPTURE STAGE 1
-set west [interface_registers {smp_* cap_in_*}]
-set count [place_band $west west [expr {[$coef yMax] + $halo}] [expr {[$bb0 yMin] - $halo}]]
-puts "port_place: $count registers of smp_* and cap_in_* at the west pins"
+lassign [place_at_pins {smp_* cap_in_*} west [expr {[$coef yMax] + $halo}] [expr {[$bb0 yMin] - $halo}]] count longest
+puts [format "port_place: %d registers of smp_* and cap_in_* at the west pins, farthest %.1f um" $count $longest]
 
 # EAST: CAPTURE STAGE 2 AND SYMBOLS
-set east [interface_registers {cap_out_* sym_*}]
-set count [place_band $east east [expr {[$coef yMax] + $halo}] [expr {[$bb0 yMin] - $halo}]]
-puts "port_place: $count registers of cap_out_* and sym_* at the east pins"
+lassign [place_at_pins {cap_out_* sym_*} east [expr {[$coef yMax] + $halo}] [expr {[$bb0 yMin] - $halo}]] count longest
+puts [format "port_place: %d registers of cap_out_* and sym_* at the east pins, farthest %.1f um" $count $longest]
 
 # SOUTH: APB
-set south [interface_registers {apb_*}]
-set count [place_band $south south [expr {[$coef xMax] + 5 * $dbu}] [expr {[$bb2 xMin] - 5 * $dbu}]]
-puts "port_place: $count registers of apb_* at the south pins"
+lassign [place_at_pins {apb_*} south [expr {[$coef xMax] + 5 * $dbu}] [expr {[$bb2 xMin] - 5 * $dbu}]] count longest
+puts [format "port_place: %d registers of apb_* at the south pins, farthest %.1f um" $count $longest]

@@ -220,7 +220,89 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+# The global router takes the layers of the routing stage (the tree nets
+# on Metal3 to Metal5); without them, the first net that repair touched
+# under a tree net's guides stopped the step with GRT-0703.
+source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+
+# SRAM CLOCK TRIM
+# The clock check holds each SRAM clock pin ahead of the core_clk register
+# mean by at most 30% of that mean at slow. The tree takes the SRAM clocks
+# from its taps, and on run L's routed database four of them stood 0.747
+# to 0.779 ns ahead against 0.736 ns. Each SRAM clock pin more than 25% of
+# the mean ahead at slow by this round's extraction gets pads of
+# sg13g2_buf_2 (about 0.1 ns each) in front of the buffer that drives it,
+# one for each 0.1 ns of the excess, rounded up. It runs once the global
+# router is in its incremental mode, so that the pads' nets get global
+# routes: added before it, in a first run on run L, the database went to
+# detailed routing without them and the router stopped ('Global routing
+# failed').
+set macro_lead_share [expr {[info exists ::env(REPAIR_MACRO_LEAD)] ? $::env(REPAIR_MACRO_LEAD) : 0.25}]
+proc repair_clock_arrival {pin} {
+  set vertex [lindex [[sta::find_pin $pin] vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  if {$path eq "NULL"} {
+    error "repair: no clock arrival at $pin"
+  }
+  return [expr {[$path arrival] * 1e9}]
+}
+set register_sum 0.0
+set register_count 0
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {$inst ne "NULL" && [[$inst getMaster] isBlock]} continue
+  set register_sum [expr {$register_sum + [repair_clock_arrival [get_full_name $pin]]}]
+  incr register_count
+}
+if {!$register_count} {
+  error "repair: no core_clk register clock pin found"
+}
+set register_mean [expr {$register_sum / $register_count}]
+set pad_master [[ord::get_db] findMaster sg13g2_buf_2]
+set clock_pads 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} continue
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    set lead [expr {$register_mean - [repair_clock_arrival $pin]}]
+    set excess [expr {$lead - $macro_lead_share * $register_mean}]
+    set count [expr {$excess > 0 ? int(ceil($excess / 0.1)) : 0}]
+    repair_log [format "SRAM clock %s %.3f ns ahead of the register mean %.3f ns (%d registers), %d pads" \
+      $pin $lead $register_mean $register_count $count]
+    if {!$count} continue
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      error "repair: the clock of $pin is not driven by a buffer"
+    }
+    set input [$driver findITerm A]
+    set feed [$input getNet]
+    lassign [$driver getLocation] x y
+    for {set step 0} {$step < $count} {incr step} {
+      set name "repair_sram_clock_pad_[incr clock_pads]"
+      set pad [odb::dbInst_create $block $pad_master $name]
+      set pad_net [odb::dbNet_create $block "${name}_net"]
+      $pad_net setSigType CLOCK
+      [$pad findITerm X] connect $pad_net
+      [$pad findITerm A] connect $feed
+      $pad setLocation $x $y
+      $pad setPlacementStatus PLACED
+      set feed $pad_net
+    }
+    $input disconnect
+    $input connect $feed
+  }
+}
+global_connect
+repair_log "$clock_pads pads in front of SRAM clock buffers"
+
 
 # LONG NETS ON WEAK DRIVERS
 # The slew and capacitance misses that the extraction shows come from

@@ -6,5 +6,5 @@ set ::plan_channel_halo  40.0
 set ::plan_fft_west      40.0
 set ::plan_aspect        1.6
 set ::plan_core_margin   10.0
-set ::plan_core_width  2693.28
-set ::plan_core_height 1682.10
+set ::plan_core_width  2642.88
+set ::plan_core_height 1651.86

@@ -117,9 +117,10 @@ COUNT_FROZEN ?= $(RESULT)/6_final.odb
 COUNT_ECO    ?= $(WORK)/results/ihp-sg13g2/vdl2_demod/eco/6_final.odb
 COUNT_KIT    ?= $(WORK)/kit_update
 COUNT_LOG    ?= $(WORK)/eco_count.log
+COUNT_CHANGES ?= $(WORK)/eco_changes.txt
 
 .PHONY: eco-count
 eco-count:
 	$(OPENROAD) -python -no_init -no_splash -threads $(NUM_CORES) scripts/eco_count.py \
-	  --frozen $(COUNT_FROZEN) --eco $(COUNT_ECO) --kit $(COUNT_KIT) > $(COUNT_LOG) 2>&1; \
+	  --frozen $(COUNT_FROZEN) --eco $(COUNT_ECO) --kit $(COUNT_KIT) --changes $(COUNT_CHANGES) > $(COUNT_LOG) 2>&1; \
 	  count_status=$$?; cat $(COUNT_LOG); exit $$count_status

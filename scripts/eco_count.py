@@ -151,6 +151,35 @@ def differences(was, now):
     return changed
 
 
+def placement(block, name):
+    inst = block.findInst(name)
+    units = block.getDbUnitsPerMicron()
+    x, y = inst.getLocation()
+    nets = " ".join("%s=%s" % (term.getMTerm().getName(), term.getNet().getName())
+                    for term in inst.getITerms()
+                    if term.getNet() is not None and term.getNet().getSigType() not in ("POWER", "GROUND"))
+    return "%s at %.2f %.2f %s  %s" % (inst.getMaster().getName(), x / units, y / units, inst.getOrient(), nets)
+
+
+# CHANGE LIST
+# One line per change, the instance's name first: 'removed' with its cell,
+# place and nets in the frozen database; 'added' with those in the ECO
+# database; 'resized' and 'replaced' (another function) with the cell
+# before and the cell, place and nets after. Nets are pin=net pairs.
+def write_changes(path, frozen, eco, added, removed, resized, refunctioned):
+    with open(path, "w") as out:
+        out.write("# vdl2_demod kit-update ECO change list, written by scripts/eco_count.py\n")
+        out.write("# frozen %d added %d removed %d resized %d replaced %d\n"
+                  % (len(frozen.getInsts()), len(added), len(removed), len(resized), len(refunctioned)))
+        for name in removed:
+            out.write("removed  %s  %s\n" % (name, placement(frozen, name)))
+        for name in added:
+            out.write("added    %s  %s\n" % (name, placement(eco, name)))
+        for kind, names in (("resized", resized), ("replaced", refunctioned)):
+            for name in sorted(names):
+                out.write("%-8s %s  was %s, is %s\n" % (kind, name, frozen.findInst(name).getMaster().getName(), placement(eco, name)))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Count the kit-update ECO's changes against the frozen database.")
     parser.add_argument("--frozen", required=True)
@@ -158,6 +187,7 @@ def main():
     parser.add_argument("--kit", required=True, help="kit_update.py's output folder")
     parser.add_argument("--liberty", default=LIBERTY, help="the full library, for the cells' functions")
     parser.add_argument("--banned", choices=("judge", "report"), default="judge")
+    parser.add_argument("--changes", help="write the change list here: each instance added, removed or resized")
     args = parser.parse_args()
 
     functions = cell_functions(args.liberty)
@@ -208,6 +238,10 @@ def main():
         print("  changed %-40s %6d" % (swap, number))
     for master, number in sorted(banned_now.items()):
         print("  banned  %-40s %6d" % (master, number))
+
+    if args.changes:
+        write_changes(args.changes, frozen, eco, added, removed, resized, refunctioned)
+        print("change list written to %s" % args.changes)
 
     verdict(len(was) > 0, "the frozen database holds %d counted instances" % len(was))
     verdict(share <= CHANGE_LIMIT_PCT, "%d changes, %.2f%% of %d frozen instances, limit %g%%" % (total, share, len(was), CHANGE_LIMIT_PCT))
