@@ -54,7 +54,12 @@ Serious findings
        outputs and every long net that has lost its wire, ends routed
        at +0.159 ns at slow, hold +0.163 ns at slow and +0.095 ns at
        fast (``runs/eco_3.rst``), so the kit update closes without the
-       margin; the margin itself stays unmet on the frozen design
+       margin; the margin itself stays unmet on the frozen design of
+       release 1.0. Release 1.1's frozen database (run L, top-down
+       clock tree, ``runs/pass_7.rst``) holds +0.327 ns at slow (the
+       worst-path report of ``make worst-paths``; sign-off +0.327 ns at slow, hold +0.082 ns at fast), and
+       with the updated rules -0.333 ns (TNS -1.054 ns, own check); its
+       ECO has not completed
    * - R-03
      - With 40 um halos on every side the north strip needs 2,146 um,
        more than a 1.6:1 core at 50% gives below 0.663 mm2 of cells.

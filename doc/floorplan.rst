@@ -13,36 +13,45 @@ Outline
 The outline is fixed. ``flow/setup.tcl`` holds the core as two figures,
 and ``flow/floorplan.tcl`` builds exactly that core whatever the
 synthesized area, so that a rebuild and the kit-update ECO keep it. The
-figures come from the routed frozen design of runs F and G at RTL freeze:
+figures come from the routed frozen design of run K (``runs/pass_7.rst``),
+the first with the tree of release 1.1, which holds 4,000 fewer tree
+buffers and 760 fewer hold buffers than runs F to J:
 
 =============================================  ==============
 Quantity                                       Value
 =============================================  ==============
 Cells at synthesis, after ABC buffer removal   1,008,026 um2
-Cells in the final database (75,420)           1,490,557 um2
-Growth, synthesis to final database            x 1.479
+Cells in run K's final database (69,056)       1,364,628 um2
+Growth, synthesis to final database            x 1.354
 Macros                                         775,928 um2
-Cells and macros                               2,266,485 um2
-Core area at 50%                               4,532,970 um2
-Width at 1.6:1, rounded to sites (0.48 um)     2,693.28 um
-Height, rounded to rows (3.78 um)              1,682.10 um
-Core area                                      4,530,365 um2
-Aspect                                         1.601:1
-Die, with the margins below                    2,713.44 x 1,704.78 um
-Die area                                       4,625,800 um2
+Cells and macros                               2,140,556 um2
+Core area at 50%                               4,281,112 um2
+Die at 50% (margins below)                     about 4,372,000 um2, under
+                                               the 4,450,000 um2 bound
+Core taken: the smallest at 1.6:1 on the site  2,642.88 x 1,651.86 um
+and row grid whose die meets 4,450,000 um2
+Core area                                      4,365,668 um2
+Utilization of run K's cells and macros        49.0%
+Aspect                                         1.600:1
+Die, with the margins below                    2,663.04 x 1,674.54 um
+Die area                                       4,459,367 um2
 =============================================  ==============
 
 The margin between die and core is 10.08 um at the sides and 11.34 um at
 top and bottom, which is the 10 um asked for, rounded to sites and rows.
 There is no core ring, because the supply enters on TopMetal1 stripes.
-The die stays inside the limits of 4,450,000 to 4,810,000 um2, which are
-this design at 52% and 48%.
+The die bounds of 4,450,000 to 4,810,000 um2 were set for the design of
+runs F and G at 52% and 48%. With run K's smaller cell area, 50% would put
+the die under the lower bound, so the core is the smallest that meets it;
+runs H to K kept the core of runs F and G (2,693.28 x 1,682.10 um), at
+which run K's final database stood at 47.2%.
 
 The growth covers scan flops, repair at placement, the clock tree, hold
 buffers and the route repair. A new tree or repair changes the final area
 a little, so the layout check holds the final database to 50% within 2
 points, and the floorplan check grows the placed cells by the share that
-the stages after placement added in runs F and G (x 1.19).
+the stages after placement added (``TREE_GROWTH``, x 1.19 from runs F and
+G; run K's was x 1.09, and the factor is left at 1.19 for now).
 
 Macro strips
 ------------
@@ -65,11 +74,11 @@ Channel    u_fft    MX (pins N)    40 um, at mid-height
 
 The north strip needs 416.64 + 20 + 784.48 + 20 + 784.48 = 2,025.6 um.
 ``flow/floorplan.tcl`` stops the run with an error if the core is narrower,
-which the fixed core clears by 667.68 um. That east end of both strips is
+which the fixed core clears by 617.28 um. That east end of both strips is
 free for cells.
 
-The channel between the strips is 1,682.10 - 2 x 191.34 = 1,299.4 um high,
-and 1,219.4 um of it is free of halos. ``u_fft`` spans 40 to 824.5 um from
+The channel between the strips is 1,651.86 - 2 x 191.34 = 1,269.2 um high,
+and 1,189.2 um of it is free of halos. ``u_fft`` spans 40 to 824.5 um from
 the west core edge, with the logic that reads it to its east.
 
 Halos
@@ -94,31 +103,50 @@ Pins
 
 No signal layer reaches the channel from over a macro (Metal4 and below are
 obstructed and Metal5 carries the grid), so every pin lies outside the
-macros' shadow. The west and east pins stay within the channel height, the
-south pins within the ``u_coef`` to ``u_bb2`` gap, and the north pins east
-of ``u_bb1``. ``flow/pins.tcl`` sets these regions and ORFS places the pins
-within them after the first global placement.
+macros' shadow. ``flow/pins.tcl`` places every interface pin itself, at the
+end of the floorplan stage and before placement, by query from the macros
+and halos of the database:
 
-=======  ========================================  ==============================
-Edge     Ports                                     Region
-=======  ========================================  ==============================
-West     ``smp_*``, ``smp_clk``, ``smp_rst_n``,    channel height, between the
-         ``cap_in_*``                              strips' halos
-East     ``cap_out_*``, ``sym_*``                  channel height
-South    ``apb_*``, ``apb_clk``, ``apb_rst_n``     between ``u_coef`` and ``u_bb2``
-North    ``core_clk``                              20 um gap between ``u_bb0``
-                                                   and ``u_bb1``
-North    ``core_rst_n``, ``scan_*``                east of ``u_bb1``
-=======  ========================================  ==============================
+* each edge takes its ports in a fixed order, every bus in bit order, at
+  one pitch on the edge's layer (Metal3 on the west and east edges, Metal2
+  on the south edge);
+* the pitch is the largest multiple of the layer's track pitch at which all
+  of the edge's pins fit into its free stretches: the region below, less
+  every span where a macro or a halo reaches into the 40 um register band
+  beside the edge (on the west edge, the halo of ``u_fft``);
+* the pins of each free stretch are centred in it.
 
-``core_clk`` is fixed at the centre of the gap, 1,231.12 um from the west
-core edge, on Metal2. Horizontal pins use Metal3 and vertical pins Metal2.
+=======  ==============================================  ==============================
+Edge     Ports, in order along the edge                  Region
+=======  ==============================================  ==============================
+West     ``smp_clk``, ``smp_rst_n``, ``smp_valid``,      channel height, between the
+         ``smp_i[0:13]``, ``smp_q[0:13]``,               strips' halos, less the halo
+         ``cap_in_valid``, ``cap_in_data[0:127]``,       of ``u_fft``
+         south to north
+East     ``cap_out_valid``, ``cap_out_data[0:127]``,     channel height
+         ``sym_valid``, ``sym_data[0:31]``,
+         ``sym_ready``, south to north
+South    ``apb_clk``, ``apb_rst_n``, ``apb_psel``,       between ``u_coef`` and
+         ``apb_penable``, ``apb_pwrite``,                ``u_bb2``, 5 um clear of each
+         ``apb_paddr[0:11]``, ``apb_pwdata[0:31]``,
+         ``apb_prdata[0:31]``, ``apb_pready``,
+         ``apb_pslverr``, west to east
+North    ``core_clk``                                    20 um gap between ``u_bb0``
+                                                         and ``u_bb1``
+North    ``core_rst_n``, ``scan_*``                      east of ``u_bb1``, placed by
+                                                         the flow's pin placer
+=======  ==============================================  ==============================
+
+The script stops the run if an interface port is missing from the plan or
+the pins of an edge do not fit. The pitch that it finds is printed in the
+floorplan log (``pins:`` lines). ``core_clk`` is fixed at the centre of the
+gap, 1,231.12 um from the west core edge, on Metal2.
 
 Port registers
 --------------
 
 The registers that take an interface's inputs or drive its outputs are
-placed beside its pins before the first global placement
+placed at their own pin's coordinate before the first global placement
 (``flow/port_place.tcl``) and held FIRM through global placement. Repair
 may then resize them, so ``flow/port_release.tcl`` makes them movable and
 detailed placement legalizes them where they stand. They are found from
@@ -127,19 +155,22 @@ each port through at most three cells of logic, never through a clock gate:
 =====================================  ======  ===============================
 Registers                              Edge    Band
 =====================================  ======  ===============================
-sample register (``smp_*``), capture   West    40 um deep, over the channel
-stage 1 (``cap_in_*``)                         height
-capture stage 2 (``cap_out_*``),       East    40 um deep, over the channel
-symbol output (``sym_*``)                      height
+sample register (``smp_*``), capture   West    40 um deep
+stage 1 (``cap_in_*``)
+capture stage 2 (``cap_out_*``),       East    40 um deep
+symbol output (``sym_*``)
 APB request, read data and response    South   12 rows, between ``u_coef``
 (``apb_*``)                                    and ``u_bb2``
 =====================================  ======  ===============================
 
-The registers of a band are spread evenly over its rows and sit on free
-sites. The pin placer then puts each pin
-next to its register. The layout check holds the distance from every pin to
-its register to 150 um, the band depth plus the pin placer's freedom along
-the edge.
+Each register goes to the free site nearest to its pin (Manhattan distance
+from the pin to the cell's centre): on the west and east edges in the row
+nearest the pin's height, packed from the edge inwards with a free site on
+each side, on the south edge in the band's rows at the site nearest the
+pin's x. A register that several ports reach is placed for the mean of
+their pins. The placement log gives the farthest register of each band.
+The layout check holds the distance from every pin to its register to
+150 um.
 
 Power grid
 ----------
@@ -174,54 +205,63 @@ Clock tree
 ----------
 
 The three trees are built by ``flow/clock_tree.tcl`` in place of the flow's
-tree builder. The script finds every sink from the clock port by query and
-builds the tree upwards from the sinks:
+tree builder. The script finds every sink from the clock port by query.
+``core_clk`` is designed from the top down; ``smp_clk`` and ``apb_clk``,
+which have a few hundred registers in their interface bands, are built
+upwards from their sinks.
 
-* The sinks of a clock are its register clock pins, the SRAM clock pins and
-  the clock pins of its gates. A gate's own registers get a tree of their
-  own first. The gate is then moved to the centre of its registers, and it
-  joins its clock's tree at the level that matches the stages below it, so
-  that gated and ungated registers see the same number of stages.
-* Each level groups the nodes below it by recursive bisection across the
-  longer side. A group holds at most 8 nodes, which is the kit's fanout
-  limit, and at most 80 fF (leaf, ``sg13g2_buf_4``) or 150 fF (above,
-  ``sg13g2_buf_8``) of star wire from its centre at 0.145 fF/um plus 4 fF
-  a pin. A gate (``sg13g2_slgcp_1``, drive 1) drives at most 4 nodes and
-  40 fF. A buffer is placed at the centre of each group.
-* An edge over 500 um gets repeaters. Long edges occur only in the upper
-  levels, where a pair from its centre gets the same repeaters on both
-  edges.
-* The root buffer stands beside the pin. ``core_clk`` enters from the north
-  gap and runs south into the channel, ``smp_clk`` enters on the west edge
-  and ``apb_clk`` on the south edge.
-* The SRAM clock pins are sinks of the leaf level like the registers. Their
-  read-data registers are in the wrapper next to the macro's pins, so they
-  share leaf groups and arrive within the leaf spread.
-* No drive-16 buffer or inverter is used.
+``core_clk``:
 
-The stage counts come out even, but the wires and the gates do not. The
-state ring's entries spread their registers over much of the channel, so
-their gates get deeper trees, and the upper levels around ``u_fft`` route
-round the macro. The tree is therefore balanced by delay. Each tree node
-whose registers all arrive early at the slow corner gets drive-2 buffers in
-front of it, as high in the tree as the margin allows. Three passes run on
-placement estimates and three on global routes of the whole design, each
-followed by legalization (and an incremental global route), and a last
-pass of each kind only measures.
+* **Trunk.** An H-tree over the whole core halves it across its longer
+  side five times, into 32 regions of about 330 x 413 um. Each node stands
+  at the centre of its rectangle and drives the two nodes below it, so the
+  branches of one level have one length (661, 413, 330, 206 and 165 um);
+  a branch over 450 um gets a repeater at its middle on both sides. The
+  32 leaf nodes are the taps. Every trunk buffer is ``sg13g2_buf_8``. A
+  point that falls on a macro or a halo (the west level-1 node lies on
+  ``u_fft``) moves to the nearest free point, 2 um clear.
+* **Root.** The north pin drives a root buffer in the channel straight
+  below its gap; the root reaches the centre through repeaters, one per
+  300 um.
+* **Clock gates.** A gate whose registers lie in more than one region, or
+  more than 56 in one, gets a copy (``<gate>_r<region>_<part>``) for each
+  further group, with the same enable and test-enable nets. Each gate or
+  copy stands at the centre of its registers and drives a single buffer
+  beside it (the gate is drive 1), which drives the leaf level of its
+  registers. The scan chains are not changed.
+* **Local trees.** Each region builds from its registers upwards: the leaf
+  level groups by at most 8 (``sg13g2_buf_4``, 80 fF of star wire), the
+  levels above by the group size that reaches at most 8 top nodes on the
+  tap in the levels left (``sg13g2_buf_8``, 150 fF). Gates join at the
+  level of the stages below them. Every region gets the same number of
+  levels, the most that any region needs.
+* **SRAM clock pins.** Each SRAM clock pin gets a ``sg13g2_buf_8`` of its
+  own, driven from the nearest tap (trunk level 5). It is early by the
+  local levels below the taps, without delaying a register: the SRAMs
+  hold their inputs 0.41 ns after the clock at the fast corner, and their
+  read data binds setup. The clock check holds the lead to 30% of the
+  register mean; the route repair (``flow/route_repair.tcl``, "SRAM clock
+  trim") pads an SRAM clock buffer whose lead on the routed extraction is
+  over 25% of the mean, one ``sg13g2_buf_2`` per 0.1 ns of the excess.
+* **Leaf trim.** On global routes, each leaf driver (a tree buffer or
+  gate that drives registers) whose latest register arrives more than
+  0.15 ns before the latest of all gets ``sg13g2_buf_2`` pads in front of
+  its input, one per 0.1 ns of the difference beyond 0.15 ns. No pad goes
+  above the leaves.
+* **Routing.** Every tree net routes on Metal3 to Metal5
+  (``flow/fastroute.tcl``; detailed routing follows the global route's
+  layers), and the trunk nets carry a non-default rule of double spacing
+  (0.42 um). Global routing has no way to route the tree before the other
+  nets, so it does not.
+* No drive-16 buffer or inverter is used, and every tree net drives at
+  most 8 pins.
 
-==========================================  =====================  ============
-Point (run H's placement, slow corner)      core_clk registers     Pads added
-==========================================  =====================  ============
-Built, placement estimates                  2.437 to 3.474 ns      0
-Balanced, placement estimates               3.460 to 3.584 ns      2,152
-First global route                          3.218 to 4.497 ns      0
-Balanced, global routes                     4.649 to 4.825 ns      2,688
-==========================================  =====================  ============
-
-These figures are from the tree step run alone on run H's placed database.
-The port budgets count from the registers' mean clock arrival, so the SDC is
-read again after the tree with ``::clock_tree_built`` set, and timing repair
-runs only then, on global routes, with 0.3 ns of setup margin.
+The tree step's log gives each region's registers, gates and levels, the
+trunk's branches and repeaters, the register arrivals of each clock and the
+SRAM arrivals on placement estimates, on global routes and after the leaf
+trim. The port budgets count from the registers' mean clock arrival, so the
+SDC is read again after the tree with ``::clock_tree_built`` set, and
+timing repair runs only then, with 0.3 ns of setup margin.
 
 Scan
 ----

@@ -9,14 +9,16 @@ it with the Liberty models below. Port and register behaviour is in
 "Interface of vdl2_demod", and the function in the specification.
 
 The views are written from the kit-update ECO's database by ``make
-handoff``. The latest views are those of run J's second ECO database,
-JE2 (``runs/eco_3.rst``), which holds setup at +0.159 ns and hold at
-+0.095 ns (fast) with the updated rules. Most figures in these notes
-still come from run G (``runs/pass_3.rst``), whose outline and pin
-positions differ from the fixed outline of runs H to J
-(``doc/floorplan.rst``). Timing and drop must be read from the views
-themselves. ``make check-handoff`` on JE2's views passed at the slow,
-typical and fast corners, with 1,210 arcs within 0.001 ns at each.
+handoff``. The latest views written are those of release 1.0, from run
+J's second ECO database, JE2 (``runs/eco_3.rst``), which holds setup at
++0.159 ns and hold at +0.095 ns (fast) with the updated rules; ``make
+check-handoff`` on them passed at the slow, typical and fast corners,
+with 1,210 arcs within 0.001 ns at each. Release 1.1's frozen database is
+run L (``runs/pass_7.rst``), with another outline, other pin positions
+and another clock tree; its ECO and views have not been written yet. The
+outline, pins and clock figures below are run L's; most other figures in
+these notes still come from run G (``runs/pass_3.rst``). Timing and drop
+must be read from the views themselves.
 
 Hand-off files
 --------------
@@ -42,11 +44,13 @@ File                           Contents
 ``vdl2_demod_typ.lib``         timing model at 1.20 V, 25 C
 ``vdl2_demod_fast.lib``        timing model at 1.32 V, -40 C
 ``vdl2_demod_CORNER.spef``     extracted parasitics of each corner
-``vdl2_demod_func.sdc``        functional constraints
-``vdl2_demod_shift.sdc``       scan shift constraints
+``vdl2_demod_func.sdc``        functional constraints, self-contained
+``vdl2_demod_shift.sdc``       scan shift constraints, self-contained
 ``vdl2_demod_model.sdc``       the functional constraints that the models
                                were written from (no driving cells)
-``eco.tcl``                    the kit-update ECO script
+``eco/``                       the kit-update ECO's change list
+                               (``vdl2_demod_eco_changes.txt``) and the
+                               scripts that made it, below
 =============================  ==============================================
 
 Each model is written in an OpenROAD session of its own with one corner
@@ -55,28 +59,89 @@ The SPEF carries the extraction's capacitance scaled by 1.12 at the slow
 corner and by 0.88 at the fast corner (its ``C_UNIT``), as sign-off reads
 its corners. Resistance is as extracted. On run G the three SPEF files
 equal sign-off's own extraction line for line, apart from the date.
-Both SDC files source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``,
-which must be present where they are read.
+The project's own SDC files (``constraints/``) set the port budgets
+through the sign-off tool's helper (``at_mean_arrival``), which the chip
+does not have. ``scripts/handoff_sdc.tcl`` writes each mode's hand-off SDC
+without it: the same clocks, uncertainty, derates, case analysis and
+exceptions, the helper's ``source`` line dropped, and each budget's clock
+resolved to the words the helper returned on the hand-off database,
+``-clock CLOCK -reference_pin PIN``. PIN is the register clock pin whose
+arrival is nearest the clock's mean register arrival, chosen in a session
+with the slow corner and its extraction loaded, so every port delay
+counts from that register's clock arrival at each corner; a comment above
+each line gives the mean at slow on the hand-off database. Sign-off's own
+session loads all three corners and may choose another register of the
+same arrival; whether it did is not checked. ``make
+check-handoff-sdc`` reads both files in a plain OpenSTA session with the
+hand-off netlist and the slow Liberty, with nothing of the sign-off tool,
+and fails on any error or warning, on a ``source`` line or on a name of
+the tool; ``tests/handoff/sdc.sh`` shows it failing on a file that sources
+the helper and on one that names a pin the netlist lacks.
+
+Kit-update ECO
+--------------
+
+``make eco-count`` writes the ECO's change list, which ``make handoff``
+copies to ``eco/vdl2_demod_eco_changes.txt``: one line per instance
+removed (its cell, place and nets in the frozen database), added (the
+same in the ECO database), resized or replaced by a cell of another
+function (the cell before, and the cell, place and nets after). Nets are
+given as pin=net pairs and places in um with the orientation. The ECO that
+made it is replayed from these files, which ``make handoff`` copies to
+``eco/`` beside the list:
+
+=============================  ==============================================
+File                           Role
+=============================  ==============================================
+``kit_update.py``              generates the updated kit from the installed
+                               one: the banned list and replacements, the
+                               Liberty without the banned cells, the
+                               extraction rules and layer RC with Metal1 to
+                               Metal5 capacitance 15% up
+``eco.tcl``                    the ECO's five steps (replacement, repair,
+                               routing, route repair, check) over ORFS
+``kept_wires.tcl``             which kept wires the router would misread
+``merge_spef.py``              merges the extraction with estimates of
+                               changed nets
+``eco_gates.py``               the gate table of the replacements
+``eco_count.py``               the counting script that writes the list
+=============================  ==============================================
+
 
 Outline and pins
 ----------------
 
-Run G's abstract is 2,635.2 x 1,659.42 um. The rebuilt design has a
-fixed core of 2,693.28 x 1,682.10 um with a 10 um margin
-(``flow/setup.tcl``), and the ECO's LEF gives the final size. Pins are
-0.2 um wide and sit on the die edge.
+Release 1.1 changes the outline and every interface pin from release 1.0.
+Run L's core is 2,642.88 x 1,651.86 um with margins of 10.08 um at the
+sides and 11.34 um at top and bottom, a die of 2,663.04 x 1,674.54 um
+(``doc/floorplan.rst``; release 1.0: core 2,693.28 x 1,682.10 um). The
+ECO keeps outline and pins, and the ECO's LEF gives the final size. Pins
+are 0.3 um wide and sit on the die edge. ``flow/pins.tcl`` places the
+interface pins by plan, each edge in a fixed order with every bus in bit
+order at one pitch (``doc/floorplan.rst``, "Pins"); positions are the pin
+centres of run L, in um from the die's lower left corner:
 
 =======  ========  ============================================  ========================
-Edge     Layer     Ports                                         Run G position (um)
+Edge     Layer     Ports, in order                               Run L position (um)
 =======  ========  ============================================  ========================
-West     Metal3    ``smp_clk``, ``smp_rst_n``, ``smp_valid``,    y 1,293 to 1,404
-                   ``smp_i``, ``smp_q``
-West     Metal3    ``cap_in_valid``, ``cap_in_data``             y 280 to 553
-East     Metal3    ``cap_out_valid``, ``cap_out_data``           y 252 to 555
-East     Metal3    ``sym_valid``, ``sym_data``, ``sym_ready``    y 606 to 749
-South    Metal2    ``apb_*``, ``apb_clk``, ``apb_rst_n``         x 252 to 441
-North    Metal2    ``core_clk``                                  x 1,241.3
-North    Metal2    ``core_rst_n``, ``scan_*``                    x 2,046 to 2,610
+West     Metal3    ``smp_clk``, ``smp_rst_n``, ``smp_valid``,    y 248.64 to 437.64,
+                   ``smp_i[0:13]``, ``smp_q[0:13]``              pitch 6.30
+West     Metal3    ``cap_in_valid``, ``cap_in_data[0:127]``      y 443.94 to 1,413.30,
+                                                                 pitch 6.30, none where
+                                                                 the halo of ``u_fft``
+                                                                 meets the edge
+East     Metal3    ``cap_out_valid``, ``cap_out_data[0:127]``    y 259.14 to 1,173.06,
+                                                                 pitch 7.14
+East     Metal3    ``sym_valid``, ``sym_data[0:31]``,            y 1,180.20 to 1,415.82
+                   ``sym_ready``
+South    Metal2    ``apb_clk``, ``apb_rst_n``, ``apb_psel``,     x 268.32 to 425.76,
+                   ``apb_penable``, ``apb_pwrite``,              pitch 1.92
+                   ``apb_paddr[0:11]``, ``apb_pwdata[0:31]``,
+                   ``apb_prdata[0:31]``, ``apb_pready``,
+                   ``apb_pslverr``
+North    Metal2    ``core_clk``                                  x 1,241.28
+North    Metal2    ``core_rst_n``, ``scan_*``                    x 2,046 to 2,639, placed
+                                                                 by the flow's pin placer
 =======  ========  ============================================  ========================
 
 ``flow/pins.tcl`` keeps every pin out of the macros' shadow, because no
@@ -114,21 +179,25 @@ Clocks and resets
 -----------------
 
 =============  ==========  ========  ==========  ===================================
-Clock          Period      Edge      Reset       Insertion at slow / typ / fast (ns)
+Clock          Period      Edge      Reset       Register insertion at slow / typ /
+                                                 fast (ns), run L
 =============  ==========  ========  ==========  ===================================
-``core_clk``   8.695 ns    north     core_rst_n  2.20 to 3.59 / 1.39 to 2.28 /
-                                                 0.94 to 1.53
-``smp_clk``    19.531 ns   west      smp_rst_n   0.74 to 0.81 / 0.46 to 0.51 /
-                                                 0.32 to 0.34
-``apb_clk``    20.0 ns     south     apb_rst_n   0.66 to 0.79 / 0.42 to 0.50 /
-                                                 0.28 to 0.34
+``core_clk``   8.695 ns    north     core_rst_n  2.297 to 2.607 / 1.459 to 1.662 /
+                                                 0.979 to 1.110
+``smp_clk``    19.531 ns   west      smp_rst_n   0.894 to 1.061 / 0.567 to 0.676 /
+                                                 0.388 to 0.458
+``apb_clk``    20.0 ns     south     apb_rst_n   0.609 to 0.729 / 0.385 to 0.465 /
+                                                 0.265 to 0.317
 =============  ==========  ========  ==========  ===================================
 
-The insertion delays are the models' clock tree arcs of run G, from the
-clock pin to the earliest and latest clock sink, rise and fall, without
-derates. The three clocks are asynchronous to each other in mode func,
-and the block holds every synchronizer that their crossings need. No
-clock is generated or divided inside.
+The insertion delays are the own clock check's on run L's final database
+(``scripts/check_clocks.tcl``, func mode, extracted with the kit's rules,
+without derates), from the clock pin to the earliest and latest register.
+The SRAM clock pins of ``core_clk`` arrive 0.54 to 0.58 ns ahead of the
+register mean at slow, on purpose. The models' clock arcs of release 1.1
+have not been written yet. The three clocks are asynchronous to each
+other in mode func, and the block holds every synchronizer that their
+crossings need. No clock is generated or divided inside.
 
 The resets are active low and asynchronous at the pins. Each passes a
 synchronizer in its own domain, and the minimum length of each is in
@@ -139,7 +208,10 @@ Port budgets
 ------------
 
 Every budget counts from the mean clock arrival at the block's own
-registers of that clock (``at_mean_arrival``), not from the clock pin.
+registers of that clock (``at_mean_arrival``), not from the clock pin;
+the hand-off SDC names the register clock pin nearest that mean as the
+reference (``Hand-off files``), which on run K was 2.522 ns after the
+``core_clk`` pin at slow with the hand-off's scaled extraction.
 Every input is registered before it is used and every output is driven
 by a register, so no path runs from an input to an output.
 
@@ -241,6 +313,7 @@ What rests on an estimate
 * The drop along the TopMetal1 stripes between the chip's straps is an
   estimate, above.
 * The chip-level use of the clock-to-output tables has not been timed.
-* Most figures of this page are of run G. The views of run J's ECO
-  database JE2 come from ``make handoff``, and its drop and timing must
-  be read from the views and its own sign-off (``runs/eco_3.rst``).
+* Most figures of this page other than outline, pins and clock
+  insertion are of run G. The views of release 1.0 (run J's ECO database
+  JE2) come from ``make handoff``, and its drop and timing must be read
+  from the views and its own sign-off (``runs/eco_3.rst``).

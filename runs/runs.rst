@@ -31,7 +31,13 @@ figures marked e are the step's estimates after its legalization, where
 the trial was stopped); their figures are the ECO's own extraction with the
 updated rules at the corner's scale (setup at slow, hold at fast). Run J
 is run I's routed database with the route repair of ``pass_6.rst`` and
-its whole sign-off with ``--record``. Runs 1 to 6
+its whole sign-off with ``--record``. Runs K and L are release 1.1's
+builds on a new machine (``pass_7.rst``): K1 is the first run of the
+top-down clock tree, stopped in the route repair (its WNS is the routed
+extraction before the repair); K is the flow from synthesis with the pin
+plan and that tree, and its whole sign-off without ``--record``; L is the
+frozen database of release 1.1, on the core derived from run K's area,
+and its whole sign-off with ``--record``. Runs 1 to 6
 left the banned cells out of synthesis; from run 7 on the full library is
 used.
 
@@ -78,6 +84,9 @@ JT2         ebad7c1   JE's route, route repair trial    -0.210                +0
 JT3         ebad7c1   route repair trial, legalized     -0.903 e              +0.096 e
 JT4         ebad7c1   route repair trial, legalized     -0.947 e              +0.091 e
 JE2         ebad7c1   J's DB, kit-update ECO (8 th)     +0.159     0.000      +0.095                        0 router
+K1          ebad7c1   route repair, stopped (GRT-0703)  -0.987                +0.050     0 (GRT)             0 router
+K           ebad7c1   GDS, whole sign-off (6 cores)     +0.305     0.000      +0.095     0 (GRT)   69,056   0 router   1.365 mm2
+L           ebad7c1   GDS, whole sign-off (12 cores)    +0.327     0.000      +0.082     0 (GRT)   70,507   0 router   1.380 mm2
 ==========  ========  ================================  =========  =========  =========  ========  =======  =========  ==========
 
 Cells are the placed standard cells without the seven macros, and the cell
@@ -122,7 +131,15 @@ Records:
   its whole sign-off with ``--record`` and ``--release``.
 * ``eco_2.rst``: the kit-update ECO on run J, the trial of its route
   repair on run I's ECO, its sign-off and hand-off.
-* ``routed.png``: run J's routed design, from the flow's final report.
 * ``eco_3.rst``: the kit-update ECO on run J with the route repair that
   buffers slow stages and long nets without wires (JE2), its trials,
   sign-off and hand-off.
+* ``pass_7.rst``: runs K1, K and L, the pin plan, the top-down
+  ``core_clk`` tree and its trials, the core derived from run K's area,
+  the SRAM clock trim of the route repair, and the sign-offs of runs K
+  and L.
+* ``routed.png``: run L's routed design, and ``clocks.png`` its clock
+  nets, from the flow's final report (scaled to 1,200 pixels, 64 colours).
+* ``paths_L_setup_slow.rpt``, ``paths_L_hold_fast.rpt``: the full
+  reports of run L's worst setup path at slow and worst hold path at
+  fast, written by ``make worst-paths``.

@@ -1,18 +1,18 @@
 name,figure,value
 vdl2_demod,bench_frame_cycles,2172
-vdl2_demod,cell_area_um2,1.51259e+06
-vdl2_demod,core_area_um2,4.53037e+06
-vdl2_demod,die_area_um2,4.62582e+06
-vdl2_demod,excepted_endpoints,386
+vdl2_demod,cell_area_um2,1.37989e+06
+vdl2_demod,core_area_um2,4.36567e+06
+vdl2_demod,die_area_um2,4.45937e+06
+vdl2_demod,excepted_endpoints,384
 vdl2_demod,exceptions,16
-vdl2_demod,hold_slack_ns,0.085018
+vdl2_demod,hold_slack_ns,0.082394
 vdl2_demod,max_delays_ns,12.995
 vdl2_demod,period_ns,8.695
-vdl2_demod,power_mw,42.5793
-vdl2_demod,setup_slack_ns,0.258113
+vdl2_demod,power_mw,49.2037
+vdl2_demod,setup_slack_ns,0.326835
 vdl2_demod,synth_cells,92192
-vdl2_demod,timed_endpoints,61056
-vdl2_demod,wire_length_um,4.66106e+06
+vdl2_demod,timed_endpoints,62011
+vdl2_demod,wire_length_um,4.27199e+06
 vdl2_demod_eco,bench_frame_cycles,2172
 vdl2_demod_eco,cell_area_um2,1.53698e+06
 vdl2_demod_eco,core_area_um2,4.53037e+06

@@ -10,76 +10,72 @@ cycles. The block is flat, with seven single-port SRAMs.
 
 ![routed design](runs/routed.png)
 
-This is **release 1.0** of the block. The frozen database is **signed
-off on the original kit**: the whole `signoff run --record` of run J
-gives `SIGNOFF PASS` with 29 checks passing, every DRC deck among them,
-and `signoff run --release` gives `SIGNOFF PASS` with 30 (run again
-after commit 1c52a45). The **kit-update ECO closes** on run J's
-database: the second ECO, JE2, holds setup at +0.159 ns at slow with the
-updated rules, with no banned cell and 9.44% of the instances changed,
-and its whole `signoff run --record` gives `SIGNOFF PASS` with 30 checks
-passing, DRC on every deck with the extra rules and LVS among them, and
-its `signoff run --release` gives `SIGNOFF PASS` with 31
-(`runs/eco_3.rst`); the hand-off views come from it. The project's own
-clock and port-wire checks still fail on both databases (below), so the
-design as a whole is **not signed off**. The **RTL is frozen** at commit
-ebad7c1. The frozen database is run J (`runs/pass_6.rst`): run I's
-synthesis, floorplan, placement, clock tree and routes
-(`runs/pass_5.rst`), then the route repair and finishing stage of commit
-870a314, which buffers the SRAM outputs at the macro edge. The ECO
-database is `make eco` on run J's final database with the ECO script of
-commit 1c52a45 (`runs/eco_3.rst`). The frozen column is run J's
-`--record` (`runs/signoff.csv`) and the own checks on its final
-database; the ECO column is the ECO's own figures, its `--record` and
-the own checks on its database.
+Release 1.0 is commit 6f4e281, which stays buildable by checking it out:
+its frozen database (run J) and its kit-update ECO database (JE2) are
+signed off (`signoff run --record` and `--release` give `SIGNOFF PASS`
+on both), but the project's own clock and port-wire checks failed on
+both (`runs/pass_6.rst`, `runs/eco_3.rst`).
 
-| Target | Specification | Frozen database, run J | ECO database JE2 on run J |
+This checkout is **release 1.1 in progress**. The RTL stays frozen at
+commit ebad7c1; the layout and the hand-off change. The `core_clk` tree
+is designed from the top down (an H-tree trunk to 32 taps, clock-gate
+copies per region, local trees of equal depth, the SRAM clocks from the
+taps), every interface pin is placed by plan with its register at its
+own coordinate, the core is derived again from the new cell area, and the
+hand-off carries self-contained SDC and the ECO's change list. The new
+frozen database is run L (`runs/pass_7.rst`), built from the files of
+this commit (two comment lines of the tree script were corrected after
+it ran): its whole `signoff run --record` gives `SIGNOFF PASS` with 29 checks passing, DRC on every deck (3,643 s), LVS and equivalence with the clock-gate copies among them (`--release` has not been run on it yet). The project's own checks pass on it (10 passed,
+2 reported). The kit-update ECO on run L has not completed, and its
+sign-off, the hand-off views and the clean rebuild of the release have
+not been run, so the ECO column below is still release 1.0's.
+
+| Target | Specification | Release 1.1 frozen database, run L | Release 1.0 ECO database, JE2 on run J (6f4e281) |
 |---|---|---|---|
-| Setup at the slow corner, 115 MHz, OCV | no miss; 0.3 ns margin for the kit update | +0.258 ns (`u_demod_dp.lane0_a[8]` to `lane0_lo[24]`); with the updated rules -0.312 ns (TNS -4.797 ns, own check) | +0.159 ns with the updated rules (`u_demod_dp.lane1_b[2]` to `lane1_lo[21]`), TNS 0; sign-off +0.15936 ns at slow on the same path |
-| Hold | no miss at any corner | +0.207 ns at slow, +0.133 typ, +0.085 fast; +0.129 at slow and +0.072 at fast with the updated rules | +0.163 ns at slow, +0.122 typ, +0.095 fast (sign-off) |
-| Cells | about 32,000 placed (ceiling 64,000) | 80,332 standard cells, 1.513 mm2; the size check on the synthesized logic passes | 80,111 counted frozen instances and 7,564 changes |
-| Outline | 1.6:1, die 4,450,000 to 4,810,000 um2, 50% | core 2,693.28 x 1,682.10 um (1.601:1), die 4,625,818 um2, 50.5% | unchanged (counting script and sign-off's frozen check) |
-| Port registers | beside their pins | longest pin to register 210.3 um (cap_out) and 159.9 um (sym), own limit 150 um; the other three interfaces within it | as on the frozen database (own check) |
-| Clock tree | register skew at most 0.6 ns (aim 0.3); tree pins at most 150 ps at typical; SRAM clocks early on purpose | own check: 0.747 ns at slow, 18 tree pins over 150 ps at typical (worst 0.310 ns); sign-off's clock check passes (register clock pins 120.2 ps at typical) | own check: 0.758 ns at slow, 20 tree pins over 150 ps at typical (worst 0.305 ns); sign-off's clock check passes |
-| Electrical | Liberty's slew, capacitance, fanout | passes; worst SRAM output 31.5 fF of 64 at typical, worst capacitance 270.7 fF of 300 at slow | passes; no pin over its limit in the ECO's own extraction or in sign-off |
-| Banned cells | none after the ECO | 2,328 in the final database | 0 |
-| ECO changes | at most 12% of cell instances | no ECO on the frozen database | 7,564 of 80,111 (9.44%), counting script |
-| Routing | no overflow, no DRC | 0 router violations, antennas pass | 0 router violations, antennas pass |
-| DRC, LVS | clean | DRC clean on every deck with the extra rules (5,705 s), LVS passes | DRC clean on every deck with the extra rules (862 rules, 5,735 s), LVS passes (262,275 instances, 83,504 nets, 428 ports) |
+| Setup at the slow corner, 115 MHz, OCV | no miss; 0.3 ns margin for the kit update | +0.327 ns at slow (sign-off; `u_demod_dp.zprev_re[0]` to `lane0_a[17]`, full report in `runs/paths_L_setup_slow.rpt`), above the 0.3 ns margin; with the updated rules -0.333 ns (TNS -1.054 ns, own check) | +0.159 ns with the updated rules, TNS 0 (sign-off) |
+| Hold | no miss at any corner | +0.082 ns at fast (sign-off; into `u_coef` A_ADDR[7], `runs/paths_L_hold_fast.rpt`); +0.222 ns at slow and +0.084 at fast with the updated rules (own check) | +0.163 ns at slow, +0.122 typ, +0.095 fast (sign-off) |
+| Cells | about 32,000 placed (ceiling 64,000) | 70,507 standard cells, 1.380 mm2 (own layout check); the size check on the synthesized logic passes | 80,111 counted frozen instances and 7,564 changes |
+| Outline | 1.6:1, die 4,450,000 to 4,810,000 um2, 50% | core 2,642.88 x 1,651.86 um (1.600:1), die 4,459,367 um2, 49.4% | core 2,693.28 x 1,682.10 um, die 4,625,818 um2 |
+| Port registers | beside their pins | longest pin to register 54.5 um (apb), 39.8 um (cap_out), 33.4 um (sym), own limit 150 um | 210.3 um (cap_out), 159.9 um (sym): own check fails |
+| Clock tree | register skew at most 0.6 ns (aim 0.3); tree pins at most 150 ps at typical; SRAM clocks early on purpose | own check: insertion 2.297 to 2.607 ns at slow, skew 0.311 ns at slow, 0.202 typ, 0.131 fast; worst tree pin 0.116 ns at typical, none over; SRAM clocks 0.54 to 0.58 ns ahead of the register mean at slow (limit 30% of it, 0.735 ns) | own check: skew 0.758 ns at slow, 20 tree pins over 150 ps at typical |
+| Electrical | Liberty's slew, capacitance, fanout | passes (sign-off, 19 of 19 items) | passes |
+| Banned cells | none after the ECO | 2,332 in the final database (the ECO's to replace) | 0 |
+| ECO changes | at most 12% of cell instances | ECO not yet run on run L | 7,564 of 80,111 (9.44%) |
 | Crossings | every crossing has its scheme | passes | passes |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% of 30 and 70% of 20 | 17 of 17 (166 s); lines 99.9%, branches 99.7%; mutants 96.7% and 90.0%, survivors 3, 90 and 100 proved equivalent by `make proofs` | 17 of 17; coverage and mutants pass on the same RTL |
-| Equivalence | final netlist equal to the synthesized one | passes | passes (the ECO's netlist stands as the synthesized one) |
+| Routing | no overflow, no DRC | 0 router violations, antennas pass | 0 router violations, antennas pass |
+| DRC, LVS | clean | DRC clean on every deck (3,643 s), LVS passes (sign-off) | DRC clean on every deck with the extra rules, LVS passes |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% of 30 and 70% of 20 | 17 of 17 (79 s of simulation); lines 99.9%, branches 99.7%; mutants pass, survivors 3, 90 and 100 as before | 17 of 17; coverage and mutants pass on the same RTL |
+| Equivalence | final netlist equal to the synthesized one | passes, with the 546 clock-gate copies (sign-off) | passes |
 | Scan | eight chains within 5%, shift through every chain | 8 x 1,578 flops, every chain shifts (own check) | every chain shifts (own check) |
-| Power, IR | static IR drop at most 3% per rail; power measured on the workload | 42.58 mW at typical on the workload, IR drop 0.05% | 43.71 mW at typical on the workload, IR drop 0.05% |
+| Power, IR | static IR drop at most 3% per rail; power measured on the workload | 49.20 mW at typical on the workload, of which the tree's cells 20.05 mW; IR drop 0.05% (0.58 mV) | 43.71 mW at typical on the workload, IR drop 0.05% |
 
-Closed in this round: the kit update. The ECO's route repair now gives
-every long net that has lost its wire, and every slow stage on the paths
-within the margin, a stronger driver or a buffer beside it, and finds
-the pins over their limits through the timer (the weak-driver step had
-passed over bus bits). Its routed setup at slow went from -0.136 to
-+0.159 ns and its capacitance pin is gone. The trials of that repair that
-missed or were stopped are in `runs/eco_3.rst`. The hand-off views
-of the new ECO database agree with its own timing at all three corners
-(`make check-handoff`, 1,210 arcs within 0.001 ns at each).
+Closed in this round, on the frozen database: the clock tree and the port
+wires (own checks), and the utilization after the tree's area fell.
+Run L's `core_clk` tree has 6,145 buffers (1,914 pads) against 9,354,
+and 593 hold buffers against 890. Setup with the updated rules is
+-0.333 ns against -0.312 ns on run J, with TNS -1.05 ns against -4.80 ns.
 
-Open, with the cause in `runs/pass_6.rst`, `runs/eco_3.rst` and
-`signoff/pending`:
+Open, with the cause in `runs/pass_7.rst` and `signoff/pending`:
 
-* Clock tree (own check): register skew 0.747 ns at slow against 0.6 on
-  the frozen database (0.758 ns on the ECO's), and 18 tree pins over
-  150 ps at typical (20 on the ECO's), among them two clock gates'
-  outputs. The tree is balanced to 0.16 ns on global routes, and the
-  routed arrivals differ from them by region. Fixing it needs a run from
-  the clock tree stage, and the ECO after it.
-* Port wires (own check): cap_out 210.3 um and sym 159.9 um against the
-  150 um limit on both databases. The pins are placed after the register
-  bands, and the pin placer did not keep each pin beside its register.
-* The frozen design's setup margin: +0.258 ns at slow against the plan's
-  0.3 ns for the kit update. The ECO closed without it.
-* The weak-driver step of the ECO's repair before routing (step 2) still
-  looks pins up by the database's name and passes over bus bits; its
-  route repair (step 4) finds them through the timer.
-* The bench takes 166 s of simulation against the aim of 40 s.
+* The kit-update ECO on run L, its whole sign-off with `--record` and
+  `--release`, the hand-off views with `make check-handoff` and `make
+  check-handoff-sdc`, the worst-path reports of both databases, the own
+  checks on the ECO database and the clean rebuild of the release commit.
+  The step-2 lookup of the ECO (now through the timer), the change list of
+  `make eco-count` and the hand-off SDC of `make handoff` have not run on
+  an ECO database; the hand-off SDC and its check ran on run K's frozen
+  database (`runs/pass_7.rst`).
+* Power at typical on the workload rose from 42.58 mW (run J) to
+  49.20 mW (run L); the tree's own cells take 20.05 mW of it. The
+  local levels use `sg13g2_buf_8` above the leaves and the 546 gate
+  copies each clock a latch; neither was sized for power.
+* The leaf trim pads 1,903 leaves on global routes, where the structure
+  leaves a spread of 0.62 ns; routed, the spread is 0.31 ns at slow.
+* `TREE_GROWTH` in `flow/config.mk` is still run F and G's 1.19; run K's
+  growth was 1.09. Changing it re-runs synthesis, so it waits for the
+  next change of synthesis inputs.
+* The bench takes 79 s of simulation in run L's sign-off (166 s in
+  release 1.0's records) against the aim of 40 s.
 * The sync sequence and Gray map agree with the tables of the dumpvdl2
   demodulator source (specification, Sync sequence and Gray map). The
   standard's own text has not been read.
@@ -98,9 +94,11 @@ Icarus Verilog and Python 3 are required as well.
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make repair`, `make finish` | the flow stages, each redone when its inputs' content changes, results in `build/flow/`; `make repair` is the route repair on the routed database (`flow/route_repair.tcl`) |
 | `make eco` | the kit-update ECO on the frozen final database (`flow/eco.tcl`: replacement, repair, routing, route repair with a second routing, check), results in `build/flow/results/ihp-sg13g2/vdl2_demod/eco/` |
-| `make eco-count` | the ECO's changes, banned instances, macros, pins and outline against the frozen database (`scripts/eco_count.py`) |
-| `make handoff` | GDS, LEF, Liberty at each corner, SPEF, netlist, both SDCs and the ECO script from the ECO database in `build/flow/handoff/` |
+| `make eco-count` | the ECO's changes, banned instances, macros, pins and outline against the frozen database (`scripts/eco_count.py`), and the change list `build/flow/eco_changes.txt` |
+| `make handoff` | GDS, LEF, Liberty at each corner, SPEF, netlist, each mode's self-contained SDC (`scripts/handoff_sdc.tcl`), and the ECO's change list with the scripts that made it, from the ECO database in `build/flow/handoff/` |
 | `make check-handoff` | the Liberty model's port arcs against the block's own timing, at `CHECK_HANDOFF_CORNER` (slow by default, typ or fast) |
+| `make check-handoff-sdc` | each hand-off SDC read in a plain OpenSTA session with the hand-off netlist (`scripts/check_handoff_sdc.tcl`) |
+| `make worst-paths` | the full reports of the worst setup path at slow and the worst hold path at fast of both databases (`scripts/worst_paths.tcl`) |
 | `make signoff` | everything above, the whole `signoff run` of both configurations (`signoff/vdl2_demod.toml`, `signoff/vdl2_demod_eco.toml`), then the project's own scripts on both databases |
 | `make own-checks` | the project's own scripts on the final database |
 | `make proofs` | equivalence proofs of mutants 3, 90 and 100 (outside CI, about 25 minutes) |
@@ -132,7 +130,7 @@ failing, because the ECO is what they judge. On the ECO database
 | `flow/` | flow settings, hook scripts over ORFS, the clock tree, the route repair and the kit-update ECO |
 | `scripts/` | own checks of the placed and final design, kit update, ECO counting, hand-off, banned-cell count |
 | `tests/scan/` | scan shift simulation of a gate-level netlist |
-| `tests/kit_update/`, `tests/eco_count/`, `tests/handoff/` | bad-input tests of the kit update, the counting script and the hand-off check |
+| `tests/kit_update/`, `tests/eco_count/`, `tests/handoff/` | bad-input tests of the kit update, the counting script, the hand-off check and the hand-off SDC check |
 | `tests/proofs/` | equivalence proofs of surviving mutants |
 | `mk/` | make rules of the ECO, the hand-off views and the proofs |
 | `signoff/` | sign-off configuration and the specification's limits |
