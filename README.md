@@ -40,7 +40,7 @@ not been run, so the ECO column below is still release 1.0's.
 | Clock tree | register skew at most 0.6 ns (aim 0.3); tree pins at most 150 ps at typical; SRAM clocks early on purpose | own check: insertion 2.297 to 2.607 ns at slow, skew 0.311 ns at slow, 0.202 typ, 0.131 fast; worst tree pin 0.116 ns at typical, none over; SRAM clocks 0.54 to 0.58 ns ahead of the register mean at slow (limit 30% of it, 0.735 ns) | own check: skew 0.758 ns at slow, 20 tree pins over 150 ps at typical |
 | Electrical | Liberty's slew, capacitance, fanout | passes (sign-off, 19 of 19 items) | passes |
 | Banned cells | none after the ECO | 2,332 in the final database (the ECO's to replace) | 0 |
-| ECO changes | at most 12% of cell instances | ECO not yet run on run L | 7,564 of 80,111 (9.44%) |
+| ECO changes | at most 12% of cell instances | the ECO on run L has not completed | 7,564 of 80,111 (9.44%) |
 | Crossings | every crossing has its scheme | passes | passes |
 | Routing | no overflow, no DRC | 0 router violations, antennas pass | 0 router violations, antennas pass |
 | DRC, LVS | clean | DRC clean on every deck (3,643 s), LVS passes (sign-off) | DRC clean on every deck with the extra rules, LVS passes |
