@@ -100,6 +100,17 @@ File                           Role
                                Metal5 capacitance 15% up
 ``eco.tcl``                    the ECO's five steps (replacement, repair,
                                routing, route repair, check) over ORFS
+``banned_cells.py``            finds the banned cells in a Liberty file;
+                               ``kit_update.py`` checks its list with it
+``eco.mk``                     the make rules that run the five steps, each
+                               in an ORFS session of its own, with the
+                               updated kit's Liberty and rules
+``config.mk``                  the design's ORFS settings that the steps
+                               read (corners, libraries, hold margin)
+``eco.tcl``                    the ECO's five steps (replacement, repair,
+                               routing, route repair, check) over ORFS
+``fastroute.tcl``              the global router's layers and adjustments,
+                               which the steps' incremental routing reads
 ``kept_wires.tcl``             which kept wires the router would misread
 ``merge_spef.py``              merges the extraction with estimates of
                                changed nets

@@ -727,25 +727,29 @@ if {$step == 3} {
 # of drive 4 or 8.
 #
 # The same cure serves the pins that the extraction still shows over their
-# slew or capacitance limit once the setup repair is done. The weak-driver
-# procedure above looks a pin up by the database's name, in which the
-# brackets of a bus bit are escaped, so it passes over every such pin: in
-# run J's ECO, u_reg_bank.bin_shift[2] Q kept 0.31 pF against 0.30 at slow
-# to the end. Here pins are found through the timer. Step 2 keeps the
-# procedure as it is, so that its database stays as made.
+# slew or capacitance limit once the setup repair is done. In run J's ECO
+# the weak-driver procedure above still looked a pin up by the database's
+# name, in which the brackets of a bus bit are escaped, and so passed over
+# u_reg_bank.bin_shift[2] Q, which kept 0.31 pF against 0.30 at slow to
+# the end. Both now find the pins through the timer.
 set slow_slew 0.4
 set unwired_span 300
+# The buffers go in before any driver is resized: on run L's ECO,
+# insert_buffer after a swapMaster in the same call stopped the step with
+# EST-0104 (inconsistent parasitics state), and once the parasitics were
+# estimated again it went in. Every load is read before the first change.
 proc eco_strengthen {pins tag} {
   set scene [sta::find_scene slow]
   set resized 0
   set buffered 0
+  set resizes {}
+  set inserts {}
   dict for {name why} $pins {
     set driver [sta::sta_to_db_pin [get_pins $name]]
     if {$driver eq "NULL"} {
       error "eco: $tag: no pin $name in the database"
     }
     set inst [$driver getInst]
-    set net [$driver getNet]
     set load [expr {[[get_nets -of_objects [get_pins $name]] capacitance $scene max] * 1e12}]
     set master [[$inst getMaster] getName]
     set stronger ""
@@ -759,11 +763,16 @@ proc eco_strengthen {pins tag} {
       }
     }
     if {$stronger ne ""} {
-      $inst swapMaster [$::db findMaster $stronger]
-      incr resized
-      eco_log [format "%s: %s (%s, %s, %.3f pF): resized to %s" $tag $name $master $why $load $stronger]
-      continue
+      lappend resizes [list $name $why $load $master $stronger]
+    } else {
+      lappend inserts [list $name $why $load $master]
     }
+  }
+  foreach item $inserts {
+    lassign $item name why load master
+    set driver [sta::sta_to_db_pin [get_pins $name]]
+    set inst [$driver getInst]
+    set net [$driver getNet]
     set cell [expr {$load > 0.1 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
     lassign [$driver getAvgXY] found x y
     if {!$found} {
@@ -775,6 +784,12 @@ proc eco_strengthen {pins tag} {
       -buffer_name eco_stage_$index -net_name eco_stage_${index}_net
     eco_log [format "%s: %s (%s, %s, %.3f pF): %s beside it" $tag $name $master $why $load $cell]
     incr buffered
+  }
+  foreach item $resizes {
+    lassign $item name why load master stronger
+    [[sta::sta_to_db_pin [get_pins $name]] getInst] swapMaster [$::db findMaster $stronger]
+    incr resized
+    eco_log [format "%s: %s (%s, %s, %.3f pF): resized to %s" $tag $name $master $why $load $stronger]
   }
   eco_log "$tag: [dict size $pins] outputs, $resized drivers resized, $buffered buffers added"
 }

@@ -43,7 +43,7 @@ handoff: $(HANDOFF_DEPENDS)
 	mkdir -p $(HANDOFF)/eco
 	$(if $(HANDOFF_KIT),test -f $(COUNT_CHANGES) || { echo "handoff: no change list $(COUNT_CHANGES); run make eco-count"; exit 1; })
 	$(if $(HANDOFF_KIT),cp $(COUNT_CHANGES) $(HANDOFF)/eco/vdl2_demod_eco_changes.txt)
-	cp $(HANDOFF_ECO) flow/kept_wires.tcl flow/merge_spef.py flow/eco_gates.py scripts/kit_update.py scripts/eco_count.py $(HANDOFF)/eco/
+	cp $(HANDOFF_ECO) flow/kept_wires.tcl flow/merge_spef.py flow/fastroute.tcl flow/eco_gates.py flow/config.mk mk/eco.mk scripts/kit_update.py scripts/banned_cells.py scripts/eco_count.py $(HANDOFF)/eco/
 	ls -l $(HANDOFF)
 
 # The check reads the views that 'make handoff' left and does not rebuild

@@ -169,8 +169,10 @@ def placement(block, name):
 def write_changes(path, frozen, eco, added, removed, resized, refunctioned):
     with open(path, "w") as out:
         out.write("# vdl2_demod kit-update ECO change list, written by scripts/eco_count.py\n")
-        out.write("# frozen %d added %d removed %d resized %d replaced %d\n"
-                  % (len(frozen.getInsts()), len(added), len(removed), len(resized), len(refunctioned)))
+        out.write("# frozen database: %d instances, fill, tap and antenna cells and macros included\n"
+                  % len(frozen.getInsts()))
+        out.write("# added %d, removed %d, resized %d (same function), replaced %d (a cell of another function)\n"
+                  % (len(added), len(removed), len(resized), len(refunctioned)))
         for name in removed:
             out.write("removed  %s  %s\n" % (name, placement(frozen, name)))
         for name in added:
