@@ -201,14 +201,23 @@ proc eco_parasitics {} {
   eco_log "[llength $unrouted] nets without wires take placement estimates"
 }
 
+# In this session of two scenes, report_check_types -violators -scenes
+# slow left out place25341/X of run L's ECO at 300.2 fF against its 300 fF
+# limit, which the same report without -violators marks VIOLATED and
+# sign-off failed. So the worst pins are listed, each marked VIOLATED
+# counts, and a list that is all violations stops the step.
+set violation_rows 1000
 proc eco_violations {check corner} {
   set report $::env(REPORTS_DIR)/eco_${check}_$corner.rpt
-  report_check_types -$check -violators -scenes $corner -max_count 1000000 > $report
+  report_check_types -$check -scenes $corner -max_count $::violation_rows > $report
   set count 0
   foreach line [read_lines $report] {
     if {[string match "*(VIOLATED)*" $line]} {
       incr count
     }
+  }
+  if {$count >= $::violation_rows} {
+    error "eco: $count or more pins over their $check limit at $corner, more than the list holds"
   }
   return $count
 }
