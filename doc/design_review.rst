@@ -30,10 +30,12 @@ Serious findings
        with no read multiplexer. The frozen netlist is budgeted at 600
        banned instances.
      - ``make banned`` after every synthesis, figure in runs/
-     - open: 2,453 at synthesis (runs D, F and H), 2,328 in run J's
-       final database. The kit-update ECO on run J (JE2) replaced all of
-       them with 7,564 changes of the 9,613 allowed (9.44%, counted by
-       ``make eco-count``), so the budget that decides holds there
+     - open: 2,453 at synthesis (runs D, F and H to L), 2,328 in run
+       J's final database, 2,332 in run L's. The kit-update ECO on run J
+       (JE2) replaced all of them with 7,564 changes of the 9,613
+       allowed (9.44%, counted by ``make eco-count``), and the ECO on
+       run L (LE) with 7,114 of the 8,431 allowed (10.12%), so the
+       budget that decides holds in both releases
    * - R-02
      - A 25-stage multiplier path closed at zero slack loses 0.13 to
        0.27 ns with 15% more wire capacitance.
@@ -59,7 +61,10 @@ Serious findings
        clock tree, ``runs/pass_7.rst``) holds +0.327 ns at slow (the
        worst-path report of ``make worst-paths``; sign-off +0.327 ns at slow, hold +0.082 ns at fast), and
        with the updated rules -0.333 ns (TNS -1.054 ns, own check); its
-       ECO has not completed
+       ECO (LE, ``runs/eco_4.rst``) ends routed at +0.235 ns at slow,
+       hold +0.248 ns at slow and +0.097 ns at fast (own extraction).
+       In release 1.1 the frozen design holds the margin and the kit
+       update closes on it
    * - R-03
      - With 40 um halos on every side the north strip needs 2,146 um,
        more than a 1.6:1 core at 50% gives below 0.663 mm2 of cells.

@@ -9,16 +9,15 @@ it with the Liberty models below. Port and register behaviour is in
 "Interface of vdl2_demod", and the function in the specification.
 
 The views are written from the kit-update ECO's database by ``make
-handoff``. The latest views written are those of release 1.0, from run
-J's second ECO database, JE2 (``runs/eco_3.rst``), which holds setup at
-+0.159 ns and hold at +0.095 ns (fast) with the updated rules; ``make
+handoff``. Those of release 1.1 come from LE, the ECO on run L
+(``runs/eco_4.rst``), which holds setup at +0.235 ns at slow and hold at
++0.097 ns at fast with the updated rules (its own extraction); ``make
 check-handoff`` on them passed at the slow, typical and fast corners,
-with 1,210 arcs within 0.001 ns at each. Release 1.1's frozen database is
-run L (``runs/pass_7.rst``), with another outline, other pin positions
-and another clock tree; its ECO and views have not been written yet. The
-outline, pins and clock figures below are run L's; most other figures in
-these notes still come from run G (``runs/pass_3.rst``). Timing and drop
-must be read from the views themselves.
+with 1,210 arcs within 0.001 ns at each, and ``make check-handoff-sdc``
+read both SDC files without an error or warning. Release 1.1 has another
+outline, other pin positions and another clock tree than release 1.0.
+The outline, pins, clock, supply and timing figures below are those of
+run L and LE; the scan figures are run L's.
 
 Hand-off files
 --------------
@@ -57,8 +56,14 @@ Each model is written in an OpenROAD session of its own with one corner
 loaded, so the fast model does not take the slow corner's clock-to-output.
 The SPEF carries the extraction's capacitance scaled by 1.12 at the slow
 corner and by 0.88 at the fast corner (its ``C_UNIT``), as sign-off reads
-its corners. Resistance is as extracted. On run G the three SPEF files
-equal sign-off's own extraction line for line, apart from the date.
+its corners. Resistance is as extracted. On LE the typical SPEF equals
+sign-off's own extraction line for line, apart from the date and the
+``C_UNIT`` written as 1.0. Sign-off extracts the slow and fast corners
+with rules that hold the scale, so its files carry every capacitance
+scaled with a ``C_UNIT`` of 1; the hand-off's, scaled by their
+``C_UNIT``, agree with them within 0.0014% on each of the 855,728
+capacitances and net totals, and equal them line for line otherwise (a
+scratch comparison script, not committed).
 The project's own SDC files (``constraints/``) set the port budgets
 through the sign-off tool's helper (``at_mean_arrival``), which the chip
 does not have. ``scripts/handoff_sdc.tcl`` writes each mode's hand-off SDC
@@ -126,7 +131,8 @@ Release 1.1 changes the outline and every interface pin from release 1.0.
 Run L's core is 2,642.88 x 1,651.86 um with margins of 10.08 um at the
 sides and 11.34 um at top and bottom, a die of 2,663.04 x 1,674.54 um
 (``doc/floorplan.rst``; release 1.0: core 2,693.28 x 1,682.10 um). The
-ECO keeps outline and pins, and the ECO's LEF gives the final size. Pins
+ECO keeps outline and pins (``make eco-count`` compares them), and the
+ECO's LEF gives the final size. Pins
 are 0.3 um wide and sit on the die edge. ``flow/pins.tcl`` places the
 interface pins by plan, each edge in a fixed order with every bus in bit
 order at one pitch (``doc/floorplan.rst``, "Pins"); positions are the pin
@@ -165,25 +171,26 @@ Supplies
 --------
 
 ``VDD`` and ``VSS`` are the block's only supply pins. They are vertical
-TopMetal1 stripes, 4.0 um wide, 34 of ``VDD`` and 35 of ``VSS`` in run G,
-alternating every 37.8 um and running from y = 11.1 to 1,648.7 um. The
+TopMetal1 stripes, 4.0 um wide, 35 of ``VDD`` and 35 of ``VSS`` in LE's
+abstract, alternating every 37.8 um and running from y = 11.1 to
+1,663.4 um. The
 chip must strap every stripe from TopMetal2, which the block leaves
 free. Inside, the stripes feed Metal5 stripes and the Metal1
 rails, and the SRAMs' Metal4 pins (``flow/pdn.tcl``, "Floorplan and
 clocking").
 
 The specification allows 3% static drop on each rail for the whole
-chip, and the drops of the levels add. Sign-off measured 0.07% on
-``VDD`` (0.83 mV) and 0.06% on ``VSS`` (0.67 mV) in run G, at 47.3 mW
+chip, and the drops of the levels add. Sign-off measured 0.051% on
+``VDD`` (0.61 mV) and 0.049% on ``VSS`` (0.59 mV) on LE, at 50.34 mW
 of the typical-corner workload, with every TopMetal1 stripe held at the
 supply over its full length. We set the block's share at 0.1%, which
 leaves the chip 2.9% for its own grid down to the stripes.
 
 The drop along a stripe between the chip's straps is outside that
 figure. We estimate it from TopMetal1 at 0.021 ohm per square: a stripe
-is 8.6 ohm end to end and carries about 1.2 mA (39.4 mA over 34
-stripes), so with straps at both ends only its middle drops about
-1.3 mV (0.1%). The drop falls with the square of the strap spacing.
+is 8.7 ohm end to end (1,652 um at 4.0 um) and carries about 1.2 mA
+(42 mA over 35 stripes), so with straps at both ends only its middle
+drops about 1.3 mV (0.1%). The drop falls with the square of the strap spacing.
 This was not measured.
 
 Clocks and resets
@@ -191,22 +198,23 @@ Clocks and resets
 
 =============  ==========  ========  ==========  ===================================
 Clock          Period      Edge      Reset       Register insertion at slow / typ /
-                                                 fast (ns), run L
+                                                 fast (ns), LE
 =============  ==========  ========  ==========  ===================================
-``core_clk``   8.695 ns    north     core_rst_n  2.297 to 2.607 / 1.459 to 1.662 /
-                                                 0.979 to 1.110
-``smp_clk``    19.531 ns   west      smp_rst_n   0.894 to 1.061 / 0.567 to 0.676 /
-                                                 0.388 to 0.458
+``core_clk``   8.695 ns    north     core_rst_n  2.296 to 2.595 / 1.459 to 1.654 /
+                                                 0.979 to 1.106
+``smp_clk``    19.531 ns   west      smp_rst_n   0.893 to 1.060 / 0.566 to 0.675 /
+                                                 0.387 to 0.458
 ``apb_clk``    20.0 ns     south     apb_rst_n   0.609 to 0.729 / 0.385 to 0.465 /
                                                  0.265 to 0.317
 =============  ==========  ========  ==========  ===================================
 
-The insertion delays are the own clock check's on run L's final database
-(``scripts/check_clocks.tcl``, func mode, extracted with the kit's rules,
-without derates), from the clock pin to the earliest and latest register.
+The insertion delays are the own clock check's on LE's final database
+(``scripts/check_clocks.tcl``, func mode, extracted with the updated
+kit's rules, without derates), from the clock pin to the earliest and
+latest register; the frozen database, run L, differs by at most 0.011 ns.
 The SRAM clock pins of ``core_clk`` arrive 0.54 to 0.58 ns ahead of the
-register mean at slow, on purpose. The models' clock arcs of release 1.1
-have not been written yet. The three clocks are asynchronous to each
+register mean at slow, on purpose. The models carry each clock's
+insertion as their clock arcs. The three clocks are asynchronous to each
 other in mode func, and the block holds every synchronizer that their
 crossings need. No clock is generated or divided inside.
 
@@ -221,8 +229,11 @@ Port budgets
 Every budget counts from the mean clock arrival at the block's own
 registers of that clock (``at_mean_arrival``), not from the clock pin;
 the hand-off SDC names the register clock pin nearest that mean as the
-reference (``Hand-off files``), which on run K was 2.522 ns after the
-``core_clk`` pin at slow with the hand-off's scaled extraction.
+reference (``Hand-off files``). In LE's hand-off SDC these are
+``u_pfb_filter.product_im[22]$_DFF_P_/CLK`` for ``core_clk`` (mean
+2.654 ns after the pin at slow with the hand-off's scaled extraction), ``u_smp_if.g_entry[7].entry[5]$_DFF_P_/CLK`` for
+``smp_clk`` (1.066 ns) and ``u_apb_if.read_data[25]$_DFF_P_/CLK`` for
+``apb_clk`` (0.727 ns).
 Every input is registered before it is used and every output is driven
 by a register, so no path runs from an input to an output.
 
@@ -258,7 +269,7 @@ output, and the insertion of each clock. ``make check-handoff`` compares
 the arcs of the ports ``smp_*``, ``cap_in_*``, ``cap_out_*``, ``sym_*``
 and ``apb_*`` with the block's own timing of the same database at one
 corner (``CHECK_HANDOFF_CORNER``, slow by default) and fails on a
-difference over 1 ps. On run G all 1,210 arcs agreed within 0.01 ps at
+difference over 1 ps. On LE all 1,210 arcs agreed within 0.01 ps at
 each of the three corners. ``tests/handoff/run.sh`` shows the check
 failing on a model with one arc moved by 20 ps and on the typical model
 read as the slow one.
@@ -287,25 +298,25 @@ Note the following when the models are used:
 
 The margin is the largest difference, over a group's input arcs,
 between the block's own figure with its derates and the nominal one. It
-is the same for setup and hold (``make check-handoff`` on run G).
+is the same for setup and hold (``make check-handoff`` on LE).
 
 =================  ==========  ==========  ==========
 Inputs             Slow (ns)   Typ (ns)    Fast (ns)
 =================  ==========  ==========  ==========
-``smp_*``          0.080       0.050       0.033
-``cap_in_*``       0.249       0.151       0.097
-``sym_ready``      0.189       0.118       0.081
-``apb_*``          0.080       0.050       0.033
+``smp_*``          0.085       0.053       0.035
+``cap_in_*``       0.166       0.103       0.067
+``sym_ready``      0.162       0.100       0.066
+``apb_*``          0.075       0.047       0.031
 =================  ==========  ==========  ==========
 
 Scan
 ----
 
-Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``. In run G
-each holds 1,578 scan flops (12,624 in all), and three lockup latches
-sit where a chain changes clock. Every chain shifted a random pattern
-unchanged in the scan shift simulation of run G's final netlist (``make
-own-checks``, method in ``runs/scan_shift.rst``).
+Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``. In run L
+each holds 1,578 scan flops (12,624 in all), and four lockup latches
+(two each in chains 0 and 4) sit where a chain changes clock. Every chain shifted a random pattern
+unchanged in the scan shift simulation of run L's and of LE's final
+netlist (``scripts/own_checks.sh``, method in ``runs/scan_shift.rst``).
 
 While shifting, ``scan_en`` and ``scan_mode`` are high and all three
 clocks run at 25 MHz in phase (``vdl2_demod_shift.sdc``). ``scan_mode``
@@ -324,7 +335,6 @@ What rests on an estimate
 * The drop along the TopMetal1 stripes between the chip's straps is an
   estimate, above.
 * The chip-level use of the clock-to-output tables has not been timed.
-* Most figures of this page other than outline, pins and clock
-  insertion are of run G. The views of release 1.0 (run J's ECO database
-  JE2) come from ``make handoff``, and its drop and timing must be read
-  from the views and its own sign-off (``runs/eco_3.rst``).
+* The views of release 1.0 (run J's ECO database JE2) are described in
+  that release's copy of these notes (commit 6f4e281) and in
+  ``runs/eco_3.rst``.

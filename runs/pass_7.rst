@@ -314,4 +314,4 @@ Open after run L: the kit-update ECO on it (started with 3 threads beside
 the sign-off; its first steps count 6,935 changes of the 8,460 allowed
 after the pre-routing repair, against 12% of run L's 70,507 cells), the
 ECO's sign-off, ``--release`` on both, the hand-off, and the clean
-rebuild of the release commit.
+rebuild of the release commit. These ran afterwards and are recorded in ``eco_4.rst``.

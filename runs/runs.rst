@@ -37,7 +37,12 @@ top-down clock tree, stopped in the route repair (its WNS is the routed
 extraction before the repair); K is the flow from synthesis with the pin
 plan and that tree, and its whole sign-off without ``--record``; L is the
 frozen database of release 1.1, on the core derived from run K's area,
-and its whole sign-off with ``--record``. Runs 1 to 6
+and its whole sign-off with ``--record``. LE is the kit-update ECO on run
+L (``eco_4.rst``): its first row the ECO's own extraction with the
+updated rules (setup at slow, hold at fast), its second sign-off's
+``--record``; LE1 is its first database, whose sign-off failed on one
+capacitance pin that the ECO's own count had missed. LR is the rebuild of run L from a clean checkout, whose
+final DEF, netlist and SDC equal run L's byte for byte. Runs 1 to 6
 left the banned cells out of synthesis; from run 7 on the full library is
 used.
 
@@ -87,6 +92,10 @@ JE2         ebad7c1   J's DB, kit-update ECO (8 th)     +0.159     0.000      +0
 K1          ebad7c1   route repair, stopped (GRT-0703)  -0.987                +0.050     0 (GRT)             0 router
 K           ebad7c1   GDS, whole sign-off (6 cores)     +0.305     0.000      +0.095     0 (GRT)   69,056   0 router   1.365 mm2
 L           ebad7c1   GDS, whole sign-off (12 cores)    +0.327     0.000      +0.082     0 (GRT)   70,507   0 router   1.380 mm2
+LE1         ebad7c1   L's DB, ECO, sign-off FAIL (cap)  +0.235     0.000      +0.097                        0 router
+LE          ebad7c1   L's DB, kit-update ECO (12 th)    +0.235     0.000      +0.097                        0 router
+LE          ebad7c1   GDS, whole sign-off (8 cores)     @@LESO@@
+LR          ebad7c1   clean checkout, GDS (6 threads)   as run L                                     70,507   0 router   1.380 mm2
 ==========  ========  ================================  =========  =========  =========  ========  =======  =========  ==========
 
 Cells are the placed standard cells without the seven macros, and the cell
@@ -143,3 +152,8 @@ Records:
 * ``paths_L_setup_slow.rpt``, ``paths_L_hold_fast.rpt``: the full
   reports of run L's worst setup path at slow and worst hold path at
   fast, written by ``make worst-paths``.
+* ``eco_4.rst``: the kit-update ECO on run L (LE), its sign-offs, own
+  checks and hand-off, the ``--release`` run on run L, and the rebuild
+  of release 1.1 from a clean checkout (LR).
+* ``paths_LE_setup_slow.rpt``, ``paths_LE_hold_fast.rpt``: the same
+  reports of LE, timed with the updated kit.

@@ -14,17 +14,17 @@ vdl2_demod,synth_cells,92192
 vdl2_demod,timed_endpoints,62011
 vdl2_demod,wire_length_um,4.27199e+06
 vdl2_demod_eco,bench_frame_cycles,2172
-vdl2_demod_eco,cell_area_um2,1.53698e+06
-vdl2_demod_eco,core_area_um2,4.53037e+06
-vdl2_demod_eco,die_area_um2,4.62582e+06
-vdl2_demod_eco,eco_changed_pct,6.55611
-vdl2_demod_eco,excepted_endpoints,386
+vdl2_demod_eco,cell_area_um2,1.39839e+06
+vdl2_demod_eco,core_area_um2,4.36567e+06
+vdl2_demod_eco,die_area_um2,4.45937e+06
+vdl2_demod_eco,eco_changed_pct,6.833
+vdl2_demod_eco,excepted_endpoints,384
 vdl2_demod_eco,exceptions,16
-vdl2_demod_eco,hold_slack_ns,0.094959
+vdl2_demod_eco,hold_slack_ns,0.097055
 vdl2_demod_eco,max_delays_ns,12.995
 vdl2_demod_eco,period_ns,8.695
-vdl2_demod_eco,power_mw,43.7111
-vdl2_demod_eco,setup_slack_ns,0.159361
-vdl2_demod_eco,synth_cells,82912
-vdl2_demod_eco,timed_endpoints,61056
-vdl2_demod_eco,wire_length_um,4.69808e+06
+vdl2_demod_eco,power_mw,50.3399
+vdl2_demod_eco,setup_slack_ns,0.235419
+vdl2_demod_eco,synth_cells,72684
+vdl2_demod_eco,timed_endpoints,62011
+vdl2_demod_eco,wire_length_um,4.29382e+06

@@ -16,66 +16,76 @@ signed off (`signoff run --record` and `--release` give `SIGNOFF PASS`
 on both), but the project's own clock and port-wire checks failed on
 both (`runs/pass_6.rst`, `runs/eco_3.rst`).
 
-This checkout is **release 1.1 in progress**. The RTL stays frozen at
-commit ebad7c1; the layout and the hand-off change. The `core_clk` tree
-is designed from the top down (an H-tree trunk to 32 taps, clock-gate
-copies per region, local trees of equal depth, the SRAM clocks from the
-taps), every interface pin is placed by plan with its register at its
-own coordinate, the core is derived again from the new cell area, and the
-hand-off carries self-contained SDC and the ECO's change list. The new
-frozen database is run L (`runs/pass_7.rst`), built from the files of
-this commit (two comment lines of the tree script were corrected after
-it ran): its whole `signoff run --record` gives `SIGNOFF PASS` with 29 checks passing, DRC on every deck (3,643 s), LVS and equivalence with the clock-gate copies among them (`--release` has not been run on it yet). The project's own checks pass on it (10 passed,
-2 reported). The kit-update ECO on run L has not completed, and its
-sign-off, the hand-off views and the clean rebuild of the release have
-not been run, so the ECO column below is still release 1.0's.
+This checkout is **release 1.1**. The RTL stays frozen at commit
+ebad7c1; the layout and the hand-off change. The `core_clk` tree is
+designed from the top down (an H-tree trunk to 32 taps, clock-gate copies
+per region, local trees of equal depth, the SRAM clocks from the taps),
+every interface pin is placed by plan with its register at its own
+coordinate, the core is derived again from the new cell area, and the
+hand-off carries self-contained SDC and the ECO's change list with the
+files that replay it. The frozen database is run L (`runs/pass_7.rst`,
+built by the flow of commit 0b646a7, whose frozen stages this commit
+keeps unchanged) and the kit-update ECO database is LE
+(`runs/eco_4.rst`, the ECO of commit 517c579, kept unchanged here).
 
-| Target | Specification | Release 1.1 frozen database, run L | Release 1.0 ECO database, JE2 on run J (6f4e281) |
+| Level | `signoff run --record` | `signoff run --release` | Own checks |
 |---|---|---|---|
-| Setup at the slow corner, 115 MHz, OCV | no miss; 0.3 ns margin for the kit update | +0.327 ns at slow (sign-off; `u_demod_dp.zprev_re[0]` to `lane0_a[17]`, full report in `runs/paths_L_setup_slow.rpt`), above the 0.3 ns margin; with the updated rules -0.333 ns (TNS -1.054 ns, own check) | +0.159 ns with the updated rules, TNS 0 (sign-off) |
-| Hold | no miss at any corner | +0.082 ns at fast (sign-off; into `u_coef` A_ADDR[7], `runs/paths_L_hold_fast.rpt`); +0.222 ns at slow and +0.084 at fast with the updated rules (own check) | +0.163 ns at slow, +0.122 typ, +0.095 fast (sign-off) |
-| Cells | about 32,000 placed (ceiling 64,000) | 70,507 standard cells, 1.380 mm2 (own layout check); the size check on the synthesized logic passes | 80,111 counted frozen instances and 7,564 changes |
-| Outline | 1.6:1, die 4,450,000 to 4,810,000 um2, 50% | core 2,642.88 x 1,651.86 um (1.600:1), die 4,459,367 um2, 49.4% | core 2,693.28 x 1,682.10 um, die 4,625,818 um2 |
-| Port registers | beside their pins | longest pin to register 54.5 um (apb), 39.8 um (cap_out), 33.4 um (sym), own limit 150 um | 210.3 um (cap_out), 159.9 um (sym): own check fails |
-| Clock tree | register skew at most 0.6 ns (aim 0.3); tree pins at most 150 ps at typical; SRAM clocks early on purpose | own check: insertion 2.297 to 2.607 ns at slow, skew 0.311 ns at slow, 0.202 typ, 0.131 fast; worst tree pin 0.116 ns at typical, none over; SRAM clocks 0.54 to 0.58 ns ahead of the register mean at slow (limit 30% of it, 0.735 ns) | own check: skew 0.758 ns at slow, 20 tree pins over 150 ps at typical |
-| Electrical | Liberty's slew, capacitance, fanout | passes (sign-off, 19 of 19 items) | passes |
+| Frozen, run L | `SIGNOFF PASS`, 29 passed (12 cores) | `SIGNOFF PASS`, 30 passed (4 cores, 57 min) | 10 passed, 2 reported, 0 failed |
+| ECO, LE | `SIGNOFF PASS`, 30 passed (6 cores, 70 min) | `SIGNOFF PASS`, 31 passed (6 cores, 47 min) | 13 passed, 0 failed |
+
+| Target | Specification | Frozen database, run L | ECO database, LE |
+|---|---|---|---|
+| Setup at the slow corner, 115 MHz, OCV | no miss; 0.3 ns margin for the kit update | +0.327 ns at slow (sign-off; `u_demod_dp.zprev_re[0]` to `lane0_a[17]`, `runs/paths_L_setup_slow.rpt`), above the 0.3 ns margin; with the updated rules -0.333 ns (TNS -1.054 ns, own check) | +0.235 ns at slow with the updated rules (sign-off; `u_dopp_est.iter[0]` to `x[9]`, `runs/paths_LE_setup_slow.rpt`), TNS 0 |
+| Hold | no miss at any corner | +0.082 ns at fast (sign-off; into `u_coef` A_ADDR[7], `runs/paths_L_hold_fast.rpt`) | +0.248 ns at slow, +0.155 typ, +0.097 fast (sign-off; `runs/paths_LE_hold_fast.rpt`) |
+| Cells | about 32,000 placed (ceiling 64,000) | 70,507 standard cells, 1.380 mm2 (own layout check); the size check on the synthesized logic passes | 72,960 standard cells, 1.398 mm2 (own layout check) |
+| Outline | 1.6:1, die 4,450,000 to 4,810,000 um2, 50% | core 2,642.88 x 1,651.86 um (1.600:1), die 4,459,367 um2, 49.4% | the same outline, 49.8% |
+| Port registers | beside their pins | longest pin to register 54.5 um (apb), 39.8 um (cap_out), 33.4 um (sym), own limit 150 um | 54.5 um (apb), 39.8 um (cap_out), 33.4 um (sym); own limit 150 um |
+| Clock tree | register skew at most 0.6 ns (aim 0.3); insertion at slow at most 3.0 ns (aim 2.5); tree pins at most 150 ps at typical | own check: insertion 2.297 to 2.607 ns at slow, skew 0.311 ns at slow, 0.202 typ, 0.131 fast; worst tree pin 0.116 ns at typical | own check: insertion 2.296 to 2.595 ns, skew 0.299 ns at slow, 0.195 typ, 0.127 fast; worst tree pin 0.116 ns; SRAM clocks 0.54 to 0.58 ns ahead of the register mean (limit 0.735) |
+| Electrical | Liberty's slew, capacitance, fanout | passes (sign-off) | passes (sign-off) |
 | Banned cells | none after the ECO | 2,332 in the final database (the ECO's to replace) | 0 |
-| ECO changes | at most 12% of cell instances | the ECO on run L has not completed | 7,564 of 80,111 (9.44%) |
+| ECO changes | at most 12% of cell instances | | 7,114 of 70,264 (10.12%, `make eco-count`); 6.83% by sign-off's count |
 | Crossings | every crossing has its scheme | passes | passes |
 | Routing | no overflow, no DRC | 0 router violations, antennas pass | 0 router violations, antennas pass |
-| DRC, LVS | clean | DRC clean on every deck (3,643 s), LVS passes (sign-off) | DRC clean on every deck with the extra rules, LVS passes |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% of 30 and 70% of 20 | 17 of 17 (79 s of simulation); lines 99.9%, branches 99.7%; mutants pass, survivors 3, 90 and 100 as before | 17 of 17; coverage and mutants pass on the same RTL |
-| Equivalence | final netlist equal to the synthesized one | passes, with the 546 clock-gate copies (sign-off) | passes |
+| DRC, LVS | clean | DRC clean on every deck (3,643 s), LVS passes | DRC clean on every deck, the kit's extra rules too (862 rules, 4,108 s), LVS passes (249,288 instances) |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% of 30 and 70% of 20 | 17 of 17 (75 s of simulation in the `--release` run); lines 99.9%, branches 99.7%; mutants pass, survivors 3, 90 and 100 | the same RTL; passes |
+| Equivalence | final netlist equal to the synthesized one | passes, with the 546 clock-gate copies | passes |
 | Scan | eight chains within 5%, shift through every chain | 8 x 1,578 flops, every chain shifts (own check) | every chain shifts (own check) |
-| Power, IR | static IR drop at most 3% per rail; power measured on the workload | 49.20 mW at typical on the workload, of which the tree's cells 20.05 mW; IR drop 0.05% (0.58 mV) | 43.71 mW at typical on the workload, IR drop 0.05% |
+| Power, IR | static IR drop at most 3% per rail; power measured on the workload | 49.20 mW at typical on the workload, of which the clock network 20.05 mW; IR drop 0.048% (VDD, 0.58 mV) | 50.34 mW at typical on the workload, of which the clock network 20.61 mW (sign-off's clock group; run L 20.05 mW); IR drop 0.051% (VDD, 0.61 mV), 0.049% (VSS) |
+| Hand-off | views that a chip team can use | | `make handoff`; `make check-handoff` at slow, typ and fast (1,210 arcs each, 0 misses); `make check-handoff-sdc` passes |
 
-Closed in this round, on the frozen database: the clock tree and the port
-wires (own checks), and the utilization after the tree's area fell.
-Run L's `core_clk` tree has 6,145 buffers (1,914 pads) against 9,354,
-and 593 hold buffers against 890. Setup with the updated rules is
--0.333 ns against -0.312 ns on run J, with TNS -1.05 ns against -4.80 ns.
+Against release 1.0 the `core_clk` tree went from 9,354 to 6,145
+buffers (1,914 pads against 4,997), its insertion at slow from 4.39 to
+5.13 ns to 2.30 to 2.61 ns, its skew from 0.747 ns to 0.311 ns, the
+worst tree pin at typical from 0.310 ns to 0.116 ns; hold buffers from
+890 to 593 at routing; setup at slow on the frozen database from
++0.258 ns to +0.327 ns; the longest port wire from 210.3 um to 54.5 um.
 
-Open, with the cause in `runs/pass_7.rst` and `signoff/pending`:
+Open, with the cause in `runs/pass_7.rst`, `runs/eco_4.rst` and
+`signoff/pending`:
 
-* The kit-update ECO on run L, its whole sign-off with `--record` and
-  `--release`, the hand-off views with `make check-handoff` and `make
-  check-handoff-sdc`, the worst-path reports of both databases, the own
-  checks on the ECO database and the clean rebuild of the release commit.
-  The step-2 lookup of the ECO (now through the timer), the change list of
-  `make eco-count` and the hand-off SDC of `make handoff` have not run on
-  an ECO database; the hand-off SDC and its check ran on run K's frozen
-  database (`runs/pass_7.rst`).
+* The rebuild of release 1.1 from a clean checkout (LR,
+  `runs/eco_4.rst`) reproduced run L's and LE's final DEF, netlist and
+  SDC byte for byte; its own sign-offs had not finished when this was
+  written.
+* The synthesized netlist holds 2,453 banned instances against the
+  plan's budget of 600 (`signoff/pending`); the ECO replaces all of them
+  within its 12%.
 * Power at typical on the workload rose from 42.58 mW (run J) to
   49.20 mW (run L); the tree's own cells take 20.05 mW of it. The
   local levels use `sg13g2_buf_8` above the leaves and the 546 gate
   copies each clock a latch; neither was sized for power.
 * The leaf trim pads 1,903 leaves on global routes, where the structure
-  leaves a spread of 0.62 ns; routed, the spread is 0.31 ns at slow.
+  leaves a spread of 0.62 ns; routed, the spread is 0.31 ns at slow in
+  run L and 0.30 ns in LE, at the aim of 0.3 ns. The insertion at slow
+  reaches 2.61 ns against the aim of 2.5 ns (limit 3.0).
 * `TREE_GROWTH` in `flow/config.mk` is still run F and G's 1.19; run K's
   growth was 1.09. Changing it re-runs synthesis, so it waits for the
   next change of synthesis inputs.
-* The bench takes 79 s of simulation in run L's sign-off (166 s in
-  release 1.0's records) against the aim of 40 s.
+* The bench takes 75 to 79 s of simulation in release 1.1's sign-offs
+  against the aim of 40 s.
+* Sign-off's mutants 3, 90 and 100 survive, as its own proof of each
+  ends at its time limit; `make proofs` proved them equivalent on the same
+  RTL (`runs/pass_5.rst`) and was not run again in release 1.1.
 * The sync sequence and Gray map agree with the tables of the dumpvdl2
   demodulator source (specification, Sync sequence and Gray map). The
   standard's own text has not been read.
