@@ -94,7 +94,7 @@ K           ebad7c1   GDS, whole sign-off (6 cores)     +0.305     0.000      +0
 L           ebad7c1   GDS, whole sign-off (12 cores)    +0.327     0.000      +0.082     0 (GRT)   70,507   0 router   1.380 mm2
 LE1         ebad7c1   L's DB, ECO, sign-off FAIL (cap)  +0.235     0.000      +0.097                        0 router
 LE          ebad7c1   L's DB, kit-update ECO (12 th)    +0.235     0.000      +0.097                        0 router
-LE          ebad7c1   GDS, whole sign-off (8 cores)     @@LESO@@
+LE          ebad7c1   GDS, whole sign-off (6 cores)     +0.235     0.000      +0.097               72,960   0 router   1.398 mm2
 LR          ebad7c1   clean checkout, GDS (6 threads)   as run L                                     70,507   0 router   1.380 mm2
 ==========  ========  ================================  =========  =========  =========  ========  =======  =========  ==========
 
