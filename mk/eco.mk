@@ -124,3 +124,10 @@ eco-count:
 	$(OPENROAD) -python -no_init -no_splash -threads $(NUM_CORES) scripts/eco_count.py \
 	  --frozen $(COUNT_FROZEN) --eco $(COUNT_ECO) --kit $(COUNT_KIT) --changes $(COUNT_CHANGES) > $(COUNT_LOG) 2>&1; \
 	  count_status=$$?; cat $(COUNT_LOG); exit $$count_status
+
+# The ECO's violation count against its step-1 inputs, for
+# tests/eco_violations/run.sh.
+.PHONY: eco-violations-run
+eco-violations-run:
+	ECO_TCL=$(CURDIR)/flow/eco.tcl ECO_KIT=$(abspath $(ECO_KIT)) $(ECO_ORFS) run \
+	  RUN_SCRIPT=$(CURDIR)/tests/eco_violations/check.tcl RUN_LOG_NAME_STEM=eco_violations_test

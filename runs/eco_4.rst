@@ -59,7 +59,13 @@ steps nor the pins-over-limits step saw it. ``eco_violations`` now lists
 the 1,000 worst pins of each check and corner without ``-violators``,
 counts those marked ``VIOLATED``, and stops if all 1,000 are. That
 procedure is above the first step's heading, so the whole ECO ran again
-from run L's database (LE). The frozen flow's route repair still uses
+from run L's database (LE). ``tests/eco_violations/run.sh`` runs the
+procedure as it stands in ``flow/eco.tcl`` on step 1's inputs (run L's
+database with the updated kit, both corners loaded): it counts 8 slew
+and 2 capacitance pins at slow, as step 1's log gives, and stops on a
+list of one row. There the form with ``-violators`` counts the same 8
+and 2, so its miss is not general; what made it leave out
+``place25341/X`` was not found. The frozen flow's route repair still uses
 ``-violators`` in its session of two corners; run L's sign-off passed
 every electrical item, and the route repair was not changed, since that
 would rebuild the frozen database.

@@ -119,6 +119,24 @@ Icarus Verilog and Python 3 are required as well.
 | `make xcheck` | four-state reset simulation in Icarus |
 | `make model` | the reference model's own checks |
 
+Building release 1.1 from a clean checkout (run LR, `runs/eco_4.rst`)
+took these wall times on this machine's 15 cores, with other runs beside
+them:
+
+| Command | Threads | Wall time |
+|---|---|---|
+| `make finish` | 6 | 89 min (synthesis 3, floorplan 1, placement 18, tree 2, global route 9, detailed route 33, route repair 19, finish 5) |
+| `make eco` | 3 | 87 min (steps 2, 8, 41, 29 and 7 min); 40 min at 12 threads (LE) |
+| `make handoff`, `make check-handoff` at three corners, `make check-handoff-sdc` | 2 | about 20 min |
+| `signoff run signoff/vdl2_demod.toml --release` | 4 to 6 | 57 min |
+| `signoff run signoff/vdl2_demod_eco.toml --record` | 6 | 70 min (DRC with the kit's extra rules 68 min) |
+| `signoff run signoff/vdl2_demod_eco.toml --release` | 6 | 47 min |
+| `scripts/own_checks.sh`, each database | 2 | 11 to 20 min |
+
+`make signoff` runs the hand-off, both whole sign-offs and the own
+checks one after the other. The frozen sign-off needs only the frozen
+database, so it can run beside `make eco`.
+
 The own scripts (`scripts/own_checks.sh`) judge the frozen database on
 scan shift through every chain, the four-state reset simulation, the
 layout (outline, utilization, pin sides, macro orientation, layers and
@@ -140,7 +158,7 @@ failing, because the ECO is what they judge. On the ECO database
 | `flow/` | flow settings, hook scripts over ORFS, the clock tree, the route repair and the kit-update ECO |
 | `scripts/` | own checks of the placed and final design, kit update, ECO counting, hand-off, banned-cell count |
 | `tests/scan/` | scan shift simulation of a gate-level netlist |
-| `tests/kit_update/`, `tests/eco_count/`, `tests/handoff/` | bad-input tests of the kit update, the counting script, the hand-off check and the hand-off SDC check |
+| `tests/kit_update/`, `tests/eco_count/`, `tests/handoff/`, `tests/eco_violations/` | bad-input tests of the kit update, the counting script, the hand-off check, the hand-off SDC check and the ECO's violation count |
 | `tests/proofs/` | equivalence proofs of surviving mutants |
 | `mk/` | make rules of the ECO, the hand-off views and the proofs |
 | `signoff/` | sign-off configuration and the specification's limits |
