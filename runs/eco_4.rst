@@ -277,3 +277,62 @@ the ECO ran (57 min 9 s)::
 Its figures equal run L's ``--record`` row to the digits that the row
 keeps (setup +0.326835 ns at slow, hold +0.082394 ns at fast,
 49.2037 mW).
+
+Rebuild from a clean checkout (LR)
+----------------------------------
+
+A clone of this repository, with nothing beside it (sign-off reports
+that there is no lock to compare), was built with the committed make
+targets while the runs above went on. ``make finish NUM_CORES=6`` ran
+from commit 43dcd7f; the clone then moved to the commits of the two ECO
+fixes, whose changes touch no input of the frozen stages, so make kept
+them, and ``make eco NUM_CORES=3`` ran from commit 97f094c. Stage wall
+times, from the stage stamps:
+
+=====================================  ============  =================
+Stage                                  Threads       Wall time
+=====================================  ============  =================
+synthesis                              6             2 min 33 s
+floorplan                              6             58 s
+placement                              6             18 min 7 s
+clock tree                             6             2 min 17 s
+global route                           6             8 min 40 s
+detailed route                         6             33 min 27 s
+route repair                           6             18 min 43 s
+finish                                 6             4 min 36 s
+``make finish`` in all                 6             89 min 21 s
+ECO step 1 (the updated kit kept)      3             2 min 15 s
+ECO step 2                             3             7 min 43 s
+ECO step 3 (routing)                   3             41 min 25 s
+ECO step 4 (route repair, routing)     3             28 min 36 s
+ECO step 5                             3             6 min 31 s
+``make eco`` in all                    3             86 min 30 s
+=====================================  ============  =================
+
+The updated kit's stage ran at 19:22 in a first ``make eco`` of the
+clone that was stopped when LE1's sign-off failed; its inputs did not change, so
+make kept it. The rebuilt final DEF, netlist and SDC of both levels
+equal run L's and LE's byte for byte (``md5sum``); the ``.odb`` and GDS
+files differ in their bytes, which was not looked into further. Every ``eco:``
+line of the logs of ECO steps 1, 2, 4 and 5 is the same, times aside,
+ending at +0.235 ns of setup at slow and 7,156 changes.
+
+Each level of the clone was then signed off with ``--release``, side by
+side: the frozen database from commit 97f094c, the ECO database from
+commit 3b2407f, which holds LE's record (at six and seven cores)::
+
+    signoff run signoff/vdl2_demod.toml --release -j 6       (38 min 27 s)
+    PASS  drc          3 of 3 items passed, 1323 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS vdl2_demod: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+    signoff run signoff/vdl2_demod_eco.toml --release -j 7   (36 min 12 s)
+    PASS  drc          3 of 3 items passed, 1548 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS vdl2_demod_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The lock was not applicable, as nothing stood beside the clone, so each
+run has one check fewer than the same run in this checkout. The own
+checks were not run on the clone, whose final DEF files equal those
+that they passed on.
+

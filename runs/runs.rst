@@ -41,8 +41,10 @@ and its whole sign-off with ``--record``. LE is the kit-update ECO on run
 L (``eco_4.rst``): its first row the ECO's own extraction with the
 updated rules (setup at slow, hold at fast), its second sign-off's
 ``--record``; LE1 is its first database, whose sign-off failed on one
-capacitance pin that the ECO's own count had missed. LR is the rebuild of run L from a clean checkout, whose
-final DEF, netlist and SDC equal run L's byte for byte. Runs 1 to 6
+capacitance pin that the ECO's own count had missed. LR is the rebuild
+of run L and LE from a clean checkout, whose final DEF, netlist and SDC
+equal theirs byte for byte; both of its levels pass ``signoff run
+--release``. Runs 1 to 6
 left the banned cells out of synthesis; from run 7 on the full library is
 used.
 
@@ -96,6 +98,7 @@ LE1         ebad7c1   L's DB, ECO, sign-off FAIL (cap)  +0.235     0.000      +0
 LE          ebad7c1   L's DB, kit-update ECO (12 th)    +0.235     0.000      +0.097                        0 router
 LE          ebad7c1   GDS, whole sign-off (6 cores)     +0.235     0.000      +0.097               72,960   0 router   1.398 mm2
 LR          ebad7c1   clean checkout, GDS (6 threads)   as run L                                     70,507   0 router   1.380 mm2
+LR          ebad7c1   LR's ECO (3 th), --release        as LE                                        72,960   0 router   1.398 mm2
 ==========  ========  ================================  =========  =========  =========  ========  =======  =========  ==========
 
 Cells are the placed standard cells without the seven macros, and the cell

@@ -26,7 +26,12 @@ hand-off carries self-contained SDC and the ECO's change list with the
 files that replay it. The frozen database is run L (`runs/pass_7.rst`,
 built by the flow of commit 0b646a7, whose frozen stages this commit
 keeps unchanged) and the kit-update ECO database is LE
-(`runs/eco_4.rst`, the ECO of commit 517c579, kept unchanged here).
+(`runs/eco_4.rst`, the ECO of commit 97f094c, kept unchanged here). A
+clone of this repository with nothing beside it rebuilt both with the
+committed make targets (LR, `runs/eco_4.rst`): its final DEF, netlist
+and SDC equal run L's and LE's byte for byte, and `signoff run
+--release` gives `SIGNOFF PASS` on both of its levels (29 and 30 passed;
+the lock is not applicable there).
 
 | Level | `signoff run --record` | `signoff run --release` | Own checks |
 |---|---|---|---|
@@ -63,26 +68,29 @@ worst tree pin at typical from 0.310 ns to 0.116 ns; hold buffers from
 Open, with the cause in `runs/pass_7.rst`, `runs/eco_4.rst` and
 `signoff/pending`:
 
-* The rebuild of release 1.1 from a clean checkout (LR,
-  `runs/eco_4.rst`) reproduced run L's and LE's final DEF, netlist and
-  SDC byte for byte; its own sign-offs had not finished when this was
-  written.
 * The synthesized netlist holds 2,453 banned instances against the
   plan's budget of 600 (`signoff/pending`); the ECO replaces all of them
   within its 12%.
 * Power at typical on the workload rose from 42.58 mW (run J) to
-  49.20 mW (run L); the tree's own cells take 20.05 mW of it. The
+  49.20 mW (run L) and 50.34 mW (LE); the clock network takes 20.05 and
+  20.61 mW of it. The
   local levels use `sg13g2_buf_8` above the leaves and the 546 gate
   copies each clock a latch; neither was sized for power.
 * The leaf trim pads 1,903 leaves on global routes, where the structure
   leaves a spread of 0.62 ns; routed, the spread is 0.31 ns at slow in
   run L and 0.30 ns in LE, at the aim of 0.3 ns. The insertion at slow
   reaches 2.61 ns against the aim of 2.5 ns (limit 3.0).
+* Why `report_check_types -violators` left out LE1's capacitance pin in
+  the ECO's session of two scenes was not found; on the ECO's step-1
+  inputs both forms count the same pins (`tests/eco_violations/`). The
+  frozen flow's route repair still counts with `-violators`; run L
+  passes sign-off's electrical check, and changing the route repair
+  would rebuild the frozen database.
 * `TREE_GROWTH` in `flow/config.mk` is still run F and G's 1.19; run K's
   growth was 1.09. Changing it re-runs synthesis, so it waits for the
   next change of synthesis inputs.
-* The bench takes 75 to 79 s of simulation in release 1.1's sign-offs
-  against the aim of 40 s.
+* The bench takes 65 to 83 s of simulation in this release's six
+  whole sign-offs against the aim of 40 s.
 * Sign-off's mutants 3, 90 and 100 survive, as its own proof of each
   ends at its time limit; `make proofs` proved them equivalent on the same
   RTL (`runs/pass_5.rst`) and was not run again in release 1.1.
