@@ -26,8 +26,9 @@ after the ``swapMaster`` of the fourth; the same call went in once
 on step 3's database, with buffers inserted after ``swapMaster`` on
 placement estimates, extracted parasitics and an incremental global
 route, did not stop, so the state that raises it was not narrowed down
-further. In JE2 the same procedure put its buffers in before its resizes
-(its list came in another order), which is why it never stopped there.
+further. JE2 ran the same procedure, with buffers and resizes in the
+long-net step too, and did not stop; in what order they came there was
+not read.
 ``eco_strengthen`` now reads every load first, inserts the buffers, and
 resizes the drivers last. Only step 4's part of ``flow/eco.tcl`` changed,
 so make kept steps 1 to 3.
