@@ -43,7 +43,7 @@ the lock is not applicable there).
 | Setup at the slow corner, 115 MHz, OCV | no miss; 0.3 ns margin for the kit update | +0.327 ns at slow (sign-off; `u_demod_dp.zprev_re[0]` to `lane0_a[17]`, `runs/paths_L_setup_slow.rpt`), above the 0.3 ns margin; with the updated rules -0.333 ns (TNS -1.054 ns, own check) | +0.235 ns at slow with the updated rules (sign-off; `u_dopp_est.iter[0]` to `x[9]`, `runs/paths_LE_setup_slow.rpt`), TNS 0 |
 | Hold | no miss at any corner | +0.082 ns at fast (sign-off; into `u_coef` A_ADDR[7], `runs/paths_L_hold_fast.rpt`) | +0.248 ns at slow, +0.155 typ, +0.097 fast (sign-off; `runs/paths_LE_hold_fast.rpt`) |
 | Cells | about 32,000 placed (ceiling 64,000) | 70,507 standard cells, 1.380 mm2 (own layout check); the size check on the synthesized logic passes | 72,960 standard cells, 1.398 mm2 (own layout check) |
-| Outline | 1.6:1, die 4,450,000 to 4,810,000 um2, 50% | core 2,642.88 x 1,651.86 um (1.600:1), die 4,459,367 um2, 49.4% | the same outline, 49.8% |
+| Outline | 1.6:1, die 4,040,000 to 4,810,000 um2, 50% | core 2,642.88 x 1,651.86 um (1.600:1), die 4,459,367 um2, 49.4% | the same outline, 49.8% |
 | Port registers | beside their pins | longest pin to register 54.5 um (apb), 39.8 um (cap_out), 33.4 um (sym), own limit 150 um | 54.5 um (apb), 39.8 um (cap_out), 33.4 um (sym); own limit 150 um |
 | Clock tree | register skew at most 0.6 ns (aim 0.3); insertion at slow at most 3.0 ns (aim 2.5); tree pins at most 150 ps at typical | own check: insertion 2.297 to 2.607 ns at slow, skew 0.311 ns at slow, 0.202 typ, 0.131 fast; worst tree pin 0.116 ns at typical | own check: insertion 2.296 to 2.595 ns, skew 0.299 ns at slow, 0.195 typ, 0.127 fast; worst tree pin 0.116 ns; SRAM clocks 0.54 to 0.58 ns ahead of the register mean (limit 0.735) |
 | Electrical | Liberty's slew, capacitance, fanout | passes (sign-off) | passes (sign-off) |
