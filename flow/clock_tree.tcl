@@ -17,20 +17,30 @@ proc tree_log {message} {
 # came out up to 0.17 ns shorter routed than on global routes.
 set fanout 8
 set gate_fanout 1
-set gate_group 56
 set leaf_buffer [[ord::get_db] findMaster sg13g2_buf_4]
 set tree_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 set gate_master sg13g2_slgcp_1
 
-# Loads per driver, from the kit's clock wire (0.145 fF/um) and buffer
-# inputs. A star from the group's centre is counted, which is more than the
-# router's tree. Edges longer than the limit get repeaters.
+# Loads per driver, from the kit's clock wire (0.145 fF/um) and the input
+# pins below. A star from the group's centre is counted, which is more than
+# the router's tree. Edges longer than the limit get repeaters.
 set wire_cap 0.145
-set pin_cap 4.0
+set pin_caps [dict create sg13g2_buf_2 2.6 sg13g2_buf_4 3.7 sg13g2_buf_8 8.6 sg13g2_slgcp_1 5.0]
+set pin_cap 3.0
 set leaf_load 80.0
 set buffer_load 150.0
 set gate_load 20.0
 set max_edge [expr {round(300 * $dbu)}]
+
+# Local buffers of core_clk are sized for their load, since every one of
+# them toggles every cycle, and sg13g2_buf_8 takes about twice the internal
+# energy of buf_4 and four times that of buf_2 (run L's 855 always-on buf_8
+# took 11.0 mW of its 49.2). On run L's placement, limits of 50 and 100 fF
+# left stages of 0.3 ns at slow and the latest register 0.19 ns later on
+# global routes than run L's; 30 and 60 fF kept it at run L's. Below the
+# gates, where the clock seldom runs, and in the small trees of smp_clk and
+# apb_clk, buf_4 and buf_8 keep those stages short.
+set buffer_sizes [list [list 30.0 sg13g2_buf_2] [list 60.0 sg13g2_buf_4] [list 1e9 sg13g2_buf_8]]
 
 # TRUNK
 # core_clk is built from the top down. An H-tree over the whole core splits
@@ -76,10 +86,26 @@ proc node_of {iterm level} {
 proc group_load {nodes} {
   lassign [centroid $nodes] x y
   set length 0
+  set pins 0.0
   foreach node $nodes {
     incr length [expr {abs([lindex $node 1] - $x) + abs([lindex $node 2] - $y)}]
+    set name [[[[lindex $node 0] getInst] getMaster] getName]
+    if {[dict exists $::pin_caps $name]} {
+      set pins [expr {$pins + [dict get $::pin_caps $name]}]
+    } else {
+      set pins [expr {$pins + $::pin_cap}]
+    }
   }
-  return [expr {$length / double($::dbu) * $::wire_cap + [llength $nodes] * $::pin_cap}]
+  return [expr {$length / double($::dbu) * $::wire_cap + $pins}]
+}
+
+proc buffer_for {load} {
+  foreach size $::buffer_sizes {
+    lassign $size limit name
+    if {$load <= $limit} {
+      return [[ord::get_db] findMaster $name]
+    }
+  }
 }
 
 proc split_groups {nodes size limit} {
@@ -134,9 +160,11 @@ proc drive {driver_net nodes} {
   }
 }
 
-# A parent buffer for each group of nodes. An edge over the length limit
-# gets repeaters, and in a pair from the centre both edges get the same.
-proc build_level {nodes size limit master clock} {
+# A parent buffer for each group of nodes, sized for the group's load or,
+# where 'fast' is set, sg13g2_buf_4 at the leaves and buf_8 above. An edge
+# over the length limit gets repeaters, and in a pair from the centre both
+# edges get the same.
+proc build_level {nodes size limit clock {fast 0}} {
   set parents {}
   set groups [split_groups $nodes $size $limit]
   set longest 0
@@ -144,6 +172,11 @@ proc build_level {nodes size limit master clock} {
   set level [expr {[lindex $nodes 0 3] + 1}]
   foreach group $groups {
     lassign [centroid $group] x y
+    if {$fast} {
+      set master [expr {$level == 1 ? $::leaf_buffer : $::tree_buffer}]
+    } else {
+      set master [buffer_for [group_load $group]]
+    }
     set parent [new_buffer $master $x $y $clock]
     set net [[$parent findITerm X] getNet]
     set group_repeaters 0
@@ -171,7 +204,7 @@ proc build_level {nodes size limit master clock} {
 
 # Builds upwards from the nodes until at most 'top' remain within the
 # driver's load. Waiting nodes (clock gates) join at their own level.
-proc build_up {nodes top top_limit clock {extra {}}} {
+proc build_up {nodes top top_limit clock {extra {}} {fast 1}} {
   set levels {}
   while {1} {
     set level [lindex $nodes 0 3]
@@ -187,11 +220,8 @@ proc build_up {nodes top top_limit clock {extra {}}} {
     set extra $waiting
     set nodes [concat $nodes $joining]
     if {[llength $nodes] <= $top && [group_load $nodes] <= $top_limit && ![llength $extra]} break
-    if {$level == 0} {
-      lassign [build_level $nodes $::fanout $::leaf_load $::leaf_buffer $clock] nodes repeaters longest groups
-    } else {
-      lassign [build_level $nodes $::fanout $::buffer_load $::tree_buffer $clock] nodes repeaters longest groups
-    }
+    set limit [expr {$level == 0 ? $::leaf_load : $::buffer_load}]
+    lassign [build_level $nodes $::fanout $limit $clock $fast] nodes repeaters longest groups
     lappend levels [format "level %d: %d buffers, longest edge %.0f um, %d repeaters" $level $groups $longest $repeaters]
   }
   return [list $nodes $levels]
@@ -362,19 +392,11 @@ proc rect_centre {rect} {
 }
 
 # LOCAL TREES
-# Dry run of a region's levels: how many levels of groups of at most 8 the
-# region needs before its top nodes fit on its tap, with the gates joining
-# at their own level.
-proc fake_parents {nodes size limit level} {
-  set parents {}
-  foreach group [split_groups $nodes $size $limit] {
-    lassign [centroid $group] x y
-    lappend parents [list {} $x $y $level]
-  }
-  return $parents
-}
-
-proc region_depth {nodes gates} {
+# Builds a region's tree to the depth that its sinks need, with groups of
+# up to 8 on every level; gates join at the level of the stages below
+# them. Regions of different depth are balanced afterwards by the trim.
+proc build_region {nodes gates clock} {
+  set built 0
   set level 0
   while {1} {
     set waiting {}
@@ -386,54 +408,16 @@ proc region_depth {nodes gates} {
       }
     }
     set gates $waiting
-    if {[llength $nodes] <= $::fanout && ![llength $gates]} {
-      return $level
-    }
+    if {[llength $nodes] <= $::fanout && ![llength $gates]} break
     if {[llength $nodes]} {
       set limit [expr {$level == 0 ? $::leaf_load : $::buffer_load}]
-      set nodes [fake_parents $nodes $::fanout $limit [expr {$level + 1}]]
+      lassign [build_level $nodes $::fanout $limit $clock] nodes repeaters longest groups
+      incr built $groups
+      incr ::local_repeaters $repeaters
     }
     incr level
   }
-}
-
-# Builds a region's tree with exactly 'depth' levels. The leaf level groups
-# by 8; the levels above take the group size that reaches at most 8 top
-# nodes in the levels left, so that every region has the same number of
-# stages from its tap to its registers.
-proc build_region {nodes gates depth clock} {
-  set built 0
-  for {set level 0} {$level < $depth} {incr level} {
-    set waiting {}
-    foreach gate $gates {
-      if {[lindex $gate 3] <= $level} {
-        lappend nodes $gate
-      } else {
-        lappend waiting $gate
-      }
-    }
-    set gates $waiting
-    if {![llength $nodes]} continue
-    set left [expr {$depth - $level}]
-    if {$level == 0} {
-      set size $::fanout
-    } else {
-      set size [expr {int(ceil(pow(double([llength $nodes]) / $::fanout, 1.0 / $left)))}]
-      set size [expr {max(2, min($::fanout, $size))}]
-    }
-    set master [expr {$level == 0 ? $::leaf_buffer : $::tree_buffer}]
-    set limit [expr {$level == 0 ? $::leaf_load : $::buffer_load}]
-    lassign [build_level $nodes $size $limit $master $clock] nodes repeaters longest groups
-    incr built $groups
-    incr ::local_repeaters $repeaters
-  }
-  foreach gate $gates {
-    lappend nodes $gate
-  }
-  if {[llength $nodes] > $::fanout} {
-    error "clock_tree: a region ends with [llength $nodes] top nodes after $depth levels"
-  }
-  return [list $nodes $built]
+  return [list $nodes $built $level]
 }
 
 # CORE CLOCK
@@ -466,14 +450,12 @@ foreach node $direct {
 }
 
 # GATE CLONES
-# A gate whose registers lie in more than one region, or more than 56 in
-# one, gets a copy for each further group, with the same enable and
-# test-enable nets: the registers of a region are split by bisection into
-# groups of at most 56, which a gate reaches through one buffer and one
-# leaf level. In a first trial with one gate per region, gates of up to 900
-# registers needed four levels below them and set every region to five. Each gate or copy is then moved to the centre of its
-# registers, gets its own tree (one buffer beside the gate) and joins its
-# region's tree at the level of the stages below it.
+# A gate whose registers lie in more than one region gets a copy for each
+# further region, with the same enable and test-enable nets. Each gate or
+# copy is moved to the centre of its registers, gets its own tree (one
+# buffer beside the gate) and joins its region's tree at the level of the
+# stages below it. Run L split a region's registers into groups of 56 as
+# well, which gave 546 gates, each a load that toggles every cycle.
 set clones 0
 set gate_sinks 0
 set gate_list {}
@@ -490,9 +472,7 @@ foreach gate $gates {
   }
   set groups {}
   dict for {region nodes} $by_region {
-    foreach group [split_groups $nodes $gate_group 1e9] {
-      lappend groups [list $region $group]
-    }
+    lappend groups [list $region $nodes]
   }
   set groups [lsort -decreasing -command {apply {{a b} {expr {[llength [lindex $a 1]] - [llength [lindex $b 1]]}}}} $groups]
   set first 1
@@ -533,20 +513,6 @@ foreach entry $gate_list {
   dict lappend region_gates $region [node_of [$gate findITerm CLK] [expr {[lindex $top 0 3] + 1}]]
 }
 tree_log [format "%s: %d gates, %d copies added, %d gated register pins" $clock [llength $gates] $clones $gate_sinks]
-
-# REGION DEPTH
-set depth 0
-for {set region 0} {$region < [llength $leaves]} {incr region} {
-  set nodes [expr {[dict exists $region_nodes $region] ? [dict get $region_nodes $region] : {}}]
-  set region_gate_nodes [expr {[dict exists $region_gates $region] ? [dict get $region_gates $region] : {}}]
-  if {![llength $nodes] && ![llength $region_gate_nodes]} continue
-  set natural [region_depth $nodes $region_gate_nodes]
-  set gate_levels [lsort -integer [lmap node $region_gate_nodes {lindex $node 3}]]
-  tree_log [format "%s: region %d: %d registers, %d gates at levels %s, %d levels" $clock $region \
-    [llength $nodes] [llength $region_gate_nodes] [lsort -unique -integer $gate_levels] $natural]
-  set depth [expr {max($depth, $natural)}]
-}
-tree_log "$clock: every region gets $depth levels below its tap"
 
 # TRUNK NODES
 # Only nodes with sinks below them are built.
@@ -620,13 +586,17 @@ for {set region 0} {$region < [llength $leaves]} {incr region} {
   if {![dict exists $used "$trunk_levels,$region"]} continue
   set nodes [expr {[dict exists $region_nodes $region] ? [dict get $region_nodes $region] : {}}]
   set region_gate_nodes [expr {[dict exists $region_gates $region] ? [dict get $region_gates $region] : {}}]
-  lassign [build_region $nodes $region_gate_nodes $depth $clock] top built
+  lassign [build_region $nodes $region_gate_nodes $clock] top built depth
   incr local_buffers $built
+  set gate_levels [lsort -unique -integer [lmap node $region_gate_nodes {lindex $node 3}]]
+  tree_log [format "%s: region %d: %d registers, %d gates at levels %s, %d levels, %d buffers" $clock $region \
+    [llength $nodes] [llength $region_gate_nodes] $gate_levels $depth $built]
   drive [[[dict get $trunk_buffers "$trunk_levels,$region"] findITerm X] getNet] $top
 }
 tree_log "$clock: $local_buffers local buffers, $::local_repeaters repeaters among them"
 
 # SRAM CLOCK PINS
+set ::macro_taps [dict create]
 foreach iterm $macro_pins {
   lassign [node_of $iterm 0] pin_iterm mx my
   set buffer [legal_buffer $tree_buffer $mx $my $clock]
@@ -644,6 +614,7 @@ foreach iterm $macro_pins {
       set best_distance $distance
     }
   }
+  dict set ::macro_taps [$best getName] 1
   lassign [$best getLocation] nx ny
   set feed [repeat_towards [[$best findITerm X] getNet] $nx $ny $bx $by \
     [expr {max(0, int(ceil(double($best_distance) / $max_edge)) - 1)}] $clock]
@@ -801,68 +772,122 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 measure "global routes"
 
-# LEAF TRIM
-# The structure leaves the leaves of core_clk spread over about 0.5 ns on
-# global routes (0.2 ns on placement estimates), growing level by level.
-# Each leaf driver (a tree buffer or clock gate that drives registers;
-# gates with a single register drive it directly) whose latest register
-# arrives more than 0.15 ns before the latest of all gets pads of
-# sg13g2_buf_2 (about 0.1 ns each at slow) in front of its input, beside
-# it, for the difference less 0.15 ns. No pad goes above the leaves. In a
-# trial with 0.1 ns, 2,446 pads took the spread from 0.56 to 0.18 ns; 98%
-# of the registers lay within 0.15 ns before it, and the earliest were
-# registers that a gate drives alone.
+# TRIM
+# Regions built to their own depth, and gates against buffers, leave the
+# registers of core_clk spread on global routes. Pads of sg13g2_buf_2
+# (about 0.1 ns each at slow) go in front of a tree node's input, beside
+# it, where every register below the node arrives more than 0.15 ns before
+# the latest of all, for the difference less 0.15 ns. Nodes are taken from
+# the taps down, so that a region or a branch that is early as a whole
+# gets one chain of pads instead of one at each leaf (run L padded 1,318
+# leaves with 1,903 pads, 778 of them toggling every cycle). A gate passes
+# its share to the buffer below it, on the gated side, and a tap that
+# feeds an SRAM buffer passes it to its own loads, since the SRAM clocks
+# are meant to be early.
 set pad_buffer [[ord::get_db] findMaster sg13g2_buf_2]
 set pad_delay 0.10
 set trim_margin 0.15
-proc leaf_arrivals {} {
-  set leaves {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match ctree_core_clk_* [$inst getName]] && ![is_gate $inst]} continue
-    set output [tree_output $inst]
-    if {[$output getNet] eq "NULL"} continue
-    set latest -1e9
-    foreach iterm [[$output getNet] getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} continue
-      set sink [$iterm getInst]
-      set master [$sink getMaster]
-      if {[$master isBlock] || [is_gate $sink] || [string match sg13g2_buf* [$master getName]]} continue
-      set latest [expr {max($latest, [pin_arrival "[$sink getName]/[[$iterm getMTerm] getName]"])}]
-    }
-    if {$latest > -1e9} {
-      lappend leaves [list $inst $latest]
+
+proc tree_children {inst} {
+  set children {}
+  set registers {}
+  foreach iterm [[[tree_output $inst] getNet] getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set sink [$iterm getInst]
+    set master [$sink getMaster]
+    if {[$master isBlock]} continue
+    if {[is_gate $sink] || [string match sg13g2_buf* [$master getName]]} {
+      lappend children $sink
+    } else {
+      lappend registers "[$sink getName]/[[$iterm getMTerm] getName]"
     }
   }
-  return $leaves
+  return [list $children $registers]
 }
-set leaves_timed [leaf_arrivals]
-set target [tcl::mathfunc::max {*}[lmap leaf $leaves_timed {lindex $leaf 1}]]
-set pads 0
-set padded 0
-foreach leaf $leaves_timed {
-  lassign $leaf inst arrival
-  set count [expr {int(floor(($target - $trim_margin - $arrival) / $pad_delay + 0.5))}]
-  if {$target - $arrival <= $trim_margin || $count <= 0} continue
+
+# Earliest and latest register arrival below each node, or nothing.
+proc node_span {inst} {
+  set name [$inst getName]
+  if {[info exists ::spans($name)]} {
+    return $::spans($name)
+  }
+  lassign [tree_children $inst] children registers
+  set early 1e9
+  set late -1e9
+  foreach pin $registers {
+    set arrival [pin_arrival $pin]
+    set early [expr {min($early, $arrival)}]
+    set late [expr {max($late, $arrival)}]
+  }
+  foreach child $children {
+    set span [node_span $child]
+    if {[llength $span]} {
+      set early [expr {min($early, [lindex $span 0])}]
+      set late [expr {max($late, [lindex $span 1])}]
+    }
+  }
+  set ::spans($name) [expr {$late > -1e9 ? [list $early $late] : {}}]
+  return $::spans($name)
+}
+
+proc add_pads {inst count} {
   set input [tree_input $inst]
   set feed [$input getNet]
   lassign [$inst getLocation] x y
   for {set step 0} {$step < $count} {incr step} {
-    set pad [new_buffer $pad_buffer $x $y pad]
+    set pad [new_buffer $::pad_buffer $x $y pad]
     [$pad findITerm A] connect $feed
     set feed [[$pad findITerm X] getNet]
   }
   $input disconnect
   $input connect $feed
-  incr pads $count
-  incr padded
+  incr ::pads $count
+  incr ::padded
 }
-tree_log [format "core_clk leaf trim: %d leaf drivers, latest at %.3f ns; %d of them padded with %d pads" \
-  [llength $leaves_timed] $target $padded $pads]
+
+proc trim {inst added} {
+  set span [node_span $inst]
+  if {![llength $span]} return
+  lassign [tree_children $inst] children registers
+  set pass [expr {[dict exists $::macro_taps [$inst getName]] || ([is_gate $inst] && [llength $children])}]
+  set early [expr {$::target - [lindex $span 1] - $added}]
+  if {!$pass && $early > $::trim_margin} {
+    set count [expr {int(floor(($early - $::trim_margin) / $::pad_delay + 0.5))}]
+    if {$count > 0} {
+      add_pads $inst $count
+      set added [expr {$added + $count * $::pad_delay}]
+    }
+  }
+  foreach child $children {
+    trim $child $added
+  }
+}
+
+set taps [lmap key [lsort [dict keys $trunk_buffers "$trunk_levels,*"]] {dict get $trunk_buffers $key}]
+set target -1e9
+foreach tap $taps {
+  set span [node_span $tap]
+  if {[llength $span]} {
+    set target [expr {max($target, [lindex $span 1])}]
+  }
+}
+foreach tap $taps {
+  set span [node_span $tap]
+  if {[llength $span]} {
+    tree_log [format "core_clk tap %s: registers from %.3f to %.3f ns" [$tap getName] {*}$span]
+  }
+}
+set pads 0
+set padded 0
+foreach tap $taps {
+  trim $tap 0.0
+}
+tree_log [format "core_clk trim: latest register at %.3f ns; %d nodes padded with %d pads" $target $padded $pads]
 global_connect
 detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
-measure "global routes after the leaf trim"
+measure "global routes after the trim"
 
 # PORT BUDGETS AFTER THE TREE
 # The SDC is read again with the tree built, so that port delays count from

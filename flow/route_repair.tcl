@@ -312,8 +312,36 @@ repair_log "$clock_pads pads in front of SRAM clock buffers"
 # at the far end of long wires (run D's first round). Each such net gets a
 # buffer of drive 8 beside its driver, or the port buffer itself becomes
 # one of drive 8.
+# The pins over a limit are taken from a list of the 1,000 worst of each
+# check at each corner. In a session of two corners, report_check_types
+# -violators left out place25341/X at 300.2 fF of its 300 fF limit (the
+# kit-update ECO on run L), which sign-off failed. A list that is all
+# violations stops the round.
+set violation_rows 1000
+proc repair_violations {report} {
+  set handle [open $report w]
+  foreach corner $::env(CORNERS) {
+    foreach check {max_slew max_capacitance} {
+      sta::redirect_string_begin
+      report_check_types -$check -scenes $corner -max_count $::violation_rows
+      set text [sta::redirect_string_end]
+      set count 0
+      foreach line [split $text "\n"] {
+        if {[string match "*(VIOLATED)*" $line]} {
+          puts $handle $line
+          incr count
+        }
+      }
+      if {$count >= $::violation_rows} {
+        error "repair: $count or more pins over their $check limit at $corner, more than the list holds"
+      }
+      repair_log "$check at $corner: $count pins over the limit"
+    }
+  }
+  close $handle
+}
 set report $::env(REPORTS_DIR)/repair_electrical_before.rpt
-report_check_types -max_slew -max_capacitance -violators > $report
+repair_violations $report
 set handle [open $report]
 set weak_nets [dict create]
 while {[gets $handle line] >= 0} {
@@ -422,7 +450,7 @@ repair_merged_parasitics
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 repair_figures "after the second pass"
-report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/repair_electrical_after.rpt
+repair_violations $::env(REPORTS_DIR)/repair_electrical_after.rpt
 
 # LEGALIZATION
 # Cells that the round did not add or change are held, so that only new and
