@@ -60,7 +60,7 @@ LATER_STAMPS = $(STAMPS)/cts-* $(STAMPS)/grt-* $(STAMPS)/route-* $(STAMPS)/repai
 
 PLACED_ODB := $(RESULT)/3_place.odb
 
-.PHONY: synth floorplan place cts grt route repair finish handoff signoff own-checks ci-flow check-flow check-floorplan banned signoff-early place-image clean-flow xcheck model bench
+.PHONY: synth floorplan place cts grt route repair finish handoff signoff own-checks power-breakdown ci-flow check-flow check-floorplan banned signoff-early place-image clean-flow xcheck model bench
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOOR_STAMP)
@@ -149,6 +149,15 @@ signoff: handoff
 	  OWN_DATABASE=eco NUM_CORES=$(NUM_CORES) bash scripts/own_checks.sh; \
 	  own_eco_status=$$?; \
 	  test $$frozen_status -eq 0 -a $$eco_status -eq 0 -a $$own_status -eq 0 -a $$own_eco_status -eq 0
+
+# Power by group from a sign-off folder's per-instance figures, with the
+# registers' clock-pin share from an own timing run on the same inputs.
+POWER_SIGNOFF ?= $(SIGNOFF_OUT)/vdl2_demod
+power-breakdown:
+	mkdir -p $(POWER_SIGNOFF)_breakdown
+	POWER_SIGNOFF_DIR=$(POWER_SIGNOFF) POWER_OUT_DIR=$(POWER_SIGNOFF)_breakdown \
+	  $(OPENROAD) -no_init -no_splash -exit -threads 1 -log $(POWER_SIGNOFF)_breakdown/power_breakdown.log scripts/power_breakdown.tcl
+	python3 scripts/power_breakdown.py $(POWER_SIGNOFF) --work $(POWER_SIGNOFF)_breakdown --out $(POWER_SIGNOFF)_breakdown/power_breakdown.txt
 
 own-checks: finish
 	NUM_CORES=$(NUM_CORES) bash scripts/own_checks.sh

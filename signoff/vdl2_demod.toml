@@ -11,6 +11,13 @@ synth = "build/flow/results/ihp-sg13g2/vdl2_demod/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/vdl2_demod/base/$layout.odb"
 gds = "build/flow/results/ihp-sg13g2/vdl2_demod/base/6_final.gds"
 
+# GOALS
+# Power at typical on the workload. Release 1.1 gave 49.2 mW (run L) and
+# 50.3 mW (LE), most of it in the core_clk tree.
+[[goal]]
+figure = "power_mw"
+max = 44.0
+
 # MACROS
 # The flow uses the PDK's views of all four SRAMs. The platform's Liberty of
 # the 512x64 and 64x64 macros gives max_capacitance in farads.

@@ -54,6 +54,12 @@ figure = "eco_changed_pct"
 value = "100 * (cells_added + cells_removed + cells_resized) / (placed_cells + cells_removed - cells_added)"
 max = 12
 
+# Power at typical on the workload. Release 1.1 gave 49.2 mW (run L) and
+# 50.3 mW (LE), most of it in the core_clk tree.
+[[goal]]
+figure = "power_mw"
+max = 44.0
+
 # MACROS
 # The flow uses the PDK's views of all four SRAMs. The platform's Liberty of
 # the 512x64 and 64x64 macros gives max_capacitance in farads.
