@@ -422,8 +422,10 @@ repair_log "$output_buffers SRAM outputs over $macro_load_limit fF or with a loa
 set slew_margin [expr {[info exists ::env(REPAIR_SLEW_MARGIN)] ? $::env(REPAIR_SLEW_MARGIN) : 10}]
 # Rerouting moves slack both ways: run E lost 0.38 ns of setup and 0.075
 # ns of hold on some paths between this round's figures and sign-off's, so
-# the repairs aim well clear of zero.
-set setup_margin [expr {[info exists ::env(REPAIR_SETUP_MARGIN)] ? $::env(REPAIR_SETUP_MARGIN) : 0.3}]
+# the repairs aim well clear of zero. Setup aims 0.1 ns past the frozen
+# design's 0.3 ns, because run M's round reached +0.319 ns and sign-off
+# then read +0.274 ns (u_bb_ctrl.read_pick[1] to u_demod_dp.cx[17]).
+set setup_margin [expr {[info exists ::env(REPAIR_SETUP_MARGIN)] ? $::env(REPAIR_SETUP_MARGIN) : 0.4}]
 set hold_margin [expr {[info exists ::env(REPAIR_HOLD_MARGIN)] ? $::env(REPAIR_HOLD_MARGIN) : 0.1}]
 # repair_design passes over nets that case analysis holds constant, such as
 # scan_mode's nets to the reset synchronizers' bypass gates, and run I's
