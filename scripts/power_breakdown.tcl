@@ -177,9 +177,18 @@ note "[dict size $nodes] clock network cells, [llength $sinks] register and SRAM
 # carry the rule too, so the tap they start from has the rule on its own
 # net. A buffer with such a load is taken as a tap, because the SRAM
 # buffers hang on the taps only.
+# Pads that the trim put in front of a tap carry the tap's rule on their
+# input, so the tap is found through them.
+proc through_pads {name} {
+  while {[string match ctree_pad_* $name] && [llength [dict get $::nodes $name children]] == 1} {
+    set name [lindex [dict get $::nodes $name children] 0]
+  }
+  return $name
+}
+
 proc trunk_loads {name} {
   set loads {}
-  foreach child [dict get $::nodes $name children] {
+  foreach child [lmap load [dict get $::nodes $name children] {through_pads $load}] {
     if {![dict get $::nodes $child registers]} {
       return {}
     }
@@ -193,7 +202,7 @@ proc trunk_loads {name} {
 set trunk [dict create]
 dict for {name node} $nodes {
   if {[dict get $node clock] eq "core_clk" && [dict get $node trunk] && [dict get $node registers]} {
-    dict set trunk $name 1
+    dict set trunk [through_pads $name] 1
   }
 }
 set root [dict get $roots core_clk]
