@@ -64,4 +64,8 @@ if {$worst eq ""} {
 }
 set endpoint [get_full_name [get_property $worst endpoint]]
 puts [format "worst_paths: worst slack %.3f ns at %s" [get_property $worst slack] $endpoint]
-report_checks -path_delay $check -to [get_pins $endpoint] -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 3
+set target [get_pins -quiet $endpoint]
+if {$target eq ""} {
+  set target [get_ports $endpoint]
+}
+report_checks -path_delay $check -to $target -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 3
