@@ -9,15 +9,18 @@ it with the Liberty models below. Port and register behaviour is in
 "Interface of vdl2_demod", and the function in the specification.
 
 The views are written from the kit-update ECO's database by ``make
-handoff``. Those of release 1.1 come from LE, the ECO on run L
-(``runs/eco_4.rst``), which holds setup at +0.235 ns at slow and hold at
-+0.097 ns at fast with the updated rules (its own extraction); ``make
+handoff``. Those of release 1.2 come from ME2, the ECO on run M2
+(``runs/pass_8.rst``), which holds setup at +0.190 ns at slow and hold at
++0.093 ns at fast with the updated rules (sign-off); ``make
 check-handoff`` on them passed at the slow, typical and fast corners,
 with 1,210 arcs within 0.001 ns at each, and ``make check-handoff-sdc``
-read both SDC files without an error or warning. Release 1.1 has another
-outline, other pin positions and another clock tree than release 1.0.
-The outline, pins, clock, supply and timing figures below are those of
-run L and LE; the scan figures are run L's.
+read both SDC files without an error or warning. Release 1.2 keeps
+release 1.1's outline, pins and macros, and changes the ``core_clk``
+tree below its taps, so the clock insertion, the port references and
+the power below differ from release 1.1's. The outline and pin figures
+below are run L's, which run M2 and ME2 keep (``make eco-count``
+compares them); the clock, supply, power and timing figures are ME2's,
+and the scan figures run L's.
 
 Hand-off files
 --------------
@@ -56,7 +59,7 @@ Each model is written in an OpenROAD session of its own with one corner
 loaded, so the fast model does not take the slow corner's clock-to-output.
 The SPEF carries the extraction's capacitance scaled by 1.12 at the slow
 corner and by 0.88 at the fast corner (its ``C_UNIT``), as sign-off reads
-its corners. Resistance is as extracted. On LE the typical SPEF equals
+its corners. Resistance is as extracted. On LE (release 1.1) the typical SPEF equals
 sign-off's own extraction line for line, apart from the date and the
 ``C_UNIT`` written as 1.0. Sign-off extracts the slow and fast corners
 with rules that hold the scale, so its files carry every capacitance
@@ -180,8 +183,8 @@ rails, and the SRAMs' Metal4 pins (``flow/pdn.tcl``, "Floorplan and
 clocking").
 
 The specification allows 3% static drop on each rail for the whole
-chip, and the drops of the levels add. Sign-off measured 0.051% on
-``VDD`` (0.61 mV) and 0.049% on ``VSS`` (0.59 mV) on LE, at 50.34 mW
+chip, and the drops of the levels add. Sign-off measured 0.041% on
+``VDD`` (0.49 mV) and 0.035% on ``VSS`` (0.42 mV) on ME2, at 42.07 mW
 of the typical-corner workload, with every TopMetal1 stripe held at the
 supply over its full length. We set the block's share at 0.1%, which
 leaves the chip 2.9% for its own grid down to the stripes.
@@ -193,26 +196,47 @@ is 8.7 ohm end to end (1,652 um at 4.0 um) and carries about 1.2 mA
 drops about 1.3 mV (0.1%). The drop falls with the square of the strap spacing.
 This was not measured.
 
+Power
+-----
+
+Sign-off's power of ME2 at the typical corner, on the activity of the
+testbench's workload run (``runs/pass_8.rst``):
+
+=============================  ==========
+Group                          mW
+=============================  ==========
+Clock trees                    12.41
+Registers                      17.22
+Logic                          7.25
+SRAMs                          5.19
+Leakage (in the groups above)  0.02
+Total                          42.07
+=============================  ==========
+
+The frozen database, run M2, draws 41.04 mW; of its registers' 17.11 mW,
+13.01 mW is clock-pin power (own run, ``make power-breakdown``). Release
+1.1's LE drew 50.34 mW.
+
 Clocks and resets
 -----------------
 
 =============  ==========  ========  ==========  ===================================
 Clock          Period      Edge      Reset       Register insertion at slow / typ /
-                                                 fast (ns), LE
+                                                 fast (ns), ME2
 =============  ==========  ========  ==========  ===================================
-``core_clk``   8.695 ns    north     core_rst_n  2.296 to 2.595 / 1.459 to 1.654 /
-                                                 0.979 to 1.106
-``smp_clk``    19.531 ns   west      smp_rst_n   0.893 to 1.060 / 0.566 to 0.675 /
-                                                 0.387 to 0.458
-``apb_clk``    20.0 ns     south     apb_rst_n   0.609 to 0.729 / 0.385 to 0.465 /
-                                                 0.265 to 0.317
+``core_clk``   8.695 ns    north     core_rst_n  2.319 to 2.586 / 1.476 to 1.647 /
+                                                 0.995 to 1.100
+``smp_clk``    19.531 ns   west      smp_rst_n   0.887 to 1.042 / 0.562 to 0.664 /
+                                                 0.385 to 0.452
+``apb_clk``    20.0 ns     south     apb_rst_n   0.610 to 0.728 / 0.386 to 0.464 /
+                                                 0.266 to 0.316
 =============  ==========  ========  ==========  ===================================
 
-The insertion delays are the own clock check's on LE's final database
+The insertion delays are the own clock check's on ME2's final database
 (``scripts/check_clocks.tcl``, func mode, extracted with the updated
 kit's rules, without derates), from the clock pin to the earliest and
-latest register; the frozen database, run L, differs by at most 0.011 ns.
-The SRAM clock pins of ``core_clk`` arrive 0.54 to 0.58 ns ahead of the
+latest register; the frozen database, run M2, differs by at most 0.005 ns.
+The SRAM clock pins of ``core_clk`` arrive 0.48 to 0.59 ns ahead of the
 register mean at slow, on purpose. The models carry each clock's
 insertion as their clock arcs. The three clocks are asynchronous to each
 other in mode func, and the block holds every synchronizer that their
@@ -229,11 +253,12 @@ Port budgets
 Every budget counts from the mean clock arrival at the block's own
 registers of that clock (``at_mean_arrival``), not from the clock pin;
 the hand-off SDC names the register clock pin nearest that mean as the
-reference (``Hand-off files``). In LE's hand-off SDC these are
-``u_pfb_filter.product_im[22]$_DFF_P_/CLK`` for ``core_clk`` (mean
-2.654 ns after the pin at slow with the hand-off's scaled extraction), ``u_smp_if.g_entry[7].entry[5]$_DFF_P_/CLK`` for
-``smp_clk`` (1.066 ns) and ``u_apb_if.read_data[25]$_DFF_P_/CLK`` for
-``apb_clk`` (0.727 ns).
+reference (``Hand-off files``). In ME2's hand-off SDC these are
+``u_sync_corr.rem_less_x3[17]$_DFFE_PP_/CLK`` for ``core_clk`` (mean
+2.650 ns after the pin at slow with the hand-off's scaled extraction),
+``u_smp_if.g_entry[6].entry[18]$_DFF_P_/CLK`` for ``smp_clk``
+(1.042 ns) and ``u_apb_if.read_data[20]$_DFF_P_/CLK`` for ``apb_clk``
+(0.726 ns).
 Every input is registered before it is used and every output is driven
 by a register, so no path runs from an input to an output.
 
@@ -269,7 +294,7 @@ output, and the insertion of each clock. ``make check-handoff`` compares
 the arcs of the ports ``smp_*``, ``cap_in_*``, ``cap_out_*``, ``sym_*``
 and ``apb_*`` with the block's own timing of the same database at one
 corner (``CHECK_HANDOFF_CORNER``, slow by default) and fails on a
-difference over 1 ps. On LE all 1,210 arcs agreed within 0.01 ps at
+difference over 1 ps. On ME2 all 1,210 arcs agreed within 0.01 ps at
 each of the three corners. ``tests/handoff/run.sh`` shows the check
 failing on a model with one arc moved by 20 ps and on the typical model
 read as the slow one.
@@ -298,7 +323,8 @@ Note the following when the models are used:
 
 The margin is the largest difference, over a group's input arcs,
 between the block's own figure with its derates and the nominal one. It
-is the same for setup and hold (``make check-handoff`` on LE).
+is the same for setup and hold (``make check-handoff`` on LE, release
+1.1; not derived again for ME2).
 
 =================  ==========  ==========  ==========
 Inputs             Slow (ns)   Typ (ns)    Fast (ns)
@@ -315,8 +341,8 @@ Scan
 Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``. In run L
 each holds 1,578 scan flops (12,624 in all), and four lockup latches
 (two each in chains 0 and 4) sit where a chain changes clock. Every chain shifted a random pattern
-unchanged in the scan shift simulation of run L's and of LE's final
-netlist (``scripts/own_checks.sh``, method in ``runs/scan_shift.rst``).
+unchanged in the scan shift simulation of the final netlists of run L,
+LE, run M2 and ME2 (``scripts/own_checks.sh``, method in ``runs/scan_shift.rst``).
 
 While shifting, ``scan_en`` and ``scan_mode`` are high and all three
 clocks run at 25 MHz in phase (``vdl2_demod_shift.sdc``). ``scan_mode``

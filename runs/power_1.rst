@@ -3,8 +3,10 @@ Power of run L by group
 
 Run L, the frozen database of release 1.1, draws 49.20 mW at typical on
 the workload (sign-off's ``power_mw``). We split that figure by group
-before changing the tree, with ``make power-breakdown`` on the sign-off
-folder of run L's ``--release`` run:
+with ``make power-breakdown`` on the sign-off folder of run L's
+``--release`` run. The tree's rework of run M was chosen on a first sum
+of the same per-instance figures by cell type and net activity, and the
+script was committed after it:
 
 - ``scripts/power_breakdown.tcl`` walks the three clock trees in the
   final database, giving each tree cell a role (trunk level, local level,
@@ -50,7 +52,7 @@ Registers, data pins, output and leakage                    12,628   4.11
 **Registers**                                               12,628   17.11
 Logic of u_sync_corr                                                 2.82
 Placement repair buffers (``place*``)                       7,427    2.42
-Logic of the other units, and cells that reach none                 1.05
+Logic of the other units, and cells that reach none                  1.05
 Hold buffers                                                593      0.29
 Other repair and port buffers                                        0.28
 **Logic**                                                            6.86

@@ -44,7 +44,12 @@ updated rules (setup at slow, hold at fast), its second sign-off's
 capacitance pin that the ECO's own count had missed. LR is the rebuild
 of run L and LE from a clean checkout, whose final DEF, netlist and SDC
 equal theirs byte for byte; both of its levels pass ``signoff run
---release``. Runs 1 to 6
+--release``. Run M is release 1.2's ``core_clk`` tree, built for power
+on run L's placement (``pass_8.rst``), and its whole sign-off with
+``--record``; ME is its kit-update ECO (the ECO's own figures), which
+was replaced before its sign-off. M2 is run M with the route repair
+aiming at 0.4 ns of setup, and its whole sign-off with ``--record``;
+ME2 is the kit-update ECO on M2. Runs 1 to 6
 left the banned cells out of synthesis; from run 7 on the full library is
 used.
 
@@ -72,7 +77,7 @@ A           82e5133   GDS, whole sign-off (8 threads)   -0.532     -4.87      -0
 C           95cdefc   global route (6 threads)          -0.007     -0.007     +0.030     0 (GRT)   70,850              1.420 mm2
 C           95cdefc   GDS, flow's final report          -0.605     -0.705     -0.211     0 (GRT)   70,953   0 router   1.421 mm2
 CE          2f6167a   ECO trial on C's database (6 th)  -0.107                -0.011                        0 router
-D           ebad7c1   global route (8 threads)          +0.001               +0.030     0 (GRT)
+D           ebad7c1   global route (8 threads)          +0.001                +0.030     0 (GRT)
 D           ebad7c1   GDS after ECO, whole sign-off     -1.143     -3.277     -0.012     0 (GRT)   71,887   0 router   1.433 mm2
 E           ebad7c1   D's routed DB, ECO e13bf49        -0.346     -0.585     -0.045                        0 router
 F           ebad7c1   detailed route (8 threads)        -1.248                -0.043     0 (GRT)             0 router
@@ -97,8 +102,13 @@ L           ebad7c1   GDS, whole sign-off (12 cores)    +0.327     0.000      +0
 LE1         ebad7c1   L's DB, ECO, sign-off FAIL (cap)  +0.235     0.000      +0.097                        0 router
 LE          ebad7c1   L's DB, kit-update ECO (12 th)    +0.235     0.000      +0.097                        0 router
 LE          ebad7c1   GDS, whole sign-off (6 cores)     +0.235     0.000      +0.097               72,960   0 router   1.398 mm2
-LR          ebad7c1   clean checkout, GDS (6 threads)   as run L                                     70,507   0 router   1.380 mm2
-LR          ebad7c1   LR's ECO (3 th), --release        as LE                                        72,960   0 router   1.398 mm2
+LR          ebad7c1   clean checkout, GDS (6 threads)   as run L                                   70,507   0 router   1.380 mm2
+LR          ebad7c1   LR's ECO (3 th), --release        as LE                                      72,960   0 router   1.398 mm2
+M           ebad7c1   GDS, whole sign-off (6 cores)     +0.274     0.000      +0.091     0 (GRT)   68,381   0 router   1.350 mm2
+ME          ebad7c1   M's DB, kit-update ECO (7 th)     +0.271                +0.100                        0 router
+M2          ebad7c1   repair at 0.4, whole sign-off     +0.239     0.000      +0.091     0 (GRT)   68,398   0 router   1.350 mm2
+ME2         ebad7c1   M2's DB, kit-update ECO (8 th)    +0.190                +0.100                        0 router
+ME2         ebad7c1   GDS, whole sign-off (6 cores)     +0.190     0.000      +0.093               70,906   0 router   1.370 mm2
 ==========  ========  ================================  =========  =========  =========  ========  =======  =========  ==========
 
 Cells are the placed standard cells without the seven macros, and the cell
@@ -150,7 +160,7 @@ Records:
   ``core_clk`` tree and its trials, the core derived from run K's area,
   the SRAM clock trim of the route repair, and the sign-offs of runs K
   and L.
-* ``routed.png``: run L's routed design, and ``clocks.png`` its clock
+* ``routed.png``: run M2's routed design, and ``clocks.png`` its clock
   nets, from the flow's final report (scaled to 1,200 pixels, 64 colours).
 * ``paths_L_setup_slow.rpt``, ``paths_L_hold_fast.rpt``: the full
   reports of run L's worst setup path at slow and worst hold path at
@@ -160,3 +170,11 @@ Records:
   of release 1.1 from a clean checkout (LR).
 * ``paths_LE_setup_slow.rpt``, ``paths_LE_hold_fast.rpt``: the same
   reports of LE, timed with the updated kit.
+* ``power_1.rst``: run L's power by group, from its sign-off's
+  per-instance figures (``make power-breakdown``).
+* ``pass_8.rst``: runs M and M2 with the ``core_clk`` tree built for
+  power, its trials, the route repair's setup margin, their sign-offs,
+  the kit-update ECO ME2 with its sign-off, own checks and hand-off.
+* ``paths_M2_setup_slow.rpt``, ``paths_M2_hold_fast.rpt``,
+  ``paths_ME2_setup_slow.rpt``, ``paths_ME2_hold_fast.rpt``: the worst
+  setup and hold paths of run M2 and of ME2 (updated kit).

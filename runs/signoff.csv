@@ -1,30 +1,30 @@
 name,figure,value
 vdl2_demod,bench_frame_cycles,2172
-vdl2_demod,cell_area_um2,1.37989e+06
+vdl2_demod,cell_area_um2,1.35047e+06
 vdl2_demod,core_area_um2,4.36567e+06
 vdl2_demod,die_area_um2,4.45937e+06
 vdl2_demod,excepted_endpoints,384
 vdl2_demod,exceptions,16
-vdl2_demod,hold_slack_ns,0.082394
+vdl2_demod,hold_slack_ns,0.091052
 vdl2_demod,max_delays_ns,12.995
 vdl2_demod,period_ns,8.695
-vdl2_demod,power_mw,49.2037
-vdl2_demod,setup_slack_ns,0.326835
+vdl2_demod,power_mw,41.0363
+vdl2_demod,setup_slack_ns,0.239247
 vdl2_demod,synth_cells,92192
-vdl2_demod,timed_endpoints,62011
-vdl2_demod,wire_length_um,4.27199e+06
+vdl2_demod,timed_endpoints,62005
+vdl2_demod,wire_length_um,4.23212e+06
 vdl2_demod_eco,bench_frame_cycles,2172
-vdl2_demod_eco,cell_area_um2,1.39839e+06
+vdl2_demod_eco,cell_area_um2,1.3698e+06
 vdl2_demod_eco,core_area_um2,4.36567e+06
 vdl2_demod_eco,die_area_um2,4.45937e+06
-vdl2_demod_eco,eco_changed_pct,6.833
+vdl2_demod_eco,eco_changed_pct,7.10769
 vdl2_demod_eco,excepted_endpoints,384
 vdl2_demod_eco,exceptions,16
-vdl2_demod_eco,hold_slack_ns,0.097055
+vdl2_demod_eco,hold_slack_ns,0.092825
 vdl2_demod_eco,max_delays_ns,12.995
 vdl2_demod_eco,period_ns,8.695
-vdl2_demod_eco,power_mw,50.3399
-vdl2_demod_eco,setup_slack_ns,0.235419
-vdl2_demod_eco,synth_cells,72684
-vdl2_demod_eco,timed_endpoints,62011
-vdl2_demod_eco,wire_length_um,4.29382e+06
+vdl2_demod_eco,power_mw,42.0719
+vdl2_demod_eco,setup_slack_ns,0.190445
+vdl2_demod_eco,synth_cells,70657
+vdl2_demod_eco,timed_endpoints,62005
+vdl2_demod_eco,wire_length_um,4.25298e+06

@@ -16,84 +16,86 @@ signed off (`signoff run --record` and `--release` give `SIGNOFF PASS`
 on both), but the project's own clock and port-wire checks failed on
 both (`runs/pass_6.rst`, `runs/eco_3.rst`).
 
-This checkout is **release 1.1**. The RTL stays frozen at commit
-ebad7c1; the layout and the hand-off change. The `core_clk` tree is
-designed from the top down (an H-tree trunk to 32 taps, clock-gate copies
-per region, local trees of equal depth, the SRAM clocks from the taps),
-every interface pin is placed by plan with its register at its own
-coordinate, the core is derived again from the new cell area, and the
-hand-off carries self-contained SDC and the ECO's change list with the
-files that replay it. The frozen database is run L (`runs/pass_7.rst`,
-built by the flow of commit 0b646a7, whose frozen stages this commit
-keeps unchanged) and the kit-update ECO database is LE
-(`runs/eco_4.rst`, the ECO of commit 97f094c, kept unchanged here). A
-clone of this repository with nothing beside it rebuilt both with the
-committed make targets (LR, `runs/eco_4.rst`): its final DEF, netlist
-and SDC equal run L's and LE's byte for byte, and `signoff run
---release` gives `SIGNOFF PASS` on both of its levels (29 and 30 passed;
-the lock is not applicable there).
+Release 1.1 is commit de6fd7a, which stays buildable by checking it out:
+its frozen database (run L) and its kit-update ECO database (LE) are
+signed off (`signoff run --record` and `--release` give `SIGNOFF PASS`
+on both), and a clean clone rebuilt both byte for byte (LR,
+`runs/eco_4.rst`). It drew 49.20 mW (L) and 50.34 mW (LE) at typical on
+the workload, 20.05 and 20.61 mW of it in the clock trees.
+
+This checkout is **release 1.2 in progress**, which takes the clock
+trees' power back. The RTL stays frozen at commit ebad7c1, and
+synthesis, floorplan and placement are release 1.1's. The `core_clk`
+tree keeps its trunk and taps, but each region is now built to the
+depth its own sinks need, the local buffers that toggle every cycle are
+sized for their load, a gate gets one copy per region, and the trim pads
+whole branches from the taps down (`runs/pass_8.rst`). The breakdown of
+run L that led there is in `runs/power_1.rst` (`make power-breakdown`).
+The frozen database is run M2 and the kit-update ECO database is ME2,
+both built by this commit's flow. Not done yet for the release: the
+`--release` run of the ECO database and the rebuild from a clean
+checkout.
 
 | Level | `signoff run --record` | `signoff run --release` | Own checks |
 |---|---|---|---|
-| Frozen, run L | `SIGNOFF PASS`, 29 passed (12 cores) | `SIGNOFF PASS`, 30 passed (4 cores, 57 min) | 10 passed, 2 reported, 0 failed |
-| ECO, LE | `SIGNOFF PASS`, 30 passed (6 cores, 70 min) | `SIGNOFF PASS`, 31 passed (6 cores, 47 min) | 13 passed, 0 failed |
+| Frozen, run M2 | `SIGNOFF PASS`, 29 passed (6 cores, 74 min) | `SIGNOFF PASS`, 30 passed (4 cores, 61 min) | 10 passed, 2 reported, 0 failed |
+| ECO, ME2 | `SIGNOFF PASS`, 30 passed (6 cores, 76 min; DRC with the kit's extra rules, 862 rules, 4,346 s) | not run yet | 13 passed, 0 failed |
 
-| Target | Specification | Frozen database, run L | ECO database, LE |
-|---|---|---|---|
-| Setup at the slow corner, 115 MHz, OCV | no miss; 0.3 ns margin for the kit update | +0.327 ns at slow (sign-off; `u_demod_dp.zprev_re[0]` to `lane0_a[17]`, `runs/paths_L_setup_slow.rpt`), above the 0.3 ns margin; with the updated rules -0.333 ns (TNS -1.054 ns, own check) | +0.235 ns at slow with the updated rules (sign-off; `u_dopp_est.iter[0]` to `x[9]`, `runs/paths_LE_setup_slow.rpt`), TNS 0 |
-| Hold | no miss at any corner | +0.082 ns at fast (sign-off; into `u_coef` A_ADDR[7], `runs/paths_L_hold_fast.rpt`) | +0.248 ns at slow, +0.155 typ, +0.097 fast (sign-off; `runs/paths_LE_hold_fast.rpt`) |
-| Cells | about 32,000 placed (ceiling 64,000) | 70,507 standard cells, 1.380 mm2 (own layout check); the size check on the synthesized logic passes | 72,960 standard cells, 1.398 mm2 (own layout check) |
-| Outline | 1.6:1, die 4,040,000 to 4,810,000 um2, 50% | core 2,642.88 x 1,651.86 um (1.600:1), die 4,459,367 um2, 49.4% | the same outline, 49.8% |
-| Port registers | beside their pins | longest pin to register 54.5 um (apb), 39.8 um (cap_out), 33.4 um (sym), own limit 150 um | 54.5 um (apb), 39.8 um (cap_out), 33.4 um (sym); own limit 150 um |
-| Clock tree | register skew at most 0.6 ns (aim 0.3); insertion at slow at most 3.0 ns (aim 2.5); tree pins at most 150 ps at typical | own check: insertion 2.297 to 2.607 ns at slow, skew 0.311 ns at slow, 0.202 typ, 0.131 fast; worst tree pin 0.116 ns at typical | own check: insertion 2.296 to 2.595 ns, skew 0.299 ns at slow, 0.195 typ, 0.127 fast; worst tree pin 0.116 ns; SRAM clocks 0.54 to 0.58 ns ahead of the register mean (limit 0.735) |
-| Electrical | Liberty's slew, capacitance, fanout | passes (sign-off) | passes (sign-off) |
-| Banned cells | none after the ECO | 2,332 in the final database (the ECO's to replace) | 0 |
-| ECO changes | at most 12% of cell instances | | 7,114 of 70,264 (10.12%, `make eco-count`); 6.83% by sign-off's count |
-| Crossings | every crossing has its scheme | passes | passes |
-| Routing | no overflow, no DRC | 0 router violations, antennas pass | 0 router violations, antennas pass |
-| DRC, LVS | clean | DRC clean on every deck (3,643 s), LVS passes | DRC clean on every deck, the kit's extra rules too (862 rules, 4,108 s), LVS passes (249,288 instances) |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 85% of 30 and 70% of 20 | 17 of 17 (75 s of simulation in the `--release` run); lines 99.9%, branches 99.7%; mutants pass, survivors 3, 90 and 100 | the same RTL; passes |
-| Equivalence | final netlist equal to the synthesized one | passes, with the 546 clock-gate copies | passes |
-| Scan | eight chains within 5%, shift through every chain | 8 x 1,578 flops, every chain shifts (own check) | every chain shifts (own check) |
-| Power, IR | static IR drop at most 3% per rail; power measured on the workload | 49.20 mW at typical on the workload, of which the clock network 20.05 mW; IR drop 0.048% (VDD, 0.58 mV) | 50.34 mW at typical on the workload, of which the clock network 20.61 mW (sign-off's clock group; run L 20.05 mW); IR drop 0.051% (VDD, 0.61 mV), 0.049% (VSS) |
-| Hand-off | views that a chip team can use | | `make handoff`; `make check-handoff` at slow, typ and fast (1,210 arcs each, 0 misses); `make check-handoff-sdc` passes |
+| Target | Specification | Frozen database, run M2 | ECO database, ME2 | Release 1.1 (L / LE) |
+|---|---|---|---|---|
+| Power at typical on the workload | at most 44.0 mW (aim 42.0), a goal of both sign-off configurations | 41.04 mW (sign-off), clock trees 11.93 mW | 42.07 mW (sign-off), clock trees 12.41 mW (sign-off's clock group) | 49.20 / 50.34 mW, clock trees 20.05 / 20.61 mW |
+| Clock tree cells | at most 14.0 mW (aim 12.0) | 11.93 mW: buffers 10.10, pads 0.78, gates 1.05 (`make power-breakdown`) | 12.41 mW (sign-off's clock group) | 20.05 / 20.61 mW |
+| Setup at the slow corner, 115 MHz, OCV | no miss; frozen at least +0.30 ns for the kit update; the ECO not negative | +0.239 ns (sign-off; `u_dopp_est.iter[0]` to `x[17]`), **under the 0.30 ns margin** (`signoff/pending`); with the updated rules -0.268 ns (own check) | +0.190 ns at slow with the updated rules (sign-off; `u_dopp_est.iter[0]` to `x[9]`, `runs/paths_ME2_setup_slow.rpt`) | +0.327 ns / +0.235 ns with the updated rules |
+| Hold | no miss at any corner | +0.091 ns at fast (sign-off) | +0.093 ns at fast (sign-off; `cap_out_data[52]`, `runs/paths_ME2_hold_fast.rpt`) | +0.082 / +0.097 ns at fast |
+| Clock tree | register skew at most 0.6 ns (aim 0.3); insertion at slow at most 3.0 ns (aim 2.5); tree pins at most 150 ps at typical; SRAM clocks early | own check: insertion 2.321 to 2.582 ns at slow; skew 0.261 ns at slow, 0.171 typ, 0.107 fast; worst tree pin 0.1125 ns at typical; SRAM clocks 0.48 to 0.59 ns ahead of the register mean at slow (limit 0.733) | own check: insertion 2.319 to 2.586 ns at slow; skew 0.267 ns at slow, 0.171 typ, 0.105 fast; worst tree pin 0.1123 ns; SRAM clocks 0.48 to 0.59 ns ahead | insertion 2.297 to 2.607 ns, skew 0.311 / 0.299 ns, worst tree pin 0.116 ns |
+| Cells | about 32,000 placed (ceiling 64,000) | 68,398 standard cells, 1.350 mm2 (own layout check); the size check on the synthesized logic passes | 70,906 standard cells, 1.370 mm2 (own layout check) | 70,507 / 72,960 cells |
+| Outline | 1.6:1, die 4,040,000 to 4,810,000 um2, 50% | release 1.1's core 2,642.88 x 1,651.86 um (1.600:1), die 4,459,367 um2, 48.7% | the same outline, 49.2% | 49.4% / 49.8% |
+| Port registers | beside their pins | longest pin to register 54.5 um (apb), 39.8 um (cap_out), 33.4 um (sym), own limit 150 um | the same (own check) | the same |
+| Electrical, crossings, routing | Liberty's slew, capacitance, fanout; every crossing has its scheme; no overflow, no DRC | pass (sign-off); 0 router violations, antennas pass | pass (sign-off); 0 router violations, antennas pass | pass |
+| DRC, LVS | clean | DRC clean on every deck, LVS passes (sign-off) | DRC clean on every deck, the kit's extra rules too, LVS passes (249,083 instances) | clean |
+| Banned cells, ECO changes | none after the ECO, at most 12% of cell instances | 2,331 in the final database (the ECO's to replace) | 0 after 7,159 changes of 68,198 instances (10.50%, `make eco-count`) | 0 after 7,114 changes (10.12%) |
+| Bench, coverage, mutants, equivalence | every run passes; 90% lines and branches; 85% of 30 and 70% of 20 | pass (sign-off; 17 of 17 bench runs), with the 543 clock-gate copies | pass (sign-off) | pass |
+| Scan, IR | eight chains, shift through every chain; static IR drop at most 3% per rail | every chain shifts (own check); IR passes (sign-off) | every chain shifts (own check); IR passes (sign-off) | pass |
+| Hand-off | views that a chip team can use | | `make handoff`; `make check-handoff` at slow, typ and fast (1,210 arcs each, 0 misses); `make check-handoff-sdc` passes | `make check-handoff` at three corners, 0 misses |
 
-Against release 1.0 the `core_clk` tree went from 9,354 to 6,145
-buffers (1,914 pads against 4,997), its insertion at slow from 4.39 to
-5.13 ns to 2.30 to 2.61 ns, its skew from 0.747 ns to 0.311 ns, the
-worst tree pin at typical from 0.310 ns to 0.116 ns; hold buffers from
-890 to 593 at routing; setup at slow on the frozen database from
-+0.258 ns to +0.327 ns; the longest port wire from 210.3 um to 54.5 um.
+Against release 1.1 (run L), the `core_clk` tree's always-on local
+buffers went from 781 `sg13g2_buf_8` (9.55 mW) to 187 buffers of three
+sizes (3.12 mW), the always-on pads from 778 (2.31 mW) to 204
+(0.68 mW), all tree cells from 6,702 to 4,733 and hold buffers from 593
+to 496, with the same insertion and less skew (`runs/pass_8.rst`).
 
-Open, with the cause in `runs/pass_7.rst`, `runs/eco_4.rst` and
-`signoff/pending`:
+Open, with the cause in `runs/pass_8.rst` and `signoff/pending`:
 
+* Setup at slow on the frozen database is +0.239 ns (M2) against the
+  0.3 ns margin for the kit update; run M, with the route repair aiming
+  at 0.3 ns, gave +0.274 ns. The repair times the nets it sends back to
+  the router on placement estimates, and their routed wires took back
+  more than its margin. Two attempts have missed it.
+* The ECO database's `--release` run and the rebuild of this commit from
+  a clean checkout have not been run.
+* ME2 draws 42.07 mW with 12.41 mW in its clock trees, within the
+  limits of 44.0 and 14.0 mW but 0.07 and 0.41 mW over the aims; run M2
+  meets both aims (41.04 and 11.93 mW). `make power-breakdown` stops on
+  the ECO's own cell names, so ME2 is split only by sign-off's groups.
+* The ungated registers draw 11.56 mW at their clock pins, more than the
+  whole tree now; 1,970 of the 2,926 ungated `core_clk` register pins
+  belong to registers with a load enable (897 in `u_sync_corr`, 445 in
+  `u_demod_dp`). Gating them is an RTL change and was not made, since
+  the tree alone meets the power target.
+* One gate copy per region removed only 3 of the 546 gates, because most
+  gates' registers lie in many regions.
+* The insertion at slow reaches 2.58 ns against the aim of 2.5 ns
+  (limit 3.0).
 * The synthesized netlist holds 2,453 banned instances against the
   plan's budget of 600 (`signoff/pending`); the ECO replaces all of them
   within its 12%.
-* Power at typical on the workload rose from 42.58 mW (run J) to
-  49.20 mW (run L) and 50.34 mW (LE); the clock network takes 20.05 and
-  20.61 mW of it. The
-  local levels use `sg13g2_buf_8` above the leaves and the 546 gate
-  copies each clock a latch; neither was sized for power.
-* The leaf trim pads 1,903 leaves on global routes, where the structure
-  leaves a spread of 0.62 ns; routed, the spread is 0.31 ns at slow in
-  run L and 0.30 ns in LE, at the aim of 0.3 ns. The insertion at slow
-  reaches 2.61 ns against the aim of 2.5 ns (limit 3.0).
-* Why `report_check_types -violators` left out LE1's capacitance pin in
-  the ECO's session of two scenes was not found; on the ECO's step-1
-  inputs both forms count the same pins (`tests/eco_violations/`). The
-  frozen flow's route repair still counts with `-violators`; run L
-  passes sign-off's electrical check, and changing the route repair
-  would rebuild the frozen database.
-* `TREE_GROWTH` in `flow/config.mk` is still run F and G's 1.19; run K's
-  growth was 1.09. Changing it re-runs synthesis, so it waits for the
-  next change of synthesis inputs.
-* The bench takes 65 to 83 s of simulation in this release's six
-  whole sign-offs against the aim of 40 s.
+* `TREE_GROWTH` in `flow/config.mk` is still run F and G's 1.19, since
+  synthesis did not run again; run M2's growth from placement is 1.08.
+* The bench takes 65 to 83 s of simulation in release 1.1's sign-offs
+  against the aim of 40 s.
 * Sign-off's mutants 3, 90 and 100 survive, as its own proof of each
   ends at its time limit; `make proofs` proved them equivalent on the same
-  RTL (`runs/pass_5.rst`) and was not run again in release 1.1.
+  RTL (`runs/pass_5.rst`) and was not run again.
 * The sync sequence and Gray map agree with the tables of the dumpvdl2
   demodulator source (specification, Sync sequence and Gray map). The
   standard's own text has not been read.
@@ -118,6 +120,7 @@ Icarus Verilog and Python 3 are required as well.
 | `make check-handoff-sdc` | each hand-off SDC read in a plain OpenSTA session with the hand-off netlist (`scripts/check_handoff_sdc.tcl`) |
 | `make worst-paths` | the full reports of the worst setup path at slow and the worst hold path at fast of both databases (`scripts/worst_paths.tcl`) |
 | `make signoff` | everything above, the whole `signoff run` of both configurations (`signoff/vdl2_demod.toml`, `signoff/vdl2_demod_eco.toml`), then the project's own scripts on both databases |
+| `make power-breakdown` | power by group (clock tree by role and level, registers with their clock-pin share, logic by unit, SRAMs) from a sign-off folder, `POWER_SIGNOFF=build/signoff/vdl2_demod` by default (`scripts/power_breakdown.tcl`, `scripts/power_breakdown.py`) |
 | `make own-checks` | the project's own scripts on the final database |
 | `make proofs` | equivalence proofs of mutants 3, 90 and 100 (outside CI, about 25 minutes) |
 | `make ci-flow` | synthesis to global placement with the placed-design checks |
