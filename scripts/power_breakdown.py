@@ -17,6 +17,10 @@ LOGIC_HEADER = ["instance", "unit", "depth"]
 
 # Cells of the flow, named without a unit
 UNNAMED = r"_\d+_"
+# The kit-update ECO splits a banned cell into parts: the output part keeps
+# the cell's name and the others are named NAME_eco_ROLE (flow/eco.tcl,
+# step 1), so a part of an unnamed cell is found by fanout as the cell is.
+ECO_PART = r"_\d+__eco_[a-z0-9]+"
 FLOW_PREFIXES = [
     (r"place\d+", "place (placement repair)"),
     (r"hold\d+", "hold (hold repair)"),
@@ -34,7 +38,10 @@ FLOW_PREFIXES = [
     (r"input\d+", "input (port buffers)"),
     (r"output\d+", "output (port buffers)"),
     (r"scan_lockup_\d+_tie", "scan_lockup ties"),
+    (r"eco_drive_\d+", "eco_drive (ECO weak drivers)"),
+    (r"eco_stage_\d+", "eco_stage (ECO slow stages)"),
     (UNNAMED, "_N_ cells that feed no named register"),
+    (ECO_PART, "_N__eco_ parts that feed no named register"),
 ]
 PHYSICAL_CELLS = re.compile(r"sg13g2_(fill|decap|antenna)\w*$")
 CLOCKED_CELLS = re.compile(r"sg13g2_(sdf|df|dlh|dll|slgcp)\w*$|RM_IHPSG13_")
@@ -321,7 +328,7 @@ def main():
         unit = None
         if name.startswith("u_"):
             unit = name.split(".")[0]
-        elif re.fullmatch(UNNAMED, name) and name in logic_units:
+        elif (re.fullmatch(UNNAMED, name) or re.fullmatch(ECO_PART, name)) and name in logic_units:
             unit = logic_units[name]
         if unit:
             if unit not in units:
