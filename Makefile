@@ -46,7 +46,9 @@ GRT_HASH       := $(shell echo $(CTS_HASH) $(call hash,$(GRT_INPUTS)) | sha256su
 ROUTE_HASH     := $(shell echo $(GRT_HASH) | sha256sum | cut -c1-16)
 REPAIR_INPUTS  := flow/route_repair.tcl flow/kept_wires.tcl flow/merge_spef.py
 REPAIR_HASH    := $(shell echo $(ROUTE_HASH) $(call hash,$(REPAIR_INPUTS)) | sha256sum | cut -c1-16)
-FINISH_HASH    := $(shell echo $(REPAIR_HASH) | sha256sum | cut -c1-16)
+RETIME_INPUTS  := flow/route_retime.tcl flow/kept_wires.tcl
+RETIME_HASH    := $(shell echo $(REPAIR_HASH) $(call hash,$(RETIME_INPUTS)) | sha256sum | cut -c1-16)
+FINISH_HASH    := $(shell echo $(RETIME_HASH) | sha256sum | cut -c1-16)
 
 SYNTH_STAMP := $(STAMPS)/synth-$(SYNTH_HASH)
 FLOOR_STAMP := $(STAMPS)/floorplan-$(FLOOR_HASH)
@@ -55,12 +57,13 @@ CTS_STAMP   := $(STAMPS)/cts-$(CTS_HASH)
 GRT_STAMP   := $(STAMPS)/grt-$(GRT_HASH)
 ROUTE_STAMP := $(STAMPS)/route-$(ROUTE_HASH)
 REPAIR_STAMP := $(STAMPS)/repair-$(REPAIR_HASH)
+RETIME_STAMP := $(STAMPS)/retime-$(RETIME_HASH)
 FINISH_STAMP := $(STAMPS)/finish-$(FINISH_HASH)
-LATER_STAMPS = $(STAMPS)/cts-* $(STAMPS)/grt-* $(STAMPS)/route-* $(STAMPS)/repair-* $(STAMPS)/finish-*
+LATER_STAMPS = $(STAMPS)/cts-* $(STAMPS)/grt-* $(STAMPS)/route-* $(STAMPS)/repair-* $(STAMPS)/retime-* $(STAMPS)/finish-*
 
 PLACED_ODB := $(RESULT)/3_place.odb
 
-.PHONY: synth floorplan place cts grt route repair finish handoff signoff own-checks power-breakdown ci-flow check-flow check-floorplan banned signoff-early place-image clean-flow xcheck model bench
+.PHONY: synth floorplan place cts grt route repair retime finish handoff signoff own-checks power-breakdown ci-flow check-flow check-floorplan banned signoff-early place-image clean-flow xcheck model bench
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOOR_STAMP)
@@ -69,6 +72,7 @@ cts: $(CTS_STAMP)
 grt: $(GRT_STAMP)
 route: $(ROUTE_STAMP)
 repair: $(REPAIR_STAMP)
+retime: $(RETIME_STAMP)
 finish: $(FINISH_STAMP)
 
 # STAGES
@@ -97,12 +101,12 @@ $(CTS_STAMP): | $(PLACE_STAMP)
 	touch $@
 
 $(GRT_STAMP): | $(CTS_STAMP)
-	rm -f $(STAMPS)/grt-* $(STAMPS)/route-* $(STAMPS)/repair-* $(STAMPS)/finish-*
+	rm -f $(STAMPS)/grt-* $(STAMPS)/route-* $(STAMPS)/repair-* $(STAMPS)/retime-* $(STAMPS)/finish-*
 	$(ORFS) do-grt
 	touch $@
 
 $(ROUTE_STAMP): | $(GRT_STAMP)
-	rm -f $(STAMPS)/route-* $(STAMPS)/repair-* $(STAMPS)/finish-*
+	rm -f $(STAMPS)/route-* $(STAMPS)/repair-* $(STAMPS)/retime-* $(STAMPS)/finish-*
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
@@ -115,7 +119,7 @@ $(ROUTE_STAMP): | $(GRT_STAMP)
 REPAIR_RESULT := $(WORK)/results/ihp-sg13g2/vdl2_demod/repair
 
 $(REPAIR_STAMP): | $(ROUTE_STAMP)
-	rm -f $(STAMPS)/repair-* $(STAMPS)/finish-*
+	rm -f $(STAMPS)/repair-* $(STAMPS)/retime-* $(STAMPS)/finish-*
 	rm -rf $(REPAIR_RESULT)
 	REPAIR_EXTRACT=1 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_4_extract
 	REPAIR_OUT_DIR=$(abspath $(REPAIR_RESULT)) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair
@@ -125,7 +129,26 @@ $(REPAIR_STAMP): | $(ROUTE_STAMP)
 	cp $(REPAIR_RESULT)/5_route.sdc $(RESULT)/5_route.sdc
 	touch $@
 
-$(FINISH_STAMP): | $(REPAIR_STAMP)
+# The timing round reads the route repair's own result (FLOW_VARIANT
+# repair), which it never overwrites, resizes cells on the paths within
+# its margin on the routed database's extraction, and hands the database to
+# the flow's detailed routing as FLOW_VARIANT retime. The result replaces
+# 5_route.odb, so that the round can be redone alone.
+RETIME_RESULT := $(WORK)/results/ihp-sg13g2/vdl2_demod/retime
+REPAIR_LOGS   := $(WORK)/logs/ihp-sg13g2/vdl2_demod/repair
+
+$(RETIME_STAMP): | $(REPAIR_STAMP)
+	rm -f $(STAMPS)/retime-* $(STAMPS)/finish-*
+	rm -rf $(RETIME_RESULT)
+	RETIME_EXTRACT=1 $(ORFS) FLOW_VARIANT=repair run RUN_SCRIPT=$(CURDIR)/flow/route_retime.tcl RUN_LOG_NAME_STEM=5_5_extract
+	RETIME_OUT_DIR=$(abspath $(RETIME_RESULT)) $(ORFS) FLOW_VARIANT=repair run RUN_SCRIPT=$(CURDIR)/flow/route_retime.tcl RUN_LOG_NAME_STEM=5_5_retime
+	grep -q "retime: .*5_1_grt.odb written for detailed routing" $(REPAIR_LOGS)/5_5_retime.log
+	$(ORFS) FLOW_VARIANT=retime MAX_REPAIR_ANTENNAS_ITER_DRT=4 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RETIME_RESULT)/5_route.odb $(RESULT)/5_route.odb
+	cp $(RETIME_RESULT)/5_route.sdc $(RESULT)/5_route.sdc
+	touch $@
+
+$(FINISH_STAMP): | $(RETIME_STAMP)
 	rm -f $(STAMPS)/finish-*
 	$(ORFS) do-finish do-gds
 	touch $@

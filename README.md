@@ -112,7 +112,7 @@ Icarus Verilog and Python 3 are required as well.
 
 | Target | What it does |
 |---|---|
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make repair`, `make finish` | the flow stages, each redone when its inputs' content changes, results in `build/flow/`; `make repair` is the route repair on the routed database (`flow/route_repair.tcl`) |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make repair`, `make retime`, `make finish` | the flow stages, each redone when its inputs' content changes, results in `build/flow/`; `make repair` is the route repair on the routed database (`flow/route_repair.tcl`), and `make retime` a round of cell sizing on the repaired and routed database's own extraction, routed again (`flow/route_retime.tcl`) |
 | `make eco` | the kit-update ECO on the frozen final database (`flow/eco.tcl`: replacement, repair, routing, route repair with a second routing, check), results in `build/flow/results/ihp-sg13g2/vdl2_demod/eco/` |
 | `make eco-count` | the ECO's changes, banned instances, macros, pins and outline against the frozen database (`scripts/eco_count.py`), and the change list `build/flow/eco_changes.txt` |
 | `make handoff` | GDS, LEF, Liberty at each corner, SPEF, netlist, each mode's self-contained SDC (`scripts/handoff_sdc.tcl`), and the ECO's change list with the scripts that made it, from the ECO database in `build/flow/handoff/` |
@@ -166,7 +166,7 @@ failing, because the ECO is what they judge. On the ECO database
 | `tests/cases/` | generated stimulus and expected words (from `model/gen_cases.py`) |
 | `tests/engine/`, `tests/channelizer/`, `tests/xcheck/` | unit benches and the four-state check |
 | `constraints/` | SDC of the modes func and shift |
-| `flow/` | flow settings, hook scripts over ORFS, the clock tree, the route repair and the kit-update ECO |
+| `flow/` | flow settings, hook scripts over ORFS, the clock tree, the route repair, the timing round and the kit-update ECO |
 | `scripts/` | own checks of the placed and final design, kit update, ECO counting, hand-off, banned-cell count |
 | `tests/scan/` | scan shift simulation of a gate-level netlist |
 | `tests/kit_update/`, `tests/eco_count/`, `tests/handoff/`, `tests/eco_violations/` | bad-input tests of the kit update, the counting script, the hand-off check, the hand-off SDC check and the ECO's violation count |
