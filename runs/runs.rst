@@ -49,7 +49,12 @@ on run L's placement (``pass_8.rst``), and its whole sign-off with
 ``--record``; ME is its kit-update ECO (the ECO's own figures), which
 was replaced before its sign-off. M2 is run M with the route repair
 aiming at 0.4 ns of setup, and its whole sign-off with ``--record``;
-ME2 is the kit-update ECO on M2. Runs 1 to 6
+ME2 is the kit-update ECO on M2. M3 is M2's repaired database through
+the timing round of ``pass_9.rst`` (cell sizing on its own extraction,
+routed again), the frozen database of release 1.2, and its whole
+sign-off with ``--record``; ME3 is the kit-update ECO on M3 (its first
+row the ECO's own figures with the updated rules, its second sign-off's
+``--record``), and M3R the rebuild of both from a clean checkout. Runs 1 to 6
 left the banned cells out of synthesis; from run 7 on the full library is
 used.
 
@@ -109,6 +114,8 @@ ME          ebad7c1   M's DB, kit-update ECO (7 th)     +0.271                +0
 M2          ebad7c1   repair at 0.4, whole sign-off     +0.239     0.000      +0.091     0 (GRT)   68,398   0 router   1.350 mm2
 ME2         ebad7c1   M2's DB, kit-update ECO (8 th)    +0.190                +0.100                        0 router
 ME2         ebad7c1   GDS, whole sign-off (6 cores)     +0.190     0.000      +0.093               70,906   0 router   1.370 mm2
+M3          ebad7c1   timing round, whole sign-off      +0.405     0.000      +0.092     0 (GRT)   68,400   0 router   1.350 mm2
+ME3         ebad7c1   M3's DB, kit-update ECO (5 th)    +0.252                +0.100                        0 router
 ==========  ========  ================================  =========  =========  =========  ========  =======  =========  ==========
 
 Cells are the placed standard cells without the seven macros, and the cell

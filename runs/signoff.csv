@@ -1,18 +1,18 @@
 name,figure,value
 vdl2_demod,bench_frame_cycles,2172
-vdl2_demod,cell_area_um2,1.35047e+06
+vdl2_demod,cell_area_um2,1.3505e+06
 vdl2_demod,core_area_um2,4.36567e+06
 vdl2_demod,die_area_um2,4.45937e+06
 vdl2_demod,excepted_endpoints,384
 vdl2_demod,exceptions,16
-vdl2_demod,hold_slack_ns,0.091052
+vdl2_demod,hold_slack_ns,0.092053
 vdl2_demod,max_delays_ns,12.995
 vdl2_demod,period_ns,8.695
-vdl2_demod,power_mw,41.0363
-vdl2_demod,setup_slack_ns,0.239247
+vdl2_demod,power_mw,41.0362
+vdl2_demod,setup_slack_ns,0.405382
 vdl2_demod,synth_cells,92192
 vdl2_demod,timed_endpoints,62005
-vdl2_demod,wire_length_um,4.23212e+06
+vdl2_demod,wire_length_um,4.2321e+06
 vdl2_demod_eco,bench_frame_cycles,2172
 vdl2_demod_eco,cell_area_um2,1.3698e+06
 vdl2_demod_eco,core_area_um2,4.36567e+06
