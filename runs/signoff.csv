@@ -14,17 +14,17 @@ vdl2_demod,synth_cells,92192
 vdl2_demod,timed_endpoints,62005
 vdl2_demod,wire_length_um,4.2321e+06
 vdl2_demod_eco,bench_frame_cycles,2172
-vdl2_demod_eco,cell_area_um2,1.3698e+06
+vdl2_demod_eco,cell_area_um2,1.36959e+06
 vdl2_demod_eco,core_area_um2,4.36567e+06
 vdl2_demod_eco,die_area_um2,4.45937e+06
-vdl2_demod_eco,eco_changed_pct,7.10769
+vdl2_demod_eco,eco_changed_pct,7.04207
 vdl2_demod_eco,excepted_endpoints,384
 vdl2_demod_eco,exceptions,16
-vdl2_demod_eco,hold_slack_ns,0.092825
+vdl2_demod_eco,hold_slack_ns,0.092853
 vdl2_demod_eco,max_delays_ns,12.995
 vdl2_demod_eco,period_ns,8.695
-vdl2_demod_eco,power_mw,42.0719
-vdl2_demod_eco,setup_slack_ns,0.190445
-vdl2_demod_eco,synth_cells,70657
+vdl2_demod_eco,power_mw,42.0699
+vdl2_demod_eco,setup_slack_ns,0.251845
+vdl2_demod_eco,synth_cells,70627
 vdl2_demod_eco,timed_endpoints,62005
-vdl2_demod_eco,wire_length_um,4.25298e+06
+vdl2_demod_eco,wire_length_um,4.25273e+06
