@@ -9,8 +9,8 @@ it with the Liberty models below. Port and register behaviour is in
 "Interface of vdl2_demod", and the function in the specification.
 
 The views are written from the kit-update ECO's database by ``make
-handoff``. Those of release 1.2 come from ME2, the ECO on run M2
-(``runs/pass_8.rst``), which holds setup at +0.190 ns at slow and hold at
+handoff``. Those of release 1.2 come from ME3, the ECO on run M3
+(``runs/pass_9.rst``), which holds setup at +0.252 ns at slow and hold at
 +0.093 ns at fast with the updated rules (sign-off); ``make
 check-handoff`` on them passed at the slow, typical and fast corners,
 with 1,210 arcs within 0.001 ns at each, and ``make check-handoff-sdc``
@@ -18,8 +18,8 @@ read both SDC files without an error or warning. Release 1.2 keeps
 release 1.1's outline, pins and macros, and changes the ``core_clk``
 tree below its taps, so the clock insertion, the port references and
 the power below differ from release 1.1's. The outline and pin figures
-below are run L's, which run M2 and ME2 keep (``make eco-count``
-compares them); the clock, supply, power and timing figures are ME2's,
+below are run L's, which runs M3 and ME3 keep (``make eco-count``
+compares them); the clock, supply, power and timing figures are ME3's,
 and the scan figures run L's.
 
 Hand-off files
@@ -184,7 +184,7 @@ clocking").
 
 The specification allows 3% static drop on each rail for the whole
 chip, and the drops of the levels add. Sign-off measured 0.041% on
-``VDD`` (0.49 mV) and 0.035% on ``VSS`` (0.42 mV) on ME2, at 42.07 mW
+``VDD`` (0.49 mV) and 0.035% on ``VSS`` (0.42 mV) on ME3, at 42.07 mW
 of the typical-corner workload, with every TopMetal1 stripe held at the
 supply over its full length. We set the block's share at 0.1%, which
 leaves the chip 2.9% for its own grid down to the stripes.
@@ -199,8 +199,8 @@ This was not measured.
 Power
 -----
 
-Sign-off's power of ME2 at the typical corner, on the activity of the
-testbench's workload run (``runs/pass_8.rst``):
+Sign-off's power of ME3 at the typical corner, on the activity of the
+testbench's workload run (``runs/pass_9.rst``):
 
 =============================  ==========
 Group                          mW
@@ -213,18 +213,20 @@ Leakage (in the groups above)  0.02
 Total                          42.07
 =============================  ==========
 
-The frozen database, run M2, draws 41.04 mW; of its registers' 17.11 mW,
-13.01 mW is clock-pin power (own run, ``make power-breakdown``). Release
-1.1's LE drew 50.34 mW.
+Of the registers' 17.22 mW, 13.00 mW is clock-pin power (own run,
+``make power-breakdown``), 11.55 mW of it at the 2,965 registers that no
+gate stops. The frozen database, run M3, draws 41.04 mW (clock trees
+11.93 mW). Release 1.1's LE drew 50.34 mW, 20.61 mW of it in the clock
+trees.
 
 Clocks and resets
 -----------------
 
 =============  ==========  ========  ==========  ===================================
 Clock          Period      Edge      Reset       Register insertion at slow / typ /
-                                                 fast (ns), ME2
+                                                 fast (ns), ME3
 =============  ==========  ========  ==========  ===================================
-``core_clk``   8.695 ns    north     core_rst_n  2.319 to 2.586 / 1.476 to 1.647 /
+``core_clk``   8.695 ns    north     core_rst_n  2.321 to 2.586 / 1.476 to 1.647 /
                                                  0.995 to 1.100
 ``smp_clk``    19.531 ns   west      smp_rst_n   0.887 to 1.042 / 0.562 to 0.664 /
                                                  0.385 to 0.452
@@ -232,10 +234,10 @@ Clock          Period      Edge      Reset       Register insertion at slow / ty
                                                  0.266 to 0.316
 =============  ==========  ========  ==========  ===================================
 
-The insertion delays are the own clock check's on ME2's final database
+The insertion delays are the own clock check's on ME3's final database
 (``scripts/check_clocks.tcl``, func mode, extracted with the updated
 kit's rules, without derates), from the clock pin to the earliest and
-latest register; the frozen database, run M2, differs by at most 0.005 ns.
+latest register; the frozen database, run M3, differs by at most 0.005 ns.
 The SRAM clock pins of ``core_clk`` arrive 0.48 to 0.59 ns ahead of the
 register mean at slow, on purpose. The models carry each clock's
 insertion as their clock arcs. The three clocks are asynchronous to each
@@ -253,11 +255,11 @@ Port budgets
 Every budget counts from the mean clock arrival at the block's own
 registers of that clock (``at_mean_arrival``), not from the clock pin;
 the hand-off SDC names the register clock pin nearest that mean as the
-reference (``Hand-off files``). In ME2's hand-off SDC these are
-``u_sync_corr.rem_less_x3[17]$_DFFE_PP_/CLK`` for ``core_clk`` (mean
-2.650 ns after the pin at slow with the hand-off's scaled extraction),
-``u_smp_if.g_entry[6].entry[18]$_DFF_P_/CLK`` for ``smp_clk``
-(1.042 ns) and ``u_apb_if.read_data[20]$_DFF_P_/CLK`` for ``apb_clk``
+reference (``Hand-off files``). In ME3's hand-off SDC these are
+``u_chan_state.g_entry[4].demod_q[208]$_DFF_PN0_/CLK`` for ``core_clk``
+(mean 2.650 ns after the pin at slow with the hand-off's scaled
+extraction), ``u_smp_if.g_entry[6].entry[18]$_DFF_P_/CLK`` for
+``smp_clk`` (1.043 ns) and ``u_apb_if.read_data[20]$_DFF_P_/CLK`` for ``apb_clk``
 (0.726 ns).
 Every input is registered before it is used and every output is driven
 by a register, so no path runs from an input to an output.
@@ -294,7 +296,7 @@ output, and the insertion of each clock. ``make check-handoff`` compares
 the arcs of the ports ``smp_*``, ``cap_in_*``, ``cap_out_*``, ``sym_*``
 and ``apb_*`` with the block's own timing of the same database at one
 corner (``CHECK_HANDOFF_CORNER``, slow by default) and fails on a
-difference over 1 ps. On ME2 all 1,210 arcs agreed within 0.01 ps at
+difference over 1 ps. On ME3 all 1,210 arcs agreed within 0.01 ps at
 each of the three corners. ``tests/handoff/run.sh`` shows the check
 failing on a model with one arc moved by 20 ps and on the typical model
 read as the slow one.
@@ -324,7 +326,7 @@ Note the following when the models are used:
 The margin is the largest difference, over a group's input arcs,
 between the block's own figure with its derates and the nominal one. It
 is the same for setup and hold (``make check-handoff`` on LE, release
-1.1; not derived again for ME2).
+1.1; not derived again for ME2 or ME3).
 
 =================  ==========  ==========  ==========
 Inputs             Slow (ns)   Typ (ns)    Fast (ns)
@@ -342,7 +344,7 @@ Eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``. In run L
 each holds 1,578 scan flops (12,624 in all), and four lockup latches
 (two each in chains 0 and 4) sit where a chain changes clock. Every chain shifted a random pattern
 unchanged in the scan shift simulation of the final netlists of run L,
-LE, run M2 and ME2 (``scripts/own_checks.sh``, method in ``runs/scan_shift.rst``).
+LE, runs M2 and M3, ME2 and ME3 (``scripts/own_checks.sh``, method in ``runs/scan_shift.rst``).
 
 While shifting, ``scan_en`` and ``scan_mode`` are high and all three
 clocks run at 25 MHz in phase (``vdl2_demod_shift.sdc``). ``scan_mode``
