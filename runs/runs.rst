@@ -116,6 +116,9 @@ ME2         ebad7c1   M2's DB, kit-update ECO (8 th)    +0.190                +0
 ME2         ebad7c1   GDS, whole sign-off (6 cores)     +0.190     0.000      +0.093               70,906   0 router   1.370 mm2
 M3          ebad7c1   timing round, whole sign-off      +0.405     0.000      +0.092     0 (GRT)   68,400   0 router   1.350 mm2
 ME3         ebad7c1   M3's DB, kit-update ECO (5 th)    +0.252                +0.100                        0 router
+ME3         ebad7c1   GDS, whole sign-off (6 cores)     +0.252     0.000      +0.093               70,889   0 router   1.370 mm2
+M3R         ebad7c1   clean checkout, GDS (4 threads)   as run M3                                  68,400   0 router   1.350 mm2
+M3R         ebad7c1   M3R's ECO (4 th), --release       as ME3                                     70,889   0 router   1.370 mm2
 ==========  ========  ================================  =========  =========  =========  ========  =======  =========  ==========
 
 Cells are the placed standard cells without the seven macros, and the cell
@@ -167,7 +170,7 @@ Records:
   ``core_clk`` tree and its trials, the core derived from run K's area,
   the SRAM clock trim of the route repair, and the sign-offs of runs K
   and L.
-* ``routed.png``: run M2's routed design, and ``clocks.png`` its clock
+* ``routed.png``: run M3's routed design, and ``clocks.png`` its clock
   nets, from the flow's final report (scaled to 1,200 pixels, 64 colours).
 * ``paths_L_setup_slow.rpt``, ``paths_L_hold_fast.rpt``: the full
   reports of run L's worst setup path at slow and worst hold path at
@@ -185,3 +188,11 @@ Records:
 * ``paths_M2_setup_slow.rpt``, ``paths_M2_hold_fast.rpt``,
   ``paths_ME2_setup_slow.rpt``, ``paths_ME2_hold_fast.rpt``: the worst
   setup and hold paths of run M2 and of ME2 (updated kit).
+* ``pass_9.rst``: run M3, the timing round after the route repair, the
+  kit-update ECO ME3, the sign-offs of both with ``--record`` and
+  ``--release``, their own checks and hand-off, release 1.1 against
+  release 1.2 by power group and clock figures, and the rebuild of
+  release 1.2 from a clean checkout (M3R).
+* ``paths_M3_setup_slow.rpt``, ``paths_M3_hold_fast.rpt``,
+  ``paths_ME3_setup_slow.rpt``, ``paths_ME3_hold_fast.rpt``: the worst
+  setup and hold paths of run M3 and of ME3 (updated kit).
