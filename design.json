@@ -11,6 +11,7 @@
     "rtl/smp_if.v",
     "rtl/cap_pipe.v",
     "rtl/apb_if.v",
+    "rtl/metal_rev.v",
     "rtl/reg_bank.v",
     "rtl/frame_seq.v",
     "rtl/pfb_filter.v",

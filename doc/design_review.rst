@@ -3,7 +3,8 @@ Design review
 
 These are the faults found in the plan before design work, each worked
 through as a concrete failing case (R-01 to R-19), and those found on a
-second reading of the plan against the requirements (S-1 to S-6). Each
+second reading of the plan against the requirements (S-1 to S-6) and
+those of the spare cells and the metal-only change (M-1 to M-8). Each
 row gives the failing case, the fix now in the specification (or the
 reason for none) and the test or run that covers it. The state column
 says whether that test has been run on the design and passed, and
@@ -261,3 +262,86 @@ Second reading
        state.
      - bench run ``enable``
      - passed (bench runs in run D's sign-off)
+
+Spare cells and metal-only change
+---------------------------------
+
+These were found by working concrete cases through the intended spare
+cells and metal-only change against the design of release 1.2. None of
+the covering runs has been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 20 10
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+     - State
+   * - M-1
+     - About 200 spare scan flops on no chain fail the scan trace. A new
+       register put into a chain between two ``apb_clk`` flops needs
+       lockup latches (about 1.4 ns of hold in shift mode at slow), and
+       one put after a synchronizer's first stage breaks the
+       synchronizer.
+     - The scan trace counts the spares apart. A new register goes
+       between two ``core_clk`` flops of a chain, neither of them a
+       synchronizer's first stage.
+     - scan check and shift-mode timing on the base and on the
+       metal-only database
+     - not run yet
+   * - M-2
+     - The leaf nearest a cluster drives eight sinks, so a ninth breaks
+       the fanout limit of 8. The reset and ``scan_en`` networks are
+       buffered to eight loads as well.
+     - The spare flop's reset and scan enable are on their networks in
+       the base. The leaf keeps a free clock sink for the flop.
+     - own clock check and sign-off's electrical checks on both
+       databases
+     - not run yet
+   * - M-3
+     - A base-layer comparison of our own would duplicate sign-off, and
+       it would read a renamed spare as a removed cell.
+     - The ``[frozen]`` table of the sign-off configuration for the
+       metal-only database holds ``base_layers``, ``placement``,
+       ``ports``, ``pins``, ``pin_order`` and ``outline``. Spares keep
+       their names.
+     - sign-off on the metal-only database
+     - not run yet
+   * - M-4
+     - A change adds ``STATUS`` bit 2 for dropped words. With
+       ``sym_ready`` low, ``DROP_COUNT`` reaches 65535 in about 0.2 s and
+       stops, so a bit set by the counter stays clear once software has
+       cleared it, while words are still dropped.
+     - Bit 2 is set by the drop term, not by the counter.
+     - bench check with ``DROP_COUNT`` at 65535
+     - not run yet
+   * - M-5
+     - A wire to a spare (about 100 um) and a new signal across the core
+       (about 2.8 mm) exceed the antenna ratio of 200, and a metal-only
+       change cannot add a diode.
+     - Every cluster holds a diode with its pin open. Layer changes.
+     - sign-off's antenna check on the metal-only database
+     - not run yet
+   * - M-6
+     - A 120 um pitch takes 3.2% of the cell area.
+     - The pitch is set by the share of 2 to 3% and the distance of
+       100 um ("Floorplan and clocking", Spare cells).
+     - spare figures in the base's run records
+     - not run yet
+   * - M-7
+     - A revision bit moved to 1 has no tie-high near it, and tie repair
+       can merge tie cells.
+     - A tie-low and a tie-high for each bit, kept and left alone by tie
+       repair.
+     - equivalence and the bench's ``ID`` check on the metal-only
+       database
+     - not run yet
+   * - M-8
+     - The new signal across the core is about 1.4 pF at slow, over the
+       0.3 pF that a drive-1 spare may drive.
+     - The new register sits at one end, and spare buffers serve as
+       repeaters.
+     - sign-off's setup and electrical checks on the metal-only database
+     - not run yet

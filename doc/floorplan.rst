@@ -234,7 +234,8 @@ upwards from their sinks.
   levels above by the group size that reaches at most 8 top nodes on the
   tap in the levels left (``sg13g2_buf_8``, 150 fF). Gates join at the
   level of the stages below them. Every region gets the same number of
-  levels, the most that any region needs.
+  levels, the most that any region needs. Spare flops take part in the
+  leaf grouping without being connected (see Spare cells).
 * **SRAM clock pins.** Each SRAM clock pin gets a ``sg13g2_buf_8`` of its
   own, driven from the nearest tap (trunk level 5). It is early by the
   local levels below the taps, without delaying a register: the SRAMs
@@ -280,3 +281,102 @@ eight chains by location:
   low.
 * The chains differ in length by at most one flop.
 * No chain ends on a synchronizer's first stage.
+* Spare flops are left off the chains, and the scan trace counts them
+  apart.
+
+Spare cells
+-----------
+
+Clusters of spare cells allow a later change on metal only. They are
+placed by ``flow/spares.tcl``, which ``flow/pdn.tcl`` runs once the rows
+are cut round the macros and the short rows are removed, before global
+placement.
+The outline, the macro placement and the pins stay those of release 1.2
+(die 4,459,367 um2).
+
+The clusters stand on a grid of 19 columns by 12 rows over the whole core,
+whose cells are 139.1 x 137.7 um. This is a pitch of about 140 um, rounded
+to whole cells across the 2,642.88 x 1,651.86 um core. Each cluster is
+placed at the legal spot nearest to the centre of its grid cell, clear of
+the macros and the halo blockages, as long as that spot is within half a
+pitch. A grid point on a macro or a halo with no legal spot that near gets
+no cluster. The pitch follows from two aims:
+
+* The spares should take 2 to 3% of the standard-cell area. Release 1.2's
+  final database holds 1.350 mm2 of standard cells, and about 200 clusters
+  of 188.7 um2 make about 38,300 um2, or 2.8%. A 120 um pitch would take
+  about 3.2%.
+* No register should lie more than about 100 um from a cluster. Half the
+  diagonal of a 139 x 138 um grid cell is 98 um.
+
+The spares log of each run (``spares:`` line) gives the clusters placed,
+the grid points dropped, the cell area and the largest shift from a grid
+point. The utilization stays near 50%.
+
+A cluster has 15 cells, 188.7 um2, in two rows about 25.5 um wide, with one
+free site between neighbouring cells:
+
+===  ====================  ===============  ==========================
+Row  Cell                  Role             Inputs
+===  ====================  ===============  ==========================
+1    ``sg13g2_sdfrbpq_1``  ff               see below
+1    ``sg13g2_mux2_1``     mux              tie-low
+1    ``sg13g2_xor2_1``     xor              tie-low
+2    ``sg13g2_nand2_1``    nand2a, nand2b   tie-high
+2    ``sg13g2_nor2_1``     nor2a, nor2b     tie-low
+2    ``sg13g2_a21oi_1``    aoi21            tie-high
+2    ``sg13g2_o21ai_1``    oai21            tie-high
+2    ``sg13g2_inv_1``      inva, invb       tie-high
+2    ``sg13g2_buf_4``      buf4             tie-high
+2    ``sg13g2_antennanp``  diode            pin open
+2    ``sg13g2_tielo``      tielo            drives the tie-low net
+2    ``sg13g2_tiehi``      tiehi            drives the tie-high net
+===  ====================  ===============  ==========================
+
+The flop is of the type that the scan chains use. Cells are named
+``spare_cCC_rRR_<role>``, with the column and row of the grid counted from
+the core's south-west corner in two digits (``spare_c03_r07_ff``), and the
+tie nets ``spare_cCC_rRR_lo`` and ``spare_cCC_rRR_hi``.
+
+* The flop's ``D``, ``SCD`` and ``CLK`` are on the tie-low net. Its
+  ``RESET_B`` is on the core reset network (the reset net of most
+  registers clocked straight from ``core_clk``) and its ``SCE`` on the net
+  of ``scan_en``. Both nets are static, so a change need not load a full
+  driver.
+* Every output is open.
+* Every spare cell is placed FIRM, and the port release keeps it so. The
+  gates, ties and diode are dont_touch, and so are the two tie nets, so
+  that no repair, tree, hold or ECO step resizes, removes or buffers them.
+  ``global_connect`` skips dont_touch cells, so ``flow/pdn.tcl`` lifts the
+  marks while it connects the supplies.
+* The flop is not dont_touch, because the reset and scan-enable networks
+  are buffered later and the resizer stops on a dont_touch load of a net
+  that it buffers. The flop has no timing arc to repair, as its clock is
+  tied.
+
+The spare flop's clock stays tied low. ``flow/clock_tree.tcl`` adds its
+clock pin to the grouping of the ``core_clk`` leaves as a node that is
+never connected, so the leaf of its group is built with at most seven
+sinks and keeps one free for the change. A group made of spare nodes only
+gets no buffer, and its nodes move to the nearest group with a free sink.
+Where every group nearby is full, the nearest one is halved.
+The tree log gives, for each spare flop, the leaf that keeps its sink and
+the distance. No spare pin toggles, so the spares cost little more than
+their leakage.
+
+Metal revision
+--------------
+
+The low byte of ``ID`` comes from ``u_metal_rev`` (``rtl/metal_rev.v``),
+which holds for each bit a tie-low cell ``u_bitN_lo`` and a tie-high cell
+``u_bitN_hi``. The bit's net comes from one of the two, and the other's
+output is open. In this base every bit comes from its tie-low (revision
+0x00). A later revision moves a bit's wire from its tie-low to its
+tie-high on metal only.
+
+* ``flow/metal_rev.tcl`` marks the sixteen cells and their nets dont_touch
+  before the floorplan's dead-logic removal and tie repair. These would
+  otherwise remove the open tie-highs and replace the tie-lows by a tie
+  cell at each load.
+* After global placement ``flow/port_release.tcl`` puts each open tie cell
+  beside the one that drives its bit, so the change is a short wire.

@@ -317,7 +317,8 @@ answers with ``PSLVERR`` low. This holds for 0x030 to 0x7FC and for
 =======  ==============  ======  ==========  =================================
 Offset   Name            Access  Reset       Contents
 =======  ==============  ======  ==========  =================================
-0x000    ID              RO      0x56440200  block identifier
+0x000    ID              RO      0x56440200  [31:8] block identifier,
+                                             [7:0] metal revision
 0x004    CTRL            RW      0           bit 0 RUN, frames are processed
 0x008    STATUS          W1C     0           bit 0 frame overrun, bit 1 sample
                                              FIFO overflow
@@ -345,6 +346,8 @@ Note these rules for the status and counter registers.
   again.
 * A write to ``DROP_COUNT`` clears it. A word dropped in the same core
   cycle is counted, so the register then reads 1.
+* ``ID`` bits 7 to 0 are the metal revision. It is 0x00 until a change is
+  made on metal only, so ``ID`` reads 0x56440200.
 * A write to a read-only register (``ID``, ``FRAME_COUNT``) is
   ignored without an error.
 * A read of a coefficient returns the tap in bits 15 to 0 and zero

@@ -374,7 +374,8 @@ not listed reads 0 and ignores writes, with ``PSLVERR`` low.
 =======  ================  ======  =====================================
 Offset   Name              Access  Contents (reset value)
 =======  ================  ======  =====================================
-0x000    ID                RO      0x5644_0200
+0x000    ID                RO      [31:8] block identifier 0x5644_02,
+                                   [7:0] metal revision (0x5644_0200)
 0x004    CTRL              RW      bit 0 RUN, frames are processed (0)
 0x008    STATUS            W1C     bit 0 frame overrun, bit 1 sample
                                    FIFO overflow (0)
@@ -392,6 +393,9 @@ Offset   Name              Access  Contents (reset value)
 0x800    COEF[0..383]      RW      [15:0] prototype tap ``t`` at
                                    0x800 + 4t; not reset
 =======  ================  ======  =====================================
+
+The metal revision is 0x00 until a change is made on metal only, so
+``ID`` reads 0x5644_0200 ("Floorplan and clocking", Metal revision).
 
 Units and interfaces
 --------------------
@@ -427,6 +431,8 @@ sym_out     core       symbol word FIFO of eight words, drop rule and
                        counter
 apb_if      apb        APB slave and the APB side of the handshake
 reg_bank    core       registers and the core side of the handshake
+metal_rev   \-         metal revision, a tie-low and a tie-high cell
+                       per bit
 sram_*      core       macro plus its read data register
 cdc_sync    any        two-stage synchronizer
 rst_sync    any        reset synchronizer

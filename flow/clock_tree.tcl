@@ -154,10 +154,113 @@ proc new_buffer {master x y clock} {
 
 proc drive {driver_net nodes} {
   foreach node $nodes {
+    if {[spare_node $node]} {
+      set driver ""
+      foreach iterm [$driver_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [[$iterm getInst] getName]
+        }
+      }
+      lappend ::spare_reserved [list [[[lindex $node 0] getInst] getName] $driver -1 0.0]
+      continue
+    }
     set iterm [lindex $node 0]
     $iterm disconnect
     $iterm connect $driver_net
   }
+}
+
+# SPARE FLOPS
+# A spare flop's clock is tied low (flow/spares.tcl). Its clock pin joins
+# the grouping of the core_clk leaves as a node that is never connected, so
+# that the leaf of its group keeps one of its eight sinks free for a later
+# change on metal. A group of spare nodes only gets no buffer: each of its
+# nodes moves to the nearest group that has a free sink, or halves the
+# nearest full one.
+proc spare_node {node} {
+  return [expr {[llength $node] > 4}]
+}
+
+proc real_nodes {nodes} {
+  set real {}
+  foreach node $nodes {
+    if {![spare_node $node]} {
+      lappend real $node
+    }
+  }
+  return $real
+}
+
+set ::spare_reserved {}
+set ::spare_moved 0
+set ::spare_split 0
+
+# The group nearest a node among those with fewer than 'room' and at least
+# 'least' register pins, or -1. A leaf with a free sink serves every spare
+# near it, since a change takes one spare.
+proc nearest_group {groups node room least} {
+  set best -1
+  set best_distance 1e18
+  set index 0
+  foreach group $groups {
+    set real [llength [real_nodes $group]]
+    if {$real < $room && $real >= $least} {
+      lassign [centroid $group] x y
+      set distance [expr {abs([lindex $node 1] - $x) + abs([lindex $node 2] - $y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    incr index
+  }
+  return $best
+}
+
+proc reserve_spares {groups size} {
+  set kept {}
+  set orphans {}
+  foreach group $groups {
+    if {[llength [real_nodes $group]]} {
+      lappend kept $group
+    } else {
+      lappend orphans {*}$group
+    }
+  }
+  foreach node $orphans {
+    set best [nearest_group $kept $node $size 1]
+    if {$best >= 0} {
+      lset kept $best [concat [lindex $kept $best] [list $node]]
+      incr ::spare_moved
+      continue
+    }
+
+    # Every group is full: the nearest one with two registers or more is
+    # halved, and its spares and this one join the nearer half.
+    set best [nearest_group $kept $node 1000000 2]
+    if {$best < 0} {
+      error "clock_tree: no leaf for [[[lindex $node 0] getInst] getName]"
+    }
+    set group [lindex $kept $best]
+    set real [real_nodes $group]
+    set halves [split_groups $real [expr {([llength $real] + 1) / 2}] 1e18]
+    foreach spare [concat [lmap member $group {expr {[spare_node $member] ? $member : [continue]}}] [list $node]] {
+      set near 0
+      set near_distance 1e18
+      for {set half 0} {$half < [llength $halves]} {incr half} {
+        lassign [centroid [lindex $halves $half]] x y
+        set distance [expr {abs([lindex $spare 1] - $x) + abs([lindex $spare 2] - $y)}]
+        if {$distance < $near_distance} {
+          set near $half
+          set near_distance $distance
+        }
+      }
+      lset halves $near [concat [lindex $halves $near] [list $spare]]
+    }
+    set kept [concat [lreplace $kept $best $best] $halves]
+    incr ::spare_split
+  }
+  return $kept
 }
 
 # A parent buffer for each group of nodes, sized for the group's load or,
@@ -166,12 +269,13 @@ proc drive {driver_net nodes} {
 # edges get the same.
 proc build_level {nodes size limit clock {fast 0}} {
   set parents {}
-  set groups [split_groups $nodes $size $limit]
+  set groups [reserve_spares [split_groups $nodes $size $limit] $size]
   set longest 0
   set added 0
   set level [expr {[lindex $nodes 0 3] + 1}]
   foreach group $groups {
-    lassign [centroid $group] x y
+    set real [real_nodes $group]
+    lassign [centroid $real] x y
     if {$fast} {
       set master [expr {$level == 1 ? $::leaf_buffer : $::tree_buffer}]
     } else {
@@ -182,6 +286,11 @@ proc build_level {nodes size limit clock {fast 0}} {
     set group_repeaters 0
     foreach node $group {
       lassign $node iterm node_x node_y
+      if {[spare_node $node]} {
+        set length [expr {abs($node_x - $x) + abs($node_y - $y)}]
+        lappend ::spare_reserved [list [[$iterm getInst] getName] [$parent getName] [llength $real] [expr {$length / double($::dbu)}]]
+        continue
+      }
       set length [expr {abs($node_x - $x) + abs($node_y - $y)}]
       set longest [expr {max($longest, $length)}]
       set repeaters [expr {max(0, int(ceil(double($length) / $::max_edge)) - 1)}]
@@ -449,6 +558,32 @@ foreach node $direct {
   dict lappend region_nodes [region_of [lindex $node 1] [lindex $node 2]] $node
 }
 
+# Spare flops join the leaves of their region, or of the nearest region
+# with registers of its own.
+set spare_count 0
+foreach inst [$block getInsts] {
+  if {![string match spare_*_ff [$inst getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {[[$clock_pin getNet] getName] ne "[string range [$inst getName] 0 end-3]_lo"} {
+    error "clock_tree: the clock of [$inst getName] is not on its cluster's tie-low"
+  }
+  set node [concat [node_of $clock_pin 0] spare]
+  set region [region_of [lindex $node 1] [lindex $node 2]]
+  if {![dict exists $region_nodes $region]} {
+    set best_distance 1e18
+    dict for {candidate nodes} $region_nodes {
+      lassign [rect_centre [lindex $leaves $candidate]] x y
+      set distance [expr {abs([lindex $node 1] - $x) + abs([lindex $node 2] - $y)}]
+      if {$distance < $best_distance} {
+        set region $candidate
+        set best_distance $distance
+      }
+    }
+  }
+  dict lappend region_nodes $region $node
+  incr spare_count
+}
+
 # GATE CLONES
 # A gate whose registers lie in more than one region gets a copy for each
 # further region, with the same enable and test-enable nets. Each gate or
@@ -624,6 +759,17 @@ foreach iterm $macro_pins {
 set core_buffers $::buffer_count
 tree_log [format "%s: %d register pins, %d SRAM clock pins, %d gates (with copies), %d tree buffers, %d trunk repeaters" \
   $clock [llength $direct] [llength $macro_pins] [llength $gate_list] $core_buffers $::trunk_repeaters]
+if {[llength $::spare_reserved] != $spare_count} {
+  error "clock_tree: [llength $::spare_reserved] of $spare_count spare flops have a free sink on a leaf"
+}
+set farthest 0.0
+foreach reserved $::spare_reserved {
+  lassign $reserved spare leaf sinks distance
+  tree_log [format "%s: spare %s keeps a free sink on %s (%d sinks), %.1f um" $clock $spare $leaf $sinks $distance]
+  set farthest [expr {max($farthest, $distance)}]
+}
+tree_log [format "%s: %d spare flops tied low, each with a free sink on a leaf (%d moved from a group of spares only, %d by halving a full group), farthest %.1f um" \
+  $clock $spare_count $::spare_moved $::spare_split $farthest]
 
 # TREE NETS
 # The trunk (root to taps) gets a rule of double spacing; every tree net of

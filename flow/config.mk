@@ -69,11 +69,16 @@ export CORE_ASPECT_RATIO  = 0.625
 export CORE_MARGIN        = 10
 
 # The final database is held to 50%. The floorplan check grows the placed
-# cells by the share that the tree, hold repair and the route repair added
-# in runs F and G (x 1.19) to judge the final utilization.
+# cells by the share that the tree, hold repair and the route repairs added
+# in run M3 (1,254,930 um2 placed, 1,350,496 um2 final, x 1.08) to judge the
+# final utilization.
 export CORE_TARGET_UTILIZATION = 50
-export TREE_GROWTH             = 1.19
+export TREE_GROWTH             = 1.08
 
+# The metal revision's tie cells are marked before the floorplan removes
+# dead logic and repairs ties (flow/metal_rev.tcl). The spare clusters are
+# placed with the power grid, once the rows are cut (flow/spares.tcl).
+export PRE_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/metal_rev.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
 export IO_CONSTRAINTS     = $(PROJECT_ROOT)/flow/pins.tcl
 export PDN_TCL            = $(PROJECT_ROOT)/flow/pdn.tcl

@@ -9,13 +9,30 @@ foreach row [$block getRows] {
   }
 }
 
+# SPARE CELLS
+# Placed once the short rows are gone, so that every cluster stands on a
+# row that stays.
+source $::env(PROJECT_ROOT)/flow/spares.tcl
+
 # GLOBAL CONNECTIONS
+# global_connect skips dont_touch cells (the spares and the metal revision),
+# so their marks are lifted around it.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VDD -pin_pattern {^VDD!$}
 add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 add_global_connection -net VSS -pin_pattern {^VSS!$}
+set marked {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend marked $inst
+  }
+}
 global_connect
+foreach inst $marked {
+  $inst setDoNotTouch 1
+}
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 

@@ -41,6 +41,8 @@ proc trace_clock {net} {
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  # Spare flops (flow/spares.tcl) stay off the chains.
+  if {[string match spare_* [$inst getName]]} continue
   set root [clock_root [[$inst findITerm CLK] getNet]]
   if {$root eq ""} {
     error "scan: no clock port behind [$inst getName]"

@@ -22,6 +22,7 @@ module reg_bank (
   input  wire [15:0] frame_cycles,
   output wire        frame_cycles_clear,
   input  wire [15:0] drop_count,
+  input  wire [7:0]  metal_rev,
   output wire        drop_clear,
   output wire        cfg_run,
   output wire [31:0] cfg_chan_en,
@@ -46,6 +47,7 @@ module reg_bank (
   localparam [9:0] ADDR_DROP_COUNT     = 10'h00A;
   localparam [9:0] ADDR_FRAME_COUNT    = 10'h00B;
 
+  // The low byte is the metal revision (module metal_rev).
   localparam [31:0] ID_VALUE = 32'h5644_0200;
 
   // APB SIDE STATUS AND REQUEST
@@ -302,7 +304,7 @@ module reg_bank (
 
   always @(*) begin
     case (field_addr)
-      ADDR_ID:             register_value = ID_VALUE;
+      ADDR_ID:             register_value = {ID_VALUE[31:8], metal_rev};
       ADDR_CTRL:           register_value = {31'd0, ctrl_run};
       ADDR_STATUS:         register_value = {30'd0, status};
       ADDR_CHAN_EN:        register_value = chan_en;

@@ -232,6 +232,14 @@ module vdl2_demod (
     .reg_rdata     (reg_rdata)
   );
 
+  // METAL REVISION
+  // The low byte of ID, from tie cells that a metal-only change rewires.
+  wire [7:0] metal_rev_bits;
+
+  metal_rev u_metal_rev (
+    .rev (metal_rev_bits)
+  );
+
   // REGISTERS
   reg_bank u_reg_bank (
     .clk                (core_clk),
@@ -257,6 +265,7 @@ module vdl2_demod (
     .frame_cycles_clear (frame_cycles_clear),
     .drop_count         (drop_count),
     .drop_clear         (drop_clear),
+    .metal_rev          (metal_rev_bits),
     .cfg_run            (cfg_run),
     .cfg_chan_en        (cfg_chan_en),
     .cfg_sync_thresh    (cfg_sync_thresh),

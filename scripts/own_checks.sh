@@ -80,6 +80,26 @@ for mode in func shift; do
   done
 done
 
+# SPARE CELLS
+# Figures of the spare clusters and the metal revision. On the ECO database
+# the spares' names, masters, places and orientations must equal the frozen
+# database's.
+openroad_check spares scripts/check_spares.tcl CHECK_ODB="$ODB" SPARE_LIST="$OUT/spares.txt"
+if [ "$DATABASE" = eco ]; then
+  compare_spares() {
+    env CHECK_ODB="$FROZEN_ODB" SPARE_LIST="$OUT/spares_frozen.txt" \
+      openroad -no_init -no_splash -exit -threads "$THREADS" scripts/check_spares.tcl > "$OUT/spares_frozen.log" 2>&1
+    [ -s "$OUT/spares.txt" ] && [ -s "$OUT/spares_frozen.txt" ] || { echo "FAIL spare lists missing"; return 1; }
+    if diff "$OUT/spares_frozen.txt" "$OUT/spares.txt"; then
+      echo "PASS $(wc -l < "$OUT/spares.txt") spare and revision cells equal in the frozen and the ECO database"
+    else
+      echo "FAIL spare or revision cells differ between the frozen and the ECO database"
+      return 1
+    fi
+  }
+  run_check spares_unchanged compare_spares
+fi
+
 # KIT UPDATE
 # The frozen database was built with the full library, so its timing on the
 # updated RC and its banned instances are reported. The ECO database must

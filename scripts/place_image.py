@@ -1,4 +1,4 @@
-# klayout -b -r scripts/place_image.py -rd layout=PLACED.def -rd image=OUT.png
+# klayout -b -r scripts/place_image.py -rd layout=PLACED.def -rd image=OUT.png [-rd spares=LIST]
 import os
 
 import pya
@@ -48,6 +48,28 @@ for cell in design.each_cell():
         cell.shapes(macro).insert(cell.shapes(outline))
         cell.shapes(outline).clear()
 
+# Spare clusters, from the list that scripts/check_spares.tcl writes (name,
+# master, x and y in database units), drawn as one box each.
+spare_layer = layer_named("SPARE")
+spare_list = globals().get("spares", "")
+if spare_list:
+    clusters = {}
+    for line in open(spare_list):
+        fields = line.split()
+        if len(fields) < 4 or not fields[0].startswith("spare_"):
+            continue
+        cluster = "_".join(fields[0].split("_")[:3])
+        master = design.cell(fields[1])
+        if master is None:
+            raise RuntimeError("no cell %s for %s" % (fields[1], fields[0]))
+        x, y = int(fields[2]), int(fields[3])
+        box = pya.Box(x, y, x + master.bbox().width(), y + master.bbox().height())
+        clusters[cluster] = clusters.get(cluster, pya.Box()) + box
+    if not clusters:
+        raise RuntimeError("no spare cell in %s" % spare_list)
+    for box in clusters.values():
+        top.shapes(spare_layer).insert(box.enlarged(6000, 6000))
+
 # Flattened, so that no instance frame or cell name is drawn
 design.flatten(cellview.cell_index, -1, True)
 view.add_missing_layers()
@@ -60,6 +82,7 @@ styles = {
     "MACRO": (0x909090, 0x404040, 0),
     "PLACEMENT_BLK": (0xf0b040, 0xc08000, 5),
     "DIE": (0xffffff, 0x000000, 1),
+    "SPARE": (0xe02020, 0xa00000, 0),
 }
 layers = view.begin_layers()
 while not layers.at_end():

@@ -202,6 +202,7 @@ module apb_context (
     .frame_cycles       (frame_cycles),
     .frame_cycles_clear (cycles_clear),
     .drop_count         (drop_count),
+    .metal_rev          (8'h00),
     .drop_clear         (drops_clear),
     .cfg_run            (run),
     .cfg_chan_en        (chan_en),

@@ -10,6 +10,7 @@ PLAIN_FLOP = re.compile(r"sg13g2_df")
 BUFFER = re.compile(r"sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"sg13g2_inv_")
 OUTPUT_PINS = ("X", "Y")
+SPARE = re.compile(r"\\?spare_")
 
 
 # An escaped name keeps its backslash, so that "\a[3] " and bit 3 of bus a stay
@@ -144,8 +145,12 @@ def main():
 
     # CHAINS AND COVERAGE
     chains = [netlist.walk(index) for index in range(CHAIN_COUNT)]
-    scan_flops = {name for name, (cell, _) in netlist.instances.items() if FLOP.match(cell)}
+    # Spare flops of the metal-only clusters are counted apart: they are on
+    # no chain until a change uses one.
+    all_scan = {name for name, (cell, _) in netlist.instances.items() if FLOP.match(cell)}
+    spare_flops = {name for name in all_scan if SPARE.match(name)}
     on_chain = set().union(*[chain["members"] for chain in chains])
+    scan_flops = (all_scan - spare_flops) | (spare_flops & on_chain)
     plain_flops = sum(1 for cell, _ in netlist.instances.values() if PLAIN_FLOP.match(cell))
 
     result = {
@@ -153,11 +158,14 @@ def main():
         "scan_flops": len(scan_flops),
         "unchained": len(scan_flops - on_chain),
         "plain_flops": plain_flops,
+        "spare_flops": len(spare_flops),
+        "spare_flops_on_chain": len(spare_flops & on_chain),
         "chains": chains,
     }
     json.dump(result, open(output, "w"), indent=1)
     print(f"scan trace: {len(scan_flops)} scan flops, {len(scan_flops & on_chain)} on chains, "
-          f"{plain_flops} flops without scan")
+          f"{plain_flops} flops without scan, {len(spare_flops)} spare flops "
+          f"({len(spare_flops & on_chain)} on chains)")
 
 
 if __name__ == "__main__":

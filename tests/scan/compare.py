@@ -70,7 +70,8 @@ def main():
     verdict = "PASS" if trace["unchained"] == 0 else "FAIL"
     failed |= trace["unchained"] != 0
     print(f"coverage: {trace['scan_flops'] - trace['unchained']} of {trace['scan_flops']} "
-          f"scan flops on a chain, {trace['plain_flops']} flops without scan  {verdict}")
+          f"scan flops on a chain, {trace['plain_flops']} flops without scan, "
+          f"{trace['spare_flops']} spare flops counted apart ({trace['spare_flops_on_chain']} on a chain)  {verdict}")
 
     print("SCAN FAIL" if failed else "SCAN PASS")
     sys.exit(1 if failed else 0)
