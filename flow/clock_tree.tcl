@@ -194,6 +194,7 @@ proc real_nodes {nodes} {
 set ::spare_reserved {}
 set ::spare_moved 0
 set ::spare_split 0
+set ::ungated_leaves {}
 
 # The group nearest a node among those with fewer than 'room' and at least
 # 'least' register pins, or -1. A leaf with a free sink serves every spare
@@ -282,6 +283,9 @@ proc build_level {nodes size limit clock {fast 0}} {
       set master [buffer_for [group_load $group]]
     }
     set parent [new_buffer $master $x $y $clock]
+    if {!$fast && $level == 1 && $clock eq "core_clk"} {
+      lappend ::ungated_leaves $parent
+    }
     set net [[$parent findITerm X] getNet]
     set group_repeaters 0
     foreach node $group {
@@ -762,14 +766,131 @@ tree_log [format "%s: %d register pins, %d SRAM clock pins, %d gates (with copie
 if {[llength $::spare_reserved] != $spare_count} {
   error "clock_tree: [llength $::spare_reserved] of $spare_count spare flops have a free sink on a leaf"
 }
-set farthest 0.0
-foreach reserved $::spare_reserved {
-  lassign $reserved spare leaf sinks distance
-  tree_log [format "%s: spare %s keeps a free sink on %s (%d sinks), %.1f um" $clock $spare $leaf $sinks $distance]
-  set farthest [expr {max($farthest, $distance)}]
+tree_log [format "%s: %d spare flops tied low, grouped with the leaves (%d moved from a group of spares only, %d by halving a full group)" \
+  $clock $spare_count $::spare_moved $::spare_split]
+
+# SPARE SINKS ON THE NEAREST LEAF
+# The grouping reserves a sink near each spare flop, but the leaf nearest
+# the flop may still be a full one. Then the register of that leaf nearest
+# to a sibling leaf (same parent, same stages) or else a cousin with room
+# moves there, so that the nearest leaf keeps a sink free. A leaf that some spare relies on
+# never takes its last sink this way.
+proc leaf_sinks {leaf} {
+  set sinks {}
+  foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
 }
-tree_log [format "%s: %d spare flops tied low, each with a free sink on a leaf (%d moved from a group of spares only, %d by halving a full group), farthest %.1f um" \
-  $clock $spare_count $::spare_moved $::spare_split $farthest]
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Siblings of a leaf, or its cousins (same grandparent) where no sibling
+# has room.
+proc net_driver_input {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc leaf_family {leaf} {
+  set parent_net [[$leaf findITerm A] getNet]
+  set siblings {}
+  set cousins {}
+  set grand_net [net_driver_input $parent_net]
+  foreach other $::ungated_leaves {
+    if {$other eq $leaf} continue
+    set other_net [[$other findITerm A] getNet]
+    if {$other_net eq $parent_net} {
+      lappend siblings $other
+    } elseif {$grand_net ne "NULL" && [net_driver_input $other_net] eq $grand_net} {
+      lappend cousins $other
+    }
+  }
+  set room {}
+  foreach candidate $siblings {
+    set limit [expr {[dict exists $::relied [$candidate getName]] ? $::fanout - 2 : $::fanout - 1}]
+    if {[llength [leaf_sinks $candidate]] <= $limit} {
+      lappend room $candidate
+    }
+  }
+  if {[llength $room]} {
+    return $room
+  }
+  foreach candidate $cousins {
+    set limit [expr {[dict exists $::relied [$candidate getName]] ? $::fanout - 2 : $::fanout - 1}]
+    if {[llength [leaf_sinks $candidate]] <= $limit} {
+      lappend room $candidate
+    }
+  }
+  return $room
+}
+
+set ::relied [dict create]
+set spare_leaves {}
+foreach inst [$block getInsts] {
+  if {![string match spare_*_ff [$inst getName]]} continue
+  lassign [inst_centre $inst] x y
+  set nearest ""
+  set nearest_distance 1e18
+  foreach leaf $::ungated_leaves {
+    lassign [inst_centre $leaf] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  lappend spare_leaves [list $inst $nearest $nearest_distance]
+  dict set ::relied [$nearest getName] 1
+}
+set freed 0
+set full {}
+set farthest 0.0
+foreach entry $spare_leaves {
+  lassign $entry inst leaf distance
+  set farthest [expr {max($farthest, $distance / double($dbu))}]
+  if {[llength [leaf_sinks $leaf]] < $fanout} {
+    tree_log [format "%s: spare %s keeps a free sink on %s (%d sinks), %.1f um" \
+      $clock [$inst getName] [$leaf getName] [llength [leaf_sinks $leaf]] [expr {$distance / double($dbu)}]]
+    continue
+  }
+  set best ""
+  set best_distance 1e18
+  foreach sibling [leaf_family $leaf] {
+    lassign [inst_centre $sibling] sx sy
+    foreach sink [leaf_sinks $leaf] {
+      lassign [inst_centre [$sink getInst]] rx ry
+      set moved [expr {abs($rx - $sx) + abs($ry - $sy)}]
+      if {$moved < $best_distance} {
+        set best [list $sink $sibling]
+        set best_distance $moved
+      }
+    }
+  }
+  if {$best eq ""} {
+    lappend full [$inst getName]
+    tree_log [format "%s: spare %s: nearest leaf %s is full and has no sibling or cousin with room" $clock [$inst getName] [$leaf getName]]
+    continue
+  }
+  lassign $best sink sibling
+  $sink disconnect
+  $sink connect [[$sibling findITerm X] getNet]
+  incr freed
+  tree_log [format "%s: spare %s keeps a free sink on %s, %.1f um, after %s moved to %s (%.1f um from it)" \
+    $clock [$inst getName] [$leaf getName] [expr {$distance / double($dbu)}] [[$sink getInst] getName] \
+    [$sibling getName] [expr {$best_distance / double($dbu)}]]
+}
+tree_log [format "%s: %d spare flops, nearest ungated leaf at most %.1f um away; %d leaves freed a sink by moving a register to a sibling or cousin, %d nearest leaves stay full" \
+  $clock [llength $spare_leaves] $farthest $freed [llength $full]]
 
 # TREE NETS
 # The trunk (root to taps) gets a rule of double spacing; every tree net of
@@ -836,6 +957,27 @@ foreach net [$block getNets] {
   if {$loads > $fanout} {
     error "clock_tree: [$net getName] drives $loads pins"
   }
+}
+
+# METAL REVISION PAIRS
+# Legalization after global placement parts some of the revision's tie
+# pairs by up to 30 um. Each open tie cell goes back beside the cell that
+# drives its bit, and the legalization below moves it to the nearest free
+# site.
+for {set bit 0} {$bit < 8} {incr bit} {
+  set low [$block findInst "u_metal_rev.u_bit${bit}_lo"]
+  set high [$block findInst "u_metal_rev.u_bit${bit}_hi"]
+  set low_net [[$low findITerm L_LO] getNet]
+  if {$low_net ne "NULL" && [llength [$low_net getITerms]] > 1} {
+    set driving $low
+    set open $high
+  } else {
+    set driving $high
+    set open $low
+  }
+  lassign [$driving getLocation] x y
+  $open setOrient [$driving getOrient]
+  $open setLocation [expr {$x + [[$driving getMaster] getWidth]}] $y
 }
 
 # LEGALIZATION

@@ -312,6 +312,7 @@ def main():
     units = {}
     flow_lines = {}
     physical = Group("filler and antenna cells")
+    spares = Group("spare cells (flops' clocks tied low)")
     sram_lines = {}
     for name, (cell, values) in instances.items():
         if name in network or name in registers:
@@ -319,6 +320,9 @@ def main():
         if name in srams:
             sram_lines[name] = Group("SRAM " + name)
             sram_lines[name].add(values, cell)
+            continue
+        if name.startswith("spare_"):
+            spares.add(values, cell)
             continue
         if PHYSICAL_CELLS.match(cell):
             physical.add(values, cell)
@@ -369,7 +373,7 @@ def main():
     for line in register_lines.values():
         put(line)
     put(None, len(registers), "registers, sum", "sign-off", sum_of(register_lines.values()), add=False)
-    logic = [units[unit] for unit in sorted(units)] + [flow_lines[label] for label in sorted(flow_lines)] + [physical]
+    logic = [units[unit] for unit in sorted(units)] + [flow_lines[label] for label in sorted(flow_lines)] + [physical, spares]
     for line in logic:
         put(line)
     put(None, sum(line.count() for line in logic), "logic, sum", "sign-off", sum_of(logic), add=False)
