@@ -834,63 +834,69 @@ proc leaf_family {leaf} {
   return $room
 }
 
-set ::relied [dict create]
-set spare_leaves {}
-foreach inst [$block getInsts] {
-  if {![string match spare_*_ff [$inst getName]]} continue
-  lassign [inst_centre $inst] x y
-  set nearest ""
-  set nearest_distance 1e18
-  foreach leaf $::ungated_leaves {
-    lassign [inst_centre $leaf] lx ly
-    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-    if {$distance < $nearest_distance} {
-      set nearest $leaf
-      set nearest_distance $distance
-    }
-  }
-  lappend spare_leaves [list $inst $nearest $nearest_distance]
-  dict set ::relied [$nearest getName] 1
-}
-set freed 0
-set full {}
-set farthest 0.0
-foreach entry $spare_leaves {
-  lassign $entry inst leaf distance
-  set farthest [expr {max($farthest, $distance / double($dbu))}]
-  if {[llength [leaf_sinks $leaf]] < $fanout} {
-    tree_log [format "%s: spare %s keeps a free sink on %s (%d sinks), %.1f um" \
-      $clock [$inst getName] [$leaf getName] [llength [leaf_sinks $leaf]] [expr {$distance / double($dbu)}]]
-    continue
-  }
-  set best ""
-  set best_distance 1e18
-  foreach sibling [leaf_family $leaf] {
-    lassign [inst_centre $sibling] sx sy
-    foreach sink [leaf_sinks $leaf] {
-      lassign [inst_centre [$sink getInst]] rx ry
-      set moved [expr {abs($rx - $sx) + abs($ry - $sy)}]
-      if {$moved < $best_distance} {
-        set best [list $sink $sibling]
-        set best_distance $moved
+proc free_spare_sinks {tag} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set ::relied [dict create]
+  set spare_leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match spare_*_ff [$inst getName]]} continue
+    lassign [inst_centre $inst] x y
+    set nearest ""
+    set nearest_distance 1e18
+    foreach leaf $::ungated_leaves {
+      lassign [inst_centre $leaf] lx ly
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$distance < $nearest_distance} {
+        set nearest $leaf
+        set nearest_distance $distance
       }
     }
+    lappend spare_leaves [list $inst $nearest $nearest_distance]
+    dict set ::relied [$nearest getName] 1
   }
-  if {$best eq ""} {
-    lappend full [$inst getName]
-    tree_log [format "%s: spare %s: nearest leaf %s is full and has no sibling or cousin with room" $clock [$inst getName] [$leaf getName]]
-    continue
+  set freed 0
+  set full 0
+  set farthest 0.0
+  foreach entry $spare_leaves {
+    lassign $entry inst leaf distance
+    set farthest [expr {max($farthest, $distance / double($dbu))}]
+    if {[llength [leaf_sinks $leaf]] < $::fanout} {
+      tree_log [format "core_clk %s: spare %s keeps a free sink on %s (%d sinks), %.1f um" \
+        $tag [$inst getName] [$leaf getName] [llength [leaf_sinks $leaf]] [expr {$distance / double($dbu)}]]
+      continue
+    }
+    set best ""
+    set best_distance 1e18
+    foreach sibling [leaf_family $leaf] {
+      lassign [inst_centre $sibling] sx sy
+      foreach sink [leaf_sinks $leaf] {
+        lassign [inst_centre [$sink getInst]] rx ry
+        set moved [expr {abs($rx - $sx) + abs($ry - $sy)}]
+        if {$moved < $best_distance} {
+          set best [list $sink $sibling]
+          set best_distance $moved
+        }
+      }
+    }
+    if {$best eq ""} {
+      incr full
+      tree_log [format "core_clk %s: spare %s: nearest leaf %s is full and has no sibling or cousin with room" \
+        $tag [$inst getName] [$leaf getName]]
+      continue
+    }
+    lassign $best sink sibling
+    $sink disconnect
+    $sink connect [[$sibling findITerm X] getNet]
+    incr freed
+    tree_log [format "core_clk %s: spare %s keeps a free sink on %s, %.1f um, after %s moved to %s (%.1f um from it)" \
+      $tag [$inst getName] [$leaf getName] [expr {$distance / double($dbu)}] [[$sink getInst] getName] \
+      [$sibling getName] [expr {$best_distance / double($dbu)}]]
   }
-  lassign $best sink sibling
-  $sink disconnect
-  $sink connect [[$sibling findITerm X] getNet]
-  incr freed
-  tree_log [format "%s: spare %s keeps a free sink on %s, %.1f um, after %s moved to %s (%.1f um from it)" \
-    $clock [$inst getName] [$leaf getName] [expr {$distance / double($dbu)}] [[$sink getInst] getName] \
-    [$sibling getName] [expr {$best_distance / double($dbu)}]]
+  tree_log [format "core_clk %s: %d spare flops, nearest ungated leaf at most %.1f um away; %d leaves freed a sink by moving a register to a sibling or cousin, %d nearest leaves stay full" \
+    $tag [llength $spare_leaves] $farthest $freed $full]
 }
-tree_log [format "%s: %d spare flops, nearest ungated leaf at most %.1f um away; %d leaves freed a sink by moving a register to a sibling or cousin, %d nearest leaves stay full" \
-  $clock [llength $spare_leaves] $farthest $freed [llength $full]]
+free_spare_sinks "built"
 
 # TREE NETS
 # The trunk (root to taps) gets a rule of double spacing; every tree net of
@@ -1195,6 +1201,10 @@ detailed_placement
 check_placement -verbose
 global_connect
 tree_log "$::buffer_count tree buffers"
+
+# The legalizations moved the leaves, so the spare flops' nearest leaves are
+# checked again on the final places.
+free_spare_sinks "legalized"
 
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts.odb
 orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc

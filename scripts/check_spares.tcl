@@ -217,9 +217,32 @@ verdict [expr {[um $farthest] <= 110.0}] \
     [um $farthest] $farthest_name]
 
 # FREE CLOCK SINKS
-# Each spare flop's clock is tied low, and a core_clk leaf near it keeps a
-# sink free: the leaf buffer nearest the flop with fewer than eight sinks.
-# Leaves are the tree buffers whose loads are all register clock pins.
+# Each spare flop's clock is tied low, and the ungated core_clk leaf nearest
+# it must keep a sink free. Leaves are the tree buffers whose loads are all
+# register clock pins; a leaf is gated if a clock gate lies between it and
+# the port.
+proc gated {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[string match sg13g2_slgcp* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match ctree_core_clk_* [$inst getName]]} continue
@@ -234,46 +257,36 @@ foreach inst [$block getInsts] {
       set only_registers 0
     }
   }
-  if {$only_registers && $sinks} {
+  if {$only_registers && $sinks && ![gated [[$inst findITerm A] getNet]]} {
     lappend leaves [list $inst $sinks]
   }
 }
-set free_far 0.0
-set full_nearest 0
-set without {}
+set full {}
+set farthest 0.0
 dict for {cluster members} $clusters {
   set flop [lindex [lsearch -inline -index 0 $members ff] 1]
-  lassign [$flop getLocation] x y
-  set nearest_any 1e18
-  set nearest_any_sinks 0
-  set nearest_free 1e18
+  set box [$flop getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest ""
+  set nearest_distance 1e18
   foreach leaf $leaves {
     lassign $leaf inst sinks
-    lassign [$inst getLocation] lx ly
-    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-    if {$distance < $nearest_any} {
-      set nearest_any $distance
-      set nearest_any_sinks $sinks
-    }
-    if {$sinks < 8 && $distance < $nearest_free} {
-      set nearest_free $distance
+    set lbox [$inst getBBox]
+    set distance [expr {abs(([$lbox xMin] + [$lbox xMax]) / 2 - $x) + abs(([$lbox yMin] + [$lbox yMax]) / 2 - $y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
     }
   }
-  if {$nearest_any_sinks >= 8} {
-    incr full_nearest
-  }
-  if {$nearest_free > $free_far} {
-    set free_far $nearest_free
-  }
-  if {$nearest_free > 200 * $dbu} {
-    lappend without $cluster
+  set farthest [expr {max($farthest, $nearest_distance)}]
+  if {$nearest eq "" || [lindex $nearest 1] >= 8} {
+    lappend full "$cluster ([expr {$nearest eq "" ? "no leaf" : [[lindex $nearest 0] getName]}])"
   }
 }
-puts [format "leaves: %d core_clk leaf buffers; for %d of %d spare flops the nearest leaf is full" \
-  [llength $leaves] $full_nearest [dict size $clusters]]
-verdict [expr {![llength $without]}] \
-  [format "every spare flop has a core_clk leaf with a free sink within 200 um (farthest %.1f um; %d without: %s)" \
-    [um $free_far] [llength $without] [lrange $without 0 5]]
+verdict [expr {![llength $full]}] \
+  [format "the ungated core_clk leaf nearest each spare flop keeps a free sink (%d leaves; nearest at most %.1f um; %d full: %s)" \
+    [llength $leaves] [um $farthest] [llength $full] [lrange $full 0 5]]
 
 # METAL REVISION
 set pairs 0
