@@ -63,7 +63,7 @@ LATER_STAMPS = $(STAMPS)/cts-* $(STAMPS)/grt-* $(STAMPS)/route-* $(STAMPS)/repai
 
 PLACED_ODB := $(RESULT)/3_place.odb
 
-.PHONY: synth floorplan place cts grt route repair retime finish handoff signoff own-checks power-breakdown ci-flow check-flow check-floorplan banned signoff-early place-image clean-flow xcheck model bench
+.PHONY: synth floorplan place cts grt route repair retime finish handoff signoff own-checks check-abstract power-breakdown ci-flow check-flow check-floorplan banned signoff-early place-image clean-flow xcheck model bench
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOOR_STAMP)
@@ -181,6 +181,10 @@ power-breakdown:
 	POWER_SIGNOFF_DIR=$(POWER_SIGNOFF) POWER_OUT_DIR=$(POWER_SIGNOFF)_breakdown \
 	  $(OPENROAD) -no_init -no_splash -exit -threads 1 -log $(POWER_SIGNOFF)_breakdown/power_breakdown.log scripts/power_breakdown.tcl
 	python3 scripts/power_breakdown.py $(POWER_SIGNOFF) --work $(POWER_SIGNOFF)_breakdown --out $(POWER_SIGNOFF)_breakdown/power_breakdown.txt
+
+# The hand-off LEF against release 1.2's abstract, which the chip holds.
+check-abstract: handoff
+	python3 scripts/abstract_pins.py compare $(WORK)/handoff/vdl2_demod.lef tests/abstract/release_1_2.pins
 
 own-checks: finish
 	NUM_CORES=$(NUM_CORES) bash scripts/own_checks.sh

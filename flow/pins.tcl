@@ -189,5 +189,29 @@ set clock_x [expr {round(($bb0_x2 + $bb1_x1) / 2.0 / 0.48) * 0.48}]
 place_pin -pin_name core_clk -layer Metal2 -pin_size {0.3 1.0} \
   -location [list $clock_x [um [$die yMax]]] -force_to_die_boundary
 
-set_io_pin_constraint -pin_names [ports {core_rst_n scan_*}] \
-  -region [format "top:%.2f-%.2f" [expr {$bb1_x2 + 10}] [expr {[um [$core xMax]] - 5}]]
+# The reset and test pins keep the places that the pin placer gave them in
+# release 1.2 (run M3), since the chip holds that abstract.
+foreach {name x} {
+  scan_in\[1\]  2046.24
+  scan_in\[3\]  2047.20
+  scan_in\[5\]  2048.16
+  scan_in\[6\]  2049.12
+  scan_in\[7\]  2050.08
+  scan_mode     2051.04
+  scan_out\[0\] 2052.00
+  scan_out\[2\] 2052.96
+  scan_out\[4\] 2053.92
+  scan_out\[5\] 2054.88
+  scan_out\[6\] 2055.84
+  scan_out\[7\] 2056.80
+  core_rst_n    2057.76
+  scan_in\[4\]  2151.84
+  scan_out\[3\] 2164.32
+  scan_in\[2\]  2407.20
+  scan_out\[1\] 2557.92
+  scan_en       2636.64
+  scan_in\[0\]  2638.56
+} {
+  place_pin -pin_name $name -layer Metal2 -pin_size {0.2 0.72} \
+    -location [list $x [um [$die yMax]]] -force_to_die_boundary
+}

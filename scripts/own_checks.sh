@@ -100,6 +100,13 @@ if [ "$DATABASE" = eco ]; then
   run_check spares_unchanged compare_spares
 fi
 
+# ABSTRACT
+# The chip holds release 1.2's abstract, so the hand-off LEF (made from the
+# ECO database by make handoff) keeps its outline and pins.
+if [ "$DATABASE" = eco ]; then
+  run_check abstract python3 scripts/abstract_pins.py compare build/flow/handoff/vdl2_demod.lef tests/abstract/release_1_2.pins
+fi
+
 # KIT UPDATE
 # The frozen database was built with the full library, so its timing on the
 # updated RC and its banned instances are reported. The ECO database must

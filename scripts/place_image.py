@@ -47,6 +47,8 @@ for cell in design.each_cell():
     if cell.name.startswith("RM_IHPSG13"):
         cell.shapes(macro).insert(cell.shapes(outline))
         cell.shapes(outline).clear()
+    elif cell.name.startswith("sg13g2_fill"):
+        cell.shapes(outline).clear()
 
 # Spare clusters, from the list that scripts/check_spares.tcl writes (name,
 # master, x and y in database units), drawn as one box each.
