@@ -6,3 +6,12 @@ repair_antennas -iterations 3 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 puts "antenna: repair took [expr {[clock seconds] - $antenna_start}] s"
+
+# SPARE CELLS FIXED
+# The antenna repair legalizes its diodes with their neighbours PLACED, spare
+# flops beside a diode included, so the spare cells stand FIRM again.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
+    $inst setPlacementStatus FIRM
+  }
+}

@@ -334,7 +334,15 @@ proc eco_legalize {} {
   check_placement -verbose
 }
 
+# The router's antenna repair legalizes its diodes with their neighbours
+# PLACED, spare flops beside a diode included, so the spare cells stand FIRM
+# again in every database that a step writes.
 proc eco_write {} {
+  foreach inst [$::block getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
+      $inst setPlacementStatus FIRM
+    }
+  }
   orfs_write_db $::results/$::output.odb
   file copy -force $::results/$::input.sdc $::results/$::output.sdc
   eco_log "$::output.odb written"

@@ -536,6 +536,17 @@ repair_log "reroute $reroute: $destroyed more wires destroyed for detailed routi
 # stage's database of the same run passes.
 set out_dir $::env(REPAIR_OUT_DIR)
 file mkdir $out_dir
+
+# SPARE CELLS FIXED
+# The detailed router's antenna repair legalizes its diodes with their
+# neighbours PLACED, spare flops beside a diode included, so the spare cells
+# stand FIRM again.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 orfs_write_db $out_dir/5_1_grt.odb
 file copy -force $::env(RESULTS_DIR)/5_route.sdc $out_dir/5_1_grt.sdc
 repair_log "$out_dir/5_1_grt.odb written for detailed routing"
