@@ -133,8 +133,9 @@ South    ``apb_clk``, ``apb_rst_n``, ``apb_psel``,       between ``u_coef`` and
          ``apb_pslverr``, west to east
 North    ``core_clk``                                    20 um gap between ``u_bb0``
                                                          and ``u_bb1``
-North    ``core_rst_n``, ``scan_*``                      east of ``u_bb1``, placed by
-                                                         the flow's pin placer
+North    ``core_rst_n``, ``scan_*``                      east of ``u_bb1``, at the
+                                                         places that the pin placer
+                                                         gave them in release 1.2
 =======  ==============================================  ==============================
 
 The script stops the run if an interface port is missing from the plan or
@@ -359,7 +360,12 @@ clock pin to the grouping of the ``core_clk`` leaves as a node that is
 never connected, so the leaf of its group is built with at most seven
 sinks and keeps one free for the change. A group made of spare nodes only
 gets no buffer, and its nodes move to the nearest group with a free sink.
-Where every group nearby is full, the nearest one is halved.
+Where every group nearby is full, the nearest one is halved. The leaf
+nearest a spare flop can still be a different, full one. Then the tree
+moves that leaf's register nearest to a sibling leaf (same parent) or a
+cousin (same grandparent) with room over to it, once after the tree is
+built and once after the last legalization. A leaf with neither keeps
+its eight sinks, and the spare check lists it.
 The tree log gives, for each spare flop, the leaf that keeps its sink and
 the distance. No spare pin toggles, so the spares cost little more than
 their leakage.

@@ -160,8 +160,8 @@ South    Metal2    ``apb_clk``, ``apb_rst_n``, ``apb_psel``,     x 268.32 to 425
                    ``apb_prdata[0:31]``, ``apb_pready``,
                    ``apb_pslverr``
 North    Metal2    ``core_clk``                                  x 1,241.28
-North    Metal2    ``core_rst_n``, ``scan_*``                    x 2,046 to 2,639, placed
-                                                                 by the flow's pin placer
+North    Metal2    ``core_rst_n``, ``scan_*``                    x 2,046 to 2,639, fixed
+                                                                 at release 1.2's places
 =======  ========  ============================================  ========================
 
 ``flow/pins.tcl`` keeps every pin out of the macros' shadow, because no

@@ -54,7 +54,13 @@ the timing round of ``pass_9.rst`` (cell sizing on its own extraction,
 routed again), the frozen database of release 1.2, and its whole
 sign-off with ``--record``; ME3 is the kit-update ECO on M3 (its first
 row the ECO's own figures with the updated rules, its second sign-off's
-``--record``), and M3R the rebuild of both from a clean checkout. Runs 1 to 6
+``--record``), and M3R the rebuild of both from a clean checkout. Run S
+is release 1.3's base, built from synthesis with the spare cells and the
+metal revision (``pass_10.rst``), and its whole sign-off with
+``--record``; SE is the kit-update ECO on S (its first row the ECO's own
+figures with the updated rules, its second sign-off's ``--record``). The
+RTL column of S and SE names commit 10ec977, where the metal revision
+entered the RTL. Runs 1 to 6
 left the banned cells out of synthesis; from run 7 on the full library is
 used.
 
@@ -119,6 +125,9 @@ ME3         ebad7c1   M3's DB, kit-update ECO (5 th)    +0.252                +0
 ME3         ebad7c1   GDS, whole sign-off (6 cores)     +0.252     0.000      +0.093               70,889   0 router   1.370 mm2
 M3R         ebad7c1   clean checkout, GDS (4 threads)   as run M3                                  68,400   0 router   1.350 mm2
 M3R         ebad7c1   M3R's ECO (4 th), --release       as ME3                                     70,889   0 router   1.370 mm2
+S           10ec977   spares, whole sign-off (7 cores)  +0.417     0.000      +0.046     0 (GRT)   71,588   0 router   1.386 mm2
+SE          10ec977   S's DB, kit-update ECO (8 th)     +0.298                +0.100                        0 router
+SE          10ec977   GDS, whole sign-off (7 cores)     +0.298     0.000      +0.098               74,078   0 router   1.405 mm2
 ==========  ========  ================================  =========  =========  =========  ========  =======  =========  ==========
 
 Cells are the placed standard cells without the seven macros, and the cell
@@ -170,7 +179,7 @@ Records:
   ``core_clk`` tree and its trials, the core derived from run K's area,
   the SRAM clock trim of the route repair, and the sign-offs of runs K
   and L.
-* ``routed.png``: run M3's routed design, and ``clocks.png`` its clock
+* ``routed.png``: run S's routed design, and ``clocks.png`` its clock
   nets, from the flow's final report (scaled to 1,200 pixels, 64 colours).
 * ``paths_L_setup_slow.rpt``, ``paths_L_hold_fast.rpt``: the full
   reports of run L's worst setup path at slow and worst hold path at
@@ -196,3 +205,11 @@ Records:
 * ``paths_M3_setup_slow.rpt``, ``paths_M3_hold_fast.rpt``,
   ``paths_ME3_setup_slow.rpt``, ``paths_ME3_hold_fast.rpt``: the worst
   setup and hold paths of run M3 and of ME3 (updated kit).
+* ``pass_10.rst``: release 1.3's base, run S with the spare cells and
+  the metal revision, the kit-update ECO SE, their sign-offs, own checks
+  and hand-off, and the spare-cell figures.
+* ``spares.png``: run S's spare clusters over its standard cells and
+  macros (``scripts/place_image.py`` with the check's spare list).
+* ``paths_S_setup_slow.rpt``, ``paths_S_hold_fast.rpt``,
+  ``paths_SE_setup_slow.rpt``, ``paths_SE_hold_fast.rpt``: the worst
+  setup and hold paths of run S and of SE (updated kit).

@@ -1,30 +1,30 @@
 name,figure,value
 vdl2_demod,bench_frame_cycles,2172
-vdl2_demod,cell_area_um2,1.3505e+06
+vdl2_demod,cell_area_um2,1.38641e+06
 vdl2_demod,core_area_um2,4.36567e+06
 vdl2_demod,die_area_um2,4.45937e+06
 vdl2_demod,excepted_endpoints,384
 vdl2_demod,exceptions,16
-vdl2_demod,hold_slack_ns,0.092053
+vdl2_demod,hold_slack_ns,0.046259
 vdl2_demod,max_delays_ns,12.995
 vdl2_demod,period_ns,8.695
-vdl2_demod,power_mw,41.0362
-vdl2_demod,setup_slack_ns,0.405382
-vdl2_demod,synth_cells,92192
-vdl2_demod,timed_endpoints,62005
-vdl2_demod,wire_length_um,4.2321e+06
+vdl2_demod,power_mw,41.3672
+vdl2_demod,setup_slack_ns,0.4173
+vdl2_demod,synth_cells,92584
+vdl2_demod,timed_endpoints,61953
+vdl2_demod,wire_length_um,4.26582e+06
 vdl2_demod_eco,bench_frame_cycles,2172
-vdl2_demod_eco,cell_area_um2,1.36959e+06
+vdl2_demod_eco,cell_area_um2,1.40533e+06
 vdl2_demod_eco,core_area_um2,4.36567e+06
 vdl2_demod_eco,die_area_um2,4.45937e+06
-vdl2_demod_eco,eco_changed_pct,7.04207
+vdl2_demod_eco,eco_changed_pct,6.6515
 vdl2_demod_eco,excepted_endpoints,384
 vdl2_demod_eco,exceptions,16
-vdl2_demod_eco,hold_slack_ns,0.092853
+vdl2_demod_eco,hold_slack_ns,0.098227
 vdl2_demod_eco,max_delays_ns,12.995
 vdl2_demod_eco,period_ns,8.695
-vdl2_demod_eco,power_mw,42.0699
-vdl2_demod_eco,setup_slack_ns,0.251845
-vdl2_demod_eco,synth_cells,70627
-vdl2_demod_eco,timed_endpoints,62005
-vdl2_demod_eco,wire_length_um,4.25273e+06
+vdl2_demod_eco,power_mw,42.4147
+vdl2_demod_eco,setup_slack_ns,0.298236
+vdl2_demod_eco,synth_cells,73596
+vdl2_demod_eco,timed_endpoints,61953
+vdl2_demod_eco,wire_length_um,4.28451e+06

@@ -23,81 +23,86 @@ on both), and a clean clone rebuilt both byte for byte (LR,
 `runs/eco_4.rst`). It drew 49.20 mW (L) and 50.34 mW (LE) at typical on
 the workload, 20.05 and 20.61 mW of it in the clock trees.
 
-This checkout is **release 1.2**, which takes the clock trees' power
-back. The RTL stays frozen at commit ebad7c1, and synthesis, floorplan
-and placement are release 1.1's. The `core_clk` tree keeps its trunk and
-taps, but each region is now built to the depth its own sinks need, the
-local buffers that toggle every cycle are sized for their load, a gate
-gets one copy per region, and the trim pads whole branches from the taps
-down (`runs/pass_8.rst`). The breakdown of run L that led there is in
-`runs/power_1.rst` (`make power-breakdown`). After the route repair, a
-timing round resizes cells on the routed database's own extraction and
-routes them again (`make retime`, `runs/pass_9.rst`), which holds the
-frozen design's setup margin. The frozen database is run M3 and the
-kit-update ECO database is ME3, both built by this commit's flow.
+Release 1.2 is commit 98ed2cd (tag v1.2), which stays buildable by
+checking it out: its frozen database (run M3) and its kit-update ECO
+database (ME3) are signed off (`signoff run --record` and `--release`
+give `SIGNOFF PASS` on both), and a clean clone rebuilt both with equal
+DEF, netlist and SDC (M3R, `runs/pass_9.rst`). It drew 41.04 mW (M3) and
+42.07 mW (ME3) at typical on the workload, 11.93 and 12.41 mW of it in
+the clock trees. Release 1.2 is the block that the chip holds, as its
+abstract.
 
-| Level | `signoff run --record` | `signoff run --release` | Own checks |
-|---|---|---|---|
-| Frozen, run M3 | `SIGNOFF PASS`, 29 passed (6 cores, 73 min) | `SIGNOFF PASS`, 30 passed (4 cores, 62 min) | 10 passed, 2 reported, 0 failed |
-| ECO, ME3 | `SIGNOFF PASS`, 30 passed (6 cores, 75 min; DRC with the kit's extra rules, 862 rules, 4,505 s) | `SIGNOFF PASS`, 31 passed (5 cores, 58 min) | 13 passed, 0 failed |
+This checkout is **release 1.3 in progress**, and its base is not yet
+signed off. The base is a new build from synthesis that can take a
+change of function on metal only. The low byte of `ID` is now the metal
+revision, 0x00, from a tie-low and a tie-high cell per bit
+(`u_metal_rev`), and 203 clusters of 15 spare cells stand on a grid over
+the core, fixed and marked so that no later step touches them
+("Floorplan and clocking", Spare cells and Metal revision). The function
+is release 1.2's: `ID` still reads 0x5644_0200.
 
-A clean clone of commit 9a71b83 (the flow of this release) rebuilt both
-databases: their final DEF, netlist and SDC equal M3's and ME3's byte
-for byte, and both levels of the clone pass `signoff run --release`
-(run M3R, `runs/pass_9.rst`).
+The first build of the base, run S with its kit-update ECO SE (the flow
+of commit b8df39e), passes sign-off at both levels with `--record`, but
+its abstract moved 14 of the north reset and test pins, which the IO
+placer had placed, so the chip could not take it (`runs/pass_10.rst`).
+This commit places those pins at release 1.2's coordinates and keeps the
+spare cells FIRM through the antenna repairs. Its rebuild from the
+floorplan (run S2) was started and has not finished; S2, its ECO, their
+sign-offs and the hand-off are the next work, and the base's commit will
+be named here then. Run S's figures show what the base gives:
 
-| Target | Specification | Frozen database, run M3 | ECO database, ME3 | Release 1.1 (L / LE) |
+| Level | `signoff run --record` | Own checks |
+|---|---|---|
+| Frozen, run S | `SIGNOFF PASS`, 29 passed (7 cores, 70 min) | 10 passed, 1 failed (spare cells), 2 reported |
+| ECO, SE | `SIGNOFF PASS`, 30 passed (7 cores, 64 min; DRC with the kit's extra rules 63 min) | 14 passed, 1 failed (spare cells); the abstract check, added after this run, fails on its LEF (14 pins) |
+
+| Target | Specification | Frozen database, run S | ECO database, SE | Release 1.2 (M3 / ME3) |
 |---|---|---|---|---|
-| Power at typical on the workload | at most 44.0 mW (aim 42.0), a goal of both sign-off configurations | 41.04 mW (sign-off): clock trees 11.93, registers 17.11, logic 6.80, SRAMs 5.19 | 42.07 mW (sign-off): clock trees 12.41, registers 17.22, logic 7.25, SRAMs 5.19; 0.07 mW over the aim | 49.20 / 50.34 mW |
-| Clock tree cells | at most 14.0 mW (aim 12.0) | 11.93 mW: buffers 10.11, pads 0.78, gates 1.04 (`make power-breakdown`) | 12.41 mW, 0.41 mW over the aim: the updated rules read the clock wires about 8% heavier | 20.05 / 20.61 mW |
-| Setup at the slow corner, 115 MHz, OCV | no miss; frozen at least +0.30 ns for the kit update; the ECO not negative | +0.405 ns (sign-off; `u_bb_ctrl.read_pick[5]` to `u_demod_dp.cx[17]`, `runs/paths_M3_setup_slow.rpt`); with the updated rules -0.298 ns (own check) | +0.252 ns at slow with the updated rules (sign-off; `u_demod_dp.cx[14]` to `cy[19]`, `runs/paths_ME3_setup_slow.rpt`) | +0.327 ns / +0.235 ns with the updated rules |
-| Hold | no miss at any corner | +0.092 ns at fast (sign-off; `u_dl.u_macro/A_DIN[27]`, `runs/paths_M3_hold_fast.rpt`) | +0.093 ns at fast (sign-off; `runs/paths_ME3_hold_fast.rpt`) | +0.082 / +0.097 ns at fast |
-| Clock tree | register skew at most 0.6 ns (aim 0.3); insertion at slow at most 3.0 ns (aim 2.5); tree pins at most 150 ps at typical; SRAM clocks early | own check: insertion 2.321 to 2.582 ns at slow; skew 0.261 ns at slow, 0.171 typ, 0.107 fast; worst tree pin 0.1125 ns at typical; SRAM clocks 0.48 to 0.59 ns ahead of the register mean at slow (limit 0.733) | own check: insertion 2.321 to 2.586 ns at slow; skew 0.266 ns at slow, 0.171 typ, 0.105 fast; worst tree pin 0.1123 ns; SRAM clocks 0.48 to 0.59 ns ahead | insertion 2.297 to 2.607 ns, skew 0.311 / 0.299 ns, worst tree pin 0.116 ns |
-| Cells | about 32,000 placed (ceiling 64,000) | 68,400 standard cells, 1.350 mm2 (own layout check); the size check on the synthesized logic passes | 70,889 standard cells, 1.370 mm2 (own layout check) | 70,507 / 72,960 cells |
-| Outline | 1.6:1, die 4,040,000 to 4,810,000 um2, 50% | release 1.1's core 2,642.88 x 1,651.86 um (1.600:1), die 4,459,367 um2, 48.7% | the same outline, 49.1% | 49.4% / 49.8% |
-| Port registers | beside their pins | longest pin to register 54.5 um (apb), 39.8 um (cap_out), 35.9 um (cap_in), 33.4 um (smp, sym), own limit 150 um | the same (own check) | the same |
-| Electrical, crossings, routing | Liberty's slew, capacitance, fanout; every crossing has its scheme; no overflow, no DRC | pass (sign-off); 0 router violations, antennas pass | pass (sign-off); 0 router violations, antennas pass | pass |
-| DRC, LVS | clean | DRC clean on every deck, the kit's extra rules too, LVS passes (sign-off) | DRC clean on every deck, the kit's extra rules too, LVS passes | clean |
-| Banned cells, ECO changes | none after the ECO, at most 12% of cell instances | 2,331 in the final database (the ECO's to replace) | 0 after 7,115 changes of 68,198 instances (10.43%, `make eco-count`; sign-off's share 7.04%) | 0 after 7,114 changes (10.12%) |
-| Bench, coverage, mutants, equivalence | every run passes; 90% lines and branches; 85% of 30 and 70% of 20 | pass (sign-off; 17 of 17 bench runs), with the 543 clock-gate copies | pass (sign-off) | pass |
-| Scan, IR | eight chains, shift through every chain; static IR drop at most 3% per rail | every chain shifts (own check); IR passes (sign-off) | every chain shifts (own check); IR 0.04% on `VDD` (sign-off) | pass |
-| Hand-off | views that a chip team can use | | `make handoff`; `make check-handoff` at slow, typ and fast (1,210 arcs each, 0 misses); `make check-handoff-sdc` passes | `make check-handoff` at three corners, 0 misses |
+| Power at typical on the workload | at most 44.0 mW (aim 42.0) | 41.37 mW (sign-off): clock trees 12.35, registers 17.13, logic 6.71, SRAMs 5.19 | 42.41 mW (sign-off): clock trees 12.83, registers 17.23, logic 7.17, SRAMs 5.19; 0.41 mW over the aim | 41.04 / 42.07 mW |
+| Clock tree cells | at most 14.0 mW (aim 12.0) | 12.35 mW, 0.35 mW over the aim | 12.83 mW, 0.83 mW over the aim: the updated rules read the clock wires heavier (switching 6.03 to 6.50 mW) | 11.93 / 12.41 mW |
+| Setup at the slow corner, 115 MHz, OCV | no miss; frozen at least +0.30 ns; the ECO not negative with the updated rules | +0.417 ns (sign-off); -0.054 ns with the updated rules (own check) | +0.298 ns at slow with the updated rules (sign-off; `runs/paths_SE_setup_slow.rpt`) | +0.405 / +0.252 ns |
+| Hold | no miss at any corner | +0.046 ns at fast, +0.102 typ, +0.197 slow (sign-off) | +0.098 ns at fast, +0.165 typ, +0.279 slow (sign-off) | +0.092 / +0.093 ns |
+| Clock tree | insertion at slow at most 3.0 ns (aim 2.5); register skew at most 0.6 ns (aim 0.3); tree pins at most 150 ps at typical; SRAM clocks early | insertion 2.392 to 2.646 ns; skew 0.255 ns at slow, 0.162 typ, 0.109 fast; worst tree pin 0.1164 ns; SRAM clocks 0.50 to 0.60 ns ahead of the register mean, limit 0.755 (own check) | insertion 2.389 to 2.648 ns; skew 0.259 ns at slow, 0.164 typ, 0.111 fast; worst tree pin 0.1164 ns; SRAM clocks 0.50 to 0.60 ns ahead (own check) | insertion 2.32 to 2.59 ns, skew 0.261 / 0.266 ns, tree pin 0.112 ns |
+| Spare cells | 2 to 3% of the cell area; every register within about 100 um of a cluster; untouched by every step | 203 clusters, 3,045 cells, 38,306 um2, 2.76%; farthest register 97.7 um; 4 spare flops left PLACED by the antenna repair (place and master kept); 3 of 203 nearest leaves full (own check) | the same cells, masters, places and orientations as run S (own check, 3,061 lines equal); 2.73% | none |
+| ECO changes | at most 12%, no banned instance, every spare unchanged | 2,320 banned instances in the final database (2,526 at synthesis) | 7,057 changes, 9.91% of 71,186 (`make eco-count`); 0 banned; no spare or revision cell changed | 7,115 (10.43%) |
+| Outline and pins | release 1.2's; 50% within 2 points | core 2,642.88 x 1,651.86 um, die 4,459,367 um2, 49.5% (71,588 cells, 1.386 mm2); 14 north pins moved | the same outline, 50.0% (74,078 cells, 1.405 mm2); the same 14 pins moved (own abstract check) | 48.7% / 49.1% |
+| Electrical, routing, antennas, IR, DRC, LVS | pass; the kit's extra rules on the ECO | pass (sign-off); IR 0.036% | pass (sign-off), DRC with the kit's extra rules too; IR 0.038% | pass |
+| Bench, coverage, mutants, equivalence, scan | pass; eight chains that shift | pass (sign-off; mutants 96.7% and 90.0%); every chain shifts, spare flops counted apart (own check) | pass (sign-off); every chain shifts (own check); equivalence and the frozen table pass | pass |
+| Hand-off | views that a chip team can use | | `make check-handoff` at slow, typ and fast (1,210 arcs each, 0 misses); `make check-handoff-sdc` passes | three corners, 0 misses |
 
-Against release 1.1 (runs L and LE), the `core_clk` tree's always-on
-local buffers went from 781 `sg13g2_buf_8` (9.55 mW in L) to 187
-buffers of three sizes (3.12 mW in M3), the always-on pads from 778
-(2.31 mW) to 204 (0.68 mW), all tree cells from 6,702 to 4,733 and hold
-buffers from 593 to 496 (644 to 582 with the ECO), with the same
-insertion and less skew; the power by group of all four databases is in
-`runs/pass_9.rst`.
+Open, with the cause in `runs/pass_10.rst` and `signoff/pending`:
 
-Open, with the cause in `runs/pass_9.rst` and `signoff/pending`:
-
-* ME3 draws 42.07 mW with 12.41 mW in its clock trees, within the
-  limits of 44.0 and 14.0 mW but 0.07 and 0.41 mW over the aims; run M3
-  meets both aims (41.04 and 11.93 mW). The ECO's tree cells keep their
-  internal power, and the updated extraction rules read their wires
-  heavier (switching 5.97 to 6.43 mW).
-* The ungated registers draw 11.56 mW at their clock pins, about as
-  much as the whole tree; 1,970 of the 2,926 ungated `core_clk` register
-  pins belong to registers with a load enable (897 in `u_sync_corr`,
-  445 in `u_demod_dp`). Gating them is an RTL change and was not made,
-  since the tree alone meets the power target.
-* One gate copy per region removed only 3 of the 546 gates, because most
-  gates' registers lie in many regions.
-* The insertion at slow reaches 2.58 ns against the aim of 2.5 ns
-  (limit 3.0).
-* The synthesized netlist holds 2,453 banned instances against the
-  plan's budget of 600 (`signoff/pending`); the ECO replaces all of them
-  within its 12%.
-* `TREE_GROWTH` in `flow/config.mk` is still run F and G's 1.19, since
-  synthesis did not run again; run M3's growth from placement is 1.08.
-* The bench takes 83 to 90 s of simulation in this release's
-  sign-offs (the sum of its runs' wall times) against the aim of 40 s;
-  the bench is locked for this release.
-* Sign-off's mutants 3, 90 and 100 survive, as its own proof of each
-  ends at its time limit; `make proofs` proved them equivalent on the same
-  RTL (`runs/pass_5.rst`) and was not run again.
+* The base is not signed off. Run S and SE moved 14 pins of release
+  1.2's abstract; the rebuild S2 with the pins fixed is in progress.
+  Neither S nor SE was run with `--release` (S's run was stopped when the
+  pins were found). The change of function (`STATUS` bit 2, revision
+  0x01), the metal-only ECO with its sign-off configuration, and the
+  release's rebuild from a clean checkout follow the base.
+* The own spare check fails on run S and SE on two counts. Four spare
+  flops lost their FIRM status (place, orientation and master kept): the
+  antenna repair put a diode beside each one's reset pin, and its
+  legalization left the flop PLACED; the rebuild sets the spares FIRM
+  again after every antenna repair. And for 3 of the 203 spare flops
+  the nearest ungated `core_clk` leaf drives eight sinks, since no
+  sibling or cousin leaf had room for one of its registers (1 in S2's
+  tree).
+* The clock trees draw 12.35 mW in run S and 12.83 mW in SE, 0.35 and
+  0.83 mW over the aim (limit 14.0), and SE draws 42.41 mW in all, 0.41
+  mW over the aim of 42.0 (limit 44.0): the spares' reserved sinks take 34
+  more leaf buffers (0.26 mW), the trim padded more on this placement,
+  and the updated rules read the clock wires heavier.
+* The insertion at slow reaches 2.646 ns against the aim of 2.5 ns
+  (limit 3.0); hold at fast is +0.046 ns, against +0.092 ns in M3.
+* Sign-off's mutant 111 survives, new in this draw beside 3 and 90
+  (`rtl/pfb_fft.v:88`: "the value after 'branch_pending <= 1'b0;' stuck
+  at 0"); it needs a better test or a proof. Mutants 3 and 90 were proved equivalent earlier by
+  `make proofs`, which was not run again.
+* The synthesized netlist holds 2,526 banned instances against the
+  plan's budget of 600 (`signoff/pending`, whose row, locked for this
+  release, still gives release 1.2's 2,453 and ME3's count); the ECO
+  replaces all of them with 7,057 changes (9.91%).
+* The bench takes 83 to 91 s of simulation in this base's sign-offs
+  against the aim of 40 s.
 * The sync sequence and Gray map agree with the tables of the dumpvdl2
   demodulator source (specification, Sync sequence and Gray map). The
   standard's own text has not been read.
@@ -124,6 +129,7 @@ Icarus Verilog and Python 3 are required as well.
 | `make signoff` | everything above, the whole `signoff run` of both configurations (`signoff/vdl2_demod.toml`, `signoff/vdl2_demod_eco.toml`), then the project's own scripts on both databases |
 | `make power-breakdown` | power by group (clock tree by role and level, registers with their clock-pin share, logic by unit, SRAMs) from a sign-off folder, `POWER_SIGNOFF=build/signoff/vdl2_demod` by default (`scripts/power_breakdown.tcl`, `scripts/power_breakdown.py`) |
 | `make own-checks` | the project's own scripts on the final database |
+| `make check-abstract` | the hand-off LEF's outline and pins against release 1.2's abstract (`scripts/abstract_pins.py`, `tests/abstract/release_1_2.pins`) |
 | `make proofs` | equivalence proofs of mutants 3, 90 and 100 (outside CI, about 25 minutes) |
 | `make ci-flow` | synthesis to global placement with the placed-design checks |
 | `make banned` | count of instances of the cells that the kit update bans |
@@ -147,6 +153,13 @@ M3 and ME3 running beside them:
 | `signoff run signoff/vdl2_demod_eco.toml --release` | 5 to 8 | 58 min at 5 cores (ME3), 35 min at 8 (M3R) |
 | `scripts/own_checks.sh`, each database | 2 | 12 to 14 min |
 
+Run S, the first build of release 1.3's base, took on the same machine
+(`runs/pass_10.rst`): `make finish` at 8 threads about 100 min
+(synthesis 2, floorplan 1, placement 23, tree 3, global route 7,
+detailed route 26, route repair 26, timing round 10, finish 5); `make
+eco` at 8 threads 48 min; `signoff run --record` 70 min (frozen) and 64
+min (ECO) at 7 cores each, side by side.
+
 `make signoff` runs the hand-off, both whole sign-offs and the own
 checks one after the other. The frozen sign-off needs only the frozen
 database, so it can run beside `make eco`.
@@ -154,10 +167,15 @@ database, so it can run beside `make eco`.
 The own scripts (`scripts/own_checks.sh`) judge the frozen database on
 scan shift through every chain, the four-state reset simulation, the
 layout (outline, utilization, pin sides, macro orientation, layers and
-port wires) and the clock trees. On the frozen database the timing with
+port wires), the clock trees and the spare cells (`scripts/check_spares.tcl`:
+their area and share, the distance from every register to a cluster,
+their marks, ties and open outputs, the free clock sinks and the
+revision's tie pairs). On the frozen database the timing with
 the updated kit and the banned-instance count are reported without
 failing, because the ECO is what they judge. On the ECO database
-(`OWN_DATABASE=eco`) they judge, and the counting script runs too.
+(`OWN_DATABASE=eco`) they judge, and the counting script, the
+comparison of the spare and revision cells with the frozen database and
+the abstract check run too.
 
 ## Layout of the repository
 
@@ -174,6 +192,7 @@ failing, because the ECO is what they judge. On the ECO database
 | `tests/scan/` | scan shift simulation of a gate-level netlist |
 | `tests/kit_update/`, `tests/eco_count/`, `tests/handoff/`, `tests/eco_violations/` | bad-input tests of the kit update, the counting script, the hand-off check, the hand-off SDC check and the ECO's violation count |
 | `tests/proofs/` | equivalence proofs of surviving mutants |
+| `tests/abstract/` | release 1.2's outline and pins, the reference of the abstract check |
 | `mk/` | make rules of the ECO, the hand-off views and the proofs |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, floorplan, integration notes and design review |
