@@ -1,5 +1,5 @@
 Pass 10: the base with spare cells and a metal revision (runs S and SE)
-=====================================================================
+=======================================================================
 
 Release 1.2 could take no change after tape-out on metal only: it had no
 spare cells, and the low byte of ``ID`` was a constant folded into the
@@ -57,22 +57,22 @@ Revision tie pairs                  8, at most 4.80 um apart
 Spare flops' reset                  core reset network (203 of 203)
 ==================================  ==============================
 
-===================  =====  ==========
-Master               Count  Area (um2)
-===================  =====  ==========
-``sg13g2_sdfrbpq_1``   203    12,891.3
-``sg13g2_mux2_1``      203     3,683.2
-``sg13g2_xor2_1``      203     2,946.6
-``sg13g2_nand2_1``     406     2,946.6
-``sg13g2_nor2_1``      406     2,946.6
-``sg13g2_buf_4``       203     2,946.6
-``sg13g2_inv_1``       406     2,209.9
-``sg13g2_a21oi_1``     203     1,841.6
-``sg13g2_o21ai_1``     203     1,841.6
-``sg13g2_tielo``       203     1,473.3
-``sg13g2_tiehi``       203     1,473.3
-``sg13g2_antennanp``   203     1,105.0
-===================  =====  ==========
+====================  =====  ==========
+Master                Count  Area (um2)
+====================  =====  ==========
+``sg13g2_sdfrbpq_1``    203    12,891.3
+``sg13g2_mux2_1``       203     3,683.2
+``sg13g2_xor2_1``       203     2,946.6
+``sg13g2_nand2_1``      406     2,946.6
+``sg13g2_nor2_1``       406     2,946.6
+``sg13g2_buf_4``        203     2,946.6
+``sg13g2_inv_1``        406     2,209.9
+``sg13g2_a21oi_1``      203     1,841.6
+``sg13g2_o21ai_1``      203     1,841.6
+``sg13g2_tielo``        203     1,473.3
+``sg13g2_tiehi``        203     1,473.3
+``sg13g2_antennanp``    203     1,105.0
+====================  =====  ==========
 
 ``runs/spares.png`` shows the clusters (red, each box grown by 6 um to be
 seen) over run S's standard cells (blue, fill left out) and macros.
@@ -244,10 +244,21 @@ Open
 ----
 
 - Run S2, the rebuild from the floorplan with the pins fixed and the
-  spares held FIRM, was running at this landing (its tree keeps a free
-  sink on the nearest leaf of 202 of the 203 spare flops). Its ECO, both
-  sign-offs with ``--record`` and ``--release``, the hand-off with the
-  abstract check and the own checks follow, and S2 becomes the base.
+  spares held FIRM (``make finish`` at 13 threads from the placement,
+  about 35 min after a 23 min placement), reached its final database
+  before this landing. The route repair's and the timing round's own
+  extraction read setup +0.398 ns at slow and hold +0.095 ns. The own
+  checks on it gave 10 passed, 1 failed, 2 reported: every spare cell is
+  FIRM now; the nearest leaf of 1 of the 203 spare flops
+  (``spare_c02_r06_ff``) is full; and bit 6 of the revision has its two
+  tie cells 12.9 um apart, over the check's 10 um (bit 0, which the
+  planned revision 0x01 moves, is side by side). The ``core_clk``
+  insertion at slow is 2.223 to 2.561 ns with a skew of 0.338 ns, 49.1%
+  of the core is used (70,446 cells), and with the updated rules setup
+  at slow reads -0.206 ns and 2,316 banned instances remain for the ECO.
+  Its ECO was running at this landing; both sign-offs with ``--record``
+  and ``--release``, the hand-off with the abstract check and the ECO's
+  own checks follow, and S2 becomes the base.
 - The clock trees are over the aim of 12.0 mW (12.35 and 12.83 mW) and
   SE's power over the aim of 42.0 mW (42.41 mW); both are within their
   limits.

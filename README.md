@@ -45,11 +45,12 @@ The first build of the base, run S with its kit-update ECO SE (the flow
 of commit b8df39e), passes sign-off at both levels with `--record`, but
 its abstract moved 14 of the north reset and test pins, which the IO
 placer had placed, so the chip could not take it (`runs/pass_10.rst`).
-This commit places those pins at release 1.2's coordinates and keeps the
+This checkout places those pins at release 1.2's coordinates and keeps the
 spare cells FIRM through the antenna repairs. Its rebuild from the
-floorplan (run S2) was started and has not finished; S2, its ECO, their
-sign-offs and the hand-off are the next work, and the base's commit will
-be named here then. Run S's figures show what the base gives:
+floorplan, run S2, reached its final database (own checks 10 passed, 1
+failed, 2 reported, `runs/pass_10.rst`); its ECO, the sign-offs of both
+and the hand-off are the next work, and the base's commit will be named
+here then. Run S's figures show what the base gives:
 
 | Level | `signoff run --record` | Own checks |
 |---|---|---|
@@ -73,7 +74,8 @@ be named here then. Run S's figures show what the base gives:
 Open, with the cause in `runs/pass_10.rst` and `signoff/pending`:
 
 * The base is not signed off. Run S and SE moved 14 pins of release
-  1.2's abstract; the rebuild S2 with the pins fixed is in progress.
+  1.2's abstract; the rebuild S2 with the pins fixed has its frozen
+  database, and its ECO and sign-offs are still to run.
   Neither S nor SE was run with `--release` (S's run was stopped when the
   pins were found). The change of function (`STATUS` bit 2, revision
   0x01), the metal-only ECO with its sign-off configuration, and the
@@ -84,8 +86,9 @@ Open, with the cause in `runs/pass_10.rst` and `signoff/pending`:
   legalization left the flop PLACED; the rebuild sets the spares FIRM
   again after every antenna repair. And for 3 of the 203 spare flops
   the nearest ungated `core_clk` leaf drives eight sinks, since no
-  sibling or cousin leaf had room for one of its registers (1 in S2's
-  tree).
+  sibling or cousin leaf had room for one of its registers (1 in S2).
+  In S2 the revision's bit 6 has its two tie cells 12.9 um apart, over
+  the check's 10 um.
 * The clock trees draw 12.35 mW in run S and 12.83 mW in SE, 0.35 and
   0.83 mW over the aim (limit 14.0), and SE draws 42.41 mW in all, 0.41
   mW over the aim of 42.0 (limit 44.0): the spares' reserved sinks take 34
