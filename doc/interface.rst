@@ -65,9 +65,13 @@ Clocks and resets
 
 Each clock has its own active-low reset, and each reset clears only its
 own domain. The other domains learn of it through reset-status
-synchronizers, which reset to the in-reset value, so a side that has
-just left reset treats the other side as down until it has seen
-otherwise. All three clocks must run during every reset.
+synchronizers. Those of the APB handshake reset to the in-reset value,
+so a side that has just left reset treats the other side as down until
+it has seen otherwise. Those of the sample FIFO reset to the other side
+running and ready, so a FIFO side in reset, or just out of it, clears
+its pointer only once it has seen the other side stopped, and the
+samples written never exceed the samples taken at the port, whatever
+the phase of a reset. All three clocks must run during every reset.
 
 The resets are synchronized as follows.
 

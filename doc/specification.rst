@@ -542,8 +542,11 @@ released state of every internal reset.
 
 No register is cleared asynchronously by another domain's reset. A
 reset of one domain alone clears that domain, and the other side learns
-of it through a reset-status synchronizer that resets to the in-reset
-value.
+of it through a reset-status synchronizer. The APB handshake's
+reset-status synchronizers reset to the in-reset value. The sample
+FIFO's two reset-status synchronizers reset to the other side running
+and ready, so that a side in reset keeps its pointer until it has seen
+the other side's own report of having stopped.
 
 * The core reset is synchronized to ``core_clk`` on assertion as well
   as on release. The first synchronized stage blocks the ``u_coef``

@@ -16,7 +16,10 @@ module smp_if (
 
   // A one-sided reset must not clear a pointer that the other side still
   // reads. Each side therefore stops, clears its own pointer once the other
-  // reports stopped, and runs again once the other reports ready.
+  // reports stopped, and runs again once the other reports ready. Each
+  // status synchronizer resets to the other side running and ready, so a
+  // side in reset, or just out of it, waits for the other side's own report
+  // of having stopped before it clears its pointer.
 
   // WRITE SIDE INPUT REGISTER
   reg         in_valid;
@@ -62,10 +65,11 @@ module smp_if (
     .q     (rd_gray_wclk)
   );
 
-  // Reset to the in-reset state of the core side: stopped and not ready.
+  // Resets to the core side running and ready: only the core's own report
+  // of having stopped lets this side clear its pointer.
   cdc_sync #(
     .WIDTH       (2),
-    .RESET_VALUE (2'b10)
+    .RESET_VALUE (2'b01)
   ) u_rd_status_sync (
     .clk   (smp_clk),
     .rst_n (smp_rst_n),
@@ -173,9 +177,11 @@ module smp_if (
     .q     (wr_gray_rclk)
   );
 
+  // Resets to the sample side running and ready: only the sample side's own
+  // report of having stopped lets the core clear its pointer.
   cdc_sync #(
     .WIDTH       (2),
-    .RESET_VALUE (2'b10)
+    .RESET_VALUE (2'b01)
   ) u_wr_status_sync (
     .clk   (core_clk),
     .rst_n (core_rst_n),

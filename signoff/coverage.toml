@@ -14,8 +14,3 @@ reason = "The peak test and the rewind read sit at fixed phases 62 and 63 of eve
 module = "frame_seq"
 text = ["end else if (~(&cycle_count)) begin"]
 reason = "The counter runs only while a schedule is busy, and every schedule ends with eng_done 2,172 cycles after frame_start, far below the saturation value of 65,535."
-
-[[coverage.exclude]]
-module = "smp_if"
-text = ["end else if (wr_clear) begin"]
-reason = "The write side stops only on its own reset, where the status synchronizer resets to the stopped state, or on rd_ready falling, which happens in the same flop edge as rd_stopped rising, and the read side cannot restart before wr_ready is seen, so the write side never waits with the read side running."

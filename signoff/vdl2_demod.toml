@@ -57,7 +57,7 @@ reason = "sample FIFO Gray pointers, one bit changes per step and the bits arriv
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_smp_if.wr_stopped", "u_smp_if.wr_ready", "u_smp_if.rd_stopped", "u_smp_if.rd_ready"]
-reason = "sample FIFO reset status of each side, levels that change only while the other side waits"
+reason = "sample FIFO reset status of each side, levels through two-flop synchronizers; a side clears its pointer only after it has seen the other side report stopped, and restarts only after it has seen it report ready, so a bit seen one cycle late only delays a step"
 
 [[crossing]]
 scheme = "qualified"
