@@ -188,7 +188,8 @@ its 384-cycle window.
 
 The FIFO holds eight samples. A FIFO word is ``{overflow_marker,
 smp_i, smp_q}``. While ``CTRL.RUN`` is 0 the filter reads and discards
-samples, so they do not count as ``x[n]``.
+a word every other cycle, in its window too, so the FIFO does not
+overflow at the port's rate. These samples do not count as ``x[n]``.
 
 Samples against a full FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -209,8 +210,9 @@ west edge, ``cap_stage2_*`` at the east edge). A word that is on
 ``cap_out_data`` with ``cap_out_valid`` high exactly two cycles later,
 for one cycle. The stream has no backpressure and never drops a word.
 ``cap_out_data`` holds the last word while ``cap_out_valid`` is low,
-and it is undefined until the first word has passed. ``cap_in_data`` is ignored when ``cap_in_valid``
-is low.
+and it is undefined until the first word has passed. After a core
+reset it is undefined until the next word has passed. ``cap_in_data``
+is ignored when ``cap_in_valid`` is low.
 
 Symbol output
 -------------
@@ -266,7 +268,8 @@ With the nominal clocks a transfer takes these wait states.
 =====================================  ==================================
 Transfer                               Wait states
 =====================================  ==================================
-register read or write                 6
+register read or write, also at an     6
+unlisted offset
 coefficient, filter idle               8
 coefficient, filter window running     8 to about 175
 any transfer while the core is seen    2, with ``PSLVERR``
@@ -324,7 +327,11 @@ Offset   Name            Access  Reset       Contents
 0x000    ID              RO      0x56440200  [31:8] block identifier,
                                              [7:0] metal revision
 0x004    CTRL            RW      0           bit 0 RUN, frames are processed
-0x008    STATUS          W1C     0           bit 0 frame overrun, bit 1 sample
+0x008    STATUS          W1C     0           bit 0 frame overrun (the last
+                                             sample of a frame was written
+                                             while the frame before it had
+                                             not started or a schedule was
+                                             still running), bit 1 sample
                                              FIFO overflow
 0x00C    CHAN_EN         RW      0           bit ``c`` enables channel ``c``
 0x010    SYNC_THRESH     RW      0xB000      [15:0] idle threshold
@@ -338,7 +345,9 @@ Offset   Name            Access  Reset       Contents
 0x028    DROP_COUNT      RO/W    0           [15:0] dropped symbol words,
                                              saturating, a write of any value
                                              clears it
-0x02C    FRAME_COUNT     RO      0           frames since the core reset
+0x02C    FRAME_COUNT     RO      0           frames started since the core
+                                             reset, so it reads f + 1 once
+                                             frame f has started
 0x800    COEF[t]         RW      kept        [15:0] prototype tap ``t`` at
                                              0x800 + 4t, ``t`` = 0 to 383
 =======  ==============  ======  ==========  =================================

@@ -23,7 +23,7 @@ They share no CORDIC and no register. The two product lanes of
 ``demod_dp`` are lent to ``sync_corr`` for the metric: their operand
 registers load the metric terms in phases 45 and 46, while stage B loads
 them at steps 17 and 20, which fall in phases 12 and 15 of the next slot
-(15 and 18 after a back-to-back start). The two uses never meet.
+(14 and 17 after a back-to-back start). The two uses never meet.
 
 State ring
 ----------
@@ -139,9 +139,9 @@ cycles after ``frame_start`` (1 + 31 x 68 + 63). The testbench counts 2,173
 because it starts from the ``frame_start`` cycle itself. This leaves 27 cycles on
 the 2,200-cycle plan. Stage B of channel 31 runs for another 38 cycles after
 ``eng_done``. Its words therefore leave up to 38 cycles after the end of the
-schedule. This is allowed because the next schedule can start one cycle
+schedule. This is allowed because the next schedule can start two cycles
 after ``eng_done`` at the earliest. Its slot 0 then begins at what would have
-been phase 65 of slot 31, and stage B runs on its own counter, so the
+been phase 66 of slot 31, and stage B runs on its own counter, so the
 overlap matches a normal slot boundary.
 
 The first ``frame_start`` after reset carries no engine frame. The engine runs
@@ -194,8 +194,10 @@ Meeting requests
   written to the buffer.
 * Enable read without a pending bit. If the registered enable reads 0 at phase 62 but
   the pending bit is not yet set, the fresh count holds and the channel is
-  not armed for that frame. The pending bit then clears the channel in the
-  next frame.
+  not armed for that frame. A candidate of the frame before is then
+  confirmed, whatever this frame's metric, if its own metric is not 0, and
+  stage B runs as in any other frame. The pending bit then clears the
+  channel in the next frame.
 * Two words in one slot. A data symbol that ends the burst sends the held
   word at step 36 and its own word at step 37. A burst end by clear or
   re-sync sends at step 1 only, so a slot never sends more than two words.

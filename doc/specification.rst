@@ -255,7 +255,8 @@ The threshold is ``SYNC_THRESH`` when the channel is idle and
 the channel is armed and ``q[f] >= threshold``. A candidate at frame
 ``f`` is confirmed in frame ``f + 1`` when ``q[f + 1] < q[f]``; if
 ``q[f + 1] >= q[f]`` and ``f + 1`` is a candidate itself, it replaces
-the candidate. The confirming frame is never a candidate itself. The
+the candidate. Otherwise the candidate is dropped. The confirming frame
+is never a candidate itself. The
 confirming slot is the earliest cycle at which the peak can be known,
 and the rewind bound is counted from it. A disabled channel has no
 candidate, no burst and no words, and its state stays cleared.
@@ -326,8 +327,9 @@ Burst end
 A burst ends when ``level < CARRIER_THRESH`` for four consecutive data
 symbols (the fourth is the last), when its data symbol count reaches
 ``MAX_SYMBOLS`` (that symbol is the last), at a confirmed re-sync peak,
-when the channel is disabled, and after a sample-side reset. A disable
-or a sample-side reset sets the channel's pending-clear bit. At its next
+when the channel is disabled, and after a sample-side reset. The count
+is compared for equality, so 0, or a value below the running count,
+ends no burst by count. A disable or a sample-side reset sets the channel's pending-clear bit. At its next
 slot the channel then ends any burst, clears its state and restarts its
 fresh-sample count, whatever the enable reads by then, so a disable
 followed at once by an enable still restarts the channel. A core reset
@@ -377,8 +379,11 @@ Offset   Name              Access  Contents (reset value)
 0x000    ID                RO      [31:8] block identifier 0x5644_02,
                                    [7:0] metal revision (0x5644_0200)
 0x004    CTRL              RW      bit 0 RUN, frames are processed (0)
-0x008    STATUS            W1C     bit 0 frame overrun, bit 1 sample
-                                   FIFO overflow (0)
+0x008    STATUS            W1C     bit 0 frame overrun (the last sample
+                                   of a frame was written while the
+                                   frame before it had not started or a
+                                   schedule was still running), bit 1
+                                   sample FIFO overflow (0)
 0x00C    CHAN_EN           RW      one enable bit per channel (0)
 0x010    SYNC_THRESH       RW      [15:0] idle threshold (0xB000)
 0x014    RESYNC_THRESH     RW      [15:0] re-sync threshold (0xE000)
@@ -389,7 +394,9 @@ Offset   Name              Access  Contents (reset value)
                                    core cycles; a write clears it (0)
 0x028    DROP_COUNT        RO/W    dropped symbol words, saturating;
                                    a write clears it (0)
-0x02C    FRAME_COUNT       RO      frames since core reset, 32-bit (0)
+0x02C    FRAME_COUNT       RO      frames started since the core reset,
+                                   so it reads f + 1 once frame f has
+                                   started, 32-bit (0)
 0x800    COEF[0..383]      RW      [15:0] prototype tap ``t`` at
                                    0x800 + 4t; not reset
 =======  ================  ======  =====================================
