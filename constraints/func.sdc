@@ -14,9 +14,12 @@ if {![info exists ::env(FLOW_TEST_FREE)]} {
   # Scan shift is off in functional mode, so the clock gates follow their enables.
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  # The scan enable changes only with the clocks stopped or at 25 MHz, which
-  # constraints/shift.sdc times, so its setup is not held to the core period.
-  set_false_path -setup -from [get_ports scan_en]
+  # The scan enable changes only at the tester's 25 MHz, which
+  # constraints/shift.sdc times with 30 ns left after its 10 ns budget. Its
+  # setup is bounded at 20 ns here instead of the core period, so that
+  # repair builds its network for the shift mode's bound with margin for
+  # the kit update.
+  set_max_delay 20.0 -from [get_ports scan_en]
 }
 # The reset bypass of the synchronizers is off in functional mode.
 set_case_analysis 0 [get_ports scan_mode]

@@ -9,8 +9,12 @@ set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # TEST CONTROLS
-# Every scan flop takes its scan input while shifting.
-set_case_analysis 1 [get_ports scan_en]
+# The scan enable is left free: it is high while the chains shift and low in
+# the capture cycle between two loads, so this mode times both the shift
+# paths into the scan inputs and the capture paths into the functional
+# inputs at 25 MHz, and times the scan enable itself, setup and hold, from
+# its port budget below to every scan flop's SCE pin and every clock gate's
+# test enable.
 # The synchronizers' reset bypass holds every internal reset released.
 set_case_analysis 1 [get_ports scan_mode]
 
@@ -50,15 +54,16 @@ set_output_delay {*}$core_clock -max 10.0 $core_outputs
 set_output_delay {*}$core_clock -min 0.0 $core_outputs
 
 # FUNCTIONAL INPUTS OF SCAN FLOPS FROM OTHER CLOCKS
-# While shifting, scan_en is 1 and every scan flop takes its scan input, so
-# its functional D input is not captured in this mode. A path into it from
-# another clock carries nothing here; in function such paths are the
-# asynchronous crossings into the synchronizers' first stages and the
-# qualified data registers, which have no hold check there either. With the
-# three trees of different depth (the core's is the deepest) the hold check
-# would read the tree difference as a miss. The hold check of these paths is
-# left out; their setup keeps the 40 ns bound, and paths of one clock, the
-# chains' lockup latches and the scan inputs keep both checks.
+# A scan flop's functional D input is captured only in a capture cycle. A
+# path into it from another clock is, in function, one of the asynchronous
+# crossings into the synchronizers' first stages and the qualified data
+# registers, which have no hold relation there either; with the three trees
+# of different depth (the core's is the deepest) the hold check would read
+# the tree difference as a miss. Such a flop's captured value is therefore
+# undefined in a capture cycle, and a test pattern must not expect it. The
+# hold check of these paths is left out; their setup keeps the 40 ns bound,
+# and paths of one clock, the chains' lockup latches, the scan inputs and
+# the scan enable keep both checks.
 foreach capture {core_clk smp_clk apb_clk} {
   set functional_inputs {}
   foreach pin [get_pins -quiet [all_registers -edge_triggered -clock [get_clocks $capture] -data_pins]] {

@@ -346,8 +346,13 @@ each holds 1,578 scan flops (12,624 in all), and four lockup latches
 unchanged in the scan shift simulation of the final netlists of run L,
 LE, runs M2 and M3, ME2 and ME3 (``scripts/own_checks.sh``, method in ``runs/scan_shift.rst``).
 
-While shifting, ``scan_en`` and ``scan_mode`` are high and all three
-clocks run at 25 MHz in phase (``vdl2_demod_shift.sdc``). ``scan_mode``
+In mode shift (``vdl2_demod_shift.sdc``) all three clocks run at
+25 MHz in phase and ``scan_mode`` is high. ``scan_en`` is high while the
+chains shift and low in a capture cycle; the mode times its change,
+setup and hold, from the 10 ns port budget to every scan flop and clock
+gate, and times the capture paths at 25 MHz. A flop whose functional
+input comes from another clock captures an undefined value, which a
+test pattern must not expect. ``scan_mode``
 releases every internal reset, so the reset pins may stay asserted, as
 they do in the simulation. The SRAMs are on no chain and their BIST
 ports are tied off. In mode func ``scan_en``, ``scan_mode`` and

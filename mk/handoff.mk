@@ -85,5 +85,15 @@ worst-paths:
 	      $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) scripts/worst_paths.tcl > $(WORST_OUT)/eco_$$corner.rpt 2>&1 || exit 1; \
 	    grep -q '^Startpoint' $(WORST_OUT)/eco_$$corner.rpt || { echo "worst-paths: no path in eco_$$corner.rpt"; exit 1; }; \
 	  fi; \
+	  WORST_ODB=$(WORST_FROZEN) WORST_CORNER=$$corner WORST_LIB_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2/lib \
+	  WORST_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules WORST_MODE=shift WORST_FROM=scan_en \
+	    $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) scripts/worst_paths.tcl > $(WORST_OUT)/frozen_shift_scan_en_$$corner.rpt 2>&1 || exit 1; \
+	  grep -q '^Startpoint: scan_en' $(WORST_OUT)/frozen_shift_scan_en_$$corner.rpt || { echo "worst-paths: no path in frozen_shift_scan_en_$$corner.rpt"; exit 1; }; \
+	  if [ -f $(WORST_ECO) ]; then \
+	    WORST_ODB=$(WORST_ECO) WORST_CORNER=$$corner WORST_LIB_DIR=$(WORK)/kit_update/lib \
+	    WORST_RULES=$(WORK)/kit_update/rcx_patterns.rules WORST_MODE=shift WORST_FROM=scan_en \
+	      $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) scripts/worst_paths.tcl > $(WORST_OUT)/eco_shift_scan_en_$$corner.rpt 2>&1 || exit 1; \
+	    grep -q '^Startpoint: scan_en' $(WORST_OUT)/eco_shift_scan_en_$$corner.rpt || { echo "worst-paths: no path in eco_shift_scan_en_$$corner.rpt"; exit 1; }; \
+	  fi; \
 	done
 	ls -l $(WORST_OUT)

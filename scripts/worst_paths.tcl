@@ -1,12 +1,13 @@
 # WORST PATHS
 # The full report of the worst setup path at the slow corner or the worst
-# hold path at the fast corner of a final database in the func mode, over
-# every path group: the
-# launch and capture clock paths and every stage's cell, delay, slew, load
-# and fanout. Extraction with the kit's rules, the capacitance scaled by
-# 1.12 at slow and 0.88 at fast as in sign-off. Set WORST_ODB, WORST_CORNER
-# (slow or fast) and WORST_LIB_DIR (the cells' Liberty folder: the
-# original kit's or the updated kit's) and WORST_RULES.
+# hold path at the fast corner of a final database, over every path group:
+# the launch and capture clock paths and every stage's cell, delay, slew,
+# load and fanout. Extraction with the kit's rules, the capacitance scaled
+# by 1.12 at slow and 0.88 at fast as in sign-off. Set WORST_ODB,
+# WORST_CORNER (slow or fast) and WORST_LIB_DIR (the cells' Liberty folder:
+# the original kit's or the updated kit's) and WORST_RULES. WORST_MODE
+# (func by default, or shift) names the constraints, and WORST_FROM, if
+# set, a port that every path must start from.
 foreach name {WORST_ODB WORST_CORNER WORST_LIB_DIR WORST_RULES} {
   if {![info exists ::env($name)]} {
     puts "FAIL worst_paths: $name is not set"
@@ -50,14 +51,34 @@ close $handle
 read_spef $spef
 file delete $spef
 
+set mode func
+if {[info exists ::env(WORST_MODE)]} {
+  set mode $::env(WORST_MODE)
+}
+if {![file exists $project/constraints/$mode.sdc]} {
+  puts "FAIL worst_paths: no constraints for mode $mode"
+  exit 1
+}
 unset -nocomplain ::env(FLOW_TEST_FREE)
 set ::clock_tree_built 1
-read_sdc $project/constraints/func.sdc
+read_sdc $project/constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
-puts "worst_paths: [file tail $::env(WORST_ODB)] at $corner ($cell_condition), func mode, [expr {$check eq "max" ? "setup" : "hold"}]"
+set from {}
+set source "every path"
+if {[info exists ::env(WORST_FROM)]} {
+  set port [get_ports -quiet $::env(WORST_FROM)]
+  if {$port eq ""} {
+    puts "FAIL worst_paths: no port $::env(WORST_FROM)"
+    exit 1
+  }
+  set from [list -from $port]
+  set source "paths from $::env(WORST_FROM)"
+}
+
+puts "worst_paths: [file tail $::env(WORST_ODB)] at $corner ($cell_condition), $mode mode, [expr {$check eq "max" ? "setup" : "hold"}], $source"
 # The worst path over every path group, then its full report.
-set worst [lindex [find_timing_paths -path_delay $check -sort_by_slack -group_path_count 1] 0]
+set worst [lindex [find_timing_paths {*}$from -path_delay $check -sort_by_slack -group_path_count 1] 0]
 if {$worst eq ""} {
   puts "FAIL worst_paths: no timed path"
   exit 1
@@ -68,4 +89,4 @@ set target [get_pins -quiet $endpoint]
 if {$target eq ""} {
   set target [get_ports $endpoint]
 }
-report_checks -path_delay $check -to $target -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 3
+report_checks {*}$from -path_delay $check -to $target -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 3
