@@ -159,6 +159,42 @@ repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_clon
   -skip_buffer_removal -skip_pin_swap
 retime_figures "after resizing"
 retime_endpoints "after resizing"
+
+# CAPACITANCE BY DRIVE STRENGTH
+# The route repair times the nets it sends back to the router on placement
+# estimates, so a net can end over its capacitance limit once routed (run
+# T2: two flop outputs in u_pfb_filter at 310 and 309 fF of 300). Each such
+# driver takes the next drive strength of its own cell, which keeps its
+# pins and its extracted wire.
+set upsized 0
+foreach corner $::env(CORNERS) {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -scenes $corner -max_count $violation_rows
+  set text [sta::redirect_string_end]
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> inst_name pin_name]} continue
+    # The database keeps the escapes of bus brackets in a name.
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    if {$inst eq "NULL"} {
+      error "retime: no instance $inst_name for the pin over its capacitance limit"
+    }
+    if {[string match spare_* $inst_name]} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_(\d+)$} $master -> family drive]} continue
+    foreach stronger {2 4 8 16} {
+      if {$stronger <= $drive} continue
+      set replacement [[ord::get_db] findMaster ${family}_$stronger]
+      if {$replacement ne "NULL"} {
+        $inst swapMaster $replacement
+        retime_log "$inst_name/$pin_name over its capacitance limit at $corner: $master to ${family}_$stronger"
+        incr upsized
+        break
+      }
+    }
+  }
+}
+retime_log "$upsized drivers over their capacitance limit made stronger"
+retime_figures "after the capacitance repair"
 set violations_after [retime_violations]
 if {$violations_after > $violations_before} {
   error "retime: resizing left $violations_after pins over their limits, $violations_before before"
