@@ -442,7 +442,12 @@ proc eco_weak_drivers {} {
     if {[regexp {^(.*)_(\d+)$} $master -> stem drive]} {
       foreach candidate [dict keys $::classes ${stem}_*] {
         if {![regexp {_(\d+)$} $candidate -> candidate_drive] || $candidate in $::banned || $candidate in $::env(DONT_USE_CELLS)} continue
-        if {$candidate_drive > $drive && [dict get $::classes $candidate] eq [dict get $::classes $master]} {
+        # A flop is a class of its own, and a stronger flop of the same
+        # family has the same pins.
+        set class [dict get $::classes $master]
+        set candidate_class [dict get $::classes $candidate]
+        set same [expr {$candidate_class eq $class || ([string match cell:* $class] && [string match cell:* $candidate_class])}]
+        if {$candidate_drive > $drive && $same} {
           set stronger $candidate
           set drive $candidate_drive
         }
@@ -453,6 +458,9 @@ proc eco_weak_drivers {} {
       incr resized
       continue
     }
+    # insert_buffer stops with EST-0104 on the merged extraction that
+    # eco_parasitics reads (run T2's ECO, on a flop output), so only a
+    # driver without a stronger drive of its own cell reaches it.
     lassign [$driver getAvgXY] found x y
     if {!$found} {
       lassign [$driver_inst getLocation] x y
