@@ -60,7 +60,16 @@ metal revision (``pass_10.rst``), and its whole sign-off with
 ``--record``; SE is the kit-update ECO on S (its first row the ECO's own
 figures with the updated rules, its second sign-off's ``--record``). The
 RTL column of S and SE names commit 10ec977, where the metal revision
-entered the RTL. Runs 1 to 6
+entered the RTL. S2 is S rebuilt from the floorplan with release 1.2's
+pins (figures of its route repair's own extraction); its ECO was not
+finished, and its build was lost with the machine. Run T is the base
+from synthesis with the sample FIFO's reset repaired (``pass_11.rst``);
+its first row is the flow's global route, its second the scan enable's
+worst setup path in mode shift (marked s) that made it be laid out
+again. T2 is the base from synthesis with the scan enable bounded in the
+flow, and its whole sign-off with ``--record``; T2E is the kit-update
+ECO on T2 (its first row the ECO's own figures with the updated rules,
+its second a sign-off of eight checks). Runs 1 to 6
 left the banned cells out of synthesis; from run 7 on the full library is
 used.
 
@@ -128,6 +137,13 @@ M3R         ebad7c1   M3R's ECO (4 th), --release       as ME3                  
 S           10ec977   spares, whole sign-off (7 cores)  +0.417     0.000      +0.046     0 (GRT)   71,588   0 router   1.386 mm2
 SE          10ec977   S's DB, kit-update ECO (8 th)     +0.298                +0.100                        0 router
 SE          10ec977   GDS, whole sign-off (7 cores)     +0.298     0.000      +0.098               74,078   0 router   1.405 mm2
+S2          10ec977   final DB, own checks (13 th)      +0.398                +0.095               70,446
+T           9f709a4   global route (10 threads)         -0.06      -0.07      +0.032     0 (GRT)
+T           9f709a4   GDS, shift mode from scan_en      -7.351 s              +0.315 s                      0 router
+T2          9f709a4   global route (14 threads)         -0.001     -0.0       +0.031     0 (GRT)
+T2          9f709a4   GDS, whole sign-off (7 cores)     +0.412     0.000      +0.058     0 (GRT)   70,610   0 router   1.370 mm2
+T2E         9f709a4   T2's DB, kit-update ECO (8 th)    +0.248                +0.084                        0 router
+T2E         9f709a4   GDS, partial sign-off (10 cores)  +0.248     0.000      +0.084               72,995   0 router   1.388 mm2
 ==========  ========  ================================  =========  =========  =========  ========  =======  =========  ==========
 
 Cells are the placed standard cells without the seven macros, and the cell
@@ -157,8 +173,6 @@ Records:
 * ``pass_2.rst``: run D, the ECO round and the whole sign-off with
   ``--record``; run E, the round as it now stands on run D's database,
   with a partial sign-off.
-* ``signoff.csv``: the figures of the whole sign-offs of run J and of its
-  ECO database, written by ``signoff run --record``.
 * ``pass_3.rst``: runs F and G, the rebuild from synthesis on a new
   machine, the changed ECO round and its whole sign-off with ``--record``.
 * ``pass_4.rst``: run H, the fixed outline, the port bands, the scripted
@@ -179,7 +193,7 @@ Records:
   ``core_clk`` tree and its trials, the core derived from run K's area,
   the SRAM clock trim of the route repair, and the sign-offs of runs K
   and L.
-* ``routed.png``: run S's routed design, and ``clocks.png`` its clock
+* ``routed.png``: run T2's routed design, and ``clocks.png`` its clock
   nets, from the flow's final report (scaled to 1,200 pixels, 64 colours).
 * ``paths_L_setup_slow.rpt``, ``paths_L_hold_fast.rpt``: the full
   reports of run L's worst setup path at slow and worst hold path at
@@ -208,8 +222,18 @@ Records:
 * ``pass_10.rst``: release 1.3's base, run S with the spare cells and
   the metal revision, the kit-update ECO SE, their sign-offs, own checks
   and hand-off, and the spare-cell figures.
-* ``spares.png``: run S's spare clusters over its standard cells and
+* ``spares.png``: run T2's spare clusters over its standard cells and
   macros (``scripts/place_image.py`` with the check's spare list).
 * ``paths_S_setup_slow.rpt``, ``paths_S_hold_fast.rpt``,
   ``paths_SE_setup_slow.rpt``, ``paths_SE_hold_fast.rpt``: the worst
   setup and hold paths of run S and of SE (updated kit).
+* ``pass_11.rst``: the sample FIFO's reset status, the scan enable in
+  mode shift, the size target, runs T and T2 with T2's sign-off, own
+  checks and power, and the kit-update ECO T2E.
+* ``paths_T2_setup_slow.rpt``, ``paths_T2_hold_fast.rpt``: the worst
+  setup and hold paths of run T2; ``paths_T2_shift_scan_en_setup_slow.rpt``
+  and ``paths_T2_shift_scan_en_hold_fast.rpt`` the worst paths from
+  ``scan_en`` in mode shift, and ``paths_T_shift_scan_en_setup_slow.rpt``
+  run T's, which missed.
+* ``signoff.csv``: the frozen rows are run T2's; the ECO rows are still
+  SE's, since T2E has no whole sign-off yet.

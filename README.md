@@ -32,80 +32,79 @@ DEF, netlist and SDC (M3R, `runs/pass_9.rst`). It drew 41.04 mW (M3) and
 the clock trees. Release 1.2 is the block that the chip holds, as its
 abstract.
 
-This checkout is **release 1.3 in progress**, and its base is not yet
-signed off. The base is a new build from synthesis that can take a
-change of function on metal only. The low byte of `ID` is now the metal
-revision, 0x00, from a tie-low and a tie-high cell per bit
-(`u_metal_rev`), and 203 clusters of 15 spare cells stand on a grid over
-the core, fixed and marked so that no later step touches them
-("Floorplan and clocking", Spare cells and Metal revision). The function
-is release 1.2's: `ID` still reads 0x5644_0200.
+This checkout is **release 1.3 in progress**. Its base is a new build
+from synthesis that can take a change of function on metal only. The
+low byte of `ID` is the metal revision, 0x00, from a tie-low and a
+tie-high cell per bit (`u_metal_rev`), and 203 clusters of 15 spare
+cells stand on a grid over the core, fixed and marked so that no later
+step touches them ("Floorplan and clocking", Spare cells and Metal
+revision). `ID` reads 0x5644_0200. Two faults of release 1.2 are mended
+in it:
 
-The first build of the base, run S with its kit-update ECO SE (the flow
-of commit b8df39e), passes sign-off at both levels with `--record`, but
-its abstract moved 14 of the north reset and test pins, which the IO
-placer had placed, so the chip could not take it (`runs/pass_10.rst`).
-This checkout places those pins at release 1.2's coordinates and keeps the
-spare cells FIRM through the antenna repairs. Its rebuild from the
-floorplan, run S2, reached its final database (own checks 10 passed, 1
-failed, 2 reported, `runs/pass_10.rst`); its ECO, the sign-offs of both
-and the hand-off are the next work, and the base's commit will be named
-here then. Run S's figures show what the base gives:
+* A sample-side reset asserted late in an `smp_clk` cycle could add a
+  word to the delay line that the port never gave. Each side of the
+  sample FIFO now clears its pointer only after the other side has
+  itself reported stopped (specification, Clocks and resets).
+* Mode shift held `scan_en` at 1, so no mode timed the scan enable. It
+  is free in mode shift now, which times its change between shift and
+  capture against the tester's 25 MHz, and the flow bounds its net.
+
+The base is run T2 with its kit-update ECO T2E, both of the flow of
+commit 1d3ab9d (`runs/pass_11.rst`). The synthesized cell count misses
+the specification's size target, so neither level is signed off:
 
 | Level | `signoff run --record` | Own checks |
 |---|---|---|
-| Frozen, run S | `SIGNOFF PASS`, 29 passed (7 cores, 70 min) | 10 passed, 1 failed (spare cells), 2 reported |
-| ECO, SE | `SIGNOFF PASS`, 30 passed (7 cores, 64 min; DRC with the kit's extra rules 63 min) | 14 passed, 1 failed (spare cells); the abstract check, added after this run, fails on its LEF (14 pins) |
+| Frozen, run T2 | `SIGNOFF OPEN`: 28 passed, size open (7 cores, 72 min) | 10 passed, 1 failed (spare cells: 3 nearest leaves full), 2 reported |
+| ECO, T2E | no whole run; `--only frozen,equiv,slack,electrical,clocks,antenna,routing,placement` passed all eight (`SIGNOFF PARTIAL`, 10 cores, 7 min) | 14 passed, 2 failed (spare cells: the same 3 full leaves; the abstract check, which found no hand-off LEF since the hand-off was not run) |
 
-| Target | Specification | Frozen database, run S | ECO database, SE | Release 1.2 (M3 / ME3) |
+| Target | Specification | Frozen database, run T2 | ECO database, T2E | Release 1.2 (M3 / ME3) |
 |---|---|---|---|---|
-| Power at typical on the workload | at most 44.0 mW (aim 42.0) | 41.37 mW (sign-off): clock trees 12.35, registers 17.13, logic 6.71, SRAMs 5.19 | 42.41 mW (sign-off): clock trees 12.83, registers 17.23, logic 7.17, SRAMs 5.19; 0.41 mW over the aim | 41.04 / 42.07 mW |
-| Clock tree cells | at most 14.0 mW (aim 12.0) | 12.35 mW, 0.35 mW over the aim | 12.83 mW, 0.83 mW over the aim: the updated rules read the clock wires heavier (switching 6.03 to 6.50 mW) | 11.93 / 12.41 mW |
-| Setup at the slow corner, 115 MHz, OCV | no miss; frozen at least +0.30 ns; the ECO not negative with the updated rules | +0.417 ns (sign-off); -0.054 ns with the updated rules (own check) | +0.298 ns at slow with the updated rules (sign-off; `runs/paths_SE_setup_slow.rpt`) | +0.405 / +0.252 ns |
-| Hold | no miss at any corner | +0.046 ns at fast, +0.102 typ, +0.197 slow (sign-off) | +0.098 ns at fast, +0.165 typ, +0.279 slow (sign-off) | +0.092 / +0.093 ns |
-| Clock tree | insertion at slow at most 3.0 ns (aim 2.5); register skew at most 0.6 ns (aim 0.3); tree pins at most 150 ps at typical; SRAM clocks early | insertion 2.392 to 2.646 ns; skew 0.255 ns at slow, 0.162 typ, 0.109 fast; worst tree pin 0.1164 ns; SRAM clocks 0.50 to 0.60 ns ahead of the register mean, limit 0.755 (own check) | insertion 2.389 to 2.648 ns; skew 0.259 ns at slow, 0.164 typ, 0.111 fast; worst tree pin 0.1164 ns; SRAM clocks 0.50 to 0.60 ns ahead (own check) | insertion 2.32 to 2.59 ns, skew 0.261 / 0.266 ns, tree pin 0.112 ns |
-| Spare cells | 2 to 3% of the cell area; every register within about 100 um of a cluster; untouched by every step | 203 clusters, 3,045 cells, 38,306 um2, 2.76%; farthest register 97.7 um; 4 spare flops left PLACED by the antenna repair (place and master kept); 3 of 203 nearest leaves full (own check) | the same cells, masters, places and orientations as run S (own check, 3,061 lines equal); 2.73% | none |
-| ECO changes | at most 12%, no banned instance, every spare unchanged | 2,320 banned instances in the final database (2,526 at synthesis) | 7,057 changes, 9.91% of 71,186 (`make eco-count`); 0 banned; no spare or revision cell changed | 7,115 (10.43%) |
-| Outline and pins | release 1.2's; 50% within 2 points | core 2,642.88 x 1,651.86 um, die 4,459,367 um2, 49.5% (71,588 cells, 1.386 mm2); 14 north pins moved | the same outline, 50.0% (74,078 cells, 1.405 mm2); the same 14 pins moved (own abstract check) | 48.7% / 49.1% |
-| Electrical, routing, antennas, IR, DRC, LVS | pass; the kit's extra rules on the ECO | pass (sign-off); IR 0.036% | pass (sign-off), DRC with the kit's extra rules too; IR 0.038% | pass |
-| Bench, coverage, mutants, equivalence, scan | pass; eight chains that shift | pass (sign-off; mutants 96.7% and 90.0%); every chain shifts, spare flops counted apart (own check) | pass (sign-off); every chain shifts (own check); equivalence and the frozen table pass | pass |
-| Hand-off | views that a chip team can use | | `make check-handoff` at slow, typ and fast (1,210 arcs each, 0 misses); `make check-handoff-sdc` passes | three corners, 0 misses |
+| Size | about 32,000 placed cells; sign-off bars more than 48,000 synthesized cells, buffers and ties aside | **missed**: 92,713 synthesized cells at 32 channels, 49,716 of them neither buffers nor ties (sign-off); 70,610 placed cells (own check) | not run (no whole sign-off); 72,995 placed cells (sign-off) | not judged at this figure (the limit then stood at 64,000) |
+| Power at typical on the workload | at most 44.0 mW (aim 42.0) | 40.28 mW (sign-off): clock trees 11.03, registers 17.14, logic 6.91, SRAMs 5.19 | not run (no whole sign-off) | 41.04 / 42.07 mW |
+| Clock tree cells | at most 14.0 mW (aim 12.0) | 11.03 mW | not run | 11.93 / 12.41 mW |
+| Setup at the slow corner, 115 MHz, OCV | no miss; frozen at least +0.30 ns; the ECO not negative with the updated rules | +0.412 ns (sign-off; `runs/paths_T2_setup_slow.rpt`); -0.223 ns with the updated rules (own check) | +0.248 ns at slow with the updated rules (partial sign-off) | +0.405 / +0.252 ns |
+| Hold | no miss at any corner | +0.058 ns at fast, +0.132 typ, +0.259 slow (sign-off) | +0.084 ns at fast, +0.167 typ, +0.270 slow (partial sign-off) | +0.092 / +0.093 ns |
+| Scan enable in mode shift, 25 MHz | setup and hold met on the final layout | setup +18.975 ns at slow, hold +0.643 ns at fast, paths from `scan_en` (`scripts/worst_paths.tcl`) | setup +18.055 ns at slow, hold +0.705 ns at fast, paths from `scan_en`, updated kit (`scripts/worst_paths.tcl`) | not timed (held by case analysis) |
+| Clock tree | insertion at slow at most 3.0 ns (aim 2.5); register skew at most 0.6 ns (aim 0.3); tree pins at most 150 ps at typical; SRAM clocks early | insertion 2.246 to 2.548 ns; skew 0.302 ns at slow, 0.174 typ, 0.109 fast; worst tree pin 0.1184 ns at typical; SRAM clocks 0.51 to 0.59 ns ahead of the register mean, limit 0.722 (own check) | insertion 2.243 to 2.557 ns; skew 0.313 ns at slow, 0.183 typ, 0.115 fast; worst tree pin 0.1178 ns at typical; SRAM clocks 0.52 to 0.59 ns ahead (own check) | insertion 2.32 to 2.59 ns, skew 0.261 / 0.266 ns, tree pin 0.112 ns |
+| Spare cells | 2 to 3% of the cell area; every register within about 100 um of a cluster; untouched by every step | 203 clusters, 3,045 cells, 38,306 um2, 2.80%; farthest register 98.0 um; all FIRM; revision pairs at most 1.92 um apart; 3 of 203 nearest leaves full (own check) | the same cells, masters, places and orientations as T2 (own check, 3,061 cells equal); 2.76% | none |
+| ECO changes | at most 12%, no banned instance, every spare unchanged | 2,302 banned instances in the final database (own check) | 6,994 changes, 9.95% of 70,263 (`make eco-count`); 0 banned | 7,115 (10.43%) |
+| Outline and pins | release 1.2's; 50% within 2 points | core 2,642.88 x 1,651.86 um, 49.1% (70,610 cells, 1.370 mm2) (own check) | the same outline, macros, pins and pin order (`make eco-count`); 49.6% (72,995 cells, 1.388 mm2, partial sign-off) | 48.7% / 49.1% |
+| Electrical, routing, antennas, IR, DRC, LVS | pass; the kit's extra rules on the ECO | pass (sign-off); IR 0.036% | electrical, routing and antennas pass (partial sign-off); IR, DRC and LVS not run | pass |
+| Bench, coverage, mutants, equivalence, scan | pass; eight chains that shift | pass (sign-off; mutants 96.7% and 90.0%, survivors 3, 90 and 100); every chain shifts, 203 spare flops counted apart (own check) | equivalence and the frozen table pass (partial sign-off) | pass |
+| Hand-off | views that a chip team can use | | not run | three corners, 0 misses |
 
-Open, with the cause in `runs/pass_10.rst` and `signoff/pending`:
+Open, with the cause in `runs/pass_11.rst` and `signoff/pending`:
 
-* The base is not signed off. Run S and SE moved 14 pins of release
-  1.2's abstract; the rebuild S2 with the pins fixed has its frozen
-  database, and its ECO and sign-offs are still to run.
-  Neither S nor SE was run with `--release` (S's run was stopped when the
-  pins were found). The change of function (`STATUS` bit 2, revision
-  0x01), the metal-only ECO with its sign-off configuration, and the
-  release's rebuild from a clean checkout follow the base.
-* The own spare check fails on run S and SE on two counts. Four spare
-  flops lost their FIRM status (place, orientation and master kept): the
-  antenna repair put a diode beside each one's reset pin, and its
-  legalization left the flop PLACED; the rebuild sets the spares FIRM
-  again after every antenna repair. And for 3 of the 203 spare flops
-  the nearest ungated `core_clk` leaf drives eight sinks, since no
-  sibling or cousin leaf had room for one of its registers (1 in S2).
-  In S2 the revision's bit 6 has its two tie cells 12.9 um apart, over
-  the check's 10 um.
-* The clock trees draw 12.35 mW in run S and 12.83 mW in SE, 0.35 and
-  0.83 mW over the aim (limit 14.0), and SE draws 42.41 mW in all, 0.41
-  mW over the aim of 42.0 (limit 44.0): the spares' reserved sinks take 34
-  more leaf buffers (0.26 mW), the trim padded more on this placement,
-  and the updated rules read the clock wires heavier.
-* The insertion at slow reaches 2.646 ns against the aim of 2.5 ns
-  (limit 3.0); hold at fast is +0.046 ns, against +0.092 ns in M3.
-* Sign-off's mutant 111 survives, new in this draw beside 3 and 90
-  (`rtl/pfb_fft.v:88`: "the value after 'branch_pending <= 1'b0;' stuck
-  at 0"); it needs a better test or a proof. Mutants 3 and 90 were proved equivalent earlier by
-  `make proofs`, which was not run again.
-* The synthesized netlist holds 2,526 banned instances against the
-  plan's budget of 600 (`signoff/pending`, whose row, locked for this
-  release, still gives release 1.2's 2,453 and ME3's count); the ECO
-  replaces all of them with 7,057 changes (9.91%).
-* The bench takes 83 to 91 s of simulation in this base's sign-offs
-  against the aim of 40 s.
+* Size: the block is not signed off at the specification's size target.
+  Synthesis gives 92,713 cells at 32 channels, 49,716 of them neither
+  buffers nor ties, against sign-off's bar of 48,000 (1.5 times the
+  planned 32,000), and 70,610 cells are placed. No build with fewer
+  channels has been made.
+* The kit-update ECO T2E has no sign-off yet. Its first run stopped in
+  its repair step (a flop over its capacitance limit sent the weak-driver
+  step to insert_buffer, which stops with EST-0104), and the rerun with
+  the fix reached its final database with its own check passed and 6,994 changes (9.95%); a partial sign-off of it (frozen table, equivalence, slack, electrical, clocks, antennas, routing, placement) passed. Neither level has a `--release` run, and the
+  hand-off views and the abstract check of this base are still to run.
+* The own spare check fails on T2: the nearest ungated `core_clk` leaf
+  of 3 of the 203 spare flops drives eight sinks, since no sibling or
+  cousin leaf had room for one of its registers.
+* With the updated rules T2 reads -0.223 ns of setup at slow and holds
+  2,302 banned instances (own check); both are the ECO's to mend.
+* The route repair's weak-net step looks instances up by the report's
+  names, which lack the database's escapes of bus brackets, so it would
+  pass over a flop output with a bracketed name silently (found by
+  reading it; not mended in this build).
+* Sign-off's mutants 3, 90 and 100 survive. They were proved equivalent
+  earlier by `make proofs`, which was not run again on this RTL.
+* The synthesized netlist of T2 holds 2,542 banned instances (`make banned`) against the
+  plan's budget of 600 (`signoff/pending`, whose locked row still gives
+  release 1.2's 2,453 and ME3's count); T2E replaces all of them.
+* The bench takes 79 s of simulation in T2's sign-off against the aim
+  of 40 s.
+* The change of function (`STATUS` bit 2, revision 0x01), the metal-only
+  ECO with its sign-off configuration, and the release's rebuild from a
+  clean checkout follow the base.
 * The sync sequence and Gray map agree with the tables of the dumpvdl2
   demodulator source (specification, Sync sequence and Gray map). The
   standard's own text has not been read.
@@ -128,7 +127,7 @@ Icarus Verilog and Python 3 are required as well.
 | `make handoff` | GDS, LEF, Liberty at each corner, SPEF, netlist, each mode's self-contained SDC (`scripts/handoff_sdc.tcl`), and the ECO's change list with the scripts that made it, from the ECO database in `build/flow/handoff/` |
 | `make check-handoff` | the Liberty model's port arcs against the block's own timing, at `CHECK_HANDOFF_CORNER` (slow by default, typ or fast) |
 | `make check-handoff-sdc` | each hand-off SDC read in a plain OpenSTA session with the hand-off netlist (`scripts/check_handoff_sdc.tcl`) |
-| `make worst-paths` | the full reports of the worst setup path at slow and the worst hold path at fast of both databases (`scripts/worst_paths.tcl`) |
+| `make worst-paths` | the full reports of the worst setup path at slow and the worst hold path at fast of both databases, and of the worst paths from `scan_en` in mode shift (`scripts/worst_paths.tcl`) |
 | `make signoff` | everything above, the whole `signoff run` of both configurations (`signoff/vdl2_demod.toml`, `signoff/vdl2_demod_eco.toml`), then the project's own scripts on both databases |
 | `make power-breakdown` | power by group (clock tree by role and level, registers with their clock-pin share, logic by unit, SRAMs) from a sign-off folder, `POWER_SIGNOFF=build/signoff/vdl2_demod` by default (`scripts/power_breakdown.tcl`, `scripts/power_breakdown.py`) |
 | `make own-checks` | the project's own scripts on the final database |
@@ -156,12 +155,11 @@ M3 and ME3 running beside them:
 | `signoff run signoff/vdl2_demod_eco.toml --release` | 5 to 8 | 58 min at 5 cores (ME3), 35 min at 8 (M3R) |
 | `scripts/own_checks.sh`, each database | 2 | 12 to 14 min |
 
-Run S, the first build of release 1.3's base, took on the same machine
-(`runs/pass_10.rst`): `make finish` at 8 threads about 100 min
-(synthesis 2, floorplan 1, placement 23, tree 3, global route 7,
-detailed route 26, route repair 26, timing round 10, finish 5); `make
-eco` at 8 threads 48 min; `signoff run --record` 70 min (frozen) and 64
-min (ECO) at 7 cores each, side by side.
+Run T2, release 1.3's base, took on the same machine (`runs/pass_11.rst`):
+`make finish` at 14 threads 80 min (synthesis 2, floorplan 1, placement
+22, tree 3, global route 6, detailed route 18, route repair 17, timing
+round and finish 11), and the timing round with the finish again at 8
+threads 15 min; `signoff run --record` (frozen) 72 min at 7 cores; `make eco` at 8 threads 58 min.
 
 `make signoff` runs the hand-off, both whole sign-offs and the own
 checks one after the other. The frozen sign-off needs only the frozen
