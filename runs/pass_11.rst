@@ -215,13 +215,33 @@ placed cells (49.6%). From ``scan_en`` in mode shift with the updated
 kit, ``scripts/worst_paths.tcl`` reads setup +18.055 ns at slow and hold
 +0.705 ns at fast.
 
+Hand-off
+--------
+
+``make handoff`` (8 threads, 6 min) wrote the views from T2E. The own
+abstract check on its LEF passes, so the chip's abstract of release 1.2
+still holds::
+
+    PASS abstract: size 2663.04 1674.54 against size 2663.04 1674.54, 428 pins (reference 428), 0 differ
+
+``make check-handoff`` at slow, typical and fast compared the model's
+port arcs with the block's own timing, 1,210 arcs at each corner with no
+miss, and
+``make check-handoff-sdc`` read both modes' SDC without an error; the
+shift mode's SDC holds ``scan_mode`` by case analysis and leaves
+``scan_en`` free.
+
+The ECO's own checks ran before the hand-off and gave 14 passed and 2
+failed: the spare check's 3 full leaves, and the abstract check, which
+found no LEF then. The 3,061 spare and revision cells are equal in both
+databases.
+
 Open
 ----
 
 - T2E has no whole sign-off (power, IR, DRC with the kit's extra rules,
   LVS, the bench and the rest were not run on it), and neither T2 nor
-  T2E has a ``--release`` run. The hand-off views, their checks and the
-  abstract check were not run on this base.
+  T2E has a ``--release`` run.
 - The size target is missed (above); the block is not signed off at it.
 - The own spare check fails on T2: 3 of the 203 nearest leaves are full.
 - The route repair's weak-net step looks instances up by the report's

@@ -56,7 +56,7 @@ the specification's size target, so neither level is signed off:
 | Level | `signoff run --record` | Own checks |
 |---|---|---|
 | Frozen, run T2 | `SIGNOFF OPEN`: 28 passed, size open (7 cores, 72 min) | 10 passed, 1 failed (spare cells: 3 nearest leaves full), 2 reported |
-| ECO, T2E | no whole run; `--only frozen,equiv,slack,electrical,clocks,antenna,routing,placement` passed all eight (`SIGNOFF PARTIAL`, 10 cores, 7 min) | 14 passed, 2 failed (spare cells: the same 3 full leaves; the abstract check, which found no hand-off LEF since the hand-off was not run) |
+| ECO, T2E | no whole run; `--only frozen,equiv,slack,electrical,clocks,antenna,routing,placement` passed all eight (`SIGNOFF PARTIAL`, 10 cores, 7 min) | 14 passed, 2 failed (spare cells: the same 3 full leaves; the abstract check, run before the hand-off existed); `make handoff` then wrote the views, and the abstract check on its LEF passes (428 pins, 0 differ) |
 
 | Target | Specification | Frozen database, run T2 | ECO database, T2E | Release 1.2 (M3 / ME3) |
 |---|---|---|---|---|
@@ -69,10 +69,10 @@ the specification's size target, so neither level is signed off:
 | Clock tree | insertion at slow at most 3.0 ns (aim 2.5); register skew at most 0.6 ns (aim 0.3); tree pins at most 150 ps at typical; SRAM clocks early | insertion 2.246 to 2.548 ns; skew 0.302 ns at slow, 0.174 typ, 0.109 fast; worst tree pin 0.1184 ns at typical; SRAM clocks 0.51 to 0.59 ns ahead of the register mean, limit 0.722 (own check) | insertion 2.243 to 2.557 ns; skew 0.313 ns at slow, 0.183 typ, 0.115 fast; worst tree pin 0.1178 ns at typical; SRAM clocks 0.52 to 0.59 ns ahead (own check) | insertion 2.32 to 2.59 ns, skew 0.261 / 0.266 ns, tree pin 0.112 ns |
 | Spare cells | 2 to 3% of the cell area; every register within about 100 um of a cluster; untouched by every step | 203 clusters, 3,045 cells, 38,306 um2, 2.80%; farthest register 98.0 um; all FIRM; revision pairs at most 1.92 um apart; 3 of 203 nearest leaves full (own check) | the same cells, masters, places and orientations as T2 (own check, 3,061 cells equal); 2.76% | none |
 | ECO changes | at most 12%, no banned instance, every spare unchanged | 2,302 banned instances in the final database (own check) | 6,994 changes, 9.95% of 70,263 (`make eco-count`); 0 banned | 7,115 (10.43%) |
-| Outline and pins | release 1.2's; 50% within 2 points | core 2,642.88 x 1,651.86 um, 49.1% (70,610 cells, 1.370 mm2) (own check) | the same outline, macros, pins and pin order (`make eco-count`); 49.6% (72,995 cells, 1.388 mm2, partial sign-off) | 48.7% / 49.1% |
+| Outline and pins | release 1.2's; 50% within 2 points | core 2,642.88 x 1,651.86 um, 49.1% (70,610 cells, 1.370 mm2) (own check) | the same outline, macros, pins and pin order (`make eco-count`); the hand-off LEF equals release 1.2's abstract, size and 428 pins (abstract check); 49.6% (72,995 cells, 1.388 mm2, partial sign-off) | 48.7% / 49.1% |
 | Electrical, routing, antennas, IR, DRC, LVS | pass; the kit's extra rules on the ECO | pass (sign-off); IR 0.036% | electrical, routing and antennas pass (partial sign-off); IR, DRC and LVS not run | pass |
 | Bench, coverage, mutants, equivalence, scan | pass; eight chains that shift | pass (sign-off; mutants 96.7% and 90.0%, survivors 3, 90 and 100); every chain shifts, 203 spare flops counted apart (own check) | equivalence and the frozen table pass (partial sign-off) | pass |
-| Hand-off | views that a chip team can use | | not run | three corners, 0 misses |
+| Hand-off | views that a chip team can use | | `make handoff`; `make check-handoff` at slow, typ and fast (1,210 arcs each, 0 misses); `make check-handoff-sdc` reads both modes' SDC, whose shift mode no longer holds `scan_en` | three corners, 0 misses |
 
 Open, with the cause in `runs/pass_11.rst` and `signoff/pending`:
 
@@ -84,8 +84,7 @@ Open, with the cause in `runs/pass_11.rst` and `signoff/pending`:
 * The kit-update ECO T2E has no sign-off yet. Its first run stopped in
   its repair step (a flop over its capacitance limit sent the weak-driver
   step to insert_buffer, which stops with EST-0104), and the rerun with
-  the fix reached its final database with its own check passed and 6,994 changes (9.95%); a partial sign-off of it (frozen table, equivalence, slack, electrical, clocks, antennas, routing, placement) passed. Neither level has a `--release` run, and the
-  hand-off views and the abstract check of this base are still to run.
+  the fix reached its final database with its own check passed and 6,994 changes (9.95%); a partial sign-off of it (frozen table, equivalence, slack, electrical, clocks, antennas, routing, placement) passed. Neither level has a `--release` run.
 * The own spare check fails on T2: the nearest ungated `core_clk` leaf
   of 3 of the 203 spare flops drives eight sinks, since no sibling or
   cousin leaf had room for one of its registers.
