@@ -79,6 +79,40 @@ channels (the specification accepts 24 to 32) has been made, so the miss
 stands at 32 channels, with its figures in the README's targets table
 and in ``signoff/pending``. The block is not signed off at this target.
 
+Trial U: a smaller carry lookahead
+----------------------------------
+
+The flow maps the carry lookahead of every adder to the Kogge-Stone
+network of its default map. Trial syntheses (one or two threads each,
+``make synth`` in folders of their own with the settings on the command
+line) counted the cells that are neither buffers nor ties:
+
+==========================================  =========
+Synthesis                                   Cells
+==========================================  =========
+Kogge-Stone, area script (run T2)           49,716
+Yosys's Brent-Kung, area script             45,865
+Kogge-Stone, speed script                   51,174
+Brent-Kung, speed script                    51,029
+Kogge-Stone from 20 bits up, else Brent-K.  49,098
+Kogge-Stone from 26 bits up, else Brent-K.  49,518
+Kogge-Stone from 30 bits up, else Brent-K.  48,571
+==========================================  =========
+
+Only Brent-Kung throughout comes under the bar of 48,000, so run U is
+the flow from synthesis with it (8 threads). Its placement's repair
+left 29 endpoints at -0.170 ns in ``u_sync_corr`` (T2: none). The
+repair after the tree ended at -0.777 ns (T2: +0.309 ns), and global
+route's repair started at -2.205 ns with 264 endpoints (T2: -0.971 ns
+with 70), in ``u_bb_ctrl``, ``u_sync_corr`` and the channel state's
+clock gates. It stood at -1.670 ns when OpenROAD stopped on signal 11::
+
+    200* | 11 | 13 | 132 | 0 | 43 | +0.0% | -1.670 | -296.1 | -159.8 | 264 | u_sync_corr.pick\[2\]$_SDFFE_PP0P_/D
+    Signal 11 received
+
+The smaller lookahead costs about 1 ns on paths that T2 meets, so the
+flow keeps Kogge-Stone and the size miss stands.
+
 Run T2
 ------
 
@@ -206,14 +240,31 @@ check passed::
 instances (limit 12%), no banned instance left, and macros, pins, pin
 order and outline unchanged.
 
-A whole sign-off of T2E could not finish in the time left, so a partial
-one was run (``--only frozen,equiv,slack,electrical,clocks,antenna,routing,placement``,
-10 cores, 7 min): all eight checks passed, with setup +0.248 ns at slow
-with the updated rules (``u_sync_corr.y_re[5]`` to ``prod_ir[29]``), hold
-+0.084 ns at fast, +0.167 at typical and +0.270 at slow, and 72,995
-placed cells (49.6%). From ``scan_en`` in mode shift with the updated
-kit, ``scripts/worst_paths.tcl`` reads setup +18.055 ns at slow and hold
-+0.705 ns at fast.
+A partial sign-off came first
+(``--only frozen,equiv,slack,electrical,clocks,antenna,routing,placement``,
+10 cores, 7 min), and all eight checks passed. The whole
+``signoff run signoff/vdl2_demod_eco.toml --record`` (7 cores, 89 min,
+5,363 s of it DRC with the kit's extra rules) then ended in
+``SIGNOFF OPEN`` with 29 checks passed and the size check open: T2E's
+netlist holds 72,620 cells, 54,548 of them neither buffers nor ties.
+Setup at slow with the updated rules is +0.248 ns (``u_sync_corr.y_re[5]``
+to ``prod_ir[29]``, ``paths_T2E_setup_slow.rpt``), hold +0.084 ns at fast
+(``u_coef.u_macro/A_DIN[12]``, ``paths_T2E_hold_fast.rpt``), +0.167 at
+typical and +0.270 at slow. Mode shift's worst setup is +15.365 ns at
+slow. IR drop is 0.037%; DRC, LVS, antennas, gatesim, equivalence, the
+RTL comparison, the frozen table (ports, pins, pin order and outline
+unchanged), the bench, coverage and mutants (96.7% and 90.0%, the same
+survivors 3, 90 and 100) pass, and sign-off counts 6.68% of the
+instances changed. 72,995 cells are placed (49.6%). From ``scan_en`` in
+mode shift with the updated kit, ``scripts/worst_paths.tcl`` reads setup
++18.055 ns at slow and hold +0.705 ns at fast
+(``paths_T2E_shift_scan_en_setup_slow.rpt``,
+``paths_T2E_shift_scan_en_hold_fast.rpt``).
+
+Power at typical on the workload is 41.31 mW
+(``make power-breakdown POWER_SIGNOFF=build/signoff/vdl2_demod_eco``):
+clock trees 11.48 (leaf buffers of ungated registers 4.85 in 439 cells,
+always-on pads 0.60 in 183), registers 17.25, logic 7.40 and SRAMs 5.19.
 
 Hand-off
 --------
@@ -231,23 +282,42 @@ miss, and
 shift mode's SDC holds ``scan_mode`` by case analysis and leaves
 ``scan_en`` free.
 
-The ECO's own checks ran before the hand-off and gave 14 passed and 2
-failed: the spare check's 3 full leaves, and the abstract check, which
-found no LEF then. The 3,061 spare and revision cells are equal in both
-databases.
+The ECO's own checks first ran before the hand-off and gave 14 passed
+and 2 failed: the spare check's 3 full leaves, and the abstract check,
+which found no LEF then. Run again after it (4 threads), they gave 15
+passed and 1 failed, the spare check's same 3 full leaves. The 3,061
+spare and revision cells are equal in both databases.
+
+Release runs
+------------
+
+``signoff run --release`` of both configurations (7 cores each, side by
+side, 41 min each) failed on the size check alone, since the release
+bars allow nothing open; every other check passed, the record check
+too, with each level's figures within 2% of ``signoff.csv``::
+
+    SIGNOFF FAIL vdl2_demod (not signed off): 29 passed; failed: size; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL vdl2_demod_eco (not signed off): 30 passed; failed: size; not applicable: rebuilt, levels, faults
+
+Mutant proofs
+-------------
+
+``make proofs`` ran again on this RTL (1 thread each) and proved each
+surviving mutant of sign-off's draw equivalent within its context::
+
+    PROOF PASS mutant_3: equivalent (110 s)
+    PROOF PASS mutant_90: equivalent (35 s)
+    PROOF PASS mutant_100: equivalent (411 s)
 
 Open
 ----
 
-- T2E has no whole sign-off (power, IR, DRC with the kit's extra rules,
-  LVS, the bench and the rest were not run on it), and neither T2 nor
-  T2E has a ``--release`` run.
-- The size target is missed (above); the block is not signed off at it.
-- The own spare check fails on T2: 3 of the 203 nearest leaves are full.
+- The size target is missed (above, and trial U); neither level is
+  signed off at it.
+- The own spare check fails on T2 and T2E: 3 of the 203 nearest leaves
+  are full.
 - The route repair's weak-net step looks instances up by the report's
   names without the database's escapes of bus brackets, so it would
   pass over a flop output with a bracketed name without a word (found by
   reading the step; T2's two pins arose only after its repairs, so it
   never saw them). The step is not mended in this build.
-- Mutants 3, 90 and 100 survive; their proofs (``make proofs``) were not
-  run again on this RTL.

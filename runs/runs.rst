@@ -69,7 +69,9 @@ worst setup path in mode shift (marked s) that made it be laid out
 again. T2 is the base from synthesis with the scan enable bounded in the
 flow, and its whole sign-off with ``--record``; T2E is the kit-update
 ECO on T2 (its first row the ECO's own figures with the updated rules,
-its second a sign-off of eight checks). Runs 1 to 6
+its second its whole sign-off with ``--record``). U is T2's flow from
+synthesis with Brent-Kung carry lookahead for the size target, stopped
+in global route's repair (``pass_11.rst``). Runs 1 to 6
 left the banned cells out of synthesis; from run 7 on the full library is
 used.
 
@@ -143,7 +145,8 @@ T           9f709a4   GDS, shift mode from scan_en      -7.351 s              +0
 T2          9f709a4   global route (14 threads)         -0.001     -0.0       +0.031     0 (GRT)
 T2          9f709a4   GDS, whole sign-off (7 cores)     +0.412     0.000      +0.058     0 (GRT)   70,610   0 router   1.370 mm2
 T2E         9f709a4   T2's DB, kit-update ECO (8 th)    +0.248                +0.084                        0 router
-T2E         9f709a4   GDS, partial sign-off (10 cores)  +0.248     0.000      +0.084               72,995   0 router   1.388 mm2
+T2E         9f709a4   GDS, whole sign-off (7 cores)     +0.248     0.000      +0.084               72,995   0 router   1.388 mm2
+U           9f709a4   global route, stopped (crash)     -1.670     -296.1                0 (GRT)
 ==========  ========  ================================  =========  =========  =========  ========  =======  =========  ==========
 
 Cells are the placed standard cells without the seven macros, and the cell

@@ -53,25 +53,25 @@ The base is run T2 with its kit-update ECO T2E, both of the flow of
 commit 1d3ab9d (`runs/pass_11.rst`). The synthesized cell count misses
 the specification's size target, so neither level is signed off:
 
-| Level | `signoff run --record` | Own checks |
-|---|---|---|
-| Frozen, run T2 | `SIGNOFF OPEN`: 28 passed, size open (7 cores, 72 min) | 10 passed, 1 failed (spare cells: 3 nearest leaves full), 2 reported |
-| ECO, T2E | no whole run; `--only frozen,equiv,slack,electrical,clocks,antenna,routing,placement` passed all eight (`SIGNOFF PARTIAL`, 10 cores, 7 min) | 14 passed, 2 failed (spare cells: the same 3 full leaves; the abstract check, run before the hand-off existed); `make handoff` then wrote the views, and the abstract check on its LEF passes (428 pins, 0 differ) |
+| Level | `signoff run --record` | `signoff run --release` | Own checks |
+|---|---|---|---|
+| Frozen, run T2 | `SIGNOFF OPEN`: 28 passed, size open (7 cores, 72 min) | `SIGNOFF FAIL` on size alone: 29 passed, the figures within 2% of the record (7 cores, 41 min) | 10 passed, 1 failed (spare cells: 3 nearest leaves full), 2 reported |
+| ECO, T2E | `SIGNOFF OPEN`: 29 passed, size open (7 cores, 89 min, 5,363 s of it DRC with the kit's extra rules) | `SIGNOFF FAIL` on size alone: 30 passed, the figures within 2% of the record (7 cores, 41 min) | 15 passed, 1 failed (spare cells: the same 3 full leaves), run after `make handoff` |
 
 | Target | Specification | Frozen database, run T2 | ECO database, T2E | Release 1.2 (M3 / ME3) |
 |---|---|---|---|---|
-| Size | about 32,000 placed cells; sign-off bars more than 48,000 synthesized cells, buffers and ties aside | **missed**: 92,713 synthesized cells at 32 channels, 49,716 of them neither buffers nor ties (sign-off); 70,610 placed cells (own check) | not run (no whole sign-off); 72,995 placed cells (sign-off) | not judged at this figure (the limit then stood at 64,000) |
-| Power at typical on the workload | at most 44.0 mW (aim 42.0) | 40.28 mW (sign-off): clock trees 11.03, registers 17.14, logic 6.91, SRAMs 5.19 | not run (no whole sign-off) | 41.04 / 42.07 mW |
-| Clock tree cells | at most 14.0 mW (aim 12.0) | 11.03 mW | not run | 11.93 / 12.41 mW |
-| Setup at the slow corner, 115 MHz, OCV | no miss; frozen at least +0.30 ns; the ECO not negative with the updated rules | +0.412 ns (sign-off; `runs/paths_T2_setup_slow.rpt`); -0.223 ns with the updated rules (own check) | +0.248 ns at slow with the updated rules (partial sign-off) | +0.405 / +0.252 ns |
-| Hold | no miss at any corner | +0.058 ns at fast, +0.132 typ, +0.259 slow (sign-off) | +0.084 ns at fast, +0.167 typ, +0.270 slow (partial sign-off) | +0.092 / +0.093 ns |
+| Size | about 32,000 placed cells; sign-off bars more than 48,000 synthesized cells, buffers and ties aside | **missed**: 92,713 synthesized cells at 32 channels, 49,716 of them neither buffers nor ties (sign-off); 70,610 placed cells (own check) | **missed**: 72,620 cells in its netlist, 54,548 of them neither buffers nor ties (sign-off); 72,995 placed cells | not judged at this figure (the limit then stood at 64,000) |
+| Power at typical on the workload | at most 44.0 mW (aim 42.0) | 40.28 mW (sign-off): clock trees 11.03, registers 17.14, logic 6.91, SRAMs 5.19 | 41.31 mW (sign-off): clock trees 11.48, registers 17.25, logic 7.40, SRAMs 5.19 | 41.04 / 42.07 mW |
+| Clock tree cells | at most 14.0 mW (aim 12.0) | 11.03 mW | 11.48 mW | 11.93 / 12.41 mW |
+| Setup at the slow corner, 115 MHz, OCV | no miss; frozen at least +0.30 ns; the ECO not negative with the updated rules | +0.412 ns (sign-off; `runs/paths_T2_setup_slow.rpt`); -0.223 ns with the updated rules (own check) | +0.248 ns at slow with the updated rules (sign-off; `runs/paths_T2E_setup_slow.rpt`) | +0.405 / +0.252 ns |
+| Hold | no miss at any corner | +0.058 ns at fast, +0.132 typ, +0.259 slow (sign-off) | +0.084 ns at fast, +0.167 typ, +0.270 slow (sign-off; `runs/paths_T2E_hold_fast.rpt`) | +0.092 / +0.093 ns |
 | Scan enable in mode shift, 25 MHz | setup and hold met on the final layout | setup +18.975 ns at slow, hold +0.643 ns at fast, paths from `scan_en` (`scripts/worst_paths.tcl`) | setup +18.055 ns at slow, hold +0.705 ns at fast, paths from `scan_en`, updated kit (`scripts/worst_paths.tcl`) | not timed (held by case analysis) |
 | Clock tree | insertion at slow at most 3.0 ns (aim 2.5); register skew at most 0.6 ns (aim 0.3); tree pins at most 150 ps at typical; SRAM clocks early | insertion 2.246 to 2.548 ns; skew 0.302 ns at slow, 0.174 typ, 0.109 fast; worst tree pin 0.1184 ns at typical; SRAM clocks 0.51 to 0.59 ns ahead of the register mean, limit 0.722 (own check) | insertion 2.243 to 2.557 ns; skew 0.313 ns at slow, 0.183 typ, 0.115 fast; worst tree pin 0.1178 ns at typical; SRAM clocks 0.52 to 0.59 ns ahead (own check) | insertion 2.32 to 2.59 ns, skew 0.261 / 0.266 ns, tree pin 0.112 ns |
 | Spare cells | 2 to 3% of the cell area; every register within about 100 um of a cluster; untouched by every step | 203 clusters, 3,045 cells, 38,306 um2, 2.80%; farthest register 98.0 um; all FIRM; revision pairs at most 1.92 um apart; 3 of 203 nearest leaves full (own check) | the same cells, masters, places and orientations as T2 (own check, 3,061 cells equal); 2.76% | none |
-| ECO changes | at most 12%, no banned instance, every spare unchanged | 2,302 banned instances in the final database (own check) | 6,994 changes, 9.95% of 70,263 (`make eco-count`); 0 banned | 7,115 (10.43%) |
-| Outline and pins | release 1.2's; 50% within 2 points | core 2,642.88 x 1,651.86 um, 49.1% (70,610 cells, 1.370 mm2) (own check) | the same outline, macros, pins and pin order (`make eco-count`); the hand-off LEF equals release 1.2's abstract, size and 428 pins (abstract check); 49.6% (72,995 cells, 1.388 mm2, partial sign-off) | 48.7% / 49.1% |
-| Electrical, routing, antennas, IR, DRC, LVS | pass; the kit's extra rules on the ECO | pass (sign-off); IR 0.036% | electrical, routing and antennas pass (partial sign-off); IR, DRC and LVS not run | pass |
-| Bench, coverage, mutants, equivalence, scan | pass; eight chains that shift | pass (sign-off; mutants 96.7% and 90.0%, survivors 3, 90 and 100); every chain shifts, 203 spare flops counted apart (own check) | equivalence and the frozen table pass (partial sign-off) | pass |
+| ECO changes | at most 12%, no banned instance, every spare unchanged | 2,302 banned instances in the final database (own check) | 6,994 changes, 9.95% of 70,263 (`make eco-count`); 6.68% by sign-off's count; 0 banned | 7,115 (10.43%) |
+| Outline and pins | release 1.2's; 50% within 2 points | core 2,642.88 x 1,651.86 um, 49.1% (70,610 cells, 1.370 mm2) (own check) | the same outline, macros, pins and pin order (`make eco-count`); the hand-off LEF equals release 1.2's abstract, size and 428 pins (abstract check); 49.6% (72,995 cells, 1.388 mm2, sign-off) | 48.7% / 49.1% |
+| Electrical, routing, antennas, IR, DRC, LVS | pass; the kit's extra rules on the ECO | pass (sign-off); IR 0.036% | pass (sign-off, DRC with the kit's extra rules); IR 0.037% | pass |
+| Bench, coverage, mutants, equivalence, scan | pass; eight chains that shift | pass (sign-off; mutants 96.7% and 90.0%, survivors 3, 90 and 100, each proved equivalent again by `make proofs`); every chain shifts, 203 spare flops counted apart (own check) | pass (sign-off, the same survivors); every chain shifts (own check) | pass |
 | Hand-off | views that a chip team can use | | `make handoff`; `make check-handoff` at slow, typ and fast (1,210 arcs each, 0 misses); `make check-handoff-sdc` reads both modes' SDC, whose shift mode no longer holds `scan_en` | three corners, 0 misses |
 
 Open, with the cause in `runs/pass_11.rst` and `signoff/pending`:
@@ -79,13 +79,12 @@ Open, with the cause in `runs/pass_11.rst` and `signoff/pending`:
 * Size: the block is not signed off at the specification's size target.
   Synthesis gives 92,713 cells at 32 channels, 49,716 of them neither
   buffers nor ties, against sign-off's bar of 48,000 (1.5 times the
-  planned 32,000), and 70,610 cells are placed. No build with fewer
-  channels has been made.
-* The kit-update ECO T2E has no sign-off yet. Its first run stopped in
-  its repair step (a flop over its capacitance limit sent the weak-driver
-  step to insert_buffer, which stops with EST-0104), and the rerun with
-  the fix reached its final database with its own check passed and 6,994 changes (9.95%); a partial sign-off of it (frozen table, equivalence, slack, electrical, clocks, antennas, routing, placement) passed. Neither level has a `--release` run.
-* The own spare check fails on T2: the nearest ungated `core_clk` leaf
+  planned 32,000), and 70,610 cells are placed; T2E's netlist holds
+  54,548 such cells. Brent-Kung carry lookahead in place of Kogge-Stone
+  gives 45,865 in synthesis, but run U with it missed setup by 1.67 ns
+  at global route, against T2's -0.001 ns. No build with fewer channels has
+  been made.
+* The own spare check fails on T2 and T2E: the nearest ungated `core_clk` leaf
   of 3 of the 203 spare flops drives eight sinks, since no sibling or
   cousin leaf had room for one of its registers.
 * With the updated rules T2 reads -0.223 ns of setup at slow and holds
@@ -94,13 +93,11 @@ Open, with the cause in `runs/pass_11.rst` and `signoff/pending`:
   names, which lack the database's escapes of bus brackets, so it would
   pass over a flop output with a bracketed name silently (found by
   reading it; not mended in this build).
-* Sign-off's mutants 3, 90 and 100 survive. They were proved equivalent
-  earlier by `make proofs`, which was not run again on this RTL.
 * The synthesized netlist of T2 holds 2,542 banned instances (`make banned`) against the
   plan's budget of 600 (`signoff/pending`, whose locked row still gives
   release 1.2's 2,453 and ME3's count); T2E replaces all of them.
-* The bench takes 79 s of simulation in T2's sign-off against the aim
-  of 40 s.
+* The bench takes 79 s of simulation in T2's sign-off and 98 s in
+  T2E's, against the aim of 40 s.
 * The change of function (`STATUS` bit 2, revision 0x01), the metal-only
   ECO with its sign-off configuration, and the release's rebuild from a
   clean checkout follow the base.
@@ -131,7 +128,7 @@ Icarus Verilog and Python 3 are required as well.
 | `make power-breakdown` | power by group (clock tree by role and level, registers with their clock-pin share, logic by unit, SRAMs) from a sign-off folder, `POWER_SIGNOFF=build/signoff/vdl2_demod` by default (`scripts/power_breakdown.tcl`, `scripts/power_breakdown.py`) |
 | `make own-checks` | the project's own scripts on the final database |
 | `make check-abstract` | the hand-off LEF's outline and pins against release 1.2's abstract (`scripts/abstract_pins.py`, `tests/abstract/release_1_2.pins`) |
-| `make proofs` | equivalence proofs of mutants 3, 90 and 100 (outside CI, about 25 minutes) |
+| `make proofs` | equivalence proofs of mutants 3, 90 and 100 (outside CI, about 10 minutes) |
 | `make ci-flow` | synthesis to global placement with the placed-design checks |
 | `make banned` | count of instances of the cells that the kit update bans |
 | `make check-floorplan` | floorplan, pin, macro, layer and scan targets on the placed design |
@@ -158,7 +155,9 @@ Run T2, release 1.3's base, took on the same machine (`runs/pass_11.rst`):
 `make finish` at 14 threads 80 min (synthesis 2, floorplan 1, placement
 22, tree 3, global route 6, detailed route 18, route repair 17, timing
 round and finish 11), and the timing round with the finish again at 8
-threads 15 min; `signoff run --record` (frozen) 72 min at 7 cores; `make eco` at 8 threads 58 min.
+threads 15 min; `signoff run --record` (frozen) 72 min at 7 cores; `make eco` at 8 threads 58 min;
+`signoff run --record` (ECO) 89 min at 7 cores; `signoff run --release` 41 min
+at 7 cores for each level, the two side by side.
 
 `make signoff` runs the hand-off, both whole sign-offs and the own
 checks one after the other. The frozen sign-off needs only the frozen
