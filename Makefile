@@ -41,10 +41,10 @@ PLACE_HASH     := $(shell echo $(FLOOR_HASH) $(call hash,$(PLACE_INPUTS)) | sha2
 
 CTS_INPUTS     := flow/clock_tree.tcl flow/fastroute.tcl
 CTS_HASH       := $(shell echo $(PLACE_HASH) $(call hash,$(CTS_INPUTS)) | sha256sum | cut -c1-16)
-GRT_INPUTS     := flow/fastroute.tcl flow/antenna.tcl
+GRT_INPUTS     := flow/fastroute.tcl flow/antenna.tcl flow/macro_diodes.tcl
 GRT_HASH       := $(shell echo $(CTS_HASH) $(call hash,$(GRT_INPUTS)) | sha256sum | cut -c1-16)
 ROUTE_HASH     := $(shell echo $(GRT_HASH) | sha256sum | cut -c1-16)
-REPAIR_INPUTS  := flow/route_repair.tcl flow/kept_wires.tcl flow/merge_spef.py
+REPAIR_INPUTS  := flow/route_repair.tcl flow/kept_wires.tcl flow/merge_spef.py flow/macro_diode_repair.tcl
 REPAIR_HASH    := $(shell echo $(ROUTE_HASH) $(call hash,$(REPAIR_INPUTS)) | sha256sum | cut -c1-16)
 RETIME_INPUTS  := flow/route_retime.tcl flow/kept_wires.tcl
 RETIME_HASH    := $(shell echo $(REPAIR_HASH) $(call hash,$(RETIME_INPUTS)) | sha256sum | cut -c1-16)
@@ -63,7 +63,7 @@ LATER_STAMPS = $(STAMPS)/cts-* $(STAMPS)/grt-* $(STAMPS)/route-* $(STAMPS)/repai
 
 PLACED_ODB := $(RESULT)/3_place.odb
 
-.PHONY: synth floorplan place cts grt route repair retime finish handoff signoff own-checks check-abstract power-breakdown ci-flow check-flow check-floorplan banned signoff-early place-image clean-flow xcheck model bench
+.PHONY: synth floorplan place cts grt route repair retime finish handoff signoff own-checks antenna-strict antenna-strict-test check-abstract power-breakdown ci-flow check-flow check-floorplan banned signoff-early place-image clean-flow xcheck model bench
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOOR_STAMP)
@@ -181,6 +181,19 @@ power-breakdown:
 	POWER_SIGNOFF_DIR=$(POWER_SIGNOFF) POWER_OUT_DIR=$(POWER_SIGNOFF)_breakdown \
 	  $(OPENROAD) -no_init -no_splash -exit -threads 1 -log $(POWER_SIGNOFF)_breakdown/power_breakdown.log scripts/power_breakdown.tcl
 	python3 scripts/power_breakdown.py $(POWER_SIGNOFF) --work $(POWER_SIGNOFF)_breakdown --out $(POWER_SIGNOFF)_breakdown/power_breakdown.txt
+
+# STRICT ANTENNA CHECK
+# The kit's antenna deck with a diode or driver counted only from the metal
+# layer that joins it, on the frozen (ANTENNA_DATABASE=frozen) or the ECO
+# (eco) GDS; tests/antenna_strict/run.sh shows it failing on bad layouts.
+ANTENNA_DATABASE ?= frozen
+ANTENNA_RESULT = $(if $(filter eco,$(ANTENNA_DATABASE)),$(WORK)/results/ihp-sg13g2/vdl2_demod/eco,$(RESULT))
+antenna-strict:
+	python3 scripts/antenna_strict.py --gds $(ANTENNA_RESULT)/6_final.gds --top vdl2_demod \
+	  --out $(WORK)/antenna_strict_$(ANTENNA_DATABASE) --odb $(ANTENNA_RESULT)/6_final.odb --threads $(NUM_CORES)
+
+antenna-strict-test:
+	bash tests/antenna_strict/run.sh
 
 # The hand-off LEF against release 1.2's abstract, which the chip holds.
 check-abstract: handoff

@@ -98,6 +98,24 @@ same halo on every side.
 * The 200 um gap between ``u_coef`` and ``u_bb2`` stays open, because the
   APB logic belongs there.
 
+SRAM antenna diodes
+-------------------
+
+A gate inside an SRAM carries the macro's own wire behind its pin, which
+the kit's cumulative antenna ratio (metal summed up the layers over gate
+area, at most 200) counts on the GDS, and a diode or driver protects the
+gate only from the metal layer that joins it. After global routing,
+``flow/macro_diodes.tcl`` gives every SRAM input that a cell other than a
+tie cell drives an ``sg13g2_antennanp`` of its own, in the first free row
+beyond the halo in front of the pin (about 47 um from it), and every gate
+input that an SRAM output drives one beside its cell: 700 and 356 diodes
+(run V). An input that a tie cell drives has a tie cell of its own, whose
+diffusion joins the net on Metal1. The route repair and the kit-update
+ECO buffer some SRAM pins onto new nets, and each such pin then takes a
+diode of its own (``flow/macro_diode_repair.tcl``). The own checks
+look for a diode on each such net (``scripts/check_macro_diodes.tcl``) and
+measure the GDS with the strict deck (``scripts/antenna_strict.py``).
+
 Pins
 ----
 

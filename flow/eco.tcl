@@ -130,6 +130,7 @@ proc eco_banned_count {} {
 # the frozen extraction came within 0.2% (one in ten beyond -2.7% or +4.4%).
 set c_scale [dict create slow 1.12 fast 0.88 typ 1.0]
 set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/macro_diode_repair.tcl
 # Step 4 reads the extraction of the routed ECO, and step 5 that of the
 # final database.
 set extraction [dict get {1 eco_frozen 2 eco_frozen 3 eco_frozen 4 eco_routed 5 eco_extracted} $step]
@@ -909,6 +910,11 @@ if {$step == 4} {
   set changes [eco_settle "after the pins over their limits"]
   eco_hold $changes
 
+  # The ECO's buffers move SRAM pins onto new nets; each such pin takes a
+  # diode of its own (flow/macro_diode_repair.tcl).
+  macro_diode_repair eco
+  eco_count "after the SRAM diodes"
+
   # One legalization only. Run J's ECO stood at -0.102 ns after it, and a
   # second round of setup and hold repair and legalization took it to
   # -0.774 ns on the same estimates.
@@ -938,9 +944,10 @@ if {$step == 5} {
   }
   set remaining [eco_banned_count]
   set changes [eco_count "routed ECO"]
-  eco_log "$remaining banned instances"
-  if {$remaining > 0 || $changes > $budget} {
-    error "eco: check failed, $remaining banned instances and $changes changes of $budget"
+  set bare [macro_diode_census]
+  eco_log "$remaining banned instances, $bare SRAM pins without a diode"
+  if {$remaining > 0 || $changes > $budget || $bare > 0} {
+    error "eco: check failed, $remaining banned instances, $bare SRAM pins without a diode and $changes changes of $budget"
   }
   eco_log "check passed"
 }

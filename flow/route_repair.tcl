@@ -454,6 +454,12 @@ repair_timing -hold -hold_margin $hold_margin
 repair_figures "after the second pass"
 repair_violations $::env(REPORTS_DIR)/repair_electrical_after.rpt
 
+# SRAM DIODES
+# The buffers at the macro edge and the repairs move SRAM pins onto new
+# nets; each such pin takes a diode of its own (flow/macro_diode_repair.tcl).
+source $::repair_dir/macro_diode_repair.tcl
+macro_diode_repair repair
+
 # LEGALIZATION
 # Cells that the round did not add or change are held, so that only new and
 # resized cells move.

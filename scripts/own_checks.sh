@@ -80,6 +80,16 @@ for mode in func shift; do
   done
 done
 
+# SRAM DIODES
+openroad_check macro_diodes scripts/check_macro_diodes.tcl CHECK_ODB="$ODB"
+
+# STRICT ANTENNA CHECK
+# The kit's antenna deck with a diode or driver counted only from the metal
+# layer that joins it (scripts/antenna_strict.py), on the GDS with the
+# SRAMs' own layout.
+run_check antenna_strict python3 scripts/antenna_strict.py --gds "$RESULT/6_final.gds" --top vdl2_demod \
+  --out "$OUT/antenna_strict" --odb "$ODB" --threads "$THREADS"
+
 # SPARE CELLS
 # Figures of the spare clusters and the metal revision. On the ECO database
 # the spares' names, masters, places and orientations must equal the frozen

@@ -127,6 +127,8 @@ Icarus Verilog and Python 3 are required as well.
 | `make signoff` | everything above, the whole `signoff run` of both configurations (`signoff/vdl2_demod.toml`, `signoff/vdl2_demod_eco.toml`), then the project's own scripts on both databases |
 | `make power-breakdown` | power by group (clock tree by role and level, registers with their clock-pin share, logic by unit, SRAMs) from a sign-off folder, `POWER_SIGNOFF=build/signoff/vdl2_demod` by default (`scripts/power_breakdown.tcl`, `scripts/power_breakdown.py`) |
 | `make own-checks` | the project's own scripts on the final database |
+| `make antenna-strict` | the kit's antenna deck with a diode or driver counted only from the metal layer that joins it, on the frozen GDS or, with `ANTENNA_DATABASE=eco`, the ECO's (`scripts/antenna_strict.py`; over half an hour) |
+| `make antenna-strict-test` | that check on three small layouts, of which it must fail two (`tests/antenna_strict/`) |
 | `make check-abstract` | the hand-off LEF's outline and pins against release 1.2's abstract (`scripts/abstract_pins.py`, `tests/abstract/release_1_2.pins`) |
 | `make proofs` | equivalence proofs of mutants 3, 90 and 100 (outside CI, about 10 minutes) |
 | `make ci-flow` | synthesis to global placement with the placed-design checks |
@@ -166,7 +168,10 @@ database, so it can run beside `make eco`.
 The own scripts (`scripts/own_checks.sh`) judge the frozen database on
 scan shift through every chain, the four-state reset simulation, the
 layout (outline, utilization, pin sides, macro orientation, layers and
-port wires), the clock trees and the spare cells (`scripts/check_spares.tcl`:
+port wires), the clock trees, the SRAM diodes (`scripts/check_macro_diodes.tcl`:
+a diode on the net of every SRAM input that a cell other than a tie cell
+drives and of every gate input that an SRAM output drives), the strict
+antenna check on the GDS (`scripts/antenna_strict.py`) and the spare cells (`scripts/check_spares.tcl`:
 their area and share, the distance from every register to a cluster,
 their marks, ties and open outputs, the free clock sinks and the
 revision's tie pairs). On the frozen database the timing with
@@ -189,7 +194,7 @@ the abstract check run too.
 | `flow/` | flow settings, hook scripts over ORFS, the clock tree, the route repair, the timing round and the kit-update ECO |
 | `scripts/` | own checks of the placed and final design, kit update, ECO counting, hand-off, banned-cell count |
 | `tests/scan/` | scan shift simulation of a gate-level netlist |
-| `tests/kit_update/`, `tests/eco_count/`, `tests/handoff/`, `tests/eco_violations/` | bad-input tests of the kit update, the counting script, the hand-off check, the hand-off SDC check and the ECO's violation count |
+| `tests/kit_update/`, `tests/eco_count/`, `tests/handoff/`, `tests/eco_violations/`, `tests/antenna_strict/` | bad-input tests of the kit update, the counting script, the hand-off check, the hand-off SDC check, the ECO's violation count and the strict antenna check |
 | `tests/proofs/` | equivalence proofs of surviving mutants |
 | `tests/abstract/` | release 1.2's outline and pins, the reference of the abstract check |
 | `mk/` | make rules of the ECO, the hand-off views and the proofs |
