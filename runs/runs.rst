@@ -196,7 +196,7 @@ Records:
   ``core_clk`` tree and its trials, the core derived from run K's area,
   the SRAM clock trim of the route repair, and the sign-offs of runs K
   and L.
-* ``routed.png``: run T2's routed design, and ``clocks.png`` its clock
+* ``routed.png``: run V's routed design, and ``clocks.png`` its clock
   nets, from the flow's final report (scaled to 1,200 pixels, 64 colours).
 * ``paths_L_setup_slow.rpt``, ``paths_L_hold_fast.rpt``: the full
   reports of run L's worst setup path at slow and worst hold path at
@@ -238,5 +238,7 @@ Records:
   and ``paths_T2_shift_scan_en_hold_fast.rpt`` the worst paths from
   ``scan_en`` in mode shift, and ``paths_T_shift_scan_en_setup_slow.rpt``
   run T's, which missed.
-* ``signoff.csv``: the frozen rows are run T2's; the ECO rows are still
-  SE's, since T2E has no whole sign-off yet.
+* ``signoff.csv``: run V's and VE's figures (``--record``).
+* ``pass_12.rst``: antenna diodes at the SRAMs, the strict antenna check
+  on the GDS, run V and its kit-update ECO VE with their sign-offs, own
+  checks and strict antenna results.

@@ -69,6 +69,9 @@ proc kind_of {master} {
   if {[$master isBlock]} {
     return sram
   }
+  if {[$master getType] eq "CORE_ANTENNACELL"} {
+    return diode
+  }
   switch -glob [$master getName] {
     sg13g2_slgcp_* { return gate }
     sg13g2_buf_* { return buffer }
@@ -109,6 +112,9 @@ proc visit {clock iterm driver gated} {
       lappend ::sinks [list $clock $name sram [$master getName] $gated $driver $pin]
       return {0 1 0}
     }
+    diode {
+      return {0 0 0}
+    }
     gate - buffer {
       if {$pin ne [expr {$kind eq "gate" ? "CLK" : "A"}]} {
         give_up "$clock reaches $name ([$master getName]) on $pin"
@@ -130,6 +136,9 @@ proc visit {clock iterm driver gated} {
   if {$net ne "NULL"} {
     foreach load [$net getITerms] {
       if {![$load isInputSignal]} continue
+      # An antenna diode (beside each SRAM clock pin) is a load of the net
+      # but no sink of the tree.
+      if {[kind_of [[$load getInst] getMaster]] eq "diode"} continue
       incr fanout
       lassign [visit $clock $load $name [expr {$gated || $kind eq "gate"}]] load_registers load_srams load_height
       incr registers $load_registers

@@ -49,45 +49,54 @@ in it:
   is free in mode shift now, which times its change between shift and
   capture against the tester's 25 MHz, and the flow bounds its net.
 
-The base is run T2 with its kit-update ECO T2E, both of the flow of
-commit 1d3ab9d (`runs/pass_11.rst`). The synthesized cell count misses
-the specification's size target, so neither level is signed off:
+The base is run V with its kit-update ECO VE, both of the flow of
+commit d436820, which gives every SRAM pin an antenna diode
+(`runs/pass_12.rst`; run T2 and T2E before it, `runs/pass_11.rst`). The
+synthesized cell count misses the specification's size target, so
+neither level is signed off, and the strict antenna check on the GDS
+fails on both:
 
 | Level | `signoff run --record` | `signoff run --release` | Own checks |
 |---|---|---|---|
-| Frozen, run T2 | `SIGNOFF OPEN`: 28 passed, size open (7 cores, 72 min) | `SIGNOFF FAIL` on size alone: 29 passed, the figures within 2% of the record (7 cores, 41 min) | 10 passed, 1 failed (spare cells: 3 nearest leaves full), 2 reported |
-| ECO, T2E | `SIGNOFF OPEN`: 29 passed, size open (7 cores, 89 min, 5,363 s of it DRC with the kit's extra rules) | `SIGNOFF FAIL` on size alone: 30 passed, the figures within 2% of the record (7 cores, 41 min) | 15 passed, 1 failed (spare cells: the same 3 full leaves), run after `make handoff` |
+| Frozen, run V | `SIGNOFF OPEN`: 28 passed, size open (5 cores, about 112 min) | not run on V (T2: `SIGNOFF FAIL` on size alone) | 11 passed, 2 failed (strict antennas: 2 nets; spare cells: 3 nearest leaves full), 2 reported |
+| ECO, VE | `SIGNOFF OPEN`: 29 passed, size open (9 cores, about 124 min, 7,462 s of it DRC with the kit's extra rules) | not run on VE (T2E: `SIGNOFF FAIL` on size alone) | 16 passed, 2 failed (strict antennas: 1 net; spare cells: the same 3 full leaves), run after `make handoff` |
 
-| Target | Specification | Frozen database, run T2 | ECO database, T2E | Release 1.2 (M3 / ME3) |
+| Target | Specification | Frozen database, run V | ECO database, VE | Release 1.2 (M3 / ME3) |
 |---|---|---|---|---|
-| Size | about 32,000 placed cells; sign-off bars more than 48,000 synthesized cells, buffers and ties aside | **missed**: 92,713 synthesized cells at 32 channels, 49,716 of them neither buffers nor ties (sign-off); 70,610 placed cells (own check) | **missed**: 72,620 cells in its netlist, 54,548 of them neither buffers nor ties (sign-off); 72,995 placed cells | not judged at this figure (the limit then stood at 64,000) |
-| Power at typical on the workload | at most 44.0 mW (aim 42.0) | 40.28 mW (sign-off): clock trees 11.03, registers 17.14, logic 6.91, SRAMs 5.19 | 41.31 mW (sign-off): clock trees 11.48, registers 17.25, logic 7.40, SRAMs 5.19 | 41.04 / 42.07 mW |
-| Clock tree cells | at most 14.0 mW (aim 12.0) | 11.03 mW | 11.48 mW | 11.93 / 12.41 mW |
-| Setup at the slow corner, 115 MHz, OCV | no miss; frozen at least +0.30 ns; the ECO not negative with the updated rules | +0.412 ns (sign-off; `runs/paths_T2_setup_slow.rpt`); -0.223 ns with the updated rules (own check) | +0.248 ns at slow with the updated rules (sign-off; `runs/paths_T2E_setup_slow.rpt`) | +0.405 / +0.252 ns |
-| Hold | no miss at any corner | +0.058 ns at fast, +0.132 typ, +0.259 slow (sign-off) | +0.084 ns at fast, +0.167 typ, +0.270 slow (sign-off; `runs/paths_T2E_hold_fast.rpt`) | +0.092 / +0.093 ns |
-| Scan enable in mode shift, 25 MHz | setup and hold met on the final layout | setup +18.975 ns at slow, hold +0.643 ns at fast, paths from `scan_en` (`scripts/worst_paths.tcl`) | setup +18.055 ns at slow, hold +0.705 ns at fast, paths from `scan_en`, updated kit (`scripts/worst_paths.tcl`) | not timed (held by case analysis) |
-| Clock tree | insertion at slow at most 3.0 ns (aim 2.5); register skew at most 0.6 ns (aim 0.3); tree pins at most 150 ps at typical; SRAM clocks early | insertion 2.246 to 2.548 ns; skew 0.302 ns at slow, 0.174 typ, 0.109 fast; worst tree pin 0.1184 ns at typical; SRAM clocks 0.51 to 0.59 ns ahead of the register mean, limit 0.722 (own check) | insertion 2.243 to 2.557 ns; skew 0.313 ns at slow, 0.183 typ, 0.115 fast; worst tree pin 0.1178 ns at typical; SRAM clocks 0.52 to 0.59 ns ahead (own check) | insertion 2.32 to 2.59 ns, skew 0.261 / 0.266 ns, tree pin 0.112 ns |
-| Spare cells | 2 to 3% of the cell area; every register within about 100 um of a cluster; untouched by every step | 203 clusters, 3,045 cells, 38,306 um2, 2.80%; farthest register 98.0 um; all FIRM; revision pairs at most 1.92 um apart; 3 of 203 nearest leaves full (own check) | the same cells, masters, places and orientations as T2 (own check, 3,061 cells equal); 2.76% | none |
-| ECO changes | at most 12%, no banned instance, every spare unchanged | 2,302 banned instances in the final database (own check) | 6,994 changes, 9.95% of 70,263 (`make eco-count`); 6.68% by sign-off's count; 0 banned | 7,115 (10.43%) |
-| Outline and pins | release 1.2's; 50% within 2 points | core 2,642.88 x 1,651.86 um, 49.1% (70,610 cells, 1.370 mm2) (own check) | the same outline, macros, pins and pin order (`make eco-count`); the hand-off LEF equals release 1.2's abstract, size and 428 pins (abstract check); 49.6% (72,995 cells, 1.388 mm2, sign-off) | 48.7% / 49.1% |
-| Electrical, routing, antennas, IR, DRC, LVS | pass; the kit's extra rules on the ECO | pass (sign-off); IR 0.036% | pass (sign-off, DRC with the kit's extra rules); IR 0.037% | pass |
-| Bench, coverage, mutants, equivalence, scan | pass; eight chains that shift | pass (sign-off; mutants 96.7% and 90.0%, survivors 3, 90 and 100, each proved equivalent again by `make proofs`); every chain shifts, 203 spare flops counted apart (own check) | pass (sign-off, the same survivors); every chain shifts (own check) | pass |
-| Hand-off | views that a chip team can use | | `make handoff`; `make check-handoff` at slow, typ and fast (1,210 arcs each, 0 misses); `make check-handoff-sdc` reads both modes' SDC, whose shift mode no longer holds `scan_en` | three corners, 0 misses |
+| Size | about 32,000 placed cells; sign-off bars more than 48,000 synthesized cells, buffers and ties aside | **missed**: 92,713 synthesized cells at 32 channels, 49,716 of them neither buffers nor ties (sign-off); 72,356 placed cells, 1,520 of them SRAM diodes | **missed**: 72,851 cells in its netlist, 54,548 of them neither buffers nor ties (sign-off); 74,730 placed cells | not judged at this figure (the limit then stood at 64,000) |
+| Antennas on the GDS, diode counted from the layer that joins it | kit ratio Ant.b at most 200 | **missed** on 2 nets: `u_dl.u_macro/A_ADDR[6]` 217.6, `net28449` 203.3 (`scripts/antenna_strict.py`); sign-off's antenna check passes | **missed** on 1 net: `u_dl.u_macro/A_ADDR[6]` 217.6; sign-off's antenna check passes | not measured |
+| Power at typical on the workload | at most 44.0 mW (aim 42.0) | 40.45 mW (sign-off); clock trees 11.04 | 41.50 mW (sign-off) | 41.04 / 42.07 mW |
+| Setup at the slow corner, 115 MHz, OCV | no miss; frozen at least +0.30 ns; the ECO not negative with the updated rules | +0.404 ns (sign-off); -0.049 ns with the updated rules (own check) | +0.267 ns at slow with the updated rules (sign-off) | +0.405 / +0.252 ns |
+| Hold | no miss at any corner | +0.065 ns at fast, +0.131 typ, +0.241 slow (sign-off) | +0.082 ns at fast, +0.162 typ, +0.273 slow (sign-off) | +0.092 / +0.093 ns |
+| Scan enable in mode shift, 25 MHz | setup and hold met on the final layout | mode shift setup +15.819 ns at slow (sign-off) | mode shift setup +15.522 ns at slow (sign-off) | not timed (held by case analysis) |
+| Clock tree, spare cells | as T2 (`runs/pass_11.rst`) | own clock checks pass; 3 of 203 spare leaves full (own check) | own clock checks pass; spares equal to V's (own check) | |
+| ECO changes | at most 12%, no banned instance, every spare unchanged | 2,302 banned instances in the final database (own check) | 6,977 changes, 9.89% of 70,513 (`make eco-count`); 6.49% by sign-off's count; 0 banned | 7,115 (10.43%) |
+| Outline and pins | release 1.2's; 50% within 2 points | 49.4% (sign-off) | the hand-off LEF equals release 1.2's abstract (abstract check); 49.8% (sign-off) | 48.7% / 49.1% |
+| Electrical, routing, antennas (sign-off), IR, DRC, LVS | pass; the kit's extra rules on the ECO | pass (sign-off); IR 0.037% | pass (sign-off, DRC with the kit's extra rules); IR 0.039% | pass |
+| Bench, coverage, mutants, equivalence, scan | pass; eight chains that shift | pass (sign-off; mutants 96.7% and 90.0%); every chain shifts (own check) | pass (sign-off); every chain shifts (own check) | pass |
 
-Open, with the cause in `runs/pass_11.rst` and `signoff/pending`:
+Open, with the cause in `runs/pass_12.rst`, `runs/pass_11.rst` and `signoff/pending`:
+
+* Antennas on the GDS: with a diode or driver counted only from the
+  metal layer that joins it, `u_dl.u_macro/A_ADDR[6]` reads 217.6 in V
+  and VE (its diode, 45 um in front of the pin, is joined on Metal3
+  while about 160 um of Metal2 hangs on the pin) and `net28449` 203.3 in
+  V, against the kit's 200. Sign-off's antenna check does not see either.
+  A join on the pin's own layer and a margin on the antenna repair after
+  detailed routing are not built.
 
 * Size: the block is not signed off at the specification's size target.
   Synthesis gives 92,713 cells at 32 channels, 49,716 of them neither
   buffers nor ties, against sign-off's bar of 48,000 (1.5 times the
-  planned 32,000), and 70,610 cells are placed; T2E's netlist holds
+  planned 32,000), and 72,356 cells are placed in V; VE's netlist holds
   54,548 such cells. Brent-Kung carry lookahead in place of Kogge-Stone
   gives 45,865 in synthesis, but run U with it missed setup by 1.67 ns
   at global route, against T2's -0.001 ns. No build with fewer channels has
   been made.
-* The own spare check fails on T2 and T2E: the nearest ungated `core_clk` leaf
+* The own spare check fails on V and VE (as on T2 and T2E): the nearest ungated `core_clk` leaf
   of 3 of the 203 spare flops drives eight sinks, since no sibling or
   cousin leaf had room for one of its registers.
-* With the updated rules T2 reads -0.223 ns of setup at slow and holds
+* With the updated rules V reads -0.049 ns of setup at slow and holds
   2,302 banned instances (own check); both are the ECO's to mend.
 * The route repair's weak-net step looks instances up by the report's
   names, which lack the database's escapes of bus brackets, so it would
@@ -95,9 +104,9 @@ Open, with the cause in `runs/pass_11.rst` and `signoff/pending`:
   reading it; not mended in this build).
 * The synthesized netlist of T2 holds 2,542 banned instances (`make banned`) against the
   plan's budget of 600 (`signoff/pending`, whose locked row still gives
-  release 1.2's 2,453 and ME3's count); T2E replaces all of them.
-* The bench takes 79 s of simulation in T2's sign-off and 98 s in
-  T2E's, against the aim of 40 s.
+  release 1.2's 2,453 and ME3's count); VE replaces all of them.
+* The bench takes 89 s of simulation in V's sign-off, against the aim
+  of 40 s.
 * The change of function (`STATUS` bit 2, revision 0x01), the metal-only
   ECO with its sign-off configuration, and the release's rebuild from a
   clean checkout follow the base.
@@ -152,6 +161,12 @@ M3 and ME3 running beside them:
 | `signoff run signoff/vdl2_demod_eco.toml --record` | 6 | 75 min (ME3; DRC with the kit's extra rules 75 min) |
 | `signoff run signoff/vdl2_demod_eco.toml --release` | 5 to 8 | 58 min at 5 cores (ME3), 35 min at 8 (M3R) |
 | `scripts/own_checks.sh`, each database | 2 | 12 to 14 min |
+
+Run V took (`runs/pass_12.rst`): `make finish` at 14 threads about 85
+min with the route repair's restart; `make eco` at 8 threads about 50
+min; `signoff run --record` 112 min at 5 cores (frozen) and 124 min at
+9 cores (ECO); own checks at 2 threads, the strict antenna check 1,306
+and 1,366 s of them.
 
 Run T2, release 1.3's base, took on the same machine (`runs/pass_11.rst`):
 `make finish` at 14 threads 80 min (synthesis 2, floorplan 1, placement
