@@ -92,23 +92,79 @@ clock net but no sink of the tree.
 Run VE
 ------
 
-``signoff run signoff/vdl2_demod.toml --record`` (5 cores, about
-112 min, DRC with the kit's extra rules 6,653 s) ended ``SIGNOFF OPEN``:
-28 passed, size open (49,716 logic cells against 48,000, as T2). Setup
-+0.404 ns at slow; hold +0.065 ns at fast, +0.131 typ, +0.241 slow; mode
-shift setup +15.819 ns; 40.45 mW at typical (clock trees 11.04 mW,
-``make power-breakdown``); IR 0.037%; 72,356 placed cells, 49.4%;
+Run VE is ``make eco`` (8 threads) on run V's final database: it
+replaces the banned instances with the updated kit, repairs, routes
+incrementally and finishes. Its route repair gave one SRAM pin a diode
+(the ``eco`` line above), and the census after it finds no SRAM pin
+without one. ``make eco-count`` counts 6,977 changes, 9.89% of 70,513
+frozen instances (limit 12%), and no banned instance.
+
+``signoff run signoff/vdl2_demod_eco.toml --record`` (9 cores, about
+124 min, DRC with the kit's extra rules 7,462 s) ended ``SIGNOFF OPEN``:
+29 passed, size open (72,851 cells in its netlist, 54,548 of them
+neither buffers nor ties, against 48,000). Setup +0.267 ns at slow with
+the updated rules; hold +0.082 ns at fast, +0.162 typ, +0.273 slow; mode
+shift setup +15.522 ns; 41.50 mW at typical; IR 0.039%; 74,730 placed
+cells, 49.8%; 6.49% of the instances changed by sign-off's count;
 sign-off's antenna check passes.
 
-Own checks (``scripts/own_checks.sh``, 2 threads): 11 passed, 2 failed,
-2 reported. The failures are the strict antenna check (below) and the
-spare check (the same 3 full leaves as T2). With the updated kit the
-frozen database reads setup -0.049 ns at slow and holds 2,302 banned
-instances (reported; the ECO's to mend).
+Own checks (``OWN_DATABASE=eco scripts/own_checks.sh``, 2 threads, after
+``make handoff``): 16 passed, 2 failed. The failures are the strict
+antenna check (one net, below) and the spare check (the same 3 full
+leaves as V). The spare and revision cells equal V's, the hand-off LEF
+equals release 1.2's abstract, and the updated rules' timing and banned
+cell checks pass.
 
-``scripts/power_breakdown.tcl`` stopped on a diode at an SRAM clock pin
-(``core_clk reaches sram_diode_407``); a diode is now a load of the
-clock net but no sink of the tree.E
+Runs VR and VRE: clock, spare and mode shift figures
+----------------------------------------------------
+
+The logs of V's and VE's own clock and spare checks, and sign-off's
+mode shift hold, were lost with their build. VR is ``make finish`` again
+from the same files at 14 threads, and VRE ``make eco`` on it at 8
+threads. They repeat V and VE in every figure compared: the route
+repair's and the timing round's slack (+0.401 / +0.100 ns and +0.401 /
++0.064 ns), the diode counts (1,056 and 464; 1 in the ECO), 72,356 and
+74,730 placed cells at 49.4% and 49.8% (own layout check), 6,977
+changes, 9.89% of 70,513, and 0 banned instances (``make eco-count``),
+and sign-off's slack check (``signoff run ... --only slack``: setup
+0.40351 and 0.26666 ns, hold 0.064895 and 0.082317 ns, equal to
+``runs/signoff.csv`` to the digits that the check prints).
+
+Sign-off's slack check (36 of 36 items pass on each):
+
+==============================  ===========================  ===========================
+Item                            VR                           VRE (updated rules)
+==============================  ===========================  ===========================
+setup, func, slow               +0.404 ns                    +0.267 ns
+hold, func, fast / typ / slow   +0.065 / +0.131 / +0.241 ns  +0.082 / +0.162 / +0.273 ns
+setup, shift, slow              +15.819 ns                   +15.522 ns
+hold, shift, fast / typ / slow  +0.065 / +0.131 / +0.241 ns  +0.082 / +0.162 / +0.273 ns
+==============================  ===========================  ===========================
+
+Mode shift's worst setup is a lockup latch's path (``scan_lockup_2`` to
+``u_apb_if.read_data[26]``), and its worst hold is the func mode's SRAM
+input (``u_coef.u_macro/A_DIN[11]`` at fast); the paths from
+``scan_en`` are among those timed and are no worse.
+
+Own clock checks (``scripts/check_clocks.tcl``, modes func and shift,
+each corner): 0 failed on each. ``core_clk`` (the SRAM limit at slow is
+0.722 ns):
+
+==================================  ========================  ========================
+Figure                              VR                        VRE
+==================================  ========================  ========================
+insertion at slow                   2.245 to 2.557 ns         2.239 to 2.561 ns
+register skew, slow / typ / fast    0.312 / 0.182 / 0.112 ns  0.322 / 0.188 / 0.116 ns
+worst tree pin at typical           0.1183 ns                 0.1182 ns
+SRAMs ahead of register mean, slow  0.492 to 0.583 ns         0.491 to 0.585 ns
+==================================  ========================  ========================
+
+Own spare check (``scripts/check_spares.tcl``): 203 clusters, 38,306
+um2, 2.77% of VR's cell area and 2.74% of VRE's; farthest register
+98.0 um; every cluster fixed, marked and tied; metal revision pairs at
+most 1.92 um apart; it fails on both for the same 3 full nearest leaves
+(c12_r03, c11_r03, c12_r02). The 3,061 spare and revision cells are
+equal in VR and VRE (names, masters, places and orientations).
 
 Strict antenna results
 ----------------------

@@ -71,7 +71,14 @@ flow, and its whole sign-off with ``--record``; T2E is the kit-update
 ECO on T2 (its first row the ECO's own figures with the updated rules,
 its second its whole sign-off with ``--record``). U is T2's flow from
 synthesis with Brent-Kung carry lookahead for the size target, stopped
-in global route's repair (``pass_11.rst``). Runs 1 to 6
+in global route's repair (``pass_11.rst``). Run V is the base from
+synthesis with the SRAM diodes (``pass_12.rst``; its first row the
+flow's global route, its second its whole sign-off with ``--record``),
+and VE its kit-update ECO with its whole sign-off with ``--record``. VR
+and VRE are V and VE built again from the same files at the same thread
+counts (14 and 8), for the own checks and the slack figures whose logs
+were lost with V's build; their rows are sign-off's slack check alone.
+Runs 1 to 6
 left the banned cells out of synthesis; from run 7 on the full library is
 used.
 
@@ -147,6 +154,11 @@ T2          9f709a4   GDS, whole sign-off (7 cores)     +0.412     0.000      +0
 T2E         9f709a4   T2's DB, kit-update ECO (8 th)    +0.248                +0.084                        0 router
 T2E         9f709a4   GDS, whole sign-off (7 cores)     +0.248     0.000      +0.084               72,995   0 router   1.388 mm2
 U           9f709a4   global route, stopped (crash)     -1.670     -296.1                0 (GRT)
+V           9f709a4   global route (14 threads)         -0.001     -0.0       +0.031     0 (GRT)
+V           9f709a4   GDS, whole sign-off (5 cores)     +0.404     0.000      +0.065     0 (GRT)   72,356   0 router   1.381 mm2
+VE          9f709a4   GDS, whole sign-off (9 cores)     +0.267     0.000      +0.082               74,730   0 router   1.399 mm2
+VR          9f709a4   V rebuilt, sign-off slack check   +0.404     0.000      +0.065     0 (GRT)   72,356   0 router   1.381 mm2
+VRE         9f709a4   VE rebuilt, sign-off slack check  +0.267     0.000      +0.082               74,730   0 router   1.399 mm2
 ==========  ========  ================================  =========  =========  =========  ========  =======  =========  ==========
 
 Cells are the placed standard cells without the seven macros, and the cell
@@ -241,4 +253,5 @@ Records:
 * ``signoff.csv``: run V's and VE's figures (``--record``).
 * ``pass_12.rst``: antenna diodes at the SRAMs, the strict antenna check
   on the GDS, run V and its kit-update ECO VE with their sign-offs, own
-  checks and strict antenna results.
+  checks and strict antenna results, and their rebuilds VR and VRE with
+  the clock, spare and mode shift figures.

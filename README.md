@@ -68,8 +68,8 @@ fails on both:
 | Power at typical on the workload | at most 44.0 mW (aim 42.0) | 40.45 mW (sign-off); clock trees 11.04 | 41.50 mW (sign-off) | 41.04 / 42.07 mW |
 | Setup at the slow corner, 115 MHz, OCV | no miss; frozen at least +0.30 ns; the ECO not negative with the updated rules | +0.404 ns (sign-off); -0.049 ns with the updated rules (own check) | +0.267 ns at slow with the updated rules (sign-off) | +0.405 / +0.252 ns |
 | Hold | no miss at any corner | +0.065 ns at fast, +0.131 typ, +0.241 slow (sign-off) | +0.082 ns at fast, +0.162 typ, +0.273 slow (sign-off) | +0.092 / +0.093 ns |
-| Scan enable in mode shift, 25 MHz | setup and hold met on the final layout | mode shift setup +15.819 ns at slow (sign-off) | mode shift setup +15.522 ns at slow (sign-off) | not timed (held by case analysis) |
-| Clock tree, spare cells | as T2 (`runs/pass_11.rst`) | own clock checks pass; 3 of 203 spare leaves full (own check) | own clock checks pass; spares equal to V's (own check) | |
+| Scan enable in mode shift, 25 MHz | setup and hold met on the final layout | mode shift setup +15.819 ns at slow (sign-off); hold +0.065 ns at fast, +0.131 typ, +0.241 slow (sign-off's slack check on VR, V rebuilt with equal figures, `runs/pass_12.rst`) | mode shift setup +15.522 ns at slow (sign-off); hold +0.082 ns at fast, +0.162 typ, +0.273 slow (sign-off's slack check on VRE, VE rebuilt with equal figures) | not timed (held by case analysis) |
+| Clock tree, spare cells | insertion at slow at most 3.0 ns (aim 2.5); register skew at most 0.6 ns (aim 0.3); tree pins at most 150 ps at typical; SRAM clocks early; spares 2 to 3% of the cell area, every register within about 100 um of a cluster, untouched by every step | insertion 2.245 to 2.557 ns; skew 0.312 ns at slow, 0.182 typ, 0.112 fast; worst tree pin 0.1183 ns at typical; SRAM clocks 0.49 to 0.58 ns ahead of the register mean, limit 0.722; 203 clusters, 38,306 um2, 2.77%; farthest register 98.0 um; **3 of 203 nearest leaves full** (own checks on VR, V rebuilt with equal figures, `runs/pass_12.rst`) | insertion 2.239 to 2.561 ns; skew 0.322 ns at slow, 0.188 typ, 0.116 fast; worst tree pin 0.1182 ns at typical; SRAM clocks 0.49 to 0.59 ns ahead; the 3,061 spare and revision cells equal VR's, 2.74%; farthest register 98.0 um; the same 3 full leaves (own checks on VRE, VE rebuilt with equal figures) | insertion 2.32 to 2.59 ns, skew 0.261 / 0.266 ns, tree pin 0.112 ns; no spares |
 | ECO changes | at most 12%, no banned instance, every spare unchanged | 2,302 banned instances in the final database (own check) | 6,977 changes, 9.89% of 70,513 (`make eco-count`); 6.49% by sign-off's count; 0 banned | 7,115 (10.43%) |
 | Outline and pins | release 1.2's; 50% within 2 points | 49.4% (sign-off) | the hand-off LEF equals release 1.2's abstract (abstract check); 49.8% (sign-off) | 48.7% / 49.1% |
 | Electrical, routing, antennas (sign-off), IR, DRC, LVS | pass; the kit's extra rules on the ECO | pass (sign-off); IR 0.037% | pass (sign-off, DRC with the kit's extra rules); IR 0.039% | pass |
